@@ -1,0 +1,121 @@
+=============
+Design review
+=============
+
+The architecture was reviewed twice before design work by working concrete cases through it. Rows DR-1 to DR-10 come
+from the first review and DR-11 to DR-16 from the second. Every fault was adopted and fixed as stated. Tests are
+named by their testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DR-1
+     - At ``W_d`` all edge entries are busy about 17 % of the time when sized at the mean occupancy. A hit that
+       waited for an entry stalled the whole stream, and the FIFO overflowed within 38 cycles.
+     - high
+     - The stream never waits. A record without an entry stays split and counts in ``SPLIT``. FIFO overflow drops
+       hit words with a count and keeps a place for a marker. ``W_d`` comes from the tail of the occupancy.
+     - ``+test=workload``, ``+test=overflow``
+   * - DR-2
+     - With W = 400, a marker closes a record early at t = 150, and the record opened next in that tile is closed
+       at t = 400 by the old queue entry. One electron counts twice. A tile whose record failed the time test had no
+       legal action.
+     - high
+     - Per-tile stale counts drop stale queue entries. Joins inside a stripe use no time stamps. Early closes only at
+       a marker, an entry close or a full queue.
+     - ``+test=frames``, ``+test=edges``
+   * - DR-3
+     - ``spi_cs_n`` high reset the request toggle before ``reg_file`` sampled it, losing or doubling writes, and a
+       reset synchronizer on ``spi_sck`` ate the first bits after ``rst_n``.
+     - high
+     - No synchronizer on ``spi_sck``. Bit counter and shift register reset by ``spi_cs_n`` or ``rst_n``, toggles
+       and held words by ``rst_n`` alone, which rises while ``spi_cs_n`` is high.
+     - ``+test=spi``, ``+test=resets``
+   * - DR-4
+     - ``bist_mode`` from the pad switched ``A_BIST_EN`` in the middle of accesses, and after BIST open records
+       pointed at cleared words, so a zero energy reached the divider.
+     - high
+     - ``bist_mode`` is synchronized, ``A_BIST_EN`` changes from a register with enables low around it, and the core
+       stays in reset through BIST and leaves through a core reset.
+     - ``+test=bist``
+   * - DR-5
+     - Histogram SRAMs power up random and were cleared only by readout, so the first frames after power-up and
+       after a core reset during readout carried old counts.
+     - high
+     - A zero sweep of every bank after every core reset, before the FIFO is read. Hits arriving meanwhile are
+       dropped and counted.
+     - ``+test=resets``, ``+test=frames``
+   * - DR-6
+     - A cluster in columns 3, 4 and 5 arriving as 3, 5, 4 split at a tile border, and one arriving as 33, 31, 32
+       across a stripe edge registered two unmerged entries.
+     - high
+     - Offsets from the tile origin less two pixels, joins across a tile border for hits within two pixels of it,
+       registration on a hit in the two edge columns, and links to an entry from the other side.
+     - ``+test=clusters``, ``+test=edges``
+   * - DR-7
+     - The edge decision depended on a first-hit time read from SRAM several cycles later, so the outcome depended
+       on queue depth and split crossing clusters.
+     - high
+     - Every decision is made in ``hit_dispatch`` in arrival order from state in flops. ``T_JOIN`` applies only at
+       an edge, where the entry keeps its time stamp in flops.
+     - ``+test=edges``, mutants on ``hit_dispatch``
+   * - DR-8
+     - Builders, dispatch and merge needed 0.67 mm2 in a channel of 0.57 mm2 (117 % density), and 80 um stack
+       channels left ``A_DOUT`` nets at 0.14 to 0.18 pF against 0.064 pF.
+     - high
+     - 160 um stack channels that hold the bank logic, dispatch and merge at the channel mouth, and regions planned
+       at or below 65 %.
+     - Floorplan check in CI, placed SRAM read paths
+   * - DR-9
+     - March C- on all twelve SRAMs at once draws about 90 mW against a functional peak of 40 to 55 mW, so BIST
+       timing was signed at a supply the grid does not give.
+     - medium
+     - BIST in groups below the functional peak, now one SRAM at a time (DR-14).
+     - BIST power against the workload's in the run record
+   * - DR-10
+     - A header before the 8,192 data beats made a frame longer than the 8,192 output cycles allow.
+     - medium
+     - No header. ``tx_first`` marks beat 0, and frame number and status stay in registers.
+     - ``+test=frames``, ``+test=workload``
+   * - DR-11
+     - A record linked to an entry of the previous frame, or to an unrelated cluster with a distant time stamp,
+       merging two electrons into one.
+     - high
+     - Links test the frame bit and ``T_JOIN`` like direct adds.
+     - ``+test=edges``
+   * - DR-12
+     - A linked member closed early by a marker left its entry waiting for the other member, which then issued a
+       second cluster, and a link could overflow the registering member's stale count.
+     - high
+     - Any member's close closes the entry and every member and issues one cluster. Links need both stale counts
+       below 2.
+     - ``+test=edges``, ``+test=frames``
+   * - DR-13
+     - A 2 x 2 cluster at a tile corner arriving as two diagonal pixels first opened two records, because neither H
+       nor V was open.
+     - high
+     - The diagonal tile D joins the order of preference after H and V.
+     - ``+test=clusters``
+   * - DR-14
+     - BIST in groups of four banks, and a zero sweep of all eight banks together, drew SRAM power above the
+       functional peak that sizes the grid.
+     - medium
+     - BIST on one SRAM at a time and the sweep on one bank at a time. Their IR drop is an estimate.
+     - ``+test=bist``, ``+test=resets``
+   * - DR-15
+     - Sizing the entries from crossing clusters alone left out clusters inside a stripe that touch the edge
+       columns and register too, so 16 entries missed the bar at the former ``W_d``.
+     - medium
+     - ``W_d`` comes from the rate of every registering record with the Erlang loss formula.
+     - ``model/budget.py``, ``+test=workload``
+   * - DR-16
+     - The east row drives 19 outputs with no IO supply pad on the row, with a ground bounce estimated above 1 V.
+     - medium
+     - An IOVDD and IOVSS pair in the middle of the east row, 0.67 V by the estimate in the specification.
+     - Estimate only, no simulation

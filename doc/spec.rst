@@ -1,0 +1,775 @@
+=======================
+Gansu-ROC specification
+=======================
+
+Design
+======
+
+Gansu-ROC counts electrons for one 128 x 128-pixel sensor tile of a hybrid-pixel 4D-STEM camera. The pixel chip
+sends time-stamped hits over a 16-bit link. Gansu-ROC groups neighbouring coincident hits into clusters, finds each
+cluster's entry pixel and electron count, and adds the count to a frame histogram. Two histogram buffers alternate.
+One accumulates the current frame while the other streams out on the output link. The chip is built flat in IHP
+SG13G2 with its pad ring, as the level ``gansu_roc`` with the core module ``gansu_core``, and runs at 120 MHz.
+
+The ports, link formats and counters are given in the Gansu-ROC interface document, whose SPI and register
+sections are also included here. This document gives the function behind them, the budgets and the physical design.
+
+.. code-block:: text
+
+   rx pads -> link_rx -> async_fifo -> hit_dispatch -> cluster_builder x4 (256x48 each)
+                                            |                  |
+                                            +--> boundary_merge (3 edges x BM_ENTRIES)
+                                                               |
+                         centroid_pileup <- close streams -----+
+                                |
+                         hist_engine -> hist_bank x8 (512x64 each, buffers A and B)
+                                |
+                         out_framer -> tx pads
+   spi_slave <-> reg_file              mbist_ctrl -> BIST ports of all 12 SRAMs
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``link_rx``
+     - rx_clk
+     - Pad capture registers, beat pairing, marker detection, FIFO write.
+   * - ``async_fifo``
+     - rx_clk, clk
+     - 16 words of 33 bits (a marker flag and the word), Gray pointers through ``sync_2ff``.
+   * - ``hit_dispatch``
+     - clk
+     - Decodes stripe, tile and offsets, and makes every open, join, close, link and merge decision in arrival
+       order from state held in flops.
+   * - ``cluster_builder`` x4
+     - clk
+     - Tracker (open bit, frame bit and stale count per tile, entry link per edge tile, age queue) kept in step
+       with ``hit_dispatch``. Accumulator with read-add-write and forwarding on its 256x48 SRAM, and close reads.
+   * - ``boundary_merge``
+     - clk
+     - ``BM_ENTRIES`` entries per stripe edge (16, accepted range 8 to 32) that join the two sides of a cluster
+       that crosses the edge.
+   * - ``centroid_pileup``
+     - clk
+     - Entry pixel by restoring division, electron count 1 to 4 against ``E_SINGLE``.
+   * - ``hist_engine``
+     - clk
+     - Routes each count to its bank, swaps buffers at frame markers, sequences readout, and runs the zero sweep.
+   * - ``hist_bank`` x8
+     - clk
+     - Read-modify-write of one 512x64 SRAM with bit mask and forwarding, read-and-clear for readout.
+   * - ``out_framer``
+     - clk
+     - 64-bit words to 16-bit beats, ``tx_clk`` divider, output registers on the ``tx_clk`` phase.
+   * - ``spi_slave``
+     - spi_sck
+     - Bit counter and shift register, request toggles and held words towards ``reg_file``.
+   * - ``reg_file``
+     - clk
+     - Control and status registers and counters.
+   * - ``mbist_ctrl``
+     - clk
+     - March C- on one SRAM at a time through the SRAM BIST ports, with a comparator in each SRAM wrapper.
+
+The derived figures of this document (workload, floorplan, power and timing budgets) are printed by
+``model/budget.py``.
+
+SRAMs, clock gates and synchronizers are used only through the wrappers ``sram_cluster``, ``sram_hist``,
+``clock_gate``, ``sync_2ff`` and ``reset_sync``. The SRAM input ``A_DLY`` is tied to 1.
+
+Clustering
+==========
+
+Times in this section are core cycles, counted when ``hit_dispatch`` takes the word from the FIFO. The window ``W``
+(``WINDOW``, 16 to 1023 cycles) and the edge tolerance ``T_JOIN`` (in pixel-chip time-stamp ticks) are registers.
+``W`` is changed only while no record is open. A change at another time is applied to the open records too, and
+they still close in opening order.
+
+Geometry
+--------
+
+The sensor is cut into four stripes of 32 columns, one per builder. A hit at ``row``, ``col`` lies in stripe
+``s = col >> 5`` at local column ``lc = col & 31``. Tiles are 4 x 4 pixels, so a builder holds 32 x 8 tiles, with
+tile row ``tr = row >> 2``, tile column ``tc = lc >> 2`` and record address ``{tr, tc}`` (8 bits). The pixel's place
+in its tile is ``pr = row & 3``, ``pc = lc & 3``.
+
+A record's reference point is its tile origin less two pixels, at row ``4*tr - 2`` and column ``32*s + 4*tc - 2``.
+A hit adds to a record at row and column offsets from that point, each 0 to 7, so a record covers the 8 x 8 pixels
+around its tile.
+
+The neighbours of a hit in tile T are H, the tile across the vertical border nearer the pixel (left if ``pc < 2``,
+else right), V, the tile across the horizontal border nearer the pixel (up if ``pr < 2``, else down), and D, the
+diagonal tile between H and V. Only tiles inside the hit's own stripe count. The order of preference is T, H, V, D.
+
+Stripe edge ``e`` (0 to 2) lies between stripes ``e`` and ``e + 1``. Its edge columns are ``lc`` 30 and 31 of
+stripe ``e`` (the left side) and ``lc`` 0 and 1 of stripe ``e + 1`` (the right side). Columns 0, 1, 126 and 127 of
+the sensor are not edge columns. A hit lies next to edge entry ``k`` when its row is within
+``4*trow - 2`` to ``4*trow + 5``, where ``trow`` is the tile row of the entry's registering record. A hit time stamp
+``t`` is within ``T_JOIN`` of an entry time stamp ``u`` when ``min(d, 1024 - d) <= T_JOIN`` with
+``d = (t - u) mod 1024``.
+
+Records
+-------
+
+.. list-table:: Record word in the cluster SRAM
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Field
+     - Content
+   * - [9:0]
+     - ``energy``
+     - Energy sum E.
+   * - [22:10]
+     - ``row_sum``
+     - Sum of energy times row offset, SR.
+   * - [35:23]
+     - ``col_sum``
+     - Sum of energy times column offset, SC.
+   * - [45:36]
+     - ``first_time``
+     - Time stamp of the hit that opened the record.
+   * - [46]
+     - ``member``
+     - The record is a member of an edge entry.
+   * - [47]
+     - ``frame``
+     - Frame bit of the record.
+
+An open writes the hit's energy ``e``, ``e`` times its row and column offsets, its time stamp, the member flag and
+the current frame bit. A join reads the record, adds and writes it back. If ``E + e`` exceeds 1023, E is set to 1023
+and SR and SC keep their values, otherwise all three add. SR and SC therefore never exceed 7 x 1023 = 7,161, which
+fits 13 bits, and SR/E and SC/E stay the energy-weighted mean offsets of the hits that were added. Two joins of one
+record in consecutive cycles both add, because the accumulator forwards the sum of the first to the second. A close
+read that follows a join of the same record takes the joined sum in the same way.
+
+Tracker state
+-------------
+
+Each builder keeps in flops, per tile, an open bit, a frame bit and a 2-bit stale count. Tiles of columns 0 and 7
+also keep an entry link (valid and entry number). The age queue holds up to 32 open records in opening order, each
+as its tile and its 11-bit opening time from a free-running cycle counter. The frame bit F toggles at each accepted
+marker and is 0 after a core reset.
+
+Each edge has ``BM_ENTRIES`` entries. An entry holds valid and closing bits, its side (0 when registered from the
+left stripe, 1 from the right), its frame bit, ``trow``, the time stamp of the registering hit, the registering
+member's tile, a linked member (valid and tile), and the direct sums of hits added into it from the other side.
+Direct sums are kept in the merged reference with the record rule for saturation, E in 10 bits and SR and SC in
+14 bits.
+
+Decisions
+---------
+
+In every cycle each builder first tests the head of its age queue. If the head tile's stale count is not zero,
+the entry is dropped and the count falls by one. Otherwise, if the head record's age is at least ``W``, it is
+popped and closed. A record therefore takes hits that arrive at ages 0 to ``W - 1``, and a hit that arrives in the
+cycle in which its record reaches age ``W`` opens a new record.
+
+Then ``hit_dispatch`` takes at most one word. A hit in tile T with current frame F is handled in these steps.
+
+1. If T is open with frame F, the hit joins T. If T is open with the other frame, T is closed early and the steps
+   go on.
+2. Otherwise the hit joins the first of H, V and D that is open with frame F.
+3. Otherwise, if the hit lies in edge columns, it is added into the direct sums of the lowest-numbered entry of
+   that edge that is valid, not closing, from the other side, of frame F, next to the hit, and within
+   ``T_JOIN``. No record is opened.
+4. Otherwise the hit opens a record in T with frame F and the current time, and pushes it onto the age queue. If
+   the queue is full, its head is first taken off. A stale head is dropped as above. A live head is closed at once
+   (not early) and counted in ``QUEUE_FULL``.
+5. If the hit lies in edge columns and joined or opened a record R that is not yet a member, R is offered to the
+   edge. R links to the lowest-numbered entry that is valid, not closing, from the other side, of frame F, without
+   a linked member, next to the hit and within ``T_JOIN``, provided that the stale counts of R's tile and of the
+   registering member's tile are both below 2. If they are not, R neither links nor registers, and ``STALE_FULL``
+   counts. If no entry qualifies, R registers in the lowest-numbered free entry with its side, F, its tile row and
+   the hit's time stamp. If no entry is free, R stays alone and ``SPLIT`` counts.
+
+Every hit word taken from the FIFO counts in ``HITS``. A marker that arrives while a readout is pending or streaming
+is ignored and counted in ``MARKER_IGN``. Otherwise it toggles F, ``FRAME_OUT`` takes the value of ``FRAME_CUR``,
+and ``FRAME_CUR`` takes the marker's frame number.
+
+Closing
+-------
+
+A record closes at its deadline (age ``W`` at the head of the queue), early, or when a full queue takes its head.
+Early closes happen only when a hit of the next frame lands in a tile that holds a record of the previous frame,
+and when the entry of which the record is a member closes. An early close leaves the record's queue entry in place
+and adds one to its tile's stale count.
+
+When a member of an entry closes, for any reason, the entry closes. Every other member still open is closed early
+in the same cycle, and the entry stops taking hits and links. The entry issues one cluster made of the registering
+member, the linked member if any, and the direct sums. A record that is not a member issues its own cluster. An
+entry is free again once ``boundary_merge`` has passed its cluster on.
+
+Stale count
+-----------
+
+The stale count of a tile is the number of early-closed records of that tile whose queue entries have not yet
+reached the head. A queue entry leaves the head no later than about ``W`` cycles after its record opened, so only
+early closes within the last window count. An early close is caused by a marker or by an entry closing.
+
+Accepted markers are at least one readout apart, 16,384 core cycles, because a marker that arrives during a pending
+or streaming readout is ignored. That is longer than the largest window (1023 cycles), so at most one stale entry
+from a marker is in the queue at any time. An entry closing adds one to a tile only if that tile's record linked or
+was linked while its count was below 2, and while the record stays open no other record of its tile can add.
+Links therefore raise a count to at most 2, and a marker adds at most one more. The count never exceeds 3, which
+fits 2 bits, and so cannot overflow.
+
+Boundary merge
+--------------
+
+The merged cluster of an entry on edge ``e`` uses the reference row ``4*trow - 6`` and column ``32*e + 26``, with
+offsets 0 to 15. A left member in tile ``(trl, 7)`` of stripe ``e`` adds its sums shifted by ``4*(trl - trow) + 4``
+rows and no columns. A right member in tile ``(trr, 0)`` of stripe ``e + 1`` adds its sums shifted by
+``4*(trr - trow) + 4`` rows and 4 columns. A shift adds the shift times the member's E to its SR or SC. Members lie
+in tile rows ``trow - 1`` to ``trow + 1`` and direct hits next to the entry, so every offset falls within 0 to 15.
+The merged E is at most 3 x 1023 = 3,069, and the merged sums at most 15 times that, so the cluster stream carries E
+in 12 bits and SR and SC in 16 bits with no saturation.
+
+Centroid and pile-up
+====================
+
+A cluster arrives as E, SR, SC, a signed 8-bit reference row and column, and its frame bit. The entry pixel offset
+in each axis is ``q = floor((2*S + E) / (2*E))``, the mean offset rounded half up, found by restoring division and
+limited to 15. The pixel is the reference plus ``q``, limited to 0 to 127. E is never zero because a hit has a
+non-zero energy.
+
+The electron count ``n`` compares E with the single-electron level L (``E_SINGLE``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Condition
+     - Count
+   * - ``2*E < 3*L``
+     - 1
+   * - ``3*L <= 2*E < 5*L``
+     - 2
+   * - ``5*L <= 2*E < 7*L``
+     - 3
+   * - ``2*E >= 7*L``
+     - 4
+
+Every cluster written to the histogram counts in ``CLUSTERS``.
+
+Histogram
+=========
+
+The frame bit selects the buffer: 0 is buffer A (banks 0 to 3), 1 is buffer B (banks 4 to 7). A count for pixel
+``(row, col)`` goes to bank ``4*frame + (col >> 5)``, word ``row*4 + ((col & 31) >> 3)``, lane ``col & 7`` at bits
+``8*lane + 7`` to ``8*lane``. The bank reads the word, adds ``n`` to the lane with saturation at 255, and writes it
+back under a bit mask. A bank takes one count per two cycles, and two counts into one word in consecutive updates
+both add through forwarding.
+
+Once a marker is accepted, the buffer of the frame that it ended is read out when that frame has no open record or
+entry and every cluster issued for it has been written. ``hist_engine`` counts issued minus written clusters per
+frame bit to know this. Readout reads and clears one word every 8 core cycles in raster order (row, then bank of the
+buffer, then word of the row), 2,048 words in all. The beats that carry them are given in the
+Gansu-ROC interface document. While the readout is pending or streaming, markers are ignored, so every count goes to
+the other buffer.
+
+SRAM contents are random at power-up. After every core pipeline reset ``hist_engine`` writes zero to the eight
+banks, one bank at a time, 512 words each, in 4,096 cycles. The FIFO is not read during this sweep.
+
+Design workload and edge entries
+================================
+
+Workload
+--------
+
+The design workload stands for 200 to 300 keV electrons in a 55 um pixel detector at the full link rate of one hit
+per 2.4 core cycles. Clusters have these shapes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Shape
+     - Share
+     - Pixels
+     - Columns
+   * - single pixel
+     - 20 %
+     - 1
+     - 1
+   * - vertical pair
+     - 15 %
+     - 2
+     - 1
+   * - horizontal pair
+     - 15 %
+     - 2
+     - 2
+   * - three pixels in an L within 2 x 2
+     - 30 %
+     - 3
+     - 2
+   * - square of four
+     - 20 %
+     - 4
+     - 2
+
+The mean cluster has 2.5 pixels, so clusters arrive at one per 6.0 cycles. A quarter of all clusters cross a stripe
+edge, spread evenly over the three edges, and are taken from the two-column shapes (65 % of clusters). The other
+clusters are placed evenly over the positions that lie inside one stripe. A cluster's hits arrive within a few
+cycles of each other.
+
+Registering records
+-------------------
+
+A record registers on an edge when it takes a hit in that edge's columns. This happens for every crossing cluster
+(one entry each, since the far side links or adds directly), and for every cluster inside a stripe that touches the
+two columns next to an edge. A cluster of width ``w`` touches a given side of an edge in 2 of its ``33 - w``
+positions in a stripe, which gives 3.18 % of the non-crossing clusters per edge. The registering rate per edge is
+0.0139 crossing and 0.0040 touching clusters per cycle, 0.0179 in all (one per 56 cycles).
+
+An entry is held from its registering record's opening until its cluster leaves ``boundary_merge``, which is
+``W + 5`` cycles. Registrations arrive close to a Poisson stream, so the entries of an edge form a loss system. A
+registering record finds no free entry with the Erlang loss probability ``B(N, a)``, where ``N`` is
+``BM_ENTRIES`` and ``a`` is the registering rate times the holding time. The bar is that at most 1 % of registering
+records find no free entry.
+
+Design window
+-------------
+
+``B(16, a) <= 1 %`` holds up to ``a`` = 8.88 erlang. The largest window that meets it is
+
+   ``W_d`` = 491 cycles,
+
+with 8.86 erlang offered and 0.99 % lost. ``WINDOW`` resets to ``W_d``, and the throughput run uses it.
+
+.. list-table:: Entries per edge at W_d
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Entries
+     - Load at 1 % loss
+     - Crossing share sustained
+     - Loss under the design workload
+   * - 8
+     - 3.13 erlang
+     - 2.0 %
+     - 28.2 %
+   * - 16
+     - 8.88 erlang
+     - 25.1 %
+     - 0.99 %
+   * - 32
+     - 22.05 erlang
+     - 77.9 %
+     - below 0.01 %
+
+The sustained share is the share of clusters crossing an edge at which the bar is just met, with the other clusters
+keeping the workload's touch rate. At 8 entries the clusters that only touch an edge take most of the capacity, so
+the sustained share is 2 %, well below the eighth that the mean occupancy suggests. At 32 entries the bar holds for
+more crossings than the two-column shapes can make (65 %).
+
+Age queue
+---------
+
+Each cluster opens one record in one builder, and a crossing cluster opens it on the side whose hit comes first.
+Builders 1 and 2 serve two edges and open 0.0451 records per cycle, builders 0 and 3 open 0.0382. The open records of
+a builder are Poisson with mean rate times ``W``. At ``W_d`` the means are 22.2 and 18.8, and an opening finds 32
+records open with a probability of 2.9 % in builders 1 and 2 and 0.3 % in builders 0 and 3. The 32-deep queue meets
+the 1 % bar in every builder only up to W = 450, and at ``W_d`` it would need 35 places. Beyond that the full queue
+closes its oldest record before its deadline (``QUEUE_FULL``). In the design workload that record's cluster has
+ended long before, since its hits arrive within a few cycles, so the early close costs no hit.
+
+Latency
+=======
+
+.. list-table:: Hit latency, input pad register to histogram write
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Stage
+     - Core cycles
+   * - pad register, beat pairing, FIFO write (3 rx_clk cycles)
+     - 4
+   * - pointer synchronizer and FIFO read
+     - 3
+   * - dispatch and merge lookup
+     - 2
+   * - record open
+     - 2
+   * - coincidence window
+     - ``W``
+   * - close read and emit
+     - 3
+   * - boundary merge
+     - 2
+   * - centroid and pile-up
+     - 4
+   * - engine to bank
+     - 2
+   * - bank read, add, write
+     - 3
+   * - total
+     - ``W + 25``
+
+The requirement is ``W + 32`` without contention, which leaves 7 cycles. Because of it no hit that arrives before a
+marker is lost at the buffer swap.
+
+The histogram write is not seen at the pins. The bound that a testbench can observe is this. With the FIFO
+otherwise empty and no readout pending or streaming, ``tx_first`` of the frame that a marker ends is driven at most
+``W + 40`` core cycles after the rising ``rx_clk`` edge that captures the marker's second beat. The marker takes 9 cycles to
+dispatch. The last hit before it was dispatched at least one cycle earlier, and its record opens in 2 cycles, closes
+after ``W`` and reaches the bank 14 cycles later. The readout starts within 8 cycles after that, ``W + 32`` in all.
+
+Clocks, modes and resets
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Clock
+     - Frequency
+     - Source and use
+   * - ``clk``
+     - 120 MHz
+     - North pad. Every core unit, ``reg_file``, ``mbist_ctrl`` and the FIFO read side.
+   * - ``rx_clk``
+     - 100 MHz
+     - West pad, forwarded by the pixel chip. ``link_rx`` and the FIFO write side only.
+   * - ``spi_sck``
+     - 25 MHz
+     - South pad, runs only while ``spi_cs_n`` is low. ``spi_slave`` only.
+   * - ``tx_clk``
+     - 60 MHz
+     - ``clk`` divided by two in ``out_framer``, generated on the ``tx_clk`` output port.
+
+The three input clocks are asynchronous to each other. Every crossing goes through ``sync_2ff``: Gray-coded FIFO
+pointers and rx counters, request and acknowledge toggles between ``spi_slave`` and ``reg_file``, and ``bist_mode``.
+Multi-bit words that cross (SPI address and data, read data) are held stable by their toggle handshake. ``clk`` is
+one tree with ``clock_gate`` cells below it. The output registers of ``out_framer`` are clocked by ``clk`` on the
+edge at which the divider raises ``tx_clk``.
+
+Modes
+-----
+
+``func`` is normal operation. ``shift`` shifts the four scan chains at 20 MHz, each on its own clock pin: chain 0 on
+``rx_clk``, chain 1 on ``spi_sck``, chains 2 and 3 on ``clk``. ``test_mode`` high bypasses every reset synchronizer
+and derived reset, so that every flop is reset from ``rst_n`` directly, and ``scan_en`` opens every clock gate.
+``bist`` is entered with ``bist_mode`` and runs ``mbist_ctrl`` at 120 MHz.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Reset
+     - Clears
+     - Leaves alone
+   * - ``rst_n``
+     - Everything: every domain, every register to its reset value, ``BIST_PASS``. The zero sweep follows.
+     - SRAM contents (swept afterwards).
+   * - ``CTRL.rx_reset``
+     - ``link_rx``, both sides of the FIFO and its pointer synchronizers, ``FIFO_DROP``, ``LINK_ERR``. A held first
+       beat and the words in the FIFO are lost without a count.
+     - The core pipeline, which keeps closing its records. SPI and registers.
+   * - ``CTRL.core_reset``
+     - The core pipeline (``hit_dispatch``, builders, ``boundary_merge``, ``centroid_pileup``, ``hist_engine``,
+       ``hist_bank``, ``out_framer`` except its divider), the counters ``HITS`` to ``MARKER_IGN``, ``FRAME_CUR``,
+       ``FRAME_OUT``, F, and everything that ``CTRL.rx_reset`` clears. A frame being streamed stops. The zero sweep
+       follows.
+     - ``reg_file`` configuration, ``BIST_PASS``, ``spi_slave``, the ``tx_clk`` divider.
+   * - ``spi_cs_n`` high
+     - The SPI bit counter and shift register. A transaction cut short does nothing.
+     - The request toggles and held words, so a write whose 32nd edge was seen is still applied.
+   * - ``bist`` mode
+     - As ``CTRL.core_reset``, from entry until ``mbist_ctrl`` releases it after exit.
+     - As ``CTRL.core_reset``.
+
+``rst_n`` asserts asynchronously everywhere. The rx and core domains leave reset through their own ``reset_sync``
+(two flops). The SPI domain has no synchronizer, because ``spi_sck`` runs only during a transaction. Its bit counter
+and shift register are reset while ``rst_n`` is low or ``spi_cs_n`` is high, and its toggles and held words by
+``rst_n`` alone. The receive-domain reset is ``rst_n`` low, ``CTRL.rx_reset`` or the core pipeline reset, and the core
+pipeline reset is ``rst_n`` low, ``CTRL.core_reset`` or BIST.
+
+Minimum lengths:
+
+* ``rst_n`` is low for at least 20 ns, and ``spi_cs_n`` is high from 40 ns before its rising edge to 40 ns after it.
+  Every flop that ``rst_n`` reaches clears asynchronously, so no clock has to run. 20 ns covers the reset tree's
+  insertion delay and the flops' minimum reset pulse at the slow corner, both below 2 ns. With ``spi_cs_n`` high
+  around the rising edge, both ends of each SPI toggle handshake leave reset while no transaction can move them.
+* ``CTRL.rx_reset`` and ``CTRL.core_reset`` are held for at least four ``rx_clk`` periods (40 ns), the slower of the
+  two clocks that they reach. They assert asynchronously, and each domain leaves reset two edges of its own clock
+  after the bit clears, so this lets both FIFO pointer synchronizers take their reset values while the other side is
+  still held. A bit is set and cleared by two SPI writes, at least one 1.28 us transaction apart, so software always
+  meets it.
+* ``spi_cs_n`` stays high between transactions for the time given under SPI transactions. One ``spi_sck`` period
+  covers its 16 ns input budget and the bit counter's reset recovery before the next rising edge.
+* BIST holds the core in reset for its whole run (see Memory BIST).
+
+No port accepts a transfer while the logic behind it is in reset. ``link_rx`` ignores beats, ``spi_slave`` ignores
+``spi_sck`` edges, and ``out_framer`` holds ``tx_valid``, ``tx_first`` and ``tx_data`` at 0. The times at which each
+port accepts its first transfer after each reset are given in the Gansu-ROC interface document. A toggle handshake
+never sees its source flop reset in the middle of a transfer, because both ends are reset only by ``rst_n``.
+
+Memory BIST
+===========
+
+``mbist_ctrl`` synchronizes ``bist_mode``. On its rise the core pipeline and the receive domain are held in reset.
+Then every ``A_BIST_EN`` is set from one register, with every memory enable low in the cycle before and after the
+change, as the SRAM datasheet requires. March C- runs on one SRAM at a time in the order cluster 0 to 3, A0 to A3, B0
+to B3:
+
+   up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0)
+
+with all-zero and all-one words. This is 10 accesses per word, 51,200 in all, 427 us at one access per cycle.
+The comparator in each wrapper checks the registered read data when ``mbist_ctrl`` asks and keeps a sticky error.
+At the end ``bist_done`` rises, ``bist_fail`` shows any error, and ``BIST_PASS`` holds one pass bit per SRAM. When
+``bist_mode`` falls, ``A_BIST_EN`` is cleared with the same guard and the core pipeline leaves reset through the
+zero sweep. ``bist_done`` and ``bist_fail`` are 0 outside ``bist``. Testing one SRAM at a time keeps BIST power below
+the functional peak that sizes the grid.
+
+.. include:: interface.rst
+   :start-after: .. begin registers
+   :end-before: .. end registers
+
+Pads
+====
+
+Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``, 80 x 180 um each, with ``sg13g2_Corner`` cells
+and fillers between. Slots are numbered from the north end of the west and east rows and from the west end of the north
+and south rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Side
+     - Slots used
+     - Pads in slot order
+   * - west
+     - 19 of 24
+     - slots 2 to 20: ``rx_data[15]`` to ``rx_data[8]``, ``rx_valid``, ``rx_clk``, ``rx_first``, ``rx_data[7]`` to
+       ``rx_data[0]``
+   * - east
+     - 23 of 24
+     - slots 0 to 22: ``tx_data[15]`` to ``tx_data[8]``, ``tx_valid``, VDD, IOVDD, ``tx_clk``, IOVSS, VSS,
+       ``tx_first``, ``tx_data[7]`` to ``tx_data[0]``
+   * - south
+     - 24 of 30
+     - slots 0 to 3 ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``; 4 VDD; 5 VSS; 6 to 10 ``rst_n``,
+       ``test_mode``, ``scan_en``, ``bist_mode``, ``bist_done``; 11 VDD; 12 VSS; 13 ``bist_fail``; 14 to 17
+       ``scan_in[0]`` to ``scan_in[3]``; 18 to 21 ``scan_out[0]`` to ``scan_out[3]``; 28 IOVDD; 29 IOVSS
+   * - north
+     - 7 of 30
+     - 4 VDD; 5 VSS; 11 VDD; 12 VSS; 19 ``clk``; 28 IOVDD; 29 IOVSS
+
+Core VDD and VSS have five pads each, two on the north, two on the south and one on the east. The north and south
+pairs stand towards the west, which has none. The east row carries the 19 outputs of the output link, so it has its
+own IOVDD and IOVSS in the middle, beside ``tx_clk``, and the north and south IO pairs stand at the east ends of their
+rows. The receive and output pads are centred on their rows, so that ``rx_clk`` and ``tx_clk`` face the centre band.
+
+Floorplan
+=========
+
+Die and core
+------------
+
+The standard cells are estimated at 0.83 mm2 (about 32,000 cells). The twelve SRAMs from the kit LEFs take 1.484
+mm2: four ``RM_IHPSG13_1P_256x48_c2_bm_bist`` of 596.48 x 118.78 um and eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` of
+784.48 x 191.34 um. At 53 % utilization the core needs 4.366 mm2. The pad ring takes 320 um at each edge (seal ring,
+bond pad, pad cell) and the core ring 50 um more. A die 1.2 times as wide as it is high then gives a core of
+2,364 x 1,847 um, which is set to a core box of 2,360 x 1,850 um at (370, 370) in a die of 3,100 x 2,590 um. The
+utilization is 53.0 %. The west and east rows have 24 slots of 80 um and the north and south rows 30. The outline is
+fixed from the first synthesis and frozen at RTL freeze. Core coordinates below are from the core box's lower left
+corner, in um.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 14 50
+
+   * - Macro
+     - Lower left
+     - Orientation
+     - Pins face
+   * - A2, A3
+     - (691.04, 1658.66), (1575.52, 1658.66)
+     - R0
+     - south, into the stack A channel
+   * - A0, A1
+     - (691.04, 1307.32), (1575.52, 1307.32)
+     - MX
+     - north, into the stack A channel
+   * - B0, B1
+     - (691.04, 351.34), (1575.52, 351.34)
+     - R0
+     - south, into the stack B channel
+   * - B2, B3
+     - (691.04, 0), (1575.52, 0)
+     - MX
+     - north, into the stack B channel
+   * - C0
+     - (20, 1318.54)
+     - R0
+     - south, into the builder channel
+   * - C1
+     - (636.48, 1168.54)
+     - R0
+     - south, into the builder channel
+   * - C2
+     - (636.48, 562.68)
+     - MX
+     - north, into the builder channel
+   * - C3
+     - (20, 412.68)
+     - MX
+     - north, into the builder channel
+
+The SRAM signal pins lie along one long edge on Metal2, and the supply pins are Metal4 stripes across the macro.
+Histogram buffer A is a 2 x 2 stack against the north edge and buffer B the mirror stack against the south edge,
+both in the east 1,668.96 um of the core. In each stack the two rows face one 160 um channel, and the two columns
+stand 100 um apart. The stacks leave a centre band from y = 542.68 to 1307.32 (764.64 um). Cluster SRAMs C1 and C2
+stand in the band below and above the stacks, facing each other. C0 and C3, west of the stacks, stand 150 um further
+out, which widens the west half of the builder channel.
+
+Macros keep a 10 um halo on their pin sides and 20 um elsewhere, on the manufacturing grid. SRAMs block Metal1 to
+Metal4, and Metal5 runs east-west, so no signal crosses a stack north to south except through its gap.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 14 14 12
+
+   * - Region
+     - Units
+     - Area (mm2)
+     - Cells (mm2)
+     - Density
+   * - builder channel
+     - ``cluster_builder`` x4, ``link_rx`` and FIFO, cluster comparators
+     - 0.751
+     - 0.446
+     - 59 %
+   * - band east of the channel
+     - ``hit_dispatch``, ``boundary_merge``, ``centroid_pileup``, ``hist_engine``, ``out_framer``
+     - 0.802
+     - 0.301
+     - 37 %
+   * - each stack channel and gap
+     - four ``hist_bank``, bank comparators
+     - 0.257
+     - 0.026
+     - 10 %
+   * - north-west corner
+     - ``mbist_ctrl``
+     - 0.264
+     - 0.011
+     - 4 %
+   * - south-west corner
+     - ``spi_slave``, ``reg_file``
+     - 0.264
+     - 0.021
+     - 8 %
+
+The builders are estimated at 0.42 mm2 and ``hit_dispatch`` with ``boundary_merge`` at 0.25 mm2, the other units by
+cell count. Every region stays below 65 %. The builder channel is 767.08 um high in the west and 467.08 um under the
+stacks. ``link_rx`` and its pad capture registers sit at the west end of the builder channel, facing ``rx_clk``.
+``hit_dispatch``, the FIFO read side and ``boundary_merge`` sit at the channel's east mouth, then
+``centroid_pileup`` and ``hist_engine``, and ``out_framer`` with the output registers at the east edge. The data path
+runs west to east through the band and never crosses an SRAM. Each bank's logic sits in its stack channel beside the
+pins, so every ``A_DOUT`` register is within about 100 um of its pin. The crossbar, readout and BIST buses reach the
+stack channels through the 100 um gaps. The spare-cell groups (2 % of the standard-cell area) are spread so that
+every row site lies within 150 um of one, and decap cells fill at least half of the filler space.
+
+Power grid
+==========
+
+The core supply comes only from the ten core pads. A ring of 20 um per net on TopMetal1 (west and east sides) and
+TopMetal2 (north and south sides) runs in the 50 um between the pad rows and the core box, and each supply pad
+connects to it. The mesh has TopMetal1 straps running north-south and TopMetal2 straps running east-west, 10 um wide
+at 100 um pitch per net, tied to the ring. TopMetal1 straps reach the Metal1 rails of the rows through via stacks.
+Over each SRAM, Metal5 straps cross the Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and connect up to the
+TopMetal1 straps.
+
+The static drop limit is 2 % at 1.25 times peak power. Drop is linear in current, so the limit at peak power is 1.6 %
+per rail, 19.2 mV at 1.2 V, measured with the pads as the only sources. The peak workload is the full-rate hit stream
+with every bank of the filling buffer updating while the other buffer streams out. At that workload the SRAMs draw
+9.5 mW from the kit's access energies, and the cells are estimated at 29.9 mW (2.5 uW per flop and 0.3 uW per other cell at 120 MHz), 39.4 mW (32.9 mA)
+in all. A resistive
+model of ring and mesh with that current spread over the core gives 1.2 mV at the worst point of VDD. Via stacks and
+Metal1 rails add well under 1 mV at this current density, so the grid has about ten times its margin, which covers
+the uncertainty in the power estimate. BIST and the zero sweep use one SRAM at a time and stay below the functional
+peak. Their drop is an estimate.
+
+The east row drives 19 outputs of 16 mA into 5 pF. With the fastest edge (0.94 ns fall at the fast corner, 3.6 V),
+18 outputs falling together draw 0.59 A/ns. With 3 nH per IO supply pad for bond wire and package and 0.65 nH of IO
+ring to the IO pads at the east ends of the north and south rows, the ground bounce is about 1.07 V without an IO
+pair on the east row and 0.67 V with the pair in its middle. A quiet low output then stays below the 0.8 V input low
+level of the receiver. This is an estimate, not a simulation, and rests on the assumed package inductance.
+
+Timing budgets
+==============
+
+Timing is closed at the slow corner (1.08 V, 125 C) for setup and at the slow and fast corners for hold, in every
+mode, with 250 ps setup and 50 ps hold uncertainty and 5 % derates.
+
+SRAM reads
+----------
+
+Read data go straight into a register beside the pins. At the slow corner the 512x64 access is 6.45 ns at a small
+load and the 256x48 access 5.29 ns. After the 5 % derate, 250 ps uncertainty, about 0.15 ns setup, 0.05 ns of wire
+and 0.1 ns of clock skew between macro and register, 1.01 ns remains on the histogram SRAMs and 2.23 ns on the
+cluster SRAMs. ``A_DOUT`` may carry 0.064 pF, which a register within 100 um meets with margin. SRAM inputs come from
+registers too, because ``A_MEN`` setup reaches about 0.5 ns at the slow corner. The add of a join (read register,
+13-bit add, forward mux, SRAM data input) fits in one cycle.
+
+Ports
+-----
+
+These are the specification's port limits. Budgets count from the mean clock arrival at the port registers, which
+stand within 300 ps of each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 22 40
+
+   * - Ports
+     - Clock
+     - Limit
+     - Budget
+   * - ``rx_data``, ``rx_valid``, ``rx_first``
+     - ``rx_clk``
+     - input 1.0 ns min, 4.5 ns max
+     - 5.25 ns for setup. The hold window of 0.95 ns bounds the ``rx_clk`` tree, so its insertion after the pad is
+       kept below about 0.8 ns with the capture registers clustered near ``rx_clk``.
+   * - ``tx_data``, ``tx_valid``, ``tx_first``
+     - ``tx_clk``
+     - output 0 ns min, 7.5 ns max
+     - Data reach their pins within 8.92 ns of the ``tx_clk`` edge at its pin and not before it. Data and clock pass
+       equal pads and loads, so only the skew between their paths counts. ``tx_clk`` has the shortest pad wire, so
+       hold is met by the data paths' longer wires.
+   * - ``spi_mosi``, ``spi_cs_n``
+     - ``spi_sck``
+     - input 0 ns min, 16 ns max
+     - 23.75 ns for setup.
+   * - ``spi_miso``
+     - ``spi_sck``
+     - output 0 ns min, 16 ns max
+     - 23.75 ns from the rising edge for tree, clock to output, wire and pad (about 3.4 ns into 5 pF).
+   * - test and status ports
+     - own clock
+     - 20 % of the period in and out
+     - ``bist_done`` and ``bist_fail`` have 6.42 ns on ``clk``, 1.67 ns after pad, flop and tree. Scan ports have
+       10 ns at 20 MHz. ``rst_n`` and ``bist_mode`` are asynchronous and synchronized.
+
+Every output drives 5 pF, and every board input edge is 1 ns. The 5 pF load lies above the output pad's
+characterized range at the slow corner (2.10 pF), so its outside pin is held to its table's range.
