@@ -1,0 +1,117 @@
+module age_queue (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+
+  input  logic [10:0]     now,
+  input  logic            push,
+  input  logic [7:0]      push_tile,
+  input  logic            push_frame,
+  input  logic            pop,
+  input  logic [1:0]      mark_valid,
+  input  logic [1:0][7:0] mark_tile,
+
+  output logic            empty,
+  output logic            full,
+  output logic [7:0]      head_tile,
+  output logic [10:0]     head_time,
+  output logic            head_frame,
+  output logic            head_dead
+);
+
+  localparam int DEPTH = 32;
+
+  logic [4:0]  read_pointer;
+  logic [4:0]  write_pointer;
+  logic [5:0]  count;
+  logic [DEPTH-1:0][7:0]  entry_tile;
+  logic [DEPTH-1:0][10:0] entry_time;
+  logic [DEPTH-1:0]       entry_frame;
+  logic [DEPTH-1:0]       entry_dead;
+  logic [DEPTH-1:0]       entry_gclk;
+  logic [4:0]  next_read;
+  logic        load_pushed;
+  logic        load_next;
+
+  assign empty = (count == 6'd0);
+  assign full  = count[5];
+
+  // pointers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer  <= 5'd0;
+      write_pointer <= 5'd0;
+      count         <= 6'd0;
+    end else begin
+      if (pop) begin
+        read_pointer <= read_pointer + 5'd1;
+      end
+      if (push) begin
+        write_pointer <= write_pointer + 5'd1;
+      end
+      if (push && !pop) begin
+        count <= count + 6'd1;
+      end else if (pop && !push) begin
+        count <= count - 6'd1;
+      end
+    end
+  end
+
+  // entry store, one gated group per entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && (write_pointer == 5'(i))),
+      .test_enable (scan_en),
+      .gclk        (entry_gclk[i])
+    );
+
+    logic [7:0]  tile_q;
+    logic [10:0] time_q;
+    logic        frame_q;
+    logic        dead_q;
+
+    always_ff @(posedge entry_gclk[i]) begin
+      tile_q  <= push_tile;
+      time_q  <= now;
+      frame_q <= push_frame;
+    end
+
+    assign entry_tile[i]  = tile_q;
+    assign entry_time[i]  = time_q;
+    assign entry_frame[i] = frame_q;
+    assign entry_dead[i]  = dead_q;
+
+    // an early close marks every entry of that tile, the live one included
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        dead_q <= 1'b0;
+      end else if (push && (write_pointer == 5'(i))) begin
+        dead_q <= 1'b0;
+      end else if ((mark_valid[0] && (mark_tile[0] == entry_tile[i])) ||
+                   (mark_valid[1] && (mark_tile[1] == entry_tile[i]))) begin
+        dead_q <= 1'b1;
+      end
+    end
+  end
+
+  // head copy, kept in flops so the deadline test starts from registers
+  assign next_read   = read_pointer + 5'd1;
+  assign load_pushed = push && ((count == 6'd0) || ((count == 6'd1) && pop));
+  assign load_next   = pop && (count > 6'd1);
+
+  always_ff @(posedge clk) begin
+    if (load_pushed) begin
+      head_tile  <= push_tile;
+      head_time  <= now;
+      head_frame <= push_frame;
+    end else if (load_next) begin
+      head_tile  <= entry_tile[next_read];
+      head_time  <= entry_time[next_read];
+      head_frame <= entry_frame[next_read];
+    end
+  end
+
+  assign head_dead = entry_dead[read_pointer];
+
+endmodule

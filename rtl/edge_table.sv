@@ -1,0 +1,267 @@
+module edge_table #(
+  parameter int BM_ENTRIES = 16
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+
+  input  logic                       frame_bit,
+
+  input  logic                       register_valid,
+  input  logic [1:0]                 register_edge,
+  input  logic [4:0]                 register_index,
+  input  logic                       register_side,
+  input  logic [4:0]                 register_row,
+  input  logic [9:0]                 register_low_time,
+  input  logic [1:0]                 register_stale,
+  input  logic                       link_valid,
+  input  logic [1:0]                 link_edge,
+  input  logic [4:0]                 link_index,
+  input  logic [4:0]                 link_row,
+  input  logic [1:0]                 close_valid,
+  input  logic [1:0][1:0]            close_edge,
+  input  logic [1:0][4:0]            close_index,
+  input  logic                       free_valid,
+  input  logic [1:0]                 free_edge,
+  input  logic [4:0]                 free_index,
+  input  logic                       stale_drop_valid,
+  input  logic [1:0]                 stale_drop_edge,
+  input  logic [4:0]                 stale_drop_index,
+
+  input  logic [2:0]                 query_edge_hot,
+  input  logic                       query_side_bit,
+  input  logic [5:0]                 query_band,
+  input  logic [5:0]                 query_band_below,
+  input  logic [9:0]                 query_time,
+  input  logic [10:0]                query_span,
+  input  logic [4:0]                 query_tile_row,
+  input  logic [4:0]                 query_vertical_row,
+  output logic [BM_ENTRIES-1:0]      match,
+  output logic [BM_ENTRIES-1:0]      match_low,
+  output logic                       tile_member,
+  output logic [4:0]                 tile_member_index,
+  output logic                       tile_partner_valid,
+  output logic [4:0]                 tile_partner_row,
+  output logic                       vertical_member,
+
+  input  logic [3:0]                 head_valid,
+  input  logic [3:0][7:0]            head_tile,
+  output logic [3:0]                 head_member,
+  output logic [3:0][4:0]            head_member_index,
+  output logic [3:0]                 head_registering,
+  output logic [3:0]                 head_partner_valid,
+  output logic [3:0][4:0]            head_partner_row,
+
+  output logic [2:0][BM_ENTRIES-1:0] entry_valid,
+  output logic [2:0][BM_ENTRIES-1:0] entry_closing,
+  output logic [2:0][BM_ENTRIES-1:0] entry_linked,
+  output logic [2:0][BM_ENTRIES-1:0][1:0] entry_stale,
+  output logic [1:0]                 live_frame
+);
+
+  logic [2:0][BM_ENTRIES-1:0]       side;
+  logic [2:0][BM_ENTRIES-1:0]       frame;
+  logic [2:0][BM_ENTRIES-1:0][4:0]  row;
+  logic [2:0][BM_ENTRIES-1:0][9:0]  low_time;
+  logic [2:0][BM_ENTRIES-1:0][4:0]  partner_row;
+
+  for (genvar e = 0; e < 3; e++) begin : g_edge
+    for (genvar k = 0; k < BM_ENTRIES; k++) begin : g_entry
+      logic take;
+      logic join_link;
+      logic close;
+      logic release_entry;
+      logic drop;
+      logic gclk;
+
+      assign take          = register_valid && (register_edge == 2'(e)) && (register_index == 5'(k));
+      assign join_link     = link_valid && (link_edge == 2'(e)) && (link_index == 5'(k));
+      assign close         = (close_valid[0] && (close_edge[0] == 2'(e)) && (close_index[0] == 5'(k))) ||
+                             (close_valid[1] && (close_edge[1] == 2'(e)) && (close_index[1] == 5'(k)));
+      assign release_entry = free_valid && (free_edge == 2'(e)) && (free_index == 5'(k));
+      assign drop          = stale_drop_valid && (stale_drop_edge == 2'(e)) && (stale_drop_index == 5'(k));
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (take || join_link || close || release_entry || drop),
+        .test_enable (scan_en),
+        .gclk        (gclk)
+      );
+
+      logic       valid_q;
+      logic       closing_q;
+      logic       linked_q;
+      logic [1:0] stale_q;
+      logic       side_q;
+      logic       frame_q;
+      logic [4:0] row_q;
+      logic [9:0] low_time_q;
+      logic [4:0] partner_row_q;
+
+      always_ff @(posedge gclk or negedge rst_n) begin
+        if (!rst_n) begin
+          valid_q   <= 1'b0;
+          closing_q <= 1'b0;
+          linked_q  <= 1'b0;
+          stale_q   <= 2'd0;
+        end else if (take) begin
+          valid_q   <= 1'b1;
+          closing_q <= 1'b0;
+          linked_q  <= 1'b0;
+          stale_q   <= register_stale;
+        end else begin
+          if (release_entry) begin
+            valid_q <= 1'b0;
+          end
+          if (close) begin
+            closing_q <= 1'b1;
+          end
+          if (join_link) begin
+            linked_q <= 1'b1;
+          end
+          if (drop) begin
+            stale_q <= stale_q - 2'd1;
+          end
+        end
+      end
+
+      always_ff @(posedge gclk) begin
+        if (take) begin
+          side_q     <= register_side;
+          frame_q    <= frame_bit;
+          row_q      <= register_row;
+          low_time_q <= register_low_time;
+        end
+        if (join_link) begin
+          partner_row_q <= link_row;
+        end
+      end
+
+      assign entry_valid[e][k]   = valid_q;
+      assign entry_closing[e][k] = closing_q;
+      assign entry_linked[e][k]  = linked_q;
+      assign entry_stale[e][k]   = stale_q;
+      assign side[e][k]          = side_q;
+      assign frame[e][k]         = frame_q;
+      assign row[e][k]           = row_q;
+      assign low_time[e][k]      = low_time_q;
+      assign partner_row[e][k]   = partner_row_q;
+    end
+  end
+
+  // hit lookup against the entries of the tile's edge
+  logic [BM_ENTRIES-1:0]      query_live;
+  logic [BM_ENTRIES-1:0]      query_linked;
+  logic [BM_ENTRIES-1:0]      query_side;
+  logic [BM_ENTRIES-1:0]      query_frame;
+  logic [BM_ENTRIES-1:0][4:0] query_row;
+  logic [BM_ENTRIES-1:0][9:0] query_low_time;
+  logic [BM_ENTRIES-1:0][4:0] query_partner_row;
+
+  always_comb begin
+    query_live        = '0;
+    query_linked      = '0;
+    query_side        = '0;
+    query_frame       = '0;
+    query_row         = '0;
+    query_low_time    = '0;
+    query_partner_row = '0;
+    for (int e = 0; e < 3; e++) begin
+      if (query_edge_hot[e]) begin
+        query_live        = query_live | (entry_valid[e] & ~entry_closing[e]);
+        query_linked      = query_linked | entry_linked[e];
+        query_side        = query_side | side[e];
+        query_frame       = query_frame | frame[e];
+        query_row         = query_row | row[e];
+        query_low_time    = query_low_time | low_time[e];
+        query_partner_row = query_partner_row | partner_row[e];
+      end
+    end
+  end
+
+  always_comb begin
+    match              = '0;
+    match_low          = '0;
+    tile_member        = 1'b0;
+    tile_member_index  = 5'd0;
+    tile_partner_valid = 1'b0;
+    tile_partner_row   = 5'd0;
+    vertical_member    = 1'b0;
+    for (int k = 0; k < BM_ENTRIES; k++) begin
+      logic near;
+      logic [9:0] distance;
+      logic own_side;
+      logic tile_hit;
+      own_side = (query_side[k] == query_side_bit);
+      near     = ({1'b0, query_row[k]} == query_band) || ({1'b0, query_row[k]} == query_band_below);
+      distance = query_time - query_low_time[k];
+      if (query_live[k] && !own_side && (query_frame[k] == frame_bit) && near && ({1'b0, distance} <= query_span)) begin
+        match[k] = 1'b1;
+      end
+      if ({1'b0, query_row[k]} == query_band_below) begin
+        match_low[k] = 1'b1;
+      end
+      tile_hit = query_live[k] && (own_side ? (query_row[k] == query_tile_row)
+                                            : (query_linked[k] && (query_partner_row[k] == query_tile_row)));
+      if (tile_hit) begin
+        tile_member        = 1'b1;
+        tile_member_index  = tile_member_index | 5'(k);
+        tile_partner_valid = tile_partner_valid | (own_side ? query_linked[k] : 1'b1);
+        tile_partner_row   = tile_partner_row | (own_side ? query_partner_row[k] : query_row[k]);
+      end
+      if (query_live[k] && (own_side ? (query_row[k] == query_vertical_row)
+                                     : (query_linked[k] && (query_partner_row[k] == query_vertical_row)))) begin
+        vertical_member = 1'b1;
+      end
+    end
+  end
+
+  // head lookups: a head in tile column 7 of stripe b sits on edge b, in column 0 on edge b-1
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic       right_column;
+      logic       left_column;
+      logic [1:0] edge_index;
+      logic       head_side;
+      head_member[b]        = 1'b0;
+      head_member_index[b]  = 5'd0;
+      head_registering[b]   = 1'b0;
+      head_partner_valid[b] = 1'b0;
+      head_partner_row[b]   = 5'd0;
+      right_column = head_valid[b] && (head_tile[b][2:0] == 3'd7) && (b < 3);
+      left_column  = head_valid[b] && (head_tile[b][2:0] == 3'd0) && (b > 0);
+      head_side    = !right_column;
+      edge_index   = right_column ? 2'(b) : 2'(b - 1);
+      for (int e = 0; e < 3; e++) begin
+        for (int k = 0; k < BM_ENTRIES; k++) begin
+          logic live;
+          logic own_side;
+          live     = entry_valid[e][k] && !entry_closing[e][k] && (right_column || left_column) &&
+                     (edge_index == 2'(e));
+          own_side = (side[e][k] == head_side);
+          if (live && (own_side ? (row[e][k] == head_tile[b][7:3])
+                                : (entry_linked[e][k] && (partner_row[e][k] == head_tile[b][7:3])))) begin
+            head_member[b]        = 1'b1;
+            head_member_index[b]  = head_member_index[b] | 5'(k);
+            head_registering[b]   = own_side;
+            head_partner_valid[b] = own_side ? entry_linked[e][k] : 1'b1;
+            head_partner_row[b]   = own_side ? partner_row[e][k] : row[e][k];
+          end
+        end
+      end
+    end
+  end
+
+  // entries still open per frame
+  always_comb begin
+    live_frame = 2'b00;
+    for (int e = 0; e < 3; e++) begin
+      for (int k = 0; k < BM_ENTRIES; k++) begin
+        if (entry_valid[e][k] && !entry_closing[e][k]) begin
+          live_frame[frame[e][k]] = 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1043 @@
+module hit_dispatch #(
+  parameter int BM_ENTRIES = 16
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  input  logic                fifo_valid,
+  input  logic [32:0]         fifo_word,
+  output logic                fifo_pop,
+
+  input  logic [9:0]          window,
+  input  logic [9:0]          t_join,
+
+  input  logic                sweep_active,
+  input  logic                readout_busy,
+  output logic                marker_accept,
+  output logic [13:0]         marker_frame,
+  output logic                frame_bit,
+  output logic                cluster_issued,
+  output logic                cluster_frame,
+  output logic [1:0]          open_frame_empty,
+
+  output logic                hits_inc,
+  output logic                split_inc,
+  output logic                queue_full_inc,
+  output logic                stale_full_inc,
+  output logic                marker_ign_inc,
+
+  input  logic [3:0]          cmd_ready,
+  output logic [3:0][1:0]     cmd_close_valid,
+  output logic [3:0][1:0][7:0] cmd_close_addr,
+  output logic [3:0][1:0]     cmd_close_member,
+  output logic [3:0][1:0][4:0] cmd_close_entry,
+  output logic [3:0]          cmd_hit_valid,
+  output logic                cmd_hit_open,
+  output logic [7:0]          cmd_hit_addr,
+  output logic [2:0]          cmd_hit_row_offset,
+  output logic [2:0]          cmd_hit_col_offset,
+  output logic [7:0]          cmd_hit_energy,
+  output logic [9:0]          cmd_hit_time,
+  output logic                cmd_hit_frame,
+  output logic                cmd_hit_member,
+
+  output logic                entry_register,
+  output logic [1:0]          entry_register_edge,
+  output logic [4:0]          entry_register_index,
+  output logic [4:0]          entry_register_row,
+  output logic                entry_register_frame,
+  output logic                entry_register_side,
+  output logic                entry_link,
+  output logic [1:0]          entry_link_edge,
+  output logic [4:0]          entry_link_index,
+  output logic [4:0]          entry_link_row,
+  output logic                direct_add,
+  output logic [1:0]          direct_edge,
+  output logic [4:0]          direct_index,
+  output logic [3:0]          direct_row_offset,
+  output logic [3:0]          direct_col_offset,
+  output logic [7:0]          direct_energy,
+  input  logic                entry_free,
+  input  logic [1:0]          entry_free_edge,
+  input  logic [4:0]          entry_free_index
+);
+
+
+  localparam int BM = BM_ENTRIES;
+
+  // time, frame and slot phase
+  logic        frame_q;
+  logic [10:0] now;
+  logic [9:0]  window_less_one;
+  logic        hit_slot;
+  logic        marker_guard;
+
+  // current word, decoded when it is taken from the FIFO
+  logic        cur_valid;
+  logic        cur_marker;
+  logic [13:0] cur_number;
+  logic [1:0]  cur_stripe;
+  logic [3:0]  cur_stripe_hot;
+  logic [4:0]  cur_tile_row;
+  logic [31:0] cur_tile_row_hot;
+  logic [2:0]  cur_tile_column;
+  logic [4:0]  cur_vertical_row;
+  logic [31:0] cur_vertical_row_hot;
+  logic [2:0]  cur_side_column;
+  logic        cur_side_valid;
+  logic [2:0]  cur_row_offset;
+  logic [2:0]  cur_vertical_row_offset;
+  logic [2:0]  cur_column_offset;
+  logic [2:0]  cur_side_column_offset;
+  logic [7:0]  cur_energy;
+  logic [9:0]  cur_time;
+  logic [9:0]  cur_low_time;
+  logic        cur_edge_hit;
+  logic [2:0]  cur_edge_hot;
+  logic [1:0]  cur_edge;
+  logic        cur_edge_side;
+  logic [5:0]  cur_band;
+  logic [1:0]  cur_band_offset;
+  logic [3:0]  cur_direct_column;
+
+  logic [31:0] word;
+  logic [6:0]  word_row;
+  logic [6:0]  word_column;
+  logic [1:0]  word_stripe;
+  logic [4:0]  word_local;
+  logic [4:0]  word_tile_row;
+  logic [2:0]  word_tile_column;
+  logic [1:0]  pixel_row;
+  logic [1:0]  pixel_column;
+  logic        word_up;
+  logic        word_left;
+  logic [7:0]  word_row_sum;
+
+  // tracker and queue state
+  logic [3:0][255:0]     open_bits;
+  logic [3:0][255:0]     frame_bits;
+  logic [3:0][31:0][1:0] stale_left;
+  logic [3:0][31:0][1:0] stale_right;
+  logic [3:0]            queue_empty;
+  logic [3:0]            queue_full;
+  logic [3:0][7:0]       queue_head_tile;
+  logic [3:0][10:0]      queue_head_time;
+  logic [3:0]            queue_head_frame;
+  logic [3:0]            queue_head_dead;
+
+  // edge table
+  logic [BM-1:0]         table_match;
+  logic [BM-1:0]         table_match_low;
+  logic                  table_tile_member;
+  logic [4:0]            table_tile_index;
+  logic                  table_tile_partner_valid;
+  logic [4:0]            table_tile_partner_row;
+  logic                  table_vertical_member;
+  logic [3:0]            table_head_member;
+  logic [3:0][4:0]       table_head_index;
+  logic [3:0]            table_head_registering;
+  logic [3:0]            table_head_partner_valid;
+  logic [3:0][4:0]       table_head_partner_row;
+  logic [2:0][BM-1:0]    entry_valid;
+  logic [2:0][BM-1:0]    entry_closing;
+  logic [2:0][BM-1:0]    entry_linked;
+  logic [2:0][BM-1:0][1:0] entry_stale;
+  logic [1:0]            entry_live_frame;
+
+  // lookup stage results
+  logic                  look_tile_live;
+  logic                  look_tile_old;
+  logic                  look_side_live;
+  logic                  look_vertical_live;
+  logic                  look_diagonal_live;
+  logic [1:0]            look_tile_stale;
+  logic [1:0]            look_vertical_stale;
+  logic [BM-1:0]         look_match;
+  logic [BM-1:0]         look_match_low;
+  logic                  look_tile_member;
+  logic [4:0]            look_tile_index;
+  logic                  look_tile_partner_valid;
+  logic [4:0]            look_tile_partner_row;
+  logic                  look_vertical_member;
+  logic [3:0][7:0]       look_head_tile;
+  logic [3:0]            look_head_frame;
+  logic [3:0]            look_head_dead;
+  logic [3:0]            look_head_due;
+  logic [3:0]            look_head_member;
+  logic [3:0][4:0]       look_head_index;
+  logic [3:0]            look_head_registering;
+  logic [3:0]            look_head_partner_valid;
+  logic [3:0][4:0]       look_head_partner_row;
+  logic                  look_select_valid;
+  logic [1:0]            look_select;
+  logic [1:0]            round_robin;
+
+  // write records of the previous decision, for bypass
+  logic                  head_write_valid;
+  logic [1:0]            head_write_builder;
+  logic [7:0]            head_write_tile;
+  logic                  head_write_close;
+  logic                  head_write_drop;
+  logic                  head_write_partner_valid;
+  logic [1:0]            head_write_partner_builder;
+  logic [7:0]            head_write_partner_tile;
+  logic                  hit_write_valid;
+  logic [1:0]            hit_write_builder;
+  logic                  hit_write_pop;
+  logic                  hit_write_tile_valid;
+  logic [7:0]            hit_write_tile;
+  logic                  hit_write_member_valid;
+  logic [7:0]            hit_write_member_tile;
+  logic [1:0]            hit_write_partner_valid;
+  logic [1:0][1:0]       hit_write_partner_builder;
+  logic [1:0][7:0]       hit_write_partner_tile;
+  logic                  hit_write_link_valid;
+  logic [1:0]            hit_write_link_edge;
+  logic [4:0]            hit_write_link_index;
+
+  // cluster accounting
+  logic [1:0][10:0]      open_count;
+  logic [1:0][3:0]       issue_pending;
+
+  // decision signals
+  logic        stall;
+  logic        run_word;
+  logic        run_hit;
+  logic        run_marker;
+  logic        run_head;
+  logic        take_word;
+
+  logic [7:0]  tile_addr;
+  logic [7:0]  side_addr;
+  logic [7:0]  vertical_addr;
+  logic [7:0]  diagonal_addr;
+  logic        tile_live;
+  logic        tile_old;
+  logic        side_live;
+  logic        vertical_live;
+  logic        diagonal_live;
+  logic [1:0]  tile_stale;
+  logic [1:0]  vertical_stale;
+  logic        frame_close;
+  logic        join_tile;
+  logic        join_side;
+  logic        join_vertical;
+  logic        join_diagonal;
+  logic        joined;
+  logic [BM-1:0] edge_valid;
+  logic [BM-1:0] edge_closing;
+  logic [BM-1:0] edge_linked;
+  logic [BM-1:0][1:0] edge_stale;
+  logic [BM-1:0] direct_candidates;
+  logic [BM-1:0] direct_pick;
+  logic [4:0]  direct_pick_index;
+  logic        direct;
+  logic        open;
+  logic [7:0]  record_addr;
+  logic [2:0]  record_row_offset;
+  logic [2:0]  record_column_offset;
+
+  logic [7:0]  evict_tile;
+  logic [1:0]  evict_edge;
+  logic        evict;
+  logic        evict_dead;
+  logic        evict_close;
+  logic        evict_drop;
+  logic        evict_entry_close;
+  logic        tile_entry_close;
+
+  logic [4:0]  member_row;
+  logic        member_already;
+  logic        edge_step;
+  logic [BM-1:0] closing_now;
+  logic [BM-1:0] link_candidates;
+  logic [BM-1:0] link_pick;
+  logic [4:0]  link_pick_index;
+  logic [BM-1:0] free_candidates;
+  logic [BM-1:0] free_pick;
+  logic [4:0]  free_pick_index;
+  logic [1:0]  member_stale;
+  logic [BM-1:0] registering_drop;
+  logic        registering_full;
+  logic        link_allowed;
+  logic        do_link;
+  logic        do_register;
+  logic        stale_refused;
+  logic        split;
+
+  logic [7:0]  head_tile;
+  logic        head_frame;
+  logic [1:0]  head_edge;
+  logic        head_suppress;
+  logic        head_close;
+  logic        head_drop;
+
+  logic [1:0]        partner_valid;
+  logic [1:0][1:0]   partner_builder;
+  logic [1:0][4:0]   partner_row;
+  logic [1:0]        partner_right;
+  logic [1:0][4:0]   partner_index;
+  logic [1:0]        issue_valid;
+  logic [1:0]        issue_frame;
+
+  // lowest set bit, one-hot and index
+  function automatic logic [BM-1:0] lowest(input logic [BM-1:0] candidates);
+    logic [BM-1:0] result;
+    logic          found;
+    result = '0;
+    found  = 1'b0;
+    for (int k = 0; k < BM; k++) begin
+      if (candidates[k] && !found) begin
+        result[k] = 1'b1;
+        found     = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [4:0] encode(input logic [BM-1:0] one_hot);
+    logic [4:0] index;
+    index = 5'd0;
+    for (int k = 0; k < BM; k++) begin
+      if (one_hot[k]) begin
+        index = index | 5'(k);
+      end
+    end
+    return index;
+  endfunction
+
+  assign frame_bit = frame_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now             <= 11'd0;
+      hit_slot        <= 1'b0;
+      window_less_one <= 10'd15;
+    end else begin
+      now             <= now + 11'd1;
+      hit_slot        <= !hit_slot;
+      window_less_one <= window - 10'd1;
+    end
+  end
+
+  // word decode
+  assign word             = fifo_word[31:0];
+  assign word_row         = word[31:25];
+  assign word_column      = word[24:18];
+  assign word_stripe      = word_column[6:5];
+  assign word_local       = word_column[4:0];
+  assign word_tile_row    = word_row[6:2];
+  assign word_tile_column = word_local[4:2];
+  assign pixel_row        = word_row[1:0];
+  assign pixel_column     = word_local[1:0];
+  assign word_up          = !pixel_row[1];
+  assign word_left        = !pixel_column[1];
+  assign word_row_sum     = {1'b0, word_row} + 8'd2;
+
+  assign take_word = hit_slot && fifo_valid && !sweep_active && (!cur_valid || run_word);
+  assign fifo_pop  = take_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_valid <= 1'b0;
+    end else if (take_word) begin
+      cur_valid <= 1'b1;
+    end else if (run_word) begin
+      cur_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_word) begin
+      cur_marker              <= fifo_word[32];
+      cur_number              <= word[31:18];
+      cur_stripe              <= word_stripe;
+      cur_stripe_hot          <= 4'b0001 << word_stripe;
+      cur_tile_row            <= word_tile_row;
+      cur_tile_row_hot        <= 32'd1 << word_tile_row;
+      cur_tile_column         <= word_tile_column;
+      cur_vertical_row        <= word_up ? word_tile_row - 5'd1 : word_tile_row + 5'd1;
+      cur_vertical_row_hot    <= (word_up ? (word_tile_row != 5'd0) : (word_tile_row != 5'd31)) ?
+                                 32'd1 << (word_up ? word_tile_row - 5'd1 : word_tile_row + 5'd1) : 32'd0;
+      cur_side_column         <= word_left ? word_tile_column - 3'd1 : word_tile_column + 3'd1;
+      cur_side_valid          <= word_left ? (word_tile_column != 3'd0) : (word_tile_column != 3'd7);
+      cur_row_offset          <= {1'b0, pixel_row} + 3'd2;
+      cur_vertical_row_offset <= word_up ? {1'b0, pixel_row} + 3'd6 : {1'b0, pixel_row} - 3'd2;
+      cur_column_offset       <= {1'b0, pixel_column} + 3'd2;
+      cur_side_column_offset  <= word_left ? {1'b0, pixel_column} + 3'd6 : {1'b0, pixel_column} - 3'd2;
+      cur_energy              <= word[7:0];
+      cur_time                <= word[17:8];
+      cur_low_time            <= word[17:8] - t_join;
+      cur_edge_hit            <= ((word_local >= 5'd30) && (word_stripe != 2'd3)) ||
+                                 ((word_local <= 5'd1) && (word_stripe != 2'd0));
+      cur_edge_hot            <= ((word_tile_column == 3'd7) && (word_stripe != 2'd3)) ? 3'b001 << word_stripe :
+                                 ((word_tile_column == 3'd0) && (word_stripe != 2'd0)) ? 3'b001 << (word_stripe - 2'd1) :
+                                 3'b000;
+      cur_edge                <= (word_tile_column == 3'd7) ? word_stripe : word_stripe - 2'd1;
+      cur_edge_side           <= (word_tile_column == 3'd0);
+      cur_band                <= word_row_sum[7:2];
+      cur_band_offset         <= word_row_sum[1:0];
+      cur_direct_column       <= (word_tile_column == 3'd0) ? 4'd6 + {3'd0, word_local[0]} : 4'd4 + {3'd0, word_local[0]};
+    end
+  end
+
+  // trackers and age queues, one per stripe
+  logic [3:0]            tracker_tile_valid;
+  logic [3:0]            tracker_head_valid;
+  logic [3:0][7:0]       tracker_head_addr;
+  logic [3:0]            tracker_head_close;
+  logic [3:0]            tracker_head_drop;
+  logic [3:0][1:0]       tracker_partner_valid;
+  logic [3:0]            queue_push;
+  logic [3:0]            queue_pop;
+  logic [3:0][1:0]       queue_mark_valid;
+  logic [3:0][1:0][7:0]  queue_mark_tile;
+
+  for (genvar b = 0; b < 4; b++) begin : g_stripe
+    stripe_tracker #(
+      .LEFT_EDGE  (b != 0),
+      .RIGHT_EDGE (b != 3)
+    ) u_tracker (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .frame_bit      (frame_q),
+      .tile_valid     (tracker_tile_valid[b]),
+      .tile_addr      (tile_addr),
+      .tile_open      (open),
+      .tile_close     (frame_close),
+      .head_valid     (tracker_head_valid[b]),
+      .head_addr      (tracker_head_addr[b]),
+      .head_close     (tracker_head_close[b]),
+      .head_drop      (tracker_head_drop[b]),
+      .partner_valid  (tracker_partner_valid[b]),
+      .partner_right  (partner_right),
+      .partner_row    (partner_row),
+      .open_bits      (open_bits[b]),
+      .frame_bits     (frame_bits[b]),
+      .stale_left     (stale_left[b]),
+      .stale_right    (stale_right[b])
+    );
+
+    age_queue u_queue (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .now        (now),
+      .push       (queue_push[b]),
+      .push_tile  (tile_addr),
+      .push_frame (frame_q),
+      .pop        (queue_pop[b]),
+      .mark_valid (queue_mark_valid[b]),
+      .mark_tile  (queue_mark_tile[b]),
+      .empty      (queue_empty[b]),
+      .full       (queue_full[b]),
+      .head_tile  (queue_head_tile[b]),
+      .head_time  (queue_head_time[b]),
+      .head_frame (queue_head_frame[b]),
+      .head_dead  (queue_head_dead[b])
+    );
+  end
+
+  // edge entries
+  logic [1:0]       table_close_valid;
+  logic [1:0][1:0]  table_close_edge;
+  logic [1:0][4:0]  table_close_index;
+  logic             table_drop_valid;
+  logic [1:0]       table_drop_edge;
+  logic [4:0]       table_drop_index;
+
+  edge_table #(
+    .BM_ENTRIES (BM)
+  ) u_table (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .frame_bit           (frame_q),
+    .register_valid      (run_hit && do_register),
+    .register_edge       (cur_edge),
+    .register_index      (free_pick_index),
+    .register_side       (cur_edge_side),
+    .register_row        (member_row),
+    .register_low_time   (cur_low_time),
+    .register_stale      (member_stale),
+    .link_valid          (run_hit && do_link),
+    .link_edge           (cur_edge),
+    .link_index          (link_pick_index),
+    .link_row            (member_row),
+    .close_valid         (table_close_valid),
+    .close_edge          (table_close_edge),
+    .close_index         (table_close_index),
+    .free_valid          (entry_free),
+    .free_edge           (entry_free_edge),
+    .free_index          (entry_free_index),
+    .stale_drop_valid    (table_drop_valid),
+    .stale_drop_edge     (table_drop_edge),
+    .stale_drop_index    (table_drop_index),
+    .query_edge_hot      (cur_edge_hot),
+    .query_side_bit      (cur_edge_side),
+    .query_band          (cur_band),
+    .query_band_below    (cur_band - 6'd1),
+    .query_time          (cur_time),
+    .query_span          ({t_join, 1'b0}),
+    .query_tile_row      (cur_tile_row),
+    .query_vertical_row  (cur_vertical_row),
+    .match               (table_match),
+    .match_low           (table_match_low),
+    .tile_member         (table_tile_member),
+    .tile_member_index   (table_tile_index),
+    .tile_partner_valid  (table_tile_partner_valid),
+    .tile_partner_row    (table_tile_partner_row),
+    .vertical_member     (table_vertical_member),
+    .head_valid          (~queue_empty),
+    .head_tile           (queue_head_tile),
+    .head_member         (table_head_member),
+    .head_member_index   (table_head_index),
+    .head_registering    (table_head_registering),
+    .head_partner_valid  (table_head_partner_valid),
+    .head_partner_row    (table_head_partner_row),
+    .entry_valid         (entry_valid),
+    .entry_closing       (entry_closing),
+    .entry_linked        (entry_linked),
+    .entry_stale         (entry_stale),
+    .live_frame          (entry_live_frame)
+  );
+
+  // lookup stage
+  logic [255:0] stripe_open;
+  logic [255:0] stripe_frame;
+  logic [7:0]   tile_row_open;
+  logic [7:0]   tile_row_frame;
+  logic [7:0]   vertical_row_open;
+  logic [7:0]   vertical_row_frame;
+  logic [31:0][1:0] edge_column_stale;
+  logic [3:0]   head_need;
+  logic [3:0]   head_due;
+  logic [1:0]   head_pick;
+
+  always_comb begin
+    stripe_open  = '0;
+    stripe_frame = '0;
+    for (int b = 0; b < 4; b++) begin
+      stripe_open  = stripe_open  | (open_bits[b]  & {256{cur_stripe_hot[b]}});
+      stripe_frame = stripe_frame | (frame_bits[b] & {256{cur_stripe_hot[b]}});
+    end
+    tile_row_open      = '0;
+    tile_row_frame     = '0;
+    vertical_row_open  = '0;
+    vertical_row_frame = '0;
+    for (int r = 0; r < 32; r++) begin
+      tile_row_open      = tile_row_open      | (stripe_open[8*r +: 8]  & {8{cur_tile_row_hot[r]}});
+      tile_row_frame     = tile_row_frame     | (stripe_frame[8*r +: 8] & {8{cur_tile_row_hot[r]}});
+      vertical_row_open  = vertical_row_open  | (stripe_open[8*r +: 8]  & {8{cur_vertical_row_hot[r]}});
+      vertical_row_frame = vertical_row_frame | (stripe_frame[8*r +: 8] & {8{cur_vertical_row_hot[r]}});
+    end
+    edge_column_stale = cur_edge_side ? stale_left[cur_stripe] : stale_right[cur_stripe];
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      head_due[b]  = ({1'b0, window_less_one} <= (now - queue_head_time[b]));
+      head_need[b] = !queue_empty[b] && (queue_head_dead[b] || head_due[b]);
+    end
+    head_pick = round_robin;
+    for (int i = 3; i >= 1; i--) begin
+      if (head_need[2'(round_robin + 2'(i))]) begin
+        head_pick = 2'(round_robin + 2'(i));
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      look_select_valid <= 1'b0;
+    end else begin
+      look_select_valid <= |head_need;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    look_tile_live          <= tile_row_open[cur_tile_column] && (tile_row_frame[cur_tile_column] == frame_q);
+    look_tile_old           <= tile_row_open[cur_tile_column] && (tile_row_frame[cur_tile_column] != frame_q);
+    look_side_live          <= cur_side_valid && tile_row_open[cur_side_column] &&
+                               (tile_row_frame[cur_side_column] == frame_q);
+    look_vertical_live      <= vertical_row_open[cur_tile_column] && (vertical_row_frame[cur_tile_column] == frame_q);
+    look_diagonal_live      <= cur_side_valid && vertical_row_open[cur_side_column] &&
+                               (vertical_row_frame[cur_side_column] == frame_q);
+    look_tile_stale         <= edge_column_stale[cur_tile_row];
+    look_vertical_stale     <= edge_column_stale[cur_vertical_row];
+    look_match              <= table_match;
+    look_match_low          <= table_match_low;
+    look_tile_member        <= table_tile_member;
+    look_tile_index         <= table_tile_index;
+    look_tile_partner_valid <= table_tile_partner_valid;
+    look_tile_partner_row   <= table_tile_partner_row;
+    look_vertical_member    <= table_vertical_member;
+    look_head_tile          <= queue_head_tile;
+    look_head_frame         <= queue_head_frame;
+    look_head_dead          <= queue_head_dead;
+    look_head_due           <= head_due;
+    look_head_member        <= table_head_member;
+    look_head_index         <= table_head_index;
+    look_head_registering   <= table_head_registering;
+    look_head_partner_valid <= table_head_partner_valid;
+    look_head_partner_row   <= table_head_partner_row;
+    look_select             <= head_pick;
+  end
+
+  // decision slots: words on odd cycles, age queue heads on even cycles
+  assign stall      = !(&cmd_ready) || issue_pending[0][3] || issue_pending[1][3];
+  assign run_word   = hit_slot && cur_valid && !stall;
+  assign run_hit    = run_word && !cur_marker;
+  assign run_marker = run_word && cur_marker;
+  assign run_head   = !hit_slot && look_select_valid && !head_suppress && !stall;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_robin <= 2'd3;
+    end else if (run_head) begin
+      round_robin <= look_select;
+    end
+  end
+
+  // neighbour states, corrected by the head decision of the cycle before
+  assign tile_addr     = {cur_tile_row, cur_tile_column};
+  assign side_addr     = {cur_tile_row, cur_side_column};
+  assign vertical_addr = {cur_vertical_row, cur_tile_column};
+  assign diagonal_addr = {cur_vertical_row, cur_side_column};
+
+  function automatic logic closed_before(input logic [7:0] addr);
+    logic head_hit;
+    logic partner_hit;
+    head_hit    = head_write_valid && head_write_close && (head_write_builder == cur_stripe) &&
+                  (head_write_tile == addr);
+    partner_hit = head_write_partner_valid && (head_write_partner_builder == cur_stripe) &&
+                  (head_write_partner_tile == addr);
+    return head_hit || partner_hit;
+  endfunction
+
+  function automatic logic dropped_before(input logic [7:0] addr);
+    return head_write_valid && head_write_drop && (head_write_builder == cur_stripe) && (head_write_tile == addr);
+  endfunction
+
+  function automatic logic partner_before(input logic [7:0] addr);
+    return head_write_partner_valid && (head_write_partner_builder == cur_stripe) &&
+           (head_write_partner_tile == addr);
+  endfunction
+
+  assign tile_live     = look_tile_live && !closed_before(tile_addr);
+  assign tile_old      = look_tile_old && !closed_before(tile_addr);
+  assign side_live     = look_side_live && !closed_before(side_addr);
+  assign vertical_live = look_vertical_live && !closed_before(vertical_addr);
+  assign diagonal_live = look_diagonal_live && !closed_before(diagonal_addr);
+  assign tile_stale     = look_tile_stale - {1'b0, dropped_before(tile_addr)} + {1'b0, partner_before(tile_addr)};
+  assign vertical_stale = look_vertical_stale - {1'b0, dropped_before(vertical_addr)};
+
+  // own tile, then H, V, D
+  assign frame_close   = tile_old;
+  assign join_tile     = tile_live;
+  assign join_side     = !tile_live && side_live;
+  assign join_vertical = !tile_live && !side_live && vertical_live;
+  assign join_diagonal = !tile_live && !side_live && !vertical_live && diagonal_live;
+  assign joined        = tile_live || side_live || vertical_live || diagonal_live;
+
+  always_comb begin
+    edge_valid   = '0;
+    edge_closing = '0;
+    edge_linked  = '0;
+    edge_stale   = '0;
+    for (int e = 0; e < 3; e++) begin
+      edge_valid   = edge_valid   | (entry_valid[e]   & {BM{cur_edge_hot[e]}});
+      edge_closing = edge_closing | (entry_closing[e] & {BM{cur_edge_hot[e]}});
+      edge_linked  = edge_linked  | (entry_linked[e]  & {BM{cur_edge_hot[e]}});
+      edge_stale   = edge_stale   | (entry_stale[e]   & {(2*BM){cur_edge_hot[e]}});
+    end
+  end
+
+  assign direct_candidates = look_match & edge_valid & ~edge_closing;
+  assign direct_pick       = lowest(direct_candidates);
+  assign direct_pick_index = encode(direct_pick);
+  assign direct            = !joined && cur_edge_hit && (|direct_candidates);
+  assign open              = !joined && !direct;
+
+  always_comb begin
+    if (join_side) begin
+      record_addr          = side_addr;
+      record_row_offset    = cur_row_offset;
+      record_column_offset = cur_side_column_offset;
+    end else if (join_vertical) begin
+      record_addr          = vertical_addr;
+      record_row_offset    = cur_vertical_row_offset;
+      record_column_offset = cur_column_offset;
+    end else if (join_diagonal) begin
+      record_addr          = diagonal_addr;
+      record_row_offset    = cur_vertical_row_offset;
+      record_column_offset = cur_side_column_offset;
+    end else begin
+      record_addr          = tile_addr;
+      record_row_offset    = cur_row_offset;
+      record_column_offset = cur_column_offset;
+    end
+  end
+
+  // full age queue: its head goes first
+  assign evict_tile        = look_head_tile[cur_stripe];
+  assign evict_edge        = (evict_tile[2:0] == 3'd7) ? cur_stripe : cur_stripe - 2'd1;
+  assign evict             = open && queue_full[cur_stripe];
+  assign evict_dead        = look_head_dead[cur_stripe] || partner_before(evict_tile) ||
+                             (frame_close && (evict_tile == tile_addr));
+  assign evict_close       = evict && !evict_dead;
+  assign evict_drop        = evict && evict_dead;
+  assign evict_entry_close = evict_close && look_head_member[cur_stripe];
+  assign tile_entry_close  = frame_close && look_tile_member;
+
+  // edge step
+  assign member_row     = join_vertical ? cur_vertical_row : cur_tile_row;
+  assign member_already = (join_tile && look_tile_member) || (join_vertical && look_vertical_member);
+  assign edge_step      = cur_edge_hit && (open || join_tile || join_vertical) && !member_already;
+
+  always_comb begin
+    closing_now      = '0;
+    registering_drop = '0;
+    for (int k = 0; k < BM; k++) begin
+      if (evict_entry_close && (evict_edge == cur_edge) && (look_head_index[cur_stripe] == 5'(k))) begin
+        closing_now[k] = 1'b1;
+      end
+      if (evict_drop && look_head_member[cur_stripe] && look_head_registering[cur_stripe] &&
+          (evict_edge == cur_edge) && (look_head_index[cur_stripe] == 5'(k))) begin
+        registering_drop[k] = 1'b1;
+      end
+    end
+  end
+
+  assign link_candidates = look_match & edge_valid & ~edge_closing & ~edge_linked & ~closing_now;
+  assign link_pick       = lowest(link_candidates);
+  assign link_pick_index = encode(link_pick);
+  assign free_candidates = ~edge_valid;
+  assign free_pick       = lowest(free_candidates);
+  assign free_pick_index = encode(free_pick);
+
+  always_comb begin
+    if (join_vertical) begin
+      member_stale = vertical_stale;
+    end else begin
+      member_stale = tile_stale + {1'b0, frame_close} - {1'b0, evict_drop && (evict_tile == tile_addr)};
+    end
+    registering_full = 1'b0;
+    for (int k = 0; k < BM; k++) begin
+      if (link_pick[k]) begin
+        registering_full = edge_stale[k][1] && !(registering_drop[k] && (edge_stale[k] == 2'd2));
+      end
+    end
+  end
+
+  assign link_allowed  = !member_stale[1] && !registering_full;
+  assign do_link       = edge_step && (|link_candidates) && link_allowed;
+  assign stale_refused = edge_step && (|link_candidates) && !link_allowed;
+  assign do_register   = edge_step && !(|link_candidates) && (|free_candidates);
+  assign split         = edge_step && !(|link_candidates) && !(|free_candidates);
+
+  // head decision, skipped when the word decision just before touched its tile or entry
+  assign head_tile  = look_head_tile[look_select];
+  assign head_frame = look_head_frame[look_select];
+  assign head_edge  = (head_tile[2:0] == 3'd7) ? look_select : look_select - 2'd1;
+
+  always_comb begin
+    head_suppress = 1'b0;
+    if (hit_write_valid && (hit_write_builder == look_select)) begin
+      if (hit_write_pop ||
+          (hit_write_tile_valid && (hit_write_tile == head_tile)) ||
+          (hit_write_member_valid && (hit_write_member_tile == head_tile))) begin
+        head_suppress = 1'b1;
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (hit_write_partner_valid[p] && (hit_write_partner_builder[p] == look_select) &&
+          (hit_write_partner_tile[p] == head_tile)) begin
+        head_suppress = 1'b1;
+      end
+    end
+    if (hit_write_link_valid && look_head_member[look_select] && (hit_write_link_edge == head_edge) &&
+        (hit_write_link_index == look_head_index[look_select])) begin
+      head_suppress = 1'b1;
+    end
+  end
+
+  assign head_drop  = run_head && look_head_dead[look_select];
+  assign head_close = run_head && !look_head_dead[look_select] && look_head_due[look_select];
+
+  // partners closed with their entry: slot 0 for the tile or head, slot 1 for the evicted head
+  always_comb begin
+    partner_valid   = 2'b00;
+    partner_builder = '0;
+    partner_row     = '0;
+    partner_right   = 2'b00;
+    partner_index   = '0;
+    if (run_hit) begin
+      partner_valid[0]   = tile_entry_close && look_tile_partner_valid;
+      partner_builder[0] = (cur_tile_column == 3'd7) ? cur_stripe + 2'd1 : cur_stripe - 2'd1;
+      partner_row[0]     = look_tile_partner_row;
+      partner_right[0]   = (cur_tile_column == 3'd0);
+      partner_index[0]   = look_tile_index;
+    end else begin
+      partner_valid[0]   = head_close && look_head_member[look_select] && look_head_partner_valid[look_select];
+      partner_builder[0] = (head_tile[2:0] == 3'd7) ? look_select + 2'd1 : look_select - 2'd1;
+      partner_row[0]     = look_head_partner_row[look_select];
+      partner_right[0]   = (head_tile[2:0] == 3'd0);
+      partner_index[0]   = look_head_index[look_select];
+    end
+    partner_valid[1]   = run_hit && evict_entry_close && look_head_partner_valid[cur_stripe];
+    partner_builder[1] = (evict_tile[2:0] == 3'd7) ? cur_stripe + 2'd1 : cur_stripe - 2'd1;
+    partner_row[1]     = look_head_partner_row[cur_stripe];
+    partner_right[1]   = (evict_tile[2:0] == 3'd0);
+    partner_index[1]   = look_head_index[cur_stripe];
+  end
+
+  // tracker, queue and table writes
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      tracker_tile_valid[b]    = run_hit && (cur_stripe == 2'(b));
+      tracker_head_valid[b]    = (run_hit && evict && (cur_stripe == 2'(b))) ||
+                                 (run_head && (look_select == 2'(b)));
+      tracker_head_addr[b]     = run_hit ? evict_tile : head_tile;
+      tracker_head_close[b]    = run_hit ? evict_close : head_close;
+      tracker_head_drop[b]     = run_hit ? evict_drop : head_drop;
+      queue_push[b]            = run_hit && open && (cur_stripe == 2'(b));
+      queue_pop[b]             = tracker_head_valid[b] && (tracker_head_close[b] || tracker_head_drop[b]);
+      for (int p = 0; p < 2; p++) begin
+        tracker_partner_valid[b][p] = partner_valid[p] && (partner_builder[p] == 2'(b));
+      end
+      // the own tile and the first partner never fall in one stripe, so they share a mark port
+      queue_mark_valid[b][0] = (run_hit && frame_close && (cur_stripe == 2'(b))) || tracker_partner_valid[b][0];
+      queue_mark_tile[b][0]  = tracker_partner_valid[b][0] ? {partner_row[0], partner_right[0] ? 3'd7 : 3'd0}
+                                                           : tile_addr;
+      queue_mark_valid[b][1] = tracker_partner_valid[b][1];
+      queue_mark_tile[b][1]  = {partner_row[1], partner_right[1] ? 3'd7 : 3'd0};
+    end
+    table_close_valid[0] = run_hit ? tile_entry_close : (head_close && look_head_member[look_select]);
+    table_close_edge[0]  = run_hit ? cur_edge : head_edge;
+    table_close_index[0] = run_hit ? look_tile_index : look_head_index[look_select];
+    table_close_valid[1] = run_hit && evict_entry_close;
+    table_close_edge[1]  = evict_edge;
+    table_close_index[1] = look_head_index[cur_stripe];
+    if (run_hit) begin
+      table_drop_valid = evict_drop && look_head_member[cur_stripe] && look_head_registering[cur_stripe];
+      table_drop_edge  = evict_edge;
+      table_drop_index = look_head_index[cur_stripe];
+    end else begin
+      table_drop_valid = head_drop && look_head_member[look_select] && look_head_registering[look_select];
+      table_drop_edge  = head_edge;
+      table_drop_index = look_head_index[look_select];
+    end
+  end
+
+  // write records for the next decision
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_write_valid         <= 1'b0;
+      head_write_partner_valid <= 1'b0;
+      hit_write_valid          <= 1'b0;
+      hit_write_partner_valid  <= 2'b00;
+      hit_write_link_valid     <= 1'b0;
+    end else begin
+      head_write_valid         <= run_head;
+      head_write_partner_valid <= run_head && partner_valid[0];
+      hit_write_valid          <= run_hit;
+      hit_write_partner_valid  <= run_hit ? partner_valid : 2'b00;
+      hit_write_link_valid     <= run_hit && do_link;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_write_builder         <= look_select;
+    head_write_tile            <= head_tile;
+    head_write_close           <= head_close;
+    head_write_drop            <= head_drop;
+    head_write_partner_builder <= partner_builder[0];
+    head_write_partner_tile    <= {partner_row[0], partner_right[0] ? 3'd7 : 3'd0};
+    hit_write_builder          <= cur_stripe;
+    hit_write_pop              <= evict;
+    hit_write_tile_valid       <= open || frame_close;
+    hit_write_tile             <= tile_addr;
+    hit_write_member_valid     <= do_link || do_register;
+    hit_write_member_tile      <= {member_row, cur_tile_column};
+    for (int p = 0; p < 2; p++) begin
+      hit_write_partner_builder[p] <= partner_builder[p];
+      hit_write_partner_tile[p]    <= {partner_row[p], partner_right[p] ? 3'd7 : 3'd0};
+    end
+    hit_write_link_edge        <= cur_edge;
+    hit_write_link_index       <= link_pick_index;
+  end
+
+  // frame markers
+  // after an accept, markers count as ignored until hist_engine shows readout_busy, which closes the
+  // gap before its pending flag is visible here
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_q        <= 1'b0;
+      marker_guard   <= 1'b0;
+      marker_accept  <= 1'b0;
+      marker_ign_inc <= 1'b0;
+    end else begin
+      marker_accept  <= run_marker && !readout_busy && !marker_guard;
+      marker_ign_inc <= run_marker && (readout_busy || marker_guard);
+      if (run_marker && !readout_busy && !marker_guard) begin
+        frame_q      <= !frame_q;
+        marker_guard <= 1'b1;
+      end else if (readout_busy) begin
+        marker_guard <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run_marker) begin
+      marker_frame <= cur_number;
+    end
+  end
+
+  // clusters owed to the histogram and records still open, per frame
+  always_comb begin
+    issue_valid[0] = (run_hit && frame_close) || head_close;
+    issue_frame[0] = run_hit ? !frame_q : head_frame;
+    issue_valid[1] = run_hit && evict_close;
+    issue_frame[1] = look_head_frame[cur_stripe];
+  end
+
+  logic [1:0][10:0] count_opened;
+  logic [1:0][10:0] count_closed;
+  logic [1:0][3:0]  count_issued;
+  logic [1:0]       count_drained;
+
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      count_opened[f] = {10'd0, run_hit && open && (frame_q == f[0])};
+      count_closed[f] = 11'd0;
+      count_issued[f] = 4'd0;
+      for (int i = 0; i < 2; i++) begin
+        if (issue_valid[i] && (issue_frame[i] == f[0])) begin
+          count_closed[f] = count_closed[f] + 11'd1 + {10'd0, partner_valid[i]};
+          count_issued[f] = count_issued[f] + 4'd1;
+        end
+      end
+    end
+    count_drained[0] = (issue_pending[0] != 4'd0);
+    count_drained[1] = (issue_pending[1] != 4'd0) && (issue_pending[0] == 4'd0);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_count       <= '0;
+      issue_pending    <= '0;
+      cluster_issued   <= 1'b0;
+      cluster_frame    <= 1'b0;
+      open_frame_empty <= 2'b11;
+    end else begin
+      for (int f = 0; f < 2; f++) begin
+        open_count[f]       <= open_count[f] + count_opened[f] - count_closed[f];
+        issue_pending[f]    <= issue_pending[f] + count_issued[f] - {3'd0, count_drained[f]};
+        open_frame_empty[f] <= (open_count[f] == 11'd0) && !entry_live_frame[f] && (issue_pending[f] == 4'd0);
+      end
+      cluster_issued <= (issue_pending[0] != 4'd0) || (issue_pending[1] != 4'd0);
+      cluster_frame  <= (issue_pending[0] == 4'd0);
+    end
+  end
+
+  // counter pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hits_inc       <= 1'b0;
+      split_inc      <= 1'b0;
+      queue_full_inc <= 1'b0;
+      stale_full_inc <= 1'b0;
+    end else begin
+      hits_inc       <= run_hit;
+      split_inc      <= run_hit && split;
+      queue_full_inc <= run_hit && evict_close;
+      stale_full_inc <= run_hit && stale_refused;
+    end
+  end
+
+  // builder commands
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmd_close_valid <= '0;
+      cmd_hit_valid   <= 4'd0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        cmd_close_valid[b][0] <= (run_hit && frame_close && (cur_stripe == 2'(b))) ||
+                                 (head_close && (look_select == 2'(b))) ||
+                                 tracker_partner_valid[b][0];
+        cmd_close_valid[b][1] <= (run_hit && evict_close && (cur_stripe == 2'(b))) ||
+                                 tracker_partner_valid[b][1];
+        cmd_hit_valid[b]      <= run_hit && !direct && (cur_stripe == 2'(b));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (tracker_partner_valid[b][0]) begin
+        cmd_close_addr[b][0]   <= {partner_row[0], partner_right[0] ? 3'd7 : 3'd0};
+        cmd_close_member[b][0] <= 1'b1;
+        cmd_close_entry[b][0]  <= partner_index[0];
+      end else if (run_hit) begin
+        cmd_close_addr[b][0]   <= tile_addr;
+        cmd_close_member[b][0] <= look_tile_member;
+        cmd_close_entry[b][0]  <= look_tile_index;
+      end else begin
+        cmd_close_addr[b][0]   <= head_tile;
+        cmd_close_member[b][0] <= look_head_member[look_select];
+        cmd_close_entry[b][0]  <= look_head_index[look_select];
+      end
+      if (tracker_partner_valid[b][1]) begin
+        cmd_close_addr[b][1]   <= {partner_row[1], partner_right[1] ? 3'd7 : 3'd0};
+        cmd_close_member[b][1] <= 1'b1;
+        cmd_close_entry[b][1]  <= partner_index[1];
+      end else begin
+        cmd_close_addr[b][1]   <= evict_tile;
+        cmd_close_member[b][1] <= look_head_member[cur_stripe];
+        cmd_close_entry[b][1]  <= look_head_index[cur_stripe];
+      end
+    end
+    cmd_hit_open       <= open;
+    cmd_hit_addr       <= record_addr;
+    cmd_hit_row_offset <= record_row_offset;
+    cmd_hit_col_offset <= record_column_offset;
+    cmd_hit_energy     <= cur_energy;
+    cmd_hit_time       <= cur_time;
+    cmd_hit_frame      <= frame_q;
+    cmd_hit_member     <= do_link || do_register;
+  end
+
+  // boundary merge commands
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_register <= 1'b0;
+      entry_link     <= 1'b0;
+      direct_add     <= 1'b0;
+    end else begin
+      entry_register <= run_hit && do_register;
+      entry_link     <= run_hit && do_link;
+      direct_add     <= run_hit && direct;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_register_edge  <= cur_edge;
+    entry_register_index <= free_pick_index;
+    entry_register_row   <= member_row;
+    entry_register_frame <= frame_q;
+    entry_register_side  <= cur_edge_side;
+    entry_link_edge      <= cur_edge;
+    entry_link_index     <= link_pick_index;
+    entry_link_row       <= member_row;
+    direct_edge          <= cur_edge;
+    direct_index         <= direct_pick_index;
+    direct_row_offset    <= (|(direct_pick & look_match_low)) ? {2'b10, cur_band_offset} : {2'b01, cur_band_offset};
+    direct_col_offset    <= cur_direct_column;
+    direct_energy        <= cur_energy;
+  end
+
+endmodule
