@@ -1,0 +1,46 @@
+# repair_tie_fanout gives every load its own tie cell, and every kit flop without a reset in the RTL is
+# such a load; once the loads are placed, groups of neighbouring loads share one tie cell instead
+proc share_tie_cells {master_name pin_name fanout} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master || [string match spare_* [$inst getName]]} continue
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    foreach term [$net getITerms] {
+      if {[$term getInst] ne $inst} {
+        lassign [[$term getInst] getLocation] x y
+        lappend loads [list [expr {$y / 20000}] $x $y $term]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set bands [dict create]
+  foreach load [lsort -integer -index 1 $loads] {
+    dict lappend bands [lindex $load 0] $load
+  }
+  set count 0
+  dict for {band members} $bands {
+    for {set first 0} {$first < [llength $members]} {incr first $fanout} {
+      set group [lrange $members $first [expr {$first + $fanout - 1}]]
+      set net [odb::dbNet_create $block ${master_name}_shared_$count]
+      set tie [odb::dbInst_create $block $master ${master_name}_shared_$count]
+      [$tie findITerm $pin_name] connect $net
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load band x y term
+        $term disconnect
+        $term connect $net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $tie setPlacementStatus PLACED
+      incr count
+    }
+  }
+  puts "$master_name: [llength $loads] loads share $count tie cells"
+}

@@ -1,0 +1,116 @@
+include = "signoff/gansu_roc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# pad cells' timing views
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones before the power grid, and chains are stitched after placement"
+
+# receive fifo and status counters
+# synthesis names a register after one of the nets it drives, so these are the netlist's names
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo.u_wr_pointer_sync.d", "u_core.u_fifo.rd_gray", "u_core.u_fifo.rd_bin"]
+reason = "Gray pointers of the receive fifo, through u_wr_pointer_sync and u_rd_pointer_sync (synthesis shares the top bit of each Gray pointer with its binary count)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.drop_gray", "u_core.error_gray"]
+reason = "Gray counters of dropped words and link errors, through u_rx_count_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_fifo.storage*"]
+reason = "fifo words are read only behind the synchronized write pointer"
+
+# spi register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regs.wr_toggle", "u_core.rd_toggle"]
+reason = "request toggles, through u_toggle_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.wr_addr", "u_core.u_regs.wr_data", "u_core.rd_addr"]
+reason = "words held from the toggle until the next transaction, taken behind the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.rd_data"]
+reason = "read data are held stable in the core domain until the next read request, and the spi domain samples them at the sixteenth spi_sck edge, after the 8-bit turnaround that gives the core domain time to answer"
+
+# modes and resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_mode"]
+reason = "an outside pin, through u_mbist.u_mode_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "asserts asynchronously and is released through u_core_reset and u_rx_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the pin is held inactive while the chains shift"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.rx_soft_n"]
+reason = "receive soft reset from the core domain, asserted asynchronously and released through u_rx_reset"
+
+# pins whose Liberty limits no cell meets
+[[timing.macro_pin]]
+name = ["u_pad_tx_*/pad", "u_pad_spi_miso/pad", "u_pad_scan_out_*/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad"]
+reason = "the output pads drive the board's 5 pF, inside their tables (to 15 pF) but above their Liberty limit of 2.1 pF"
+
+[[timing.macro_pin]]
+name = ["*.u_sram.u_macro/A_DOUT*"]
+reason = "the SRAM views give the A_DOUT limit in farads under a picofarad unit; the SDC sets the datasheet's 0.064 pF"
+
+# centres of the core supply pads' bond pads
+[power]
+sources.VDD = [["TopMetal2", 423.0, 2495.0], ["TopMetal2", 1250.0, 2495.0], ["TopMetal2", 475.0, 105.0],
+               ["TopMetal2", 1301.0, 105.0], ["TopMetal2", 3015.0, 1129.0]]
+sources.VSS = [["TopMetal2", 630.0, 2495.0], ["TopMetal2", 1456.0, 2495.0], ["TopMetal2", 681.0, 105.0],
+               ["TopMetal2", 1508.0, 105.0], ["TopMetal2", 3015.0, 1214.0]]
