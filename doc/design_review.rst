@@ -119,3 +119,12 @@ named by their testbench run.
      - medium
      - An IOVDD and IOVSS pair in the middle of the east row, 0.67 V by the estimate in the specification.
      - Estimate only, no simulation
+   * - DR-17
+     - A four-pixel line across an edge (local columns 29, 30 and 31 of one stripe and 0 of the next) arriving
+       from the far end, 32, 31, 30, 29. Pixels 31 and 30 go into the entry's direct sums, so pixel 29 finds no
+       record, opens its own without an edge step, and the line counts as two electrons with ``SPLIT`` unchanged.
+     - medium
+     - None in this design. Direct adds reach two columns from the edge, so a cluster wider than three columns on
+       one side can split uncounted. The design workload has clusters of at most two columns, and the
+       specification states the limit.
+     - ``model/gansu_model.py --self-test`` (wide crossing case)

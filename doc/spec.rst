@@ -191,6 +191,11 @@ Every hit word taken from the FIFO counts in ``HITS``. A marker that arrives whi
 is ignored and counted in ``MARKER_IGN``. Otherwise it toggles F, ``FRAME_OUT`` takes the value of ``FRAME_CUR``,
 and ``FRAME_CUR`` takes the marker's frame number.
 
+A cluster that reaches more than two columns into the far side of an edge can split without a count. Its
+far-side hits within two columns go into the entry's direct sums, and a hit three or more columns from the edge
+then finds no record of its own stripe to join and opens one that no edge step links. Clusters of the design
+workload are at most two columns wide, so they never meet this case.
+
 Closing
 -------
 
@@ -446,9 +451,13 @@ Clocks
      - 60 MHz
      - ``clk`` divided by two in ``out_framer``, generated on the ``tx_clk`` output port.
 
-The three input clocks are asynchronous to each other. Every crossing goes through ``sync_2ff``: Gray-coded FIFO
-pointers and rx counters, request and acknowledge toggles between ``spi_slave`` and ``reg_file``, and ``bist_mode``.
-Multi-bit words that cross (SPI address and data, read data) are held stable by their toggle handshake. ``clk`` is
+The three input clocks are asynchronous to each other. Control crossings go through ``sync_2ff``: the Gray-coded
+FIFO pointers and rx counters, the write and read request toggles from ``spi_slave`` to ``reg_file``, and
+``bist_mode``. Multi-bit words cross without a synchronizer of their own. FIFO words are read only behind the
+synchronized write pointer, and the SPI address and write data are held from their toggle to the next transaction.
+Read data return without a handshake, because ``spi_sck`` cannot clock a synchronizer. ``reg_file`` holds them from
+its answer, a few ``clk`` cycles after the read request at ``spi_sck`` edge 8, until the next read, and
+``spi_slave`` samples them at edge 16, eight ``spi_sck`` periods (320 ns) after the request. ``clk`` is
 one tree with ``clock_gate`` cells below it. The output registers of ``out_framer`` are clocked by ``clk`` on the
 edge at which the divider raises ``tx_clk``.
 
