@@ -26,23 +26,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "rx_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "spi_sck", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "spi_sck",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "gansu_roc_tb",
-    "files": ["tb/gansu_roc_tb.sv"],
+    "files": [
+      "tb/gansu_roc_tb.sv"
+    ],
     "inc": [],
-    "data": [],
-    "plusargs": ["+test=smoke"]
+    "data": [
+      "tests/cases/workload",
+      "tests/cases/latency",
+      "tests/cases/resets",
+      "tests/cases/bist",
+      "tests/cases/overflow",
+      "tests/cases/edges",
+      "tests/cases/clusters",
+      "tests/cases/frames"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=resets",
+      "+test=spi",
+      "+test=bist",
+      "+test=overflow",
+      "+test=edges",
+      "+test=clusters",
+      "+test=frames"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/gansu_model.py",
-  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/gansu_roc/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_hits_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/gansu_roc/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hits_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
