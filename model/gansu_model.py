@@ -207,6 +207,9 @@ class Entry:
 
     def add(self, row, column, energy):
         reference_row, reference_column = self.reference()
+        if self.energy + energy > RECORD_ENERGY_LIMIT:
+            self.energy = RECORD_ENERGY_LIMIT
+            return
         self.energy += energy
         self.row_sum += energy * (row - reference_row)
         self.column_sum += energy * (column - reference_column)

@@ -1,5 +1,6 @@
 module boundary_merge #(
-  parameter int BM_ENTRIES = 16
+  parameter int BM_ENTRIES  = 16,
+  parameter int MERGE_SLOTS = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -8,13 +9,6 @@ module boundary_merge #(
   input  logic             entry_register,
   input  logic [1:0]       entry_register_edge,
   input  logic [4:0]       entry_register_index,
-  input  logic [4:0]       entry_register_row,
-  input  logic             entry_register_frame,
-  input  logic             entry_register_side,
-  input  logic             entry_link,
-  input  logic [1:0]       entry_link_edge,
-  input  logic [4:0]       entry_link_index,
-  input  logic [4:0]       entry_link_row,
   input  logic             direct_add,
   input  logic [1:0]       direct_edge,
   input  logic [4:0]       direct_index,
@@ -24,6 +18,11 @@ module boundary_merge #(
   output logic             entry_free,
   output logic [1:0]       entry_free_edge,
   output logic [4:0]       entry_free_index,
+
+  output logic [1:0]       entry_lookup_edge,
+  output logic [4:0]       entry_lookup_index,
+  input  logic [4:0]       entry_lookup_row,
+  input  logic             entry_lookup_linked,
 
   input  logic [3:0]       record_valid,
   output logic [3:0]       record_ready,
@@ -45,56 +44,65 @@ module boundary_merge #(
   output logic [7:0]       cluster_ref_col
 );
 
-
   localparam int BM = BM_ENTRIES;
+  localparam int MS = MERGE_SLOTS;
 
-  // entry store
-  logic [2:0][BM-1:0]        frame;
-  logic [2:0][BM-1:0]        side;
-  logic [2:0][BM-1:0]        linked;
-  logic [2:0][BM-1:0]        arrived;
-  logic [2:0][BM-1:0][4:0]   row;
-  logic [2:0][BM-1:0][1:0]   link_shift;
-  logic [2:0][BM-1:0][11:0]  energy;
-  logic [2:0][BM-1:0][15:0]  row_sum;
-  logic [2:0][BM-1:0][15:0]  col_sum;
+  // direct sums per entry
+  logic [2:0][BM-1:0]       direct_valid;
+  logic [2:0][BM-1:0][9:0]  direct_energy_q;
+  logic [2:0][BM-1:0][13:0] direct_row_q;
+  logic [2:0][BM-1:0][12:0] direct_col_q;
 
-  // select stage: a direct hit first, then the builders in turn
+  // select stage
   logic [1:0]  round_robin;
-  logic [3:0]  grant;
   logic [1:0]  granted;
   logic        take_record;
   logic        select_valid;
   logic        select_direct;
   logic        select_member;
   logic [1:0]  select_builder;
-  logic [1:0]  select_edge;
-  logic [4:0]  select_index;
   logic [7:0]  select_addr;
   logic        select_frame;
-  logic        select_right;
-  logic [11:0] select_energy;
-  logic [15:0] select_row_sum;
-  logic [15:0] select_col_sum;
+  logic [1:0]  select_edge;
+  logic [4:0]  select_index;
+  logic [9:0]  select_energy;
+  logic [13:0] select_row_sum;
+  logic [12:0] select_col_sum;
+
+  // merge slots
+  logic [MS-1:0]       slot_valid;
+  logic [MS-1:0][6:0]  slot_key;
+  logic [MS-1:0][11:0] slot_energy;
+  logic [MS-1:0][15:0] slot_row_sum;
+  logic [MS-1:0][15:0] slot_col_sum;
 
   // update stage
-  logic        update_entry;
-  logic [11:0] entry_energy;
-  logic [15:0] entry_row_sum;
-  logic [15:0] entry_col_sum;
-  logic [4:0]  entry_row;
-  logic        entry_frame;
-  logic        entry_side;
-  logic        entry_linked;
-  logic        entry_arrived;
-  logic [1:0]  entry_link_shift;
-  logic [1:0]  member_shift;
+  logic        stored_valid;
+  logic [9:0]  stored_energy;
+  logic [13:0] stored_row;
+  logic [12:0] stored_col;
+  logic [10:0] direct_energy_sum;
+  logic [9:0]  direct_energy_next;
+  logic [13:0] direct_row_next;
+  logic [12:0] direct_col_next;
+  logic        direct_write;
+  logic [11:0] full_energy;
+  logic [15:0] full_row_sum;
+  logic [15:0] full_col_sum;
+  logic [1:0]  row_step;
   logic [15:0] member_row_sum;
   logic [15:0] member_col_sum;
-  logic [11:0] new_energy;
-  logic [15:0] new_row_sum;
-  logic [15:0] new_col_sum;
-  logic        complete;
+  logic [MS-1:0] slot_hit;
+  logic [MS-1:0] slot_free_pick;
+  logic        slot_found;
+  logic [11:0] partial_energy;
+  logic [15:0] partial_row_sum;
+  logic [15:0] partial_col_sum;
+  logic [11:0] merged_energy;
+  logic [15:0] merged_row_sum;
+  logic [15:0] merged_col_sum;
+  logic        member_update;
+  logic        allocate;
   logic        emit;
 
   // output buffer
@@ -116,6 +124,7 @@ module boundary_merge #(
   logic [7:0]       emit_ref_row;
   logic [7:0]       emit_ref_col;
 
+  // a direct hit goes first, then the builders in turn
   always_comb begin
     granted = round_robin;
     for (int i = 3; i >= 1; i--) begin
@@ -123,11 +132,9 @@ module boundary_merge #(
         granted = 2'(round_robin + 2'(i));
       end
     end
-    take_record = !direct_add && (|record_valid) && (out_credit != 2'd0);
-    grant       = take_record ? (4'b0001 << granted) : 4'b0000;
+    take_record  = !direct_add && (|record_valid) && (out_credit != 2'd0);
+    record_ready = take_record ? (4'b0001 << granted) : 4'b0000;
   end
-
-  assign record_ready = grant;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -147,161 +154,215 @@ module boundary_merge #(
     select_builder <= granted;
     select_addr    <= record_addr[granted];
     select_frame   <= record_frame[granted];
-    select_right   <= (record_addr[granted][2:0] == 3'd0);
     if (direct_add) begin
       select_edge    <= direct_edge;
       select_index   <= direct_index;
-      select_energy  <= {4'd0, direct_energy};
-      select_row_sum <= {4'd0, {4'd0, direct_energy} * {8'd0, direct_row_offset}};
-      select_col_sum <= {4'd0, {4'd0, direct_energy} * {8'd0, direct_col_offset}};
+      select_energy  <= {2'd0, direct_energy};
+      select_row_sum <= {2'd0, 12'(direct_energy) * 12'(direct_row_offset)};
+      select_col_sum <= {1'b0, 12'(direct_energy) * 12'(direct_col_offset)};
     end else begin
       select_edge    <= (record_addr[granted][2:0] == 3'd7) ? granted : granted - 2'd1;
       select_index   <= record_entry[granted];
-      select_energy  <= {2'd0, record_energy[granted]};
-      select_row_sum <= {3'd0, record_row_sum[granted]};
-      select_col_sum <= {3'd0, record_col_sum[granted]};
+      select_energy  <= record_energy[granted];
+      select_row_sum <= {1'b0, record_row_sum[granted]};
+      select_col_sum <= record_col_sum[granted];
     end
   end
 
-  // read the entry, add, write back or emit
-  assign update_entry = select_valid && (select_direct || select_member);
+  assign entry_lookup_edge  = select_edge;
+  assign entry_lookup_index = select_index;
 
+  // direct sums of the selected entry
   always_comb begin
-    entry_energy     = '0;
-    entry_row_sum    = '0;
-    entry_col_sum    = '0;
-    entry_row        = '0;
-    entry_frame      = 1'b0;
-    entry_side       = 1'b0;
-    entry_linked     = 1'b0;
-    entry_arrived    = 1'b0;
-    entry_link_shift = '0;
+    stored_valid  = 1'b0;
+    stored_energy = '0;
+    stored_row    = '0;
+    stored_col    = '0;
     for (int e = 0; e < 3; e++) begin
-      for (int k = 0; k < BM; k++) begin
-        if ((select_edge == 2'(e)) && (select_index == 5'(k))) begin
-          entry_energy     = energy[e][k];
-          entry_row_sum    = row_sum[e][k];
-          entry_col_sum    = col_sum[e][k];
-          entry_row        = row[e][k];
-          entry_frame      = frame[e][k];
-          entry_side       = side[e][k];
-          entry_linked     = linked[e][k];
-          entry_arrived    = arrived[e][k];
-          entry_link_shift = link_shift[e][k];
-        end
+      if (select_edge == 2'(e)) begin
+        stored_valid  = direct_valid[e][select_index[$clog2(BM)-1:0]];
+        stored_energy = direct_energy_q[e][select_index[$clog2(BM)-1:0]];
+        stored_row    = direct_row_q[e][select_index[$clog2(BM)-1:0]];
+        stored_col    = direct_col_q[e][select_index[$clog2(BM)-1:0]];
       end
     end
-  end
-
-  // a member record moves to the merged reference: rows by 4 per tile row, the right side by 4 columns
-  always_comb begin
-    member_shift   = (select_right == entry_side) ? 2'd1 : entry_link_shift;
-    member_row_sum = select_row_sum;
-    member_col_sum = select_col_sum;
-    if (!select_direct) begin
-      member_row_sum = select_row_sum + (member_shift[1] ? {1'b0, select_energy, 3'b000} :
-                                         member_shift[0] ? {2'b00, select_energy, 2'b00} : 16'd0);
-      member_col_sum = select_col_sum + (select_right ? {2'b00, select_energy, 2'b00} : 16'd0);
+    if (!stored_valid) begin
+      stored_energy = '0;
+      stored_row    = '0;
+      stored_col    = '0;
     end
-    new_energy  = entry_energy + select_energy;
-    new_row_sum = entry_row_sum + member_row_sum;
-    new_col_sum = entry_col_sum + member_col_sum;
-    complete    = !select_direct && (!entry_linked || entry_arrived);
   end
 
-  assign emit = select_valid && !select_direct && (!select_member || complete);
+  // direct add with the record rule for saturation
+  always_comb begin
+    direct_energy_sum  = {1'b0, stored_energy} + {1'b0, select_energy};
+    direct_energy_next = stored_energy;
+    direct_row_next    = stored_row;
+    direct_col_next    = stored_col;
+    if (direct_energy_sum > 11'd1023) begin
+      direct_energy_next = 10'd1023;
+    end else begin
+      direct_energy_next = direct_energy_sum[9:0];
+      direct_row_next    = stored_row + select_row_sum;
+      direct_col_next    = stored_col + select_col_sum;
+    end
+  end
+
+  assign direct_write = select_valid && select_direct;
 
   for (genvar e = 0; e < 3; e++) begin : g_edge
     for (genvar k = 0; k < BM; k++) begin : g_entry
       logic take;
-      logic join_link;
       logic update;
       logic gclk;
 
-      assign take      = entry_register && (entry_register_edge == 2'(e)) && (entry_register_index == 5'(k));
-      assign join_link = entry_link && (entry_link_edge == 2'(e)) && (entry_link_index == 5'(k));
-      assign update    = update_entry && (select_edge == 2'(e)) && (select_index == 5'(k));
+      assign take   = entry_register && (entry_register_edge == 2'(e)) && (entry_register_index == 5'(k));
+      assign update = direct_write && (select_edge == 2'(e)) && (select_index == 5'(k));
+
+      logic        valid_q;
+      logic [9:0]  energy_q;
+      logic [13:0] row_q;
+      logic [12:0] col_q;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          valid_q <= 1'b0;
+        end else if (take) begin
+          valid_q <= 1'b0;
+        end else if (update) begin
+          valid_q <= 1'b1;
+        end
+      end
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (take || join_link || update),
+        .enable      (update),
         .test_enable (scan_en),
         .gclk        (gclk)
       );
 
-      logic        linked_q;
-      logic        arrived_q;
-      logic        frame_q;
-      logic        side_q;
-      logic [4:0]  row_q;
-      logic [1:0]  link_shift_q;
-      logic [11:0] energy_q;
-      logic [15:0] row_sum_q;
-      logic [15:0] col_sum_q;
-
-      always_ff @(posedge gclk or negedge rst_n) begin
-        if (!rst_n) begin
-          linked_q  <= 1'b0;
-          arrived_q <= 1'b0;
-        end else if (take) begin
-          linked_q  <= 1'b0;
-          arrived_q <= 1'b0;
-        end else begin
-          if (join_link) begin
-            linked_q <= 1'b1;
-          end
-          if (update && !select_direct) begin
-            arrived_q <= 1'b1;
-          end
-        end
-      end
-
       always_ff @(posedge gclk) begin
-        if (take) begin
-          frame_q   <= entry_register_frame;
-          side_q    <= entry_register_side;
-          row_q     <= entry_register_row;
-          energy_q  <= 12'd0;
-          row_sum_q <= 16'd0;
-          col_sum_q <= 16'd0;
-        end else if (update) begin
-          energy_q  <= new_energy;
-          row_sum_q <= new_row_sum;
-          col_sum_q <= new_col_sum;
-        end
-        if (join_link) begin
-          link_shift_q <= 2'(entry_link_row - row_q + 5'd1);
-        end
+        energy_q <= direct_energy_next;
+        row_q    <= direct_row_next;
+        col_q    <= direct_col_next;
       end
 
-      assign linked[e][k]     = linked_q;
-      assign arrived[e][k]    = arrived_q;
-      assign frame[e][k]      = frame_q;
-      assign side[e][k]       = side_q;
-      assign row[e][k]        = row_q;
-      assign link_shift[e][k] = link_shift_q;
-      assign energy[e][k]     = energy_q;
-      assign row_sum[e][k]    = row_sum_q;
-      assign col_sum[e][k]    = col_sum_q;
+      assign direct_valid[e][k]    = valid_q;
+      assign direct_energy_q[e][k] = energy_q;
+      assign direct_row_q[e][k]    = row_q;
+      assign direct_col_q[e][k]    = col_q;
     end
+  end
+
+  assign full_energy  = {2'd0, stored_energy};
+  assign full_row_sum = {2'd0, stored_row};
+  assign full_col_sum = {3'd0, stored_col};
+
+  // a member moves to the merged reference: 4 rows per tile row, the right side by 4 columns
+  assign row_step = 2'(select_addr[7:3] - entry_lookup_row + 5'd1);
+
+  always_comb begin
+    member_row_sum = {2'd0, select_row_sum};
+    if (row_step[1]) begin
+      member_row_sum = {2'd0, select_row_sum} + {3'd0, select_energy, 3'b000};
+    end else if (row_step[0]) begin
+      member_row_sum = {2'd0, select_row_sum} + {4'd0, select_energy, 2'b00};
+    end
+    member_col_sum = {3'd0, select_col_sum};
+    if (select_addr[2:0] == 3'd0) begin
+      member_col_sum = {3'd0, select_col_sum} + {4'd0, select_energy, 2'b00};
+    end
+  end
+
+  // slot of the entry, or the lowest free one. A free slot always exists, because hit_dispatch holds its
+  // decisions while the linked entries it has closed could fill the pool.
+  always_comb begin
+    slot_found     = 1'b0;
+    slot_hit       = '0;
+    slot_free_pick = '0;
+    for (int i = 0; i < MS; i++) begin
+      slot_hit[i] = slot_valid[i] && (slot_key[i] == {select_edge, select_index});
+    end
+    slot_found = |slot_hit;
+    for (int i = MS - 1; i >= 0; i--) begin
+      if (!slot_valid[i]) begin
+        slot_free_pick    = '0;
+        slot_free_pick[i] = 1'b1;
+      end
+    end
+    partial_energy  = full_energy;
+    partial_row_sum = full_row_sum;
+    partial_col_sum = full_col_sum;
+    for (int i = 0; i < MS; i++) begin
+      if (slot_hit[i]) begin
+        partial_energy  = slot_energy[i];
+        partial_row_sum = slot_row_sum[i];
+        partial_col_sum = slot_col_sum[i];
+      end
+    end
+    merged_energy  = partial_energy + {2'd0, select_energy};
+    merged_row_sum = partial_row_sum + member_row_sum;
+    merged_col_sum = partial_col_sum + member_col_sum;
+  end
+
+  assign member_update = select_valid && !select_direct && select_member;
+  assign allocate      = member_update && entry_lookup_linked && !slot_found;
+  assign emit          = select_valid && !select_direct && !allocate;
+
+  for (genvar i = 0; i < MS; i++) begin : g_slot
+    logic        gclk;
+    logic        valid_q;
+    logic [6:0]  key_q;
+    logic [11:0] energy_q;
+    logic [15:0] row_sum_q;
+    logic [15:0] col_sum_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else if (allocate && slot_free_pick[i]) begin
+        valid_q <= 1'b1;
+      end else if (member_update && slot_hit[i]) begin
+        valid_q <= 1'b0;
+      end
+    end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (allocate && slot_free_pick[i]),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      key_q     <= {select_edge, select_index};
+      energy_q  <= merged_energy;
+      row_sum_q <= merged_row_sum;
+      col_sum_q <= merged_col_sum;
+    end
+
+    assign slot_valid[i]   = valid_q;
+    assign slot_key[i]     = key_q;
+    assign slot_energy[i]  = energy_q;
+    assign slot_row_sum[i] = row_sum_q;
+    assign slot_col_sum[i] = col_sum_q;
   end
 
   always_comb begin
     if (select_member) begin
-      emit_frame   = entry_frame;
-      emit_energy  = new_energy;
-      emit_row_sum = new_row_sum;
-      emit_col_sum = new_col_sum;
-      emit_ref_row = {1'b0, entry_row, 2'b00} - 8'd6;
+      emit_energy  = merged_energy;
+      emit_row_sum = merged_row_sum;
+      emit_col_sum = merged_col_sum;
+      emit_ref_row = {1'b0, entry_lookup_row, 2'b00} - 8'd6;
       emit_ref_col = {1'b0, select_edge, 5'd26};
     end else begin
-      emit_frame   = select_frame;
-      emit_energy  = select_energy;
-      emit_row_sum = select_row_sum;
-      emit_col_sum = select_col_sum;
+      emit_energy  = {2'd0, select_energy};
+      emit_row_sum = {2'd0, select_row_sum};
+      emit_col_sum = {3'd0, select_col_sum};
       emit_ref_row = {1'b0, select_addr[7:3], 2'b00} - 8'd2;
       emit_ref_col = {1'b0, select_builder, select_addr[2:0], 2'b00} - 8'd2;
     end
+    emit_frame = select_frame;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -335,8 +396,7 @@ module boundary_merge #(
       out_tail   <= 1'b0;
     end else begin
       out_count  <= out_count + {1'b0, emit} - {1'b0, out_read};
-      out_credit <= out_credit - {1'b0, take_record} + {1'b0, out_read} +
-                    {1'b0, select_valid && !select_direct && !emit};
+      out_credit <= out_credit - {1'b0, take_record} + {1'b0, out_read} + {1'b0, allocate};
       if (emit) begin
         out_tail <= !out_tail;
       end

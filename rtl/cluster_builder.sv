@@ -3,10 +3,10 @@ module cluster_builder (
   input  logic            rst_n,
   input  logic            scan_en,
 
-  input  logic [1:0]      cmd_close_valid,
-  input  logic [1:0][7:0] cmd_close_addr,
-  input  logic [1:0]      cmd_close_member,
-  input  logic [1:0][4:0] cmd_close_entry,
+  input  logic [2:0]      cmd_close_valid,
+  input  logic [2:0][7:0] cmd_close_addr,
+  input  logic [2:0]      cmd_close_member,
+  input  logic [2:0][4:0] cmd_close_entry,
   input  logic            cmd_hit_valid,
   input  logic            cmd_hit_open,
   input  logic [7:0]      cmd_hit_addr,
@@ -51,10 +51,10 @@ module cluster_builder (
   logic        enqueue;
   logic        dequeue;
   logic [DEPTH-1:0]           gclk;
-  logic [DEPTH-1:0][1:0]      queue_close_valid;
-  logic [DEPTH-1:0][1:0][7:0] queue_close_addr;
-  logic [DEPTH-1:0][1:0]      queue_close_member;
-  logic [DEPTH-1:0][1:0][4:0] queue_close_entry;
+  logic [DEPTH-1:0][2:0]      queue_close_valid;
+  logic [DEPTH-1:0][2:0][7:0] queue_close_addr;
+  logic [DEPTH-1:0][2:0]      queue_close_member;
+  logic [DEPTH-1:0][2:0][4:0] queue_close_entry;
   logic [DEPTH-1:0]           queue_hit_valid;
   logic [DEPTH-1:0]           queue_hit_open;
   logic [DEPTH-1:0][7:0]      queue_hit_addr;
@@ -66,14 +66,14 @@ module cluster_builder (
   logic [DEPTH-1:0]           queue_hit_member;
 
   // head command progress: closes done, then the hit
-  logic [1:0]  done_close;
-  logic        pending_close0;
-  logic        pending_close1;
+  logic [2:0]  done_close;
+  logic [2:0]  pending_close;
+  logic        pending_last;
   logic        pending_hit;
   logic        write_due;
   logic        issue_close;
   logic        issue_hit;
-  logic        issue_slot;
+  logic [1:0]  issue_slot;
   logic [7:0]  issue_addr;
   logic        issue_member;
   logic [4:0]  issue_entry;
@@ -154,10 +154,10 @@ module cluster_builder (
       .gclk        (gclk[i])
     );
 
-    logic [1:0]      close_valid_q;
-    logic [1:0][7:0] close_addr_q;
-    logic [1:0]      close_member_q;
-    logic [1:0][4:0] close_entry_q;
+    logic [2:0]      close_valid_q;
+    logic [2:0][7:0] close_addr_q;
+    logic [2:0]      close_member_q;
+    logic [2:0][4:0] close_entry_q;
     logic            hit_valid_q;
     logic            hit_open_q;
     logic [7:0]      hit_addr_q;
@@ -199,15 +199,15 @@ module cluster_builder (
     assign queue_hit_member[i]     = hit_member_q;
   end
 
-  // issue: one SRAM access a cycle, a join's write three cycles after its read
-  assign pending_close0 = (count != 3'd0) && queue_close_valid[read_pointer][0] && !done_close[0];
-  assign pending_close1 = (count != 3'd0) && queue_close_valid[read_pointer][1] && !done_close[1];
-  assign pending_hit    = (count != 3'd0) && queue_hit_valid[read_pointer];
-  assign write_due      = stage3_valid;
-  assign issue_close    = !write_due && (pending_close0 || pending_close1) && (out_credit != 3'd0);
-  assign issue_hit      = !write_due && !pending_close0 && !pending_close1 && pending_hit;
-  assign issue_slot     = !pending_close0;
-  assign dequeue        = issue_hit || (issue_close && !(pending_close0 && pending_close1) && !pending_hit);
+  // issue: one SRAM access a cycle, closes in slot order, a join's write three cycles after its read
+  assign pending_close = (count != 3'd0) ? (queue_close_valid[read_pointer] & ~done_close) : 3'b000;
+  assign pending_hit   = (count != 3'd0) && queue_hit_valid[read_pointer];
+  assign pending_last  = (pending_close == 3'b001) || (pending_close == 3'b010) || (pending_close == 3'b100);
+  assign write_due     = stage3_valid;
+  assign issue_close   = !write_due && (|pending_close) && (out_credit != 3'd0);
+  assign issue_hit     = !write_due && !(|pending_close) && pending_hit;
+  assign issue_slot    = pending_close[0] ? 2'd0 : pending_close[1] ? 2'd1 : 2'd2;
+  assign dequeue       = issue_hit || (issue_close && pending_last && !pending_hit);
 
   assign issue_addr   = issue_close ? queue_close_addr[read_pointer][issue_slot] : queue_hit_addr[read_pointer];
   assign issue_member = queue_close_member[read_pointer][issue_slot];
@@ -215,9 +215,9 @@ module cluster_builder (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      done_close <= 2'b00;
+      done_close <= 3'b000;
     end else if (dequeue) begin
-      done_close <= 2'b00;
+      done_close <= 3'b000;
     end else if (issue_close) begin
       done_close[issue_slot] <= 1'b1;
     end

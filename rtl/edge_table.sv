@@ -18,17 +18,18 @@ module edge_table #(
   input  logic [1:0]                 link_edge,
   input  logic [4:0]                 link_index,
   input  logic [4:0]                 link_row,
-  input  logic [1:0]                 close_valid,
-  input  logic [1:0][1:0]            close_edge,
-  input  logic [1:0][4:0]            close_index,
+  input  logic [3:0]                 close_valid,
+  input  logic [3:0][1:0]            close_edge,
+  input  logic [3:0][4:0]            close_index,
   input  logic                       free_valid,
   input  logic [1:0]                 free_edge,
   input  logic [4:0]                 free_index,
-  input  logic                       stale_drop_valid,
-  input  logic [1:0]                 stale_drop_edge,
-  input  logic [4:0]                 stale_drop_index,
+  input  logic [3:0]                 stale_drop_valid,
+  input  logic [3:0][1:0]            stale_drop_edge,
+  input  logic [3:0][4:0]            stale_drop_index,
 
-  input  logic [2:0]                 query_edge_hot,
+  input  logic                       query_enable,
+  input  logic [1:0]                 query_edge,
   input  logic                       query_side_bit,
   input  logic [5:0]                 query_band,
   input  logic [5:0]                 query_band_below,
@@ -56,7 +57,12 @@ module edge_table #(
   output logic [2:0][BM_ENTRIES-1:0] entry_closing,
   output logic [2:0][BM_ENTRIES-1:0] entry_linked,
   output logic [2:0][BM_ENTRIES-1:0][1:0] entry_stale,
-  output logic [1:0]                 live_frame
+  output logic [1:0]                 live_frame,
+
+  input  logic [1:0]                 lookup_edge,
+  input  logic [4:0]                 lookup_index,
+  output logic [4:0]                 lookup_row,
+  output logic                       lookup_linked
 );
 
   logic [2:0][BM_ENTRIES-1:0]       side;
@@ -76,10 +82,16 @@ module edge_table #(
 
       assign take          = register_valid && (register_edge == 2'(e)) && (register_index == 5'(k));
       assign join_link     = link_valid && (link_edge == 2'(e)) && (link_index == 5'(k));
-      assign close         = (close_valid[0] && (close_edge[0] == 2'(e)) && (close_index[0] == 5'(k))) ||
-                             (close_valid[1] && (close_edge[1] == 2'(e)) && (close_index[1] == 5'(k)));
+      always_comb begin
+        close = 1'b0;
+        drop  = 1'b0;
+        for (int p = 0; p < 4; p++) begin
+          close = close || (close_valid[p] && (close_edge[p] == 2'(e)) && (close_index[p] == 5'(k)));
+          drop  = drop || (stale_drop_valid[p] && (stale_drop_edge[p] == 2'(e)) && (stale_drop_index[p] == 5'(k)));
+        end
+      end
+
       assign release_entry = free_valid && (free_edge == 2'(e)) && (free_index == 5'(k));
-      assign drop          = stale_drop_valid && (stale_drop_edge == 2'(e)) && (stale_drop_index == 5'(k));
 
       clock_gate u_gate (
         .clk         (clk),
@@ -167,7 +179,7 @@ module edge_table #(
     query_low_time    = '0;
     query_partner_row = '0;
     for (int e = 0; e < 3; e++) begin
-      if (query_edge_hot[e]) begin
+      if (query_enable && (query_edge == 2'(e))) begin
         query_live        = query_live | (entry_valid[e] & ~entry_closing[e]);
         query_linked      = query_linked | entry_linked[e];
         query_side        = query_side | side[e];
@@ -216,37 +228,63 @@ module edge_table #(
     end
   end
 
-  // head lookups: a head in tile column 7 of stripe b sits on edge b, in column 0 on edge b-1
+  // head lookups, each on its own edge: tile column 7 of stripe b sits on edge b, column 0 on edge b-1
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic       right_column;
-      logic       left_column;
-      logic [1:0] edge_index;
-      logic       head_side;
+      logic                  right_column;
+      logic                  left_column;
+      logic                  head_side;
+      logic [BM_ENTRIES-1:0] edge_live;
+      logic [BM_ENTRIES-1:0] edge_linked;
+      logic [BM_ENTRIES-1:0] edge_side;
+      logic [BM_ENTRIES-1:0][4:0] edge_row;
+      logic [BM_ENTRIES-1:0][4:0] edge_partner_row;
+      right_column = head_valid[b] && (head_tile[b][2:0] == 3'd7) && (b < 3);
+      left_column  = head_valid[b] && (head_tile[b][2:0] == 3'd0) && (b > 0);
+      head_side    = !right_column;
+      edge_live        = '0;
+      edge_linked      = '0;
+      edge_side        = '0;
+      edge_row         = '0;
+      edge_partner_row = '0;
+      for (int e = 0; e < 3; e++) begin
+        if ((right_column && (e == b)) || (left_column && (e == b - 1))) begin
+          edge_live        = entry_valid[e] & ~entry_closing[e];
+          edge_linked      = entry_linked[e];
+          edge_side        = side[e];
+          edge_row         = row[e];
+          edge_partner_row = partner_row[e];
+        end
+      end
       head_member[b]        = 1'b0;
       head_member_index[b]  = 5'd0;
       head_registering[b]   = 1'b0;
       head_partner_valid[b] = 1'b0;
       head_partner_row[b]   = 5'd0;
-      right_column = head_valid[b] && (head_tile[b][2:0] == 3'd7) && (b < 3);
-      left_column  = head_valid[b] && (head_tile[b][2:0] == 3'd0) && (b > 0);
-      head_side    = !right_column;
-      edge_index   = right_column ? 2'(b) : 2'(b - 1);
-      for (int e = 0; e < 3; e++) begin
-        for (int k = 0; k < BM_ENTRIES; k++) begin
-          logic live;
-          logic own_side;
-          live     = entry_valid[e][k] && !entry_closing[e][k] && (right_column || left_column) &&
-                     (edge_index == 2'(e));
-          own_side = (side[e][k] == head_side);
-          if (live && (own_side ? (row[e][k] == head_tile[b][7:3])
-                                : (entry_linked[e][k] && (partner_row[e][k] == head_tile[b][7:3])))) begin
-            head_member[b]        = 1'b1;
-            head_member_index[b]  = head_member_index[b] | 5'(k);
-            head_registering[b]   = own_side;
-            head_partner_valid[b] = own_side ? entry_linked[e][k] : 1'b1;
-            head_partner_row[b]   = own_side ? partner_row[e][k] : row[e][k];
-          end
+      for (int k = 0; k < BM_ENTRIES; k++) begin
+        logic own_side;
+        own_side = (edge_side[k] == head_side);
+        if (edge_live[k] && (own_side ? (edge_row[k] == head_tile[b][7:3])
+                                      : (edge_linked[k] && (edge_partner_row[k] == head_tile[b][7:3])))) begin
+          head_member[b]        = 1'b1;
+          head_member_index[b]  = head_member_index[b] | 5'(k);
+          head_registering[b]   = own_side;
+          head_partner_valid[b] = own_side ? edge_linked[k] : 1'b1;
+          head_partner_row[b]   = head_partner_row[b] | (own_side ? edge_partner_row[k] : edge_row[k]);
+        end
+      end
+    end
+  end
+
+  // entry state for boundary_merge
+  always_comb begin
+    lookup_row    = 5'd0;
+    lookup_linked = 1'b0;
+    for (int e = 0; e < 3; e++) begin
+      for (int k = 0; k < BM_ENTRIES; k++) begin
+        if ((lookup_edge == 2'(e)) && (lookup_index == 5'(k))) begin
+          lookup_row    = row[e][k];
+          lookup_linked = entry_linked[e][k];
         end
       end
     end

@@ -85,10 +85,10 @@ module gansu_core #(
   logic        count_marker_ignored;
 
   logic [3:0]            cmd_ready;
-  logic [3:0][1:0]       cmd_close_valid;
-  logic [3:0][1:0][7:0]  cmd_close_addr;
-  logic [3:0][1:0]       cmd_close_member;
-  logic [3:0][1:0][4:0]  cmd_close_entry;
+  logic [3:0][2:0]       cmd_close_valid;
+  logic [3:0][2:0][7:0]  cmd_close_addr;
+  logic [3:0][2:0]       cmd_close_member;
+  logic [3:0][2:0][4:0]  cmd_close_entry;
   logic [3:0]            cmd_hit_valid;
   logic                  cmd_hit_open;
   logic [7:0]            cmd_hit_addr;
@@ -102,13 +102,6 @@ module gansu_core #(
   logic                  entry_register;
   logic [1:0]            entry_register_edge;
   logic [4:0]            entry_register_index;
-  logic [4:0]            entry_register_row;
-  logic                  entry_register_frame;
-  logic                  entry_register_side;
-  logic                  entry_link;
-  logic [1:0]            entry_link_edge;
-  logic [4:0]            entry_link_index;
-  logic [4:0]            entry_link_row;
   logic                  direct_add;
   logic [1:0]            direct_edge;
   logic [4:0]            direct_index;
@@ -118,6 +111,10 @@ module gansu_core #(
   logic                  entry_free;
   logic [1:0]            entry_free_edge;
   logic [4:0]            entry_free_index;
+  logic [1:0]            entry_lookup_edge;
+  logic [4:0]            entry_lookup_index;
+  logic [4:0]            entry_lookup_row;
+  logic                  entry_lookup_linked;
 
   logic [3:0]            record_valid;
   logic [3:0]            record_ready;
@@ -256,13 +253,6 @@ module gansu_core #(
     .entry_register       (entry_register),
     .entry_register_edge  (entry_register_edge),
     .entry_register_index (entry_register_index),
-    .entry_register_row   (entry_register_row),
-    .entry_register_frame (entry_register_frame),
-    .entry_register_side  (entry_register_side),
-    .entry_link           (entry_link),
-    .entry_link_edge      (entry_link_edge),
-    .entry_link_index     (entry_link_index),
-    .entry_link_row       (entry_link_row),
     .direct_add           (direct_add),
     .direct_edge          (direct_edge),
     .direct_index         (direct_index),
@@ -271,7 +261,11 @@ module gansu_core #(
     .direct_energy        (direct_energy),
     .entry_free           (entry_free),
     .entry_free_edge      (entry_free_edge),
-    .entry_free_index     (entry_free_index)
+    .entry_free_index     (entry_free_index),
+    .entry_lookup_edge    (entry_lookup_edge),
+    .entry_lookup_index   (entry_lookup_index),
+    .entry_lookup_row     (entry_lookup_row),
+    .entry_lookup_linked  (entry_lookup_linked)
   );
 
   for (genvar s = 0; s < 4; s++) begin : g_stripe
@@ -325,13 +319,6 @@ module gansu_core #(
     .entry_register       (entry_register),
     .entry_register_edge  (entry_register_edge),
     .entry_register_index (entry_register_index),
-    .entry_register_row   (entry_register_row),
-    .entry_register_frame (entry_register_frame),
-    .entry_register_side  (entry_register_side),
-    .entry_link           (entry_link),
-    .entry_link_edge      (entry_link_edge),
-    .entry_link_index     (entry_link_index),
-    .entry_link_row       (entry_link_row),
     .direct_add           (direct_add),
     .direct_edge          (direct_edge),
     .direct_index         (direct_index),
@@ -341,6 +328,10 @@ module gansu_core #(
     .entry_free           (entry_free),
     .entry_free_edge      (entry_free_edge),
     .entry_free_index     (entry_free_index),
+    .entry_lookup_edge    (entry_lookup_edge),
+    .entry_lookup_index   (entry_lookup_index),
+    .entry_lookup_row     (entry_lookup_row),
+    .entry_lookup_linked  (entry_lookup_linked),
     .record_valid         (record_valid),
     .record_ready         (record_ready),
     .record_addr          (record_addr),

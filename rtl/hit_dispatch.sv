@@ -1,5 +1,6 @@
 module hit_dispatch #(
-  parameter int BM_ENTRIES = 16
+  parameter int BM_ENTRIES  = 16,
+  parameter int MERGE_SLOTS = 8
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -28,10 +29,10 @@ module hit_dispatch #(
   output logic                marker_ign_inc,
 
   input  logic [3:0]          cmd_ready,
-  output logic [3:0][1:0]     cmd_close_valid,
-  output logic [3:0][1:0][7:0] cmd_close_addr,
-  output logic [3:0][1:0]     cmd_close_member,
-  output logic [3:0][1:0][4:0] cmd_close_entry,
+  output logic [3:0][2:0]     cmd_close_valid,
+  output logic [3:0][2:0][7:0] cmd_close_addr,
+  output logic [3:0][2:0]     cmd_close_member,
+  output logic [3:0][2:0][4:0] cmd_close_entry,
   output logic [3:0]          cmd_hit_valid,
   output logic                cmd_hit_open,
   output logic [7:0]          cmd_hit_addr,
@@ -45,13 +46,6 @@ module hit_dispatch #(
   output logic                entry_register,
   output logic [1:0]          entry_register_edge,
   output logic [4:0]          entry_register_index,
-  output logic [4:0]          entry_register_row,
-  output logic                entry_register_frame,
-  output logic                entry_register_side,
-  output logic                entry_link,
-  output logic [1:0]          entry_link_edge,
-  output logic [4:0]          entry_link_index,
-  output logic [4:0]          entry_link_row,
   output logic                direct_add,
   output logic [1:0]          direct_edge,
   output logic [4:0]          direct_index,
@@ -60,7 +54,11 @@ module hit_dispatch #(
   output logic [7:0]          direct_energy,
   input  logic                entry_free,
   input  logic [1:0]          entry_free_edge,
-  input  logic [4:0]          entry_free_index
+  input  logic [4:0]          entry_free_index,
+  input  logic [1:0]          entry_lookup_edge,
+  input  logic [4:0]          entry_lookup_index,
+  output logic [4:0]          entry_lookup_row,
+  output logic                entry_lookup_linked
 );
 
 
@@ -160,52 +158,29 @@ module hit_dispatch #(
   logic                  look_tile_partner_valid;
   logic [4:0]            look_tile_partner_row;
   logic                  look_vertical_member;
-  logic [3:0][7:0]       look_head_tile;
-  logic [3:0]            look_head_frame;
-  logic [3:0]            look_head_dead;
-  logic [3:0]            look_head_due;
-  logic [3:0]            look_head_member;
-  logic [3:0][4:0]       look_head_index;
-  logic [3:0]            look_head_registering;
-  logic [3:0]            look_head_partner_valid;
-  logic [3:0][4:0]       look_head_partner_row;
-  logic                  look_select_valid;
-  logic [1:0]            look_select;
-  logic [1:0]            round_robin;
-
-  // write records of the previous decision, for bypass
-  logic                  head_write_valid;
-  logic [1:0]            head_write_builder;
-  logic [7:0]            head_write_tile;
-  logic                  head_write_close;
-  logic                  head_write_drop;
-  logic                  head_write_partner_valid;
-  logic [1:0]            head_write_partner_builder;
-  logic [7:0]            head_write_partner_tile;
-  logic                  hit_write_valid;
-  logic [1:0]            hit_write_builder;
-  logic                  hit_write_pop;
-  logic                  hit_write_tile_valid;
-  logic [7:0]            hit_write_tile;
-  logic                  hit_write_member_valid;
-  logic [7:0]            hit_write_member_tile;
-  logic [1:0]            hit_write_partner_valid;
-  logic [1:0][1:0]       hit_write_partner_builder;
-  logic [1:0][7:0]       hit_write_partner_tile;
-  logic                  hit_write_link_valid;
-  logic [1:0]            hit_write_link_edge;
-  logic [4:0]            hit_write_link_index;
+  // head steps of the last head cycle, for the word decision after it
+  logic [3:0]            last_close;
+  logic [3:0]            last_drop;
+  logic [3:0][7:0]       last_tile;
+  logic [3:0]            last_left;
+  logic [3:0][4:0]       last_left_row;
+  logic [3:0]            last_right;
+  logic [3:0][4:0]       last_right_row;
+  logic                  heads_ran;
 
   // cluster accounting
   logic [1:0][10:0]      open_count;
   logic [1:0][3:0]       issue_pending;
+  logic [3:0]            merge_owed;
+  logic [3:0]            merge_added;
+  logic                  merge_done;
 
   // decision signals
   logic        stall;
   logic        run_word;
   logic        run_hit;
   logic        run_marker;
-  logic        run_head;
+  logic        run_heads;
   logic        take_word;
 
   logic [7:0]  tile_addr;
@@ -266,20 +241,30 @@ module hit_dispatch #(
   logic        stale_refused;
   logic        split;
 
-  logic [7:0]  head_tile;
-  logic        head_frame;
-  logic [1:0]  head_edge;
-  logic        head_suppress;
-  logic        head_close;
-  logic        head_drop;
+  logic [3:0]        head_due;
+  logic [3:0]        head_close;
+  logic [3:0]        head_drop;
+  logic [3:0]        head_right;
+  logic [3:0][1:0]   head_edge;
+  logic [3:0][7:0]   head_partner_tile;
+  logic [3:0]        head_entry_close;
+  logic [3:0]        head_partner_own;
+  logic [3:0]        head_partner_close;
+  logic [3:0]        head_first;
+  logic [3:0]        left_valid;
+  logic [3:0][4:0]   left_row;
+  logic [3:0][4:0]   left_index;
+  logic [3:0]        right_valid;
+  logic [3:0][4:0]   right_row;
+  logic [3:0][4:0]   right_index;
 
   logic [1:0]        partner_valid;
   logic [1:0][1:0]   partner_builder;
   logic [1:0][4:0]   partner_row;
   logic [1:0]        partner_right;
   logic [1:0][4:0]   partner_index;
-  logic [1:0]        issue_valid;
-  logic [1:0]        issue_frame;
+  logic [3:0]        issue_valid;
+  logic [3:0]        issue_frame;
 
   // lowest set bit, one-hot and index
   function automatic logic [BM-1:0] lowest(input logic [BM-1:0] candidates);
@@ -389,6 +374,8 @@ module hit_dispatch #(
   logic [3:0]            tracker_head_close;
   logic [3:0]            tracker_head_drop;
   logic [3:0][1:0]       tracker_partner_valid;
+  logic [3:0][1:0]       tracker_partner_right;
+  logic [3:0][1:0][4:0]  tracker_partner_row;
   logic [3:0]            queue_push;
   logic [3:0]            queue_pop;
   logic [3:0][1:0]       queue_mark_valid;
@@ -412,8 +399,8 @@ module hit_dispatch #(
       .head_close     (tracker_head_close[b]),
       .head_drop      (tracker_head_drop[b]),
       .partner_valid  (tracker_partner_valid[b]),
-      .partner_right  (partner_right),
-      .partner_row    (partner_row),
+      .partner_right  (tracker_partner_right[b]),
+      .partner_row    (tracker_partner_row[b]),
       .open_bits      (open_bits[b]),
       .frame_bits     (frame_bits[b]),
       .stale_left     (stale_left[b]),
@@ -441,12 +428,12 @@ module hit_dispatch #(
   end
 
   // edge entries
-  logic [1:0]       table_close_valid;
-  logic [1:0][1:0]  table_close_edge;
-  logic [1:0][4:0]  table_close_index;
-  logic             table_drop_valid;
-  logic [1:0]       table_drop_edge;
-  logic [4:0]       table_drop_index;
+  logic [3:0]       table_close_valid;
+  logic [3:0][1:0]  table_close_edge;
+  logic [3:0][4:0]  table_close_index;
+  logic [3:0]       table_drop_valid;
+  logic [3:0][1:0]  table_drop_edge;
+  logic [3:0][4:0]  table_drop_index;
 
   edge_table #(
     .BM_ENTRIES (BM)
@@ -475,7 +462,8 @@ module hit_dispatch #(
     .stale_drop_valid    (table_drop_valid),
     .stale_drop_edge     (table_drop_edge),
     .stale_drop_index    (table_drop_index),
-    .query_edge_hot      (cur_edge_hot),
+    .query_enable        (|cur_edge_hot),
+    .query_edge          (cur_edge),
     .query_side_bit      (cur_edge_side),
     .query_band          (cur_band),
     .query_band_below    (cur_band - 6'd1),
@@ -501,7 +489,11 @@ module hit_dispatch #(
     .entry_closing       (entry_closing),
     .entry_linked        (entry_linked),
     .entry_stale         (entry_stale),
-    .live_frame          (entry_live_frame)
+    .live_frame          (entry_live_frame),
+    .lookup_edge         (entry_lookup_edge),
+    .lookup_index        (entry_lookup_index),
+    .lookup_row          (entry_lookup_row),
+    .lookup_linked       (entry_lookup_linked)
   );
 
   // lookup stage
@@ -512,10 +504,6 @@ module hit_dispatch #(
   logic [7:0]   vertical_row_open;
   logic [7:0]   vertical_row_frame;
   logic [31:0][1:0] edge_column_stale;
-  logic [3:0]   head_need;
-  logic [3:0]   head_due;
-  logic [1:0]   head_pick;
-
   always_comb begin
     stripe_open  = '0;
     stripe_frame = '0;
@@ -536,27 +524,6 @@ module hit_dispatch #(
     edge_column_stale = cur_edge_side ? stale_left[cur_stripe] : stale_right[cur_stripe];
   end
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      head_due[b]  = ({1'b0, window_less_one} <= (now - queue_head_time[b]));
-      head_need[b] = !queue_empty[b] && (queue_head_dead[b] || head_due[b]);
-    end
-    head_pick = round_robin;
-    for (int i = 3; i >= 1; i--) begin
-      if (head_need[2'(round_robin + 2'(i))]) begin
-        head_pick = 2'(round_robin + 2'(i));
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      look_select_valid <= 1'b0;
-    end else begin
-      look_select_valid <= |head_need;
-    end
-  end
-
   always_ff @(posedge clk) begin
     look_tile_live          <= tile_row_open[cur_tile_column] && (tile_row_frame[cur_tile_column] == frame_q);
     look_tile_old           <= tile_row_open[cur_tile_column] && (tile_row_frame[cur_tile_column] != frame_q);
@@ -574,32 +541,15 @@ module hit_dispatch #(
     look_tile_partner_valid <= table_tile_partner_valid;
     look_tile_partner_row   <= table_tile_partner_row;
     look_vertical_member    <= table_vertical_member;
-    look_head_tile          <= queue_head_tile;
-    look_head_frame         <= queue_head_frame;
-    look_head_dead          <= queue_head_dead;
-    look_head_due           <= head_due;
-    look_head_member        <= table_head_member;
-    look_head_index         <= table_head_index;
-    look_head_registering   <= table_head_registering;
-    look_head_partner_valid <= table_head_partner_valid;
-    look_head_partner_row   <= table_head_partner_row;
-    look_select             <= head_pick;
   end
 
-  // decision slots: words on odd cycles, age queue heads on even cycles
-  assign stall      = !(&cmd_ready) || issue_pending[0][3] || issue_pending[1][3];
-  assign run_word   = hit_slot && cur_valid && !stall;
+  // decision slots: words on odd cycles, the heads of all four age queues on even cycles
+  assign stall      = !(&cmd_ready) || issue_pending[0][3] || issue_pending[1][3] ||
+                      (merge_owed > 4'(MERGE_SLOTS - 4));
+  assign run_word   = hit_slot && cur_valid && !stall && heads_ran;
   assign run_hit    = run_word && !cur_marker;
   assign run_marker = run_word && cur_marker;
-  assign run_head   = !hit_slot && look_select_valid && !head_suppress && !stall;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      round_robin <= 2'd3;
-    end else if (run_head) begin
-      round_robin <= look_select;
-    end
-  end
+  assign run_heads  = !hit_slot && !stall;
 
   // neighbour states, corrected by the head decision of the cycle before
   assign tile_addr     = {cur_tile_row, cur_tile_column};
@@ -610,20 +560,19 @@ module hit_dispatch #(
   function automatic logic closed_before(input logic [7:0] addr);
     logic head_hit;
     logic partner_hit;
-    head_hit    = head_write_valid && head_write_close && (head_write_builder == cur_stripe) &&
-                  (head_write_tile == addr);
-    partner_hit = head_write_partner_valid && (head_write_partner_builder == cur_stripe) &&
-                  (head_write_partner_tile == addr);
+    head_hit    = last_close[cur_stripe] && (last_tile[cur_stripe] == addr);
+    partner_hit = (last_left[cur_stripe] && (addr == {last_left_row[cur_stripe], 3'd0})) ||
+                  (last_right[cur_stripe] && (addr == {last_right_row[cur_stripe], 3'd7}));
     return head_hit || partner_hit;
   endfunction
 
   function automatic logic dropped_before(input logic [7:0] addr);
-    return head_write_valid && head_write_drop && (head_write_builder == cur_stripe) && (head_write_tile == addr);
+    return last_drop[cur_stripe] && (last_tile[cur_stripe] == addr);
   endfunction
 
   function automatic logic partner_before(input logic [7:0] addr);
-    return head_write_partner_valid && (head_write_partner_builder == cur_stripe) &&
-           (head_write_partner_tile == addr);
+    return (last_left[cur_stripe] && (addr == {last_left_row[cur_stripe], 3'd0})) ||
+           (last_right[cur_stripe] && (addr == {last_right_row[cur_stripe], 3'd7}));
   endfunction
 
   assign tile_live     = look_tile_live && !closed_before(tile_addr);
@@ -682,14 +631,14 @@ module hit_dispatch #(
   end
 
   // full age queue: its head goes first
-  assign evict_tile        = look_head_tile[cur_stripe];
+  assign evict_tile        = queue_head_tile[cur_stripe];
   assign evict_edge        = (evict_tile[2:0] == 3'd7) ? cur_stripe : cur_stripe - 2'd1;
   assign evict             = open && queue_full[cur_stripe];
-  assign evict_dead        = look_head_dead[cur_stripe] || partner_before(evict_tile) ||
+  assign evict_dead        = queue_head_dead[cur_stripe] ||
                              (frame_close && (evict_tile == tile_addr));
   assign evict_close       = evict && !evict_dead;
   assign evict_drop        = evict && evict_dead;
-  assign evict_entry_close = evict_close && look_head_member[cur_stripe];
+  assign evict_entry_close = evict_close && table_head_member[cur_stripe];
   assign tile_entry_close  = frame_close && look_tile_member;
 
   // edge step
@@ -701,11 +650,11 @@ module hit_dispatch #(
     closing_now      = '0;
     registering_drop = '0;
     for (int k = 0; k < BM; k++) begin
-      if (evict_entry_close && (evict_edge == cur_edge) && (look_head_index[cur_stripe] == 5'(k))) begin
+      if (evict_entry_close && (evict_edge == cur_edge) && (table_head_index[cur_stripe] == 5'(k))) begin
         closing_now[k] = 1'b1;
       end
-      if (evict_drop && look_head_member[cur_stripe] && look_head_registering[cur_stripe] &&
-          (evict_edge == cur_edge) && (look_head_index[cur_stripe] == 5'(k))) begin
+      if (evict_drop && table_head_member[cur_stripe] && table_head_registering[cur_stripe] &&
+          (evict_edge == cur_edge) && (table_head_index[cur_stripe] == 5'(k))) begin
         registering_drop[k] = 1'b1;
       end
     end
@@ -738,136 +687,145 @@ module hit_dispatch #(
   assign do_register   = edge_step && !(|link_candidates) && (|free_candidates);
   assign split         = edge_step && !(|link_candidates) && !(|free_candidates);
 
-  // head decision, skipped when the word decision just before touched its tile or entry
-  assign head_tile  = look_head_tile[look_select];
-  assign head_frame = look_head_frame[look_select];
-  assign head_edge  = (head_tile[2:0] == 3'd7) ? look_select : look_select - 2'd1;
-
+  // head steps of all four builders, on the cycles between word decisions. A head is closed when it
+  // will be W old at the next word decision, so it takes hits up to age W - 1 and no later, and when W
+  // is even it closes one cycle before its deadline, in a cycle without a word.
   always_comb begin
-    head_suppress = 1'b0;
-    if (hit_write_valid && (hit_write_builder == look_select)) begin
-      if (hit_write_pop ||
-          (hit_write_tile_valid && (hit_write_tile == head_tile)) ||
-          (hit_write_member_valid && (hit_write_member_tile == head_tile))) begin
-        head_suppress = 1'b1;
-      end
+    for (int b = 0; b < 4; b++) begin
+      head_due[b]          = ({1'b0, window_less_one} <= (now - queue_head_time[b]));
+      head_close[b]        = run_heads && !queue_empty[b] && !queue_head_dead[b] && head_due[b];
+      head_drop[b]         = run_heads && !queue_empty[b] && queue_head_dead[b];
+      head_right[b]        = (queue_head_tile[b][2:0] == 3'd7);
+      head_edge[b]         = head_right[b] ? 2'(b) : 2'(b - 1);
+      head_partner_tile[b] = {table_head_partner_row[b], head_right[b] ? 3'd0 : 3'd7};
+      head_entry_close[b]  = head_close[b] && table_head_member[b];
     end
-    for (int p = 0; p < 2; p++) begin
-      if (hit_write_partner_valid[p] && (hit_write_partner_builder[p] == look_select) &&
-          (hit_write_partner_tile[p] == head_tile)) begin
-        head_suppress = 1'b1;
+    // a partner that its own head closes at its deadline in this cycle is closed once, not early
+    for (int b = 0; b < 4; b++) begin
+      head_partner_own[b] = 1'b0;
+      if (head_right[b] && (b < 3)) begin
+        head_partner_own[b] = head_close[(b + 1) % 4] && (queue_head_tile[(b + 1) % 4] == head_partner_tile[b]);
+      end else if (!head_right[b] && (b > 0)) begin
+        head_partner_own[b] = head_close[(b + 3) % 4] && (queue_head_tile[(b + 3) % 4] == head_partner_tile[b]);
       end
+      head_partner_close[b] = head_entry_close[b] && table_head_partner_valid[b] && !head_partner_own[b];
+      // both members at their deadline: the left one speaks for the entry
+      head_first[b] = !(table_head_member[b] && table_head_partner_valid[b] && head_partner_own[b] && !head_right[b]);
     end
-    if (hit_write_link_valid && look_head_member[look_select] && (hit_write_link_edge == head_edge) &&
-        (hit_write_link_index == look_head_index[look_select])) begin
-      head_suppress = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      left_valid[b]  = 1'b0;
+      left_row[b]    = table_head_partner_row[(b + 3) % 4];
+      left_index[b]  = table_head_index[(b + 3) % 4];
+      right_valid[b] = 1'b0;
+      right_row[b]   = table_head_partner_row[(b + 1) % 4];
+      right_index[b] = table_head_index[(b + 1) % 4];
+      if (b > 0) begin
+        left_valid[b] = head_partner_close[(b + 3) % 4] && head_right[(b + 3) % 4];
+      end
+      if (b < 3) begin
+        right_valid[b] = head_partner_close[(b + 1) % 4] && !head_right[(b + 1) % 4];
+      end
     end
   end
 
-  assign head_drop  = run_head && look_head_dead[look_select];
-  assign head_close = run_head && !look_head_dead[look_select] && look_head_due[look_select];
-
-  // partners closed with their entry: slot 0 for the tile or head, slot 1 for the evicted head
+  // partners closed with the entries of a word decision: slot 0 for the own tile, slot 1 for the evicted head
   always_comb begin
-    partner_valid   = 2'b00;
-    partner_builder = '0;
-    partner_row     = '0;
-    partner_right   = 2'b00;
-    partner_index   = '0;
-    if (run_hit) begin
-      partner_valid[0]   = tile_entry_close && look_tile_partner_valid;
-      partner_builder[0] = (cur_tile_column == 3'd7) ? cur_stripe + 2'd1 : cur_stripe - 2'd1;
-      partner_row[0]     = look_tile_partner_row;
-      partner_right[0]   = (cur_tile_column == 3'd0);
-      partner_index[0]   = look_tile_index;
-    end else begin
-      partner_valid[0]   = head_close && look_head_member[look_select] && look_head_partner_valid[look_select];
-      partner_builder[0] = (head_tile[2:0] == 3'd7) ? look_select + 2'd1 : look_select - 2'd1;
-      partner_row[0]     = look_head_partner_row[look_select];
-      partner_right[0]   = (head_tile[2:0] == 3'd0);
-      partner_index[0]   = look_head_index[look_select];
-    end
-    partner_valid[1]   = run_hit && evict_entry_close && look_head_partner_valid[cur_stripe];
+    partner_valid[0]   = run_hit && tile_entry_close && look_tile_partner_valid;
+    partner_builder[0] = (cur_tile_column == 3'd7) ? cur_stripe + 2'd1 : cur_stripe - 2'd1;
+    partner_row[0]     = look_tile_partner_row;
+    partner_right[0]   = (cur_tile_column == 3'd0);
+    partner_index[0]   = look_tile_index;
+    partner_valid[1]   = run_hit && evict_entry_close && table_head_partner_valid[cur_stripe];
     partner_builder[1] = (evict_tile[2:0] == 3'd7) ? cur_stripe + 2'd1 : cur_stripe - 2'd1;
-    partner_row[1]     = look_head_partner_row[cur_stripe];
+    partner_row[1]     = table_head_partner_row[cur_stripe];
     partner_right[1]   = (evict_tile[2:0] == 3'd0);
-    partner_index[1]   = look_head_index[cur_stripe];
+    partner_index[1]   = table_head_index[cur_stripe];
   end
 
   // tracker, queue and table writes
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      tracker_tile_valid[b]    = run_hit && (cur_stripe == 2'(b));
-      tracker_head_valid[b]    = (run_hit && evict && (cur_stripe == 2'(b))) ||
-                                 (run_head && (look_select == 2'(b)));
-      tracker_head_addr[b]     = run_hit ? evict_tile : head_tile;
-      tracker_head_close[b]    = run_hit ? evict_close : head_close;
-      tracker_head_drop[b]     = run_hit ? evict_drop : head_drop;
-      queue_push[b]            = run_hit && open && (cur_stripe == 2'(b));
-      queue_pop[b]             = tracker_head_valid[b] && (tracker_head_close[b] || tracker_head_drop[b]);
-      for (int p = 0; p < 2; p++) begin
-        tracker_partner_valid[b][p] = partner_valid[p] && (partner_builder[p] == 2'(b));
+      tracker_tile_valid[b] = run_hit && (cur_stripe == 2'(b));
+      tracker_head_addr[b]  = queue_head_tile[b];
+      if (run_heads) begin
+        tracker_head_valid[b]       = head_close[b] || head_drop[b];
+        tracker_head_close[b]       = head_close[b];
+        tracker_head_drop[b]        = head_drop[b];
+        tracker_partner_valid[b][0] = left_valid[b];
+        tracker_partner_right[b][0] = 1'b0;
+        tracker_partner_row[b][0]   = left_row[b];
+        tracker_partner_valid[b][1] = right_valid[b];
+        tracker_partner_right[b][1] = 1'b1;
+        tracker_partner_row[b][1]   = right_row[b];
+      end else begin
+        tracker_head_valid[b] = run_hit && evict && (cur_stripe == 2'(b));
+        tracker_head_close[b] = evict_close;
+        tracker_head_drop[b]  = evict_drop;
+        for (int p = 0; p < 2; p++) begin
+          tracker_partner_valid[b][p] = partner_valid[p] && (partner_builder[p] == 2'(b));
+          tracker_partner_right[b][p] = partner_right[p];
+          tracker_partner_row[b][p]   = partner_row[p];
+        end
       end
+      queue_push[b] = run_hit && open && (cur_stripe == 2'(b));
+      queue_pop[b]  = tracker_head_valid[b] && (tracker_head_close[b] || tracker_head_drop[b]);
       // the own tile and the first partner never fall in one stripe, so they share a mark port
       queue_mark_valid[b][0] = (run_hit && frame_close && (cur_stripe == 2'(b))) || tracker_partner_valid[b][0];
-      queue_mark_tile[b][0]  = tracker_partner_valid[b][0] ? {partner_row[0], partner_right[0] ? 3'd7 : 3'd0}
-                                                           : tile_addr;
+      queue_mark_tile[b][0]  = tracker_partner_valid[b][0] ?
+                               {tracker_partner_row[b][0], tracker_partner_right[b][0] ? 3'd7 : 3'd0} : tile_addr;
       queue_mark_valid[b][1] = tracker_partner_valid[b][1];
-      queue_mark_tile[b][1]  = {partner_row[1], partner_right[1] ? 3'd7 : 3'd0};
+      queue_mark_tile[b][1]  = {tracker_partner_row[b][1], tracker_partner_right[b][1] ? 3'd7 : 3'd0};
     end
-    table_close_valid[0] = run_hit ? tile_entry_close : (head_close && look_head_member[look_select]);
-    table_close_edge[0]  = run_hit ? cur_edge : head_edge;
-    table_close_index[0] = run_hit ? look_tile_index : look_head_index[look_select];
-    table_close_valid[1] = run_hit && evict_entry_close;
-    table_close_edge[1]  = evict_edge;
-    table_close_index[1] = look_head_index[cur_stripe];
-    if (run_hit) begin
-      table_drop_valid = evict_drop && look_head_member[cur_stripe] && look_head_registering[cur_stripe];
-      table_drop_edge  = evict_edge;
-      table_drop_index = look_head_index[cur_stripe];
+    table_close_valid = '0;
+    table_close_edge  = '0;
+    table_close_index = '0;
+    table_drop_valid  = '0;
+    table_drop_edge   = '0;
+    table_drop_index  = '0;
+    if (run_heads) begin
+      for (int b = 0; b < 4; b++) begin
+        table_close_valid[b] = head_entry_close[b];
+        table_close_edge[b]  = head_edge[b];
+        table_close_index[b] = table_head_index[b];
+        table_drop_valid[b]  = head_drop[b] && table_head_member[b] && table_head_registering[b];
+        table_drop_edge[b]   = head_edge[b];
+        table_drop_index[b]  = table_head_index[b];
+      end
     end else begin
-      table_drop_valid = head_drop && look_head_member[look_select] && look_head_registering[look_select];
-      table_drop_edge  = head_edge;
-      table_drop_index = look_head_index[look_select];
+      table_close_valid[0] = run_hit && tile_entry_close;
+      table_close_edge[0]  = cur_edge;
+      table_close_index[0] = look_tile_index;
+      table_close_valid[1] = run_hit && evict_entry_close;
+      table_close_edge[1]  = evict_edge;
+      table_close_index[1] = table_head_index[cur_stripe];
+      table_drop_valid[0]  = run_hit && evict_drop && table_head_member[cur_stripe] &&
+                             table_head_registering[cur_stripe];
+      table_drop_edge[0]   = evict_edge;
+      table_drop_index[0]  = table_head_index[cur_stripe];
     end
   end
 
-  // write records for the next decision
+  // head steps of this cycle, for the word decision of the next
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_write_valid         <= 1'b0;
-      head_write_partner_valid <= 1'b0;
-      hit_write_valid          <= 1'b0;
-      hit_write_partner_valid  <= 2'b00;
-      hit_write_link_valid     <= 1'b0;
+      heads_ran  <= 1'b0;
+      last_close <= 4'd0;
+      last_drop  <= 4'd0;
+      last_left  <= 4'd0;
+      last_right <= 4'd0;
     end else begin
-      head_write_valid         <= run_head;
-      head_write_partner_valid <= run_head && partner_valid[0];
-      hit_write_valid          <= run_hit;
-      hit_write_partner_valid  <= run_hit ? partner_valid : 2'b00;
-      hit_write_link_valid     <= run_hit && do_link;
+      heads_ran  <= run_heads;
+      last_close <= head_close;
+      last_drop  <= head_drop;
+      last_left  <= left_valid;
+      last_right <= right_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    head_write_builder         <= look_select;
-    head_write_tile            <= head_tile;
-    head_write_close           <= head_close;
-    head_write_drop            <= head_drop;
-    head_write_partner_builder <= partner_builder[0];
-    head_write_partner_tile    <= {partner_row[0], partner_right[0] ? 3'd7 : 3'd0};
-    hit_write_builder          <= cur_stripe;
-    hit_write_pop              <= evict;
-    hit_write_tile_valid       <= open || frame_close;
-    hit_write_tile             <= tile_addr;
-    hit_write_member_valid     <= do_link || do_register;
-    hit_write_member_tile      <= {member_row, cur_tile_column};
-    for (int p = 0; p < 2; p++) begin
-      hit_write_partner_builder[p] <= partner_builder[p];
-      hit_write_partner_tile[p]    <= {partner_row[p], partner_right[p] ? 3'd7 : 3'd0};
-    end
-    hit_write_link_edge        <= cur_edge;
-    hit_write_link_index       <= link_pick_index;
+    last_tile      <= queue_head_tile;
+    last_left_row  <= left_row;
+    last_right_row <= right_row;
   end
 
   // frame markers
@@ -898,27 +856,40 @@ module hit_dispatch #(
   end
 
   // clusters owed to the histogram and records still open, per frame
-  always_comb begin
-    issue_valid[0] = (run_hit && frame_close) || head_close;
-    issue_frame[0] = run_hit ? !frame_q : head_frame;
-    issue_valid[1] = run_hit && evict_close;
-    issue_frame[1] = look_head_frame[cur_stripe];
-  end
-
   logic [1:0][10:0] count_opened;
   logic [1:0][10:0] count_closed;
   logic [1:0][3:0]  count_issued;
   logic [1:0]       count_drained;
 
   always_comb begin
+    issue_valid = '0;
+    issue_frame = '0;
+    if (run_heads) begin
+      for (int b = 0; b < 4; b++) begin
+        issue_valid[b] = head_close[b] && head_first[b];
+        issue_frame[b] = queue_head_frame[b];
+      end
+    end else begin
+      issue_valid[0] = run_hit && frame_close;
+      issue_frame[0] = !frame_q;
+      issue_valid[1] = run_hit && evict_close;
+      issue_frame[1] = queue_head_frame[cur_stripe];
+    end
     for (int f = 0; f < 2; f++) begin
       count_opened[f] = {10'd0, run_hit && open && (frame_q == f[0])};
       count_closed[f] = 11'd0;
       count_issued[f] = 4'd0;
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < 4; i++) begin
+        if (run_heads && (queue_head_frame[i] == f[0])) begin
+          count_closed[f] = count_closed[f] + {10'd0, head_close[i]} + {10'd0, head_partner_close[i]};
+        end
         if (issue_valid[i] && (issue_frame[i] == f[0])) begin
-          count_closed[f] = count_closed[f] + 11'd1 + {10'd0, partner_valid[i]};
           count_issued[f] = count_issued[f] + 4'd1;
+        end
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (issue_valid[i] && !run_heads && (issue_frame[i] == f[0])) begin
+          count_closed[f] = count_closed[f] + 11'd1 + {10'd0, partner_valid[i]};
         end
       end
     end
@@ -944,6 +915,29 @@ module hit_dispatch #(
     end
   end
 
+  // merges owed by boundary_merge for linked entries, which hold a merge slot each
+  always_comb begin
+    merge_added = '0;
+    if (run_heads) begin
+      for (int b = 0; b < 4; b++) begin
+        merge_added[b] = head_entry_close[b] && table_head_partner_valid[b] && head_first[b];
+      end
+    end else begin
+      merge_added[1:0] = partner_valid;
+    end
+  end
+
+  assign merge_done = entry_free && entry_linked[entry_free_edge][entry_free_index[$clog2(BM)-1:0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_owed <= 4'd0;
+    end else begin
+      merge_owed <= merge_owed + {3'd0, merge_added[0]} + {3'd0, merge_added[1]} + {3'd0, merge_added[2]} +
+                    {3'd0, merge_added[3]} - {3'd0, merge_done};
+    end
+  end
+
   // counter pulses
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -966,39 +960,46 @@ module hit_dispatch #(
       cmd_hit_valid   <= 4'd0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        cmd_close_valid[b][0] <= (run_hit && frame_close && (cur_stripe == 2'(b))) ||
-                                 (head_close && (look_select == 2'(b))) ||
-                                 tracker_partner_valid[b][0];
-        cmd_close_valid[b][1] <= (run_hit && evict_close && (cur_stripe == 2'(b))) ||
-                                 tracker_partner_valid[b][1];
-        cmd_hit_valid[b]      <= run_hit && !direct && (cur_stripe == 2'(b));
+        if (run_heads) begin
+          cmd_close_valid[b] <= {right_valid[b], left_valid[b], head_close[b]};
+        end else begin
+          cmd_close_valid[b][0] <= run_hit && frame_close && (cur_stripe == 2'(b));
+          cmd_close_valid[b][1] <= (run_hit && evict_close && (cur_stripe == 2'(b))) || tracker_partner_valid[b][0];
+          cmd_close_valid[b][2] <= tracker_partner_valid[b][1];
+        end
+        cmd_hit_valid[b] <= run_hit && !direct && (cur_stripe == 2'(b));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      if (tracker_partner_valid[b][0]) begin
-        cmd_close_addr[b][0]   <= {partner_row[0], partner_right[0] ? 3'd7 : 3'd0};
-        cmd_close_member[b][0] <= 1'b1;
-        cmd_close_entry[b][0]  <= partner_index[0];
-      end else if (run_hit) begin
+      if (run_heads) begin
+        cmd_close_addr[b][0]   <= queue_head_tile[b];
+        cmd_close_member[b][0] <= table_head_member[b];
+        cmd_close_entry[b][0]  <= table_head_index[b];
+        cmd_close_addr[b][1]   <= {left_row[b], 3'd0};
+        cmd_close_member[b][1] <= 1'b1;
+        cmd_close_entry[b][1]  <= left_index[b];
+        cmd_close_addr[b][2]   <= {right_row[b], 3'd7};
+        cmd_close_member[b][2] <= 1'b1;
+        cmd_close_entry[b][2]  <= right_index[b];
+      end else begin
         cmd_close_addr[b][0]   <= tile_addr;
         cmd_close_member[b][0] <= look_tile_member;
         cmd_close_entry[b][0]  <= look_tile_index;
-      end else begin
-        cmd_close_addr[b][0]   <= head_tile;
-        cmd_close_member[b][0] <= look_head_member[look_select];
-        cmd_close_entry[b][0]  <= look_head_index[look_select];
-      end
-      if (tracker_partner_valid[b][1]) begin
-        cmd_close_addr[b][1]   <= {partner_row[1], partner_right[1] ? 3'd7 : 3'd0};
-        cmd_close_member[b][1] <= 1'b1;
-        cmd_close_entry[b][1]  <= partner_index[1];
-      end else begin
-        cmd_close_addr[b][1]   <= evict_tile;
-        cmd_close_member[b][1] <= look_head_member[cur_stripe];
-        cmd_close_entry[b][1]  <= look_head_index[cur_stripe];
+        if (tracker_partner_valid[b][0]) begin
+          cmd_close_addr[b][1]   <= {partner_row[0], partner_right[0] ? 3'd7 : 3'd0};
+          cmd_close_member[b][1] <= 1'b1;
+          cmd_close_entry[b][1]  <= partner_index[0];
+        end else begin
+          cmd_close_addr[b][1]   <= evict_tile;
+          cmd_close_member[b][1] <= table_head_member[cur_stripe];
+          cmd_close_entry[b][1]  <= table_head_index[cur_stripe];
+        end
+        cmd_close_addr[b][2]   <= {partner_row[1], partner_right[1] ? 3'd7 : 3'd0};
+        cmd_close_member[b][2] <= 1'b1;
+        cmd_close_entry[b][2]  <= partner_index[1];
       end
     end
     cmd_hit_open       <= open;
@@ -1015,11 +1016,9 @@ module hit_dispatch #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_register <= 1'b0;
-      entry_link     <= 1'b0;
       direct_add     <= 1'b0;
     end else begin
       entry_register <= run_hit && do_register;
-      entry_link     <= run_hit && do_link;
       direct_add     <= run_hit && direct;
     end
   end
@@ -1027,12 +1026,6 @@ module hit_dispatch #(
   always_ff @(posedge clk) begin
     entry_register_edge  <= cur_edge;
     entry_register_index <= free_pick_index;
-    entry_register_row   <= member_row;
-    entry_register_frame <= frame_q;
-    entry_register_side  <= cur_edge_side;
-    entry_link_edge      <= cur_edge;
-    entry_link_index     <= link_pick_index;
-    entry_link_row       <= member_row;
     direct_edge          <= cur_edge;
     direct_index         <= direct_pick_index;
     direct_row_offset    <= (|(direct_pick & look_match_low)) ? {2'b10, cur_band_offset} : {2'b01, cur_band_offset};
