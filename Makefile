@@ -2,19 +2,23 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 CONFIG := signoff/gansu_roc.toml
-SIGNOFF_CI_CHECKS := lock,design,bench
+SIGNOFF_CORES := 8
 
-.PHONY: ci bench model-tools early clean-flow
+.PHONY: ci bench function model-tools early clean-flow
 
-ci: bench place check early
+ci: function place check early
 
 # testbench through the sign-off command, on RTL
 bench:
-	signoff run $(CONFIG) --only $(SIGNOFF_CI_CHECKS)
+	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+# testbench, coverage and mutants
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # constraints and taps of the placed database in every mode and corner
 early: $(FLOW_OUT)/5_place.odb
-	signoff run $(CONFIG) --early $(FLOW_OUT)/5_place.odb
+	signoff run $(CONFIG) --early $(FLOW_OUT)/5_place.odb -j $(SIGNOFF_CORES)
 
 include flow/flow.mk
 include model/murphi/model.mk

@@ -169,6 +169,12 @@ the entry is dropped and the count falls by one. Otherwise, if the head record's
 popped and closed. A record therefore takes hits that arrive at ages 0 to ``W - 1``, and a hit that arrives in the
 cycle in which its record reaches age ``W`` opens a new record.
 
+``hit_dispatch`` works in two-cycle slots. The heads of all four builders are tested in the first cycle of a slot,
+and a word is decided in the second. A record whose deadline falls in a word cycle is therefore closed in the head
+cycle just before it, at age ``W - 1``. Because words are decided only in alternate cycles, no hit can arrive at
+that age, and the rule above is unchanged. At most one word is taken every two cycles, against one every 2.4 cycles
+at the full link rate.
+
 Then ``hit_dispatch`` takes at most one word. A hit in tile T with current frame F is handled in these steps.
 
 1. If T is open with frame F, the hit joins T. If T is open with the other frame, T is closed early and the steps

@@ -5,7 +5,7 @@ YOSYS := yosys -q
 STAMP := flow/lib/stamp.sh
 SDC := constraints/gansu_roc.sdc $(MODES:%=constraints/%.sdc)
 SRAM_VIEWS := $(foreach m,$(SRAMS),$(foreach c,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(FLOW_OUT)/views/$(m)_$(c).lib))
-COMMON := $(BLOCK)/config.mk flow/lib/flow.tcl $(BLOCK)/setup.tcl $(SRAM_VIEWS)
+COMMON := $(BLOCK)/config.mk flow/lib/flow.tcl flow/lib/scan_chains.tcl $(BLOCK)/setup.tcl $(SRAM_VIEWS)
 
 export FLOW_OUT RTL_FILES
 
@@ -31,12 +31,13 @@ $(FLOW_OUT)/views/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 
 # each stage reruns only when the content of its inputs changes
 $(FLOW_OUT)/1_synth.hash: $(SRAM_VIEWS) FORCE | $(FLOW_OUT)/reports
-	@$(STAMP) $@ $(COMMON) $(BLOCK)/synth.tcl $(RTL_FILES)
+	@$(STAMP) $@ $(BLOCK)/config.mk $(BLOCK)/setup.tcl $(SRAM_VIEWS) $(BLOCK)/synth.tcl $(RTL_FILES)
 $(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/1_synth.hash
 	$(YOSYS) -c $(BLOCK)/synth.tcl > $(FLOW_OUT)/1_synth.log 2>&1
 
 $(FLOW_OUT)/2_floorplan.hash: $(FLOW_OUT)/1_synth.v FORCE
 	@$(STAMP) $@ $(COMMON) $(BLOCK)/floorplan.tcl $<
+# the floorplan also writes the supply pads' bond pads to signoff/gansu_roc.power.toml
 $(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/2_floorplan.hash
 	$(OPENROAD) -log $(FLOW_OUT)/2_floorplan.log $(BLOCK)/floorplan.tcl >/dev/null
 
@@ -50,7 +51,15 @@ $(FLOW_OUT)/4_pdn.hash: $(FLOW_OUT)/3_scan.odb FORCE
 $(FLOW_OUT)/4_pdn.odb: $(FLOW_OUT)/4_pdn.hash
 	$(OPENROAD) -log $(FLOW_OUT)/4_pdn.log $(BLOCK)/pdn.tcl >/dev/null
 
-$(FLOW_OUT)/5_place.hash: $(FLOW_OUT)/4_pdn.odb FORCE
+# repair runs in a session of its own: after the placer's own repair and the stitching, repair_design in
+# the same session ran for minutes and then stopped with EST-0104 (inconsistent parasitics state) or a
+# segmentation fault in RepairDesign::repairDriver
+$(FLOW_OUT)/5_1_global_place.hash: $(FLOW_OUT)/4_pdn.odb FORCE
+	@$(STAMP) $@ $(COMMON) $(BLOCK)/global_place.tcl $(SDC) $<
+$(FLOW_OUT)/5_1_global_place.odb: $(FLOW_OUT)/5_1_global_place.hash
+	$(OPENROAD) -log $(FLOW_OUT)/5_1_global_place.log $(BLOCK)/global_place.tcl >/dev/null
+
+$(FLOW_OUT)/5_place.hash: $(FLOW_OUT)/5_1_global_place.odb FORCE
 	@$(STAMP) $@ $(COMMON) $(BLOCK)/place.tcl flow/lib/spares.tcl flow/lib/ties.tcl $(SDC) $<
 $(FLOW_OUT)/5_place.odb: $(FLOW_OUT)/5_place.hash
 	$(OPENROAD) -log $(FLOW_OUT)/5_place.log $(BLOCK)/place.tcl >/dev/null

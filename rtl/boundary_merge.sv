@@ -68,6 +68,11 @@ module boundary_merge #(
   logic [9:0]  select_energy;
   logic [13:0] select_row_sum;
   logic [12:0] select_col_sum;
+  logic [1:0]  next_edge;
+  logic [4:0]  next_index;
+  logic [1:0]  row_step_q;
+  logic [4:0]  lookup_row_q;
+  logic        lookup_linked_q;
 
   // merge slots
   logic [MS-1:0]       slot_valid;
@@ -77,7 +82,12 @@ module boundary_merge #(
   logic [MS-1:0][15:0] slot_col_sum;
 
   // update stage
-  logic        stored_valid;
+  logic        next_stored_valid;
+  logic [9:0]  next_stored_energy;
+  logic [13:0] next_stored_row;
+  logic [12:0] next_stored_col;
+  logic [MS-1:0] next_slot_hit;
+  logic [MS-1:0] slot_hit_q;
   logic [9:0]  stored_energy;
   logic [13:0] stored_row;
   logic [12:0] stored_col;
@@ -134,6 +144,13 @@ module boundary_merge #(
     end
     take_record  = !direct_add && (|record_valid) && (out_credit != 2'd0);
     record_ready = take_record ? (4'b0001 << granted) : 4'b0000;
+    if (direct_add) begin
+      next_edge  = direct_edge;
+      next_index = direct_index;
+    end else begin
+      next_edge  = (record_addr[granted][2:0] == 3'd7) ? granted : granted - 2'd1;
+      next_index = record_entry[granted];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -154,43 +171,64 @@ module boundary_merge #(
     select_builder <= granted;
     select_addr    <= record_addr[granted];
     select_frame   <= record_frame[granted];
+    select_edge    <= next_edge;
+    select_index   <= next_index;
     if (direct_add) begin
-      select_edge    <= direct_edge;
-      select_index   <= direct_index;
       select_energy  <= {2'd0, direct_energy};
       select_row_sum <= {2'd0, 12'(direct_energy) * 12'(direct_row_offset)};
       select_col_sum <= {1'b0, 12'(direct_energy) * 12'(direct_col_offset)};
     end else begin
-      select_edge    <= (record_addr[granted][2:0] == 3'd7) ? granted : granted - 2'd1;
-      select_index   <= record_entry[granted];
       select_energy  <= record_energy[granted];
       select_row_sum <= {1'b0, record_row_sum[granted]};
       select_col_sum <= record_col_sum[granted];
     end
   end
 
-  assign entry_lookup_edge  = select_edge;
-  assign entry_lookup_index = select_index;
+  // entry state is read one cycle ahead of the select stage, so the wide selects start from registers. The
+  // entry row and link bit never change while a member record is in flight, because its entry is closing.
+  assign entry_lookup_edge  = next_edge;
+  assign entry_lookup_index = next_index;
 
-  // direct sums of the selected entry
+  always_ff @(posedge clk) begin
+    row_step_q      <= 2'(record_addr[granted][7:3] - entry_lookup_row + 5'd1);
+    lookup_row_q    <= entry_lookup_row;
+    lookup_linked_q <= entry_lookup_linked;
+  end
+
+  // direct sums of the next entry, bypassed with this cycle's register and update
   always_comb begin
-    stored_valid  = 1'b0;
-    stored_energy = '0;
-    stored_row    = '0;
-    stored_col    = '0;
+    next_stored_valid  = 1'b0;
+    next_stored_energy = '0;
+    next_stored_row    = '0;
+    next_stored_col    = '0;
     for (int e = 0; e < 3; e++) begin
-      if (select_edge == 2'(e)) begin
-        stored_valid  = direct_valid[e][select_index[$clog2(BM)-1:0]];
-        stored_energy = direct_energy_q[e][select_index[$clog2(BM)-1:0]];
-        stored_row    = direct_row_q[e][select_index[$clog2(BM)-1:0]];
-        stored_col    = direct_col_q[e][select_index[$clog2(BM)-1:0]];
+      if (next_edge == 2'(e)) begin
+        next_stored_valid  = direct_valid[e][next_index[$clog2(BM)-1:0]];
+        next_stored_energy = direct_energy_q[e][next_index[$clog2(BM)-1:0]];
+        next_stored_row    = direct_row_q[e][next_index[$clog2(BM)-1:0]];
+        next_stored_col    = direct_col_q[e][next_index[$clog2(BM)-1:0]];
       end
     end
-    if (!stored_valid) begin
-      stored_energy = '0;
-      stored_row    = '0;
-      stored_col    = '0;
+    if (direct_write && (select_edge == next_edge) && (select_index == next_index)) begin
+      next_stored_valid  = 1'b1;
+      next_stored_energy = direct_energy_next;
+      next_stored_row    = direct_row_next;
+      next_stored_col    = direct_col_next;
     end
+    if (entry_register && (entry_register_edge == next_edge) && (entry_register_index == next_index)) begin
+      next_stored_valid = 1'b0;
+    end
+    if (!next_stored_valid) begin
+      next_stored_energy = '0;
+      next_stored_row    = '0;
+      next_stored_col    = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stored_energy <= next_stored_energy;
+    stored_row    <= next_stored_row;
+    stored_col    <= next_stored_col;
   end
 
   // direct add with the record rule for saturation
@@ -259,7 +297,7 @@ module boundary_merge #(
   assign full_col_sum = {3'd0, stored_col};
 
   // a member moves to the merged reference: 4 rows per tile row, the right side by 4 columns
-  assign row_step = 2'(select_addr[7:3] - entry_lookup_row + 5'd1);
+  assign row_step = row_step_q;
 
   always_comb begin
     member_row_sum = {2'd0, select_row_sum};
@@ -280,9 +318,7 @@ module boundary_merge #(
     slot_found     = 1'b0;
     slot_hit       = '0;
     slot_free_pick = '0;
-    for (int i = 0; i < MS; i++) begin
-      slot_hit[i] = slot_valid[i] && (slot_key[i] == {select_edge, select_index});
-    end
+    slot_hit   = slot_hit_q;
     slot_found = |slot_hit;
     for (int i = MS - 1; i >= 0; i--) begin
       if (!slot_valid[i]) begin
@@ -306,8 +342,27 @@ module boundary_merge #(
   end
 
   assign member_update = select_valid && !select_direct && select_member;
-  assign allocate      = member_update && entry_lookup_linked && !slot_found;
+  assign allocate      = member_update && lookup_linked_q && !slot_found;
   assign emit          = select_valid && !select_direct && !allocate;
+
+  // slot of the next entry, after this cycle's allocation and release
+  always_comb begin
+    for (int i = 0; i < MS; i++) begin
+      if (allocate && slot_free_pick[i]) begin
+        next_slot_hit[i] = ({select_edge, select_index} == {next_edge, next_index});
+      end else begin
+        next_slot_hit[i] = slot_valid[i] && !(member_update && slot_hit[i]) && (slot_key[i] == {next_edge, next_index});
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_hit_q <= '0;
+    end else begin
+      slot_hit_q <= next_slot_hit;
+    end
+  end
 
   for (genvar i = 0; i < MS; i++) begin : g_slot
     logic        gclk;
@@ -353,7 +408,7 @@ module boundary_merge #(
       emit_energy  = merged_energy;
       emit_row_sum = merged_row_sum;
       emit_col_sum = merged_col_sum;
-      emit_ref_row = {1'b0, entry_lookup_row, 2'b00} - 8'd6;
+      emit_ref_row = {1'b0, lookup_row_q, 2'b00} - 8'd6;
       emit_ref_col = {1'b0, select_edge, 5'd26};
     end else begin
       emit_energy  = {2'd0, select_energy};

@@ -15,7 +15,10 @@ SPARE_SHARE = (1.8, 2.5)
 SPARE_REACH = 150.0
 GRID = 0.005
 SIGNAL_LAYERS = ["Metal1", "Metal5"]
-CHAINS = 4
+CHAIN_CLOCKS = ["clk", "clk", "rx_clk", "spi_sck"]
+CHAIN_BALANCE = 0.05
+FIRST_STAGE = re.compile(r"\.stage1(\\?\[\d+\\?\])?\$")
+PENDING_PREFIX = "floorplan_"
 
 SIDES = {
     "west": [r"rx_.*"],
@@ -50,23 +53,54 @@ def on_grid(value):
     return abs(value / GRID - round(value / GRID)) < 1e-6
 
 
+def read_pending(path):
+    """The project's own rows, KEY and reason, whose key has no colon and names one of these checks."""
+    rows = {}
+    try:
+        lines = open(path).read().splitlines()
+    except FileNotFoundError:
+        return rows
+    for line in lines:
+        fields = line.split(None, 1)
+        if not fields or fields[0].startswith("#") or ":" in fields[0] or not fields[0].startswith(PENDING_PREFIX):
+            continue
+        rows[fields[0][len(PENDING_PREFIX):]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
+
+
 class Check:
-    def __init__(self, only):
+    def __init__(self, only, pending):
         self.only = only
+        self.pending = pending
         self.failed = []
+        self.open = []
 
     def wants(self, name):
         return not self.only or name in self.only
 
     def result(self, name, problems, figure):
         status = "FAIL" if problems else "PASS"
+        if problems and name in self.pending:
+            status = "OPEN"
         print(f"{status} {name}: {figure}")
+        if status == "OPEN":
+            print(f"    pending: {self.pending[name]}")
         for problem in problems[:20]:
             print(f"    {problem}")
         if len(problems) > 20:
             print(f"    ... {len(problems) - 20} more")
-        if problems:
+        if status == "FAIL":
             self.failed.append(name)
+        if status == "OPEN":
+            self.open.append(name)
+        if not problems and name in self.pending:
+            print(f"FAIL {name}: passes, so its pending row {PENDING_PREFIX}{name} must be removed")
+            self.failed.append(name)
+
+    def unknown_rows(self, names):
+        for key in sorted(set(self.pending) - set(names)):
+            print(f"FAIL pending: {PENDING_PREFIX}{key} names no check of this script")
+            self.failed.append(f"{PENDING_PREFIX}{key}")
 
 
 def check_utilization(layout):
@@ -199,24 +233,54 @@ def check_layers(layout, setup):
     return problems, f"signals on {SIGNAL_LAYERS[0]} to {SIGNAL_LAYERS[1]}"
 
 
-def check_scan(layout, require_chains):
+def check_scan(layout):
     flops = layout["flops"]
     plain = [flop["name"] for flop in flops if flop.get("plain")]
-    scan = [flop for flop in flops if not flop.get("plain")]
-    names = {flop["name"] for flop in scan}
+    scan = {flop["name"]: flop for flop in flops if not flop.get("plain")}
     problems = [f"{name} was not replaced by a scan flop" for name in plain]
-    driven = [flop for flop in scan if flop["scan_in_driver"]]
-    if not driven:
-        figure = f"{len(scan)} scan flops, chains not stitched"
-        if require_chains:
-            problems.append("chains are not stitched")
-        return problems, figure
-    heads = [flop for flop in driven if flop["scan_in_driver"] not in names]
-    loose = [flop["name"] for flop in scan if not flop["scan_in_driver"]]
-    if len(heads) != CHAINS:
-        problems.append(f"{len(heads)} chains start at a port, planned {CHAINS}")
-    problems += [f"{name} is on no chain" for name in loose]
-    return problems, f"{len(scan)} scan flops in {len(heads)} chains"
+    problems += [f"{name} is reached by no clock" for name, flop in scan.items() if not flop["clock"]]
+    following = {}
+    for name, flop in scan.items():
+        driver = flop["scan_in_driver"]
+        if not driver:
+            continue
+        if driver in following:
+            problems.append(f"{driver} drives the scan input of both {following[driver]} and {name}")
+        following[driver] = name
+    if not following:
+        problems.append("chains are not stitched")
+        return problems, f"{len(scan)} scan flops, chains not stitched"
+    outputs = layout.get("scan_outputs", {})
+    lengths = []
+    seen = set()
+    for index, clock in enumerate(CHAIN_CLOCKS):
+        name = following.get(f"u_pad_scan_in_{index}")
+        length, last, strangers = 0, None, 0
+        while name in scan and name not in seen:
+            seen.add(name)
+            length += 1
+            strangers += scan[name]["clock"] != clock
+            last, name = name, following.get(name)
+        lengths.append((clock, length))
+        if not length:
+            problems.append(f"scan_in[{index}] reaches no scan flop")
+            continue
+        if strangers:
+            problems.append(f"chain {index} shifts on {clock} but holds {strangers} flops of other clocks")
+        if outputs.get(f"scan_out_{index}") != last:
+            problems.append(f"chain {index} ends at {last}, but scan_out[{index}] is driven by {outputs.get(f'scan_out_{index}') or 'nothing'}")
+        if FIRST_STAGE.search(last):
+            problems.append(f"chain {index} ends on the synchronizer first stage {last}")
+    loose = [name for name in scan if name not in seen]
+    problems += [f"{name} is on no chain" for name in loose[:20]]
+    if len(loose) > 20:
+        problems.append(f"{len(loose) - 20} more flops are on no chain")
+    for clock in set(CHAIN_CLOCKS):
+        sizes = [length for chain_clock, length in lengths if chain_clock == clock]
+        if len(sizes) > 1 and max(sizes) and (max(sizes) - min(sizes)) / max(sizes) > CHAIN_BALANCE:
+            problems.append(f"the {clock} chains hold {sizes} flops, more than {CHAIN_BALANCE:.0%} apart")
+    figure = ", ".join(f"{clock} {length}" for clock, length in lengths)
+    return problems, f"{len(scan)} scan flops in {len(CHAIN_CLOCKS)} chains ({figure})"
 
 
 def check_spares(layout):
@@ -293,7 +357,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("layout", nargs="?", default="build/flow/5_place.json", help="summary that the place stage writes")
     parser.add_argument("--setup", default="flow/gansu_roc/setup.tcl")
-    parser.add_argument("--require-chains", action="store_true", help="fail while the scan chains are not stitched")
+    parser.add_argument("--pending", default="signoff/pending", help="open items, one KEY and reason a row")
     parser.add_argument("--only", nargs="+", help="run only these checks")
     arguments = parser.parse_args()
     try:
@@ -301,16 +365,17 @@ def main():
     except (OSError, ValueError) as error:
         print(f"FAIL layout: {error}")
         return 1
-    check = Check(arguments.only)
+    check = Check(arguments.only, read_pending(arguments.pending))
     runs = [
         ("utilization", lambda: check_utilization(layout)),
         ("keepouts", lambda: check_keepouts(layout)),
         ("orientation", lambda: check_orientation(layout)),
         ("pads", lambda: check_pads(layout)),
         ("layers", lambda: check_layers(layout, arguments.setup)),
-        ("scan", lambda: check_scan(layout, arguments.require_chains)),
+        ("scan", lambda: check_scan(layout)),
         ("spares", lambda: check_spares(layout)),
     ]
+    check.unknown_rows([name for name, run in runs])
     for name, run in runs:
         if check.wants(name):
             try:
@@ -325,6 +390,9 @@ def main():
     if check.failed:
         print(f"floorplan check failed: {', '.join(check.failed)}")
         return 1
+    if check.open:
+        print(f"floorplan check open: {', '.join(check.open)} (pending)")
+        return 0
     print("floorplan check passed")
     return 0
 

@@ -1,4 +1,4 @@
-include = "signoff/gansu_roc.limits.toml"
+include = ["signoff/gansu_roc.limits.toml", "signoff/gansu_roc.power.toml"]
 design = "design.json"
 
 [files]
@@ -107,10 +107,3 @@ reason = "the output pads drive the board's 5 pF, inside their tables (to 15 pF)
 [[timing.macro_pin]]
 name = ["*.u_sram.u_macro/A_DOUT*"]
 reason = "the SRAM views give the A_DOUT limit in farads under a picofarad unit; the SDC sets the datasheet's 0.064 pF"
-
-# centres of the core supply pads' bond pads
-[power]
-sources.VDD = [["TopMetal2", 423.0, 2495.0], ["TopMetal2", 1250.0, 2495.0], ["TopMetal2", 475.0, 105.0],
-               ["TopMetal2", 1301.0, 105.0], ["TopMetal2", 3015.0, 1129.0]]
-sources.VSS = [["TopMetal2", 630.0, 2495.0], ["TopMetal2", 1456.0, 2495.0], ["TopMetal2", 681.0, 105.0],
-               ["TopMetal2", 1508.0, 105.0], ["TopMetal2", 3015.0, 1214.0]]

@@ -28,9 +28,7 @@ set dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_lgcp_1 sg13g2_si
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
-# die, pad ring and core
-set die_width 3120.0
-set die_height 2600.0
+# pad ring and core grid
 set seal_ring 70.0
 set bond_pad 70.0
 set pad_depth 180.0
@@ -41,14 +39,71 @@ set site_width 0.48
 set row_height 3.78
 set manufacturing_grid 0.005
 
+# outline from the synthesized netlist
+# The core box is sized so that the standard cells after scan and placement repair, plus the SRAMs, fill
+# 53% of it. Cell area comes from the counts that synthesis reports, without its buffers (the floorplan
+# removes them), and every flop grows to its scan twin. Placement adds repair buffers and shared tie
+# cells, 15.6% of the scan netlist in the second timing-driven placement. The die is 1.2 times as wide as high, with the
+# pad ring depth on every side:
+#   core = (placed + sram) / 0.53 = (1.2 h - 2 d) (h - 2 d), with d the ring depth
+# solved for the die height h. The outline is fixed at RTL freeze by writing the printed die size here.
+set target_utilization 0.53
+set aspect_ratio 1.2
+set repair_growth 0.15
+set ring_depth [expr {$seal_ring + $bond_pad + $pad_depth + $ring_clearance}]
+set synth_stat $::env(FLOW_OUT)/reports/synth_stat.txt
+proc file_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+if {[file exists $synth_stat]} {
+  set liberty [file_text [lindex $lib_files(slow) 0]]
+  foreach {match cell area} [regexp -all -inline {cell\s*\(\s*"?(\w+)"?\s*\)\s*\{\s*area\s*:\s*([0-9.]+)} $liberty] {
+    set cell_area($cell) $area
+  }
+  foreach master $sram_masters {
+    regexp {SIZE ([0-9.]+) BY ([0-9.]+)} [file_text $platform_dir/lef/$master.lef] -> width height
+    set cell_area($master) [expr {$width * $height}]
+  }
+  set logic_area 0.0
+  set scan_growth 0.0
+  set sram_area 0.0
+  foreach {match count cell} [regexp -all -inline -line {^\s+([0-9]+)\s+\S+\s+(sg13g2_\w+|RM_\w+)$} \
+      [file_text $synth_stat]] {
+    if {[lsearch $sram_masters $cell] >= 0} {
+      set sram_area [expr {$sram_area + $count * $cell_area($cell)}]
+    } elseif {[regexp {^sg13g2_(buf|IOPad)} $cell]} {
+      continue
+    } else {
+      set logic_area [expr {$logic_area + $count * $cell_area($cell)}]
+      if {[regexp {^sg13g2_df} $cell] && [info exists cell_area([string map {_df _sdf} $cell])]} {
+        set scan_growth [expr {$scan_growth + $count * ($cell_area([string map {_df _sdf} $cell]) - $cell_area($cell))}]
+      }
+    }
+  }
+  set placed_area [expr {($logic_area + $scan_growth) * (1.0 + $repair_growth)}]
+  set core_target [expr {($placed_area + $sram_area) / $target_utilization}]
+  set a $aspect_ratio
+  set b [expr {-2.0 * $ring_depth * (1.0 + $aspect_ratio)}]
+  set c [expr {4.0 * $ring_depth * $ring_depth - $core_target}]
+  set die_height [expr {ceil((-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a) / 5.0) * 5.0}]
+  set die_width [expr {$aspect_ratio * $die_height}]
+}
+
 # macros
 set halo_pin_side 10.0
 set halo_other 20.0
 set hist_channel 160.0
 set hist_column_gap 100.0
 
-# placement
+# placement and repair
 set place_density 0.62
+set timing_driven_overflow 30
+set repair_passes 4
+set repair_utilization 70
+set repair_buffer_percent 5
 set spare_share 0.02
 set spare_reach 150.0
 set spare_group_area 150.0

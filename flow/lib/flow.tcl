@@ -83,6 +83,7 @@ proc write_layout_summary {file} {
   set cells {}
   set spares {}
   set scan {}
+  set domains [clock_domains {clk rx_clk spi_sck}]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [string map {\\ \\\\} [$inst getName]]
@@ -97,21 +98,18 @@ proc write_layout_summary {file} {
     } elseif {[$master isCore]} {
       lappend cells $box
       if {[string match sg13g2_sdf* [$master getName]]} {
-        set scan_in [$inst findITerm SCD]
-        set driver ""
-        set net [$scan_in getNet]
-        if {$net ne "NULL"} {
-          foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} {
-              set driver [string map {\\ \\\\} [[$term getInst] getName]]
-            }
-          }
-        }
-        lappend scan [format {{"name": "%s", "scan_in_driver": "%s"}} $name $driver]
+        set driver [string map {\\ \\\\} [scan_source [$inst findITerm SCD]]]
+        set clock [expr {[dict exists $domains [$inst getName]] ? [dict get $domains [$inst getName]] : ""}]
+        lappend scan [format {{"name": "%s", "clock": "%s", "scan_in_driver": "%s"}} $name $clock $driver]
       } elseif {[regexp {^sg13g2_(df|dl)} [$master getName]]} {
         lappend scan [format {{"name": "%s", "plain": true}} $name]
       }
     }
+  }
+  set scan_outputs {}
+  for {set i 0} {[$block findInst u_pad_scan_out_$i] ne "NULL"} {incr i} {
+    set driver [scan_source [[$block findInst u_pad_scan_out_$i] findITerm c2p]]
+    lappend scan_outputs [format {"scan_out_%d": "%s"} $i [string map {\\ \\\\} $driver]]
   }
   set rows {}
   foreach row [$block getRows] {
@@ -128,6 +126,7 @@ proc write_layout_summary {file} {
   puts $out "\"rows\": \[[join $rows ", "]\],"
   puts $out "\"cells\": \[[join $cells ", "]\],"
   puts $out "\"spares\": \[[join $spares ", "]\],"
+  puts $out "\"scan_outputs\": {[join $scan_outputs {, }]},"
   puts $out "\"flops\": \[\n[join $scan ",\n"]\n\]"
   puts $out "}"
   close $out
