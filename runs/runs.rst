@@ -1,0 +1,37 @@
+====
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Std-cell area (mm2)
+     - Utilization
+   * - `place_01 <place_01.rst>`_
+     - 7d7981a
+     - global placement
+     - -23.984 (func, slow)
+     - -84,758
+     - -0.558
+     - not routed
+     - not routed
+     - 1.66
+     - 71.1%
+   * - `place_02 <place_02.rst>`_
+     - c6c9bb3
+     - placement
+     - -4.541 (func, slow)
+     - -9,064
+     - -0.541
+     - not routed
+     - not routed
+     - 1.73
+     - 54.2%
