@@ -4,6 +4,9 @@ export TMPDIR := /tmp
 CONFIG := signoff/gansu_roc.toml
 SIGNOFF_CORES := 8
 
+include flow/flow.mk
+include model/murphi/model.mk
+
 .PHONY: ci bench function model-tools early clean-flow
 
 ci: function place check early
@@ -20,8 +23,6 @@ function:
 early: $(FLOW_OUT)/5_place.odb
 	signoff run $(CONFIG) --early $(FLOW_OUT)/5_place.odb -j $(SIGNOFF_CORES)
 
-include flow/flow.mk
-include model/murphi/model.mk
 
 # the protocol models need rumur, which the machine image lacks
 model-tools:

@@ -198,7 +198,9 @@ whose entry pixel was that pixel in the frame, saturated at 255. A frame lasts 1
 There is no header. The frame number of the frame being sent is ``FRAME_OUT``.
 
 Between frames and while the core is in reset, ``tx_valid``, ``tx_first`` and ``tx_data`` are 0. ``tx_clk`` runs
-whenever ``rst_n`` is high, also during core reset and BIST, and is low while ``rst_n`` is low. Data change after
+whenever ``rst_n`` is high, also during core reset and BIST, and is low while ``rst_n`` is low. After ``rst_n``
+rises, the two flops of the core reset synchronizer release the divider, and ``tx_clk`` first rises at the third
+rising ``clk`` edge (in ``test_mode`` the synchronizer is bypassed and it rises at the first). Data change after
 the rising edge of ``tx_clk`` and are sampled by the receiver on the next rising edge. They reach the pins no
 earlier than ``tx_clk`` does and at least 7.5 ns before its next rising edge.
 

@@ -104,6 +104,8 @@ module gansu_roc_tb;
   real clk_low = 4.167;
   longint core_cycle = 0;
   longint rx_cycle = 0;
+  bit clk_hold = 1'b0;
+  real clk_rise_ns = -1.0e9;
 
   initial begin
     int period_ps;
@@ -114,7 +116,9 @@ module gansu_roc_tb;
     clk_low = real'(period_ps - period_ps / 2) / 1000.0;
     #(real'($urandom_range(999, 0)) * clk_period / 1000.0);
     forever begin
+      if (clk_hold) wait (!clk_hold);
       clk = 1'b1;
+      clk_rise_ns = $realtime;
       #(clk_high);
       clk = 1'b0;
       #(clk_low);

@@ -175,6 +175,22 @@
   end
   always @(negedge bist_mode) bist_fall_ns = $realtime;
 
+  // the core domain leaves reset through two flops, so the divider first raises tx_clk at the third clk edge
+  // after rst_n rises. A rise within 0.1 ns of a clk edge is not judged.
+  always @(posedge rst_n) begin
+    real rise_ns;
+    real lead_ns;
+    rise_ns = $realtime;
+    lead_ns = rise_ns - clk_rise_ns;
+    if (monitor_on && !test_mode && !clk_hold && lead_ns > 0.1 && lead_ns < clk_period - 0.1) begin
+      @(posedge tx_clk or negedge rst_n);
+      if (rst_n && ($realtime - rise_ns < 2.0 * clk_period || $realtime - rise_ns > 3.0 * clk_period)) begin
+        fail($sformatf("tx_clk first rose %0.1f clk periods after rst_n, not at the third clk edge",
+                       ($realtime - rise_ns) / clk_period));
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (monitor_on) begin
       if (!rst_n && $realtime > rst_fall_ns + 1.0) begin

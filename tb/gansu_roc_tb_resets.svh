@@ -1,9 +1,30 @@
+  // rst_n reaches every flop asynchronously, so a chip reset with clk stopped from the start leaves no state
+  // behind. In test mode the resets follow the pin and the spi bit counter clears only with rst_n, so a
+  // single transaction is read.
+  task automatic test_mode_start();
+    logic [15:0] value;
+    clk_hold = 1'b1;
+    test_mode = 1'b1;
+    #(CS_AROUND_RESET_NS + 1.0);
+    rst_n = 1'b0;
+    #(RST_MIN_NS);
+    rst_n = 1'b1;
+    #(10.0);
+    clk_hold = 1'b0;
+    wait_cycles(40);
+    read_register(CLUSTERS, value);
+    expect_equal(value, 16'h0000, "test mode, clk started after rst_n, CLUSTERS");
+    test_mode = 1'b0;
+    spi_cs_rise_ns = $realtime;
+  endtask
+
   // every register over spi, back to back and cut short
   task automatic run_spi();
     logic [15:0] value;
     logic [6:0] unmapped [8] = '{7'h09, 7'h0A, 7'h0F, 7'h18, 7'h1F, 7'h20, 7'h40, 7'h7F};
     int cuts [7] = '{1, 8, 9, 16, 17, 24, 31};
     watchdog_ns = 600.0e3;
+    test_mode_start();
     power_up(RST_MIN_NS);
     expect_register(ID, 16'h4752, "first transaction after rst_n");
     expect_register(STATUS, 16'h0001, "during the zero sweep");

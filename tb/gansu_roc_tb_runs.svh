@@ -178,9 +178,13 @@
     power_up(100.0);
     write_register(WINDOW, 16'd1023);
     play_segment(0);
-    wait_cycles(1023 + 300);
-    check_point(0);
+
+    // the window shrinks while the overload's records are open, so every builder closes its overdue records
+    // at once, in opening order. The clusters are those that the model closes at the old window.
+    wait_cycles(200);
     write_register(WINDOW, 16'd100);
+    wait_cycles(300);
+    check_point(0);
     play_segment(1);
     wait_cycles(300);
     write_register(T_JOIN, 16'd0);

@@ -425,6 +425,7 @@ def run_latency():
     run.now = max(run.now, readout_end(run, 1))
     run.write("WINDOW", 16)
     run.segment(frames=1)
+    saturate(run, 70)
     run.hit(50, 63, 9, 70, guard=HIT_GUARD)
     run.marker(2)
     run.end_segment()
@@ -443,10 +444,19 @@ def isolated_pixels(count, rows=range(1, 104, 8), stripes=(0, 1, 2, 3)):
     return pixels[:count]
 
 
+# three clusters of one bank that leave the fifo back to back after a sweep. The bank holds the second for a
+# cycle, so the second and third update in consecutive cycles one word, four lanes apart, in separate tiles.
+def bank_triples(row):
+    pixels = []
+    for stripe in range(4):
+        pixels += [(row + 8, 32 * stripe + 22), (row, 32 * stripe + 10), (row, 32 * stripe + 14)]
+    return pixels
+
+
 def run_overflow():
     run = Run("overflow")
     run.segment(at=30)
-    kept = isolated_pixels(15)
+    kept = bank_triples(113) + isolated_pixels(3, rows=(1,))
     words = [gm.hit_word(row, column, 0, 64) for row, column in kept]
     words += [gm.hit_word(120, 5 + 3 * i, 0, 64) for i in range(5)]
     words.append(gm.marker_word(1))
@@ -459,8 +469,9 @@ def run_overflow():
     run.checkpoint(0, names=["FIFO_DROP", "HITS", "LINK_ERR"])
     for index, word in enumerate(words[:15] + [words[20]]):
         run.apply_word(run.reset_time + gm.SWEEP_CYCLES + 4 + index, word)
-    # beat errors: a first beat while one is held, a second beat alone, idle beats inside a word
-    run.segment(since_reset=AFTER_SWEEP + 32)
+    # beat errors: a first beat while one is held, a second beat alone, idle beats inside a word. They wait
+    # until the backlog's records have closed, so that no hit delays the close reads of the triples.
+    run.segment(since_reset=AFTER_SWEEP + W_DESIGN + 100)
     pixels = isolated_pixels(4, rows=(105, 113))
     words = [gm.hit_word(row, column, 0, 64) for row, column in pixels]
     run.beat(True, words[0] >> 16, idle=2)
@@ -521,13 +532,20 @@ def run_bist():
     return run
 
 
+# one pixel of every bank of a buffer counted past 128 and on to saturation, at four electrons a cluster, with
+# the rest of its word empty
+def saturate(run, row, idle=30):
+    for _ in range(70):
+        for stripe in range(4):
+            run.hit(row, 32 * stripe + 4, 0, 250, guard=HIT_GUARD)
+        run.idle(idle)
+
+
 def run_frames():
     run = Run("frames")
     run.write("WINDOW", 16)
     run.segment(since_reset=AFTER_SWEEP)
-    for _ in range(70):
-        run.hit(90, 100, 0, 250, guard=HIT_GUARD)
-        run.idle(40)
+    saturate(run, 90)
     run.end_segment()
     run.wait(200)
     run.drain(20)
@@ -674,6 +692,18 @@ def run_edges():
     case.hit(230, 33, 61, 900, action="join")
     case.hit(280, 33, 62, 900, action="join")
     case.hit(300, 57, 98, 800, action="open")
+
+    # every entry of edge 0 taken, then links into entries 10 and 15 and a direct hit into entry 10 after its link
+    for k in range(16):
+        case.hit(320 + 3 * k, 8 * k + 1, 31, 100 + 8 * k, action="open", edge="register")
+    for k, tile_row in ((10, 20), (15, 30)):
+        entry = run.model.entries[0][k]
+        if entry is None or entry.tile_row != tile_row:
+            raise GeneratorError(f"edges: entry {k} of edge 0 is not the one registered at tile row {tile_row}")
+        case.hit(0, 4 * tile_row + 5, 34, entry.time_stamp, action="open")
+        case.hit(0, 4 * tile_row + 5, 33, entry.time_stamp, action="join", edge="link")
+    entry = run.model.entries[0][10]
+    case.hit(0, 4 * entry.tile_row + 1, 32, entry.time_stamp, 30, action="direct")
     run.end_segment()
     run.wait(300)
     run.drain(100)
@@ -849,6 +879,11 @@ def run_clusters():
     case.hit(16, 26, 34, 5, 40, action="open")
     case.hit(20, 26, 33, 5, 40, action="join", edge="link")
 
+    # records of the old frame in every other tile of a tile row, taken again after the marker from left to
+    # right, so that each hit finds its row's flops just loaded by the hit before it
+    for i, (stripe, tile_column) in enumerate(itertools.product((1, 3), (1, 3, 5, 7))):
+        case.hit(24 + 4 * i, 17, 32 * stripe + 4 * tile_column + 1, 0, 50, action="open")
+
     # stale counts raised to 2 by two early closes of linked records in one tile, so a third link is refused
     case.hit(125, 1, 49, 300, 50, action="open")
     case.hit(130, 40, 31, 300, 50, action="open", edge="register")
@@ -871,19 +906,51 @@ def run_clusters():
     case.hit(310, 40, 30, 320, 50, action="open", edge="register", evictions=True)
     case.hit(320, 40, 34, 320, 50, action="open", evictions=True)
     case.hit(324, 40, 33, 320, 50, action="join", edge="stale full", evictions=True)
+    for i, (stripe, tile_column) in enumerate(itertools.product((1, 3), (1, 3, 5, 7))):
+        case.hit(340 + 4 * i, 17, 32 * stripe + 4 * tile_column + 1, 0, 45, action="open")
     case.hit(450, 20, 54, 0, 40, action="join")
     case.hit(454, 44, 44, 0, 40, action="join")
     case.hit(458, 68, 105, 0, 40, action="join")
     case.hit(462, 26, 35, 60, 40, action="join")
     run.end_segment()
     run.segment(frames=1)
-    run.marker(2, guard=MARKER_GUARD)
+    stale_full(run, ((0, 9), (2, 18)))
     run.end_segment()
     run.drain()
     run.model.advance(math.ceil(run.now))
     run.now = max(run.now, readout_end(run, 2))
     run.checkpoint(1)
     return run
+
+
+# the right member's tile of an entry reaches a stale count of 2, once from a marker and once from a full age
+# queue that closes the left member, so that its next link is refused. A record opened earlier in the right
+# stripe keeps the stale queue entries away from the head.
+def stale_full(run, places):
+    case = Case(run, run.slot_time())
+    cells = [(edge, 4 * tile_row + 1, 32 * edge + 31) for edge, tile_row in places]
+    for edge, row, left in cells:
+        case.hit(0, 4 * (edge + 20) + 1, left + 14, 0, 50, action="open")
+    for edge, row, left in cells:
+        case.hit(0, row, left, 400, 50, action="open", edge="register")
+        case.hit(0, row, left + 3, 400, 50, action="open")
+        case.hit(0, row, left + 2, 400, 50, action="join", edge="link")
+    run.marker(2, guard=MARKER_GUARD)
+    for edge, row, left in cells:
+        case.hit(0, row, left - 1, 410, 50, action="open", edge="register")
+        case.hit(0, row, left + 3, 410, 50, action="open")
+        case.hit(0, row, left + 2, 410, 50, action="join", edge="link")
+    fillers = {edge: [(4 * tile_row + 1, 32 * edge + 4 * tile_column + 1) for tile_row in range(0, 32, 2)
+                      for tile_column in (1, 3, 5)] for edge, _ in places}
+    for edge, row, left in cells:
+        builder = run.model.builders[edge]
+        member = builder.records[(row >> 2, 7)]
+        while builder.records.get((row >> 2, 7)) is member:
+            case.hit(0, *fillers[edge].pop(0), 0, 50, evictions=True)
+    for edge, row, left in cells:
+        case.hit(0, row, left - 1, 420, 50, action="open", edge="register", evictions=True)
+        case.hit(0, row, left + 3, 420, 50, action="open", evictions=True)
+        case.hit(0, row, left + 2, 420, 50, action="join", edge="stale full", evictions=True)
 
 
 # words that a receive reset may cut stay in tile rows 28 to 31, away from every other hit of their frame
