@@ -4,18 +4,23 @@ module age_queue (
   input  logic            scan_en,
 
   input  logic [10:0]     now,
+  input  logic [9:0]      due_age,
   input  logic            push,
   input  logic [7:0]      push_tile,
   input  logic            push_frame,
   input  logic            pop,
-  input  logic [1:0]      mark_valid,
-  input  logic [1:0][7:0] mark_tile,
+  input  logic            mark_valid,
+  input  logic [7:0]      mark_tile,
+  input  logic [1:0]      partner_valid,
+  input  logic [1:0]      partner_right,
+  input  logic [1:0][4:0] partner_row,
 
   output logic            empty,
   output logic            full,
   output logic [7:0]      head_tile,
-  output logic [10:0]     head_time,
+  output logic [1:0][4:0] head_edge_row,
   output logic            head_frame,
+  output logic            head_due,
   output logic            head_dead
 );
 
@@ -32,6 +37,7 @@ module age_queue (
   logic [4:0]  next_read;
   logic        load_pushed;
   logic        load_next;
+  logic [10:0] head_time;
 
   assign empty = (count == 6'd0);
   assign full  = count[5];
@@ -56,6 +62,27 @@ module age_queue (
       end
     end
   end
+
+  // an early close marks every entry of that tile, the live one included
+  logic [1:0] partner_left_column;
+  logic [1:0] partner_right_column;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      partner_left_column[p]  = partner_valid[p] && !partner_right[p];
+      partner_right_column[p] = partner_valid[p] && partner_right[p];
+    end
+  end
+
+  function automatic logic marked(input logic [7:0] tile);
+    logic hit;
+    hit = mark_valid && (mark_tile == tile);
+    for (int p = 0; p < 2; p++) begin
+      hit = hit || ((tile[7:3] == partner_row[p]) && (((tile[2:0] == 3'd0) && partner_left_column[p]) ||
+                                                     ((tile[2:0] == 3'd7) && partner_right_column[p])));
+    end
+    return hit;
+  endfunction
 
   // entry store, one gated group per entry
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -82,14 +109,12 @@ module age_queue (
     assign entry_frame[i] = frame_q;
     assign entry_dead[i]  = dead_q;
 
-    // an early close marks every entry of that tile, the live one included
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         dead_q <= 1'b0;
       end else if (push && (write_pointer == 5'(i))) begin
         dead_q <= 1'b0;
-      end else if ((mark_valid[0] && (mark_tile[0] == entry_tile[i])) ||
-                   (mark_valid[1] && (mark_tile[1] == entry_tile[i]))) begin
+      end else if (marked(entry_tile[i])) begin
         dead_q <= 1'b1;
       end
     end
@@ -112,6 +137,31 @@ module age_queue (
     end
   end
 
-  assign head_dead = entry_dead[read_pointer];
+  // Row copies for the edge-entry search, one for a head in tile column 0 and one for column 7. Each is
+  // loaded only with a head of its column, which keeps the copies apart and the search fanout low.
+  for (genvar c = 0; c < 2; c++) begin : g_edge_row
+    always_ff @(posedge clk) begin
+      if (load_pushed && (push_tile[2:0] == ((c == 0) ? 3'd0 : 3'd7))) begin
+        head_edge_row[c] <= push_tile[7:3];
+      end else if (load_next && (entry_tile[next_read][2:0] == ((c == 0) ? 3'd0 : 3'd7))) begin
+        head_edge_row[c] <= entry_tile[next_read][7:3];
+      end
+    end
+  end
+
+  // Deadline and stale tests of the next head, a cycle ahead. The deadline uses the window of this cycle,
+  // as a registered window would, and a full queue can pop and push in one cycle only past its head.
+  always_ff @(posedge clk) begin
+    if (load_pushed) begin
+      head_due  <= ({1'b0, due_age} <= 11'd1);
+      head_dead <= 1'b0;
+    end else if (load_next) begin
+      head_due  <= ({1'b0, due_age} <= (now + 11'd1 - entry_time[next_read]));
+      head_dead <= entry_dead[next_read] || marked(entry_tile[next_read]);
+    end else begin
+      head_due  <= ({1'b0, due_age} <= (now + 11'd1 - head_time));
+      head_dead <= head_dead || marked(head_tile);
+    end
+  end
 
 endmodule

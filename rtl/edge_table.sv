@@ -8,16 +8,16 @@ module edge_table #(
   input  logic                       frame_bit,
 
   input  logic                       register_valid,
-  input  logic [1:0]                 register_edge,
-  input  logic [4:0]                 register_index,
+  input  logic [2:0]                 register_edge,
+  input  logic [BM_ENTRIES-1:0]      register_select,
   input  logic                       register_side,
-  input  logic [4:0]                 register_row,
+  input  logic [2:0][4:0]            register_row,
   input  logic [9:0]                 register_low_time,
   input  logic [1:0]                 register_stale,
   input  logic                       link_valid,
-  input  logic [1:0]                 link_edge,
-  input  logic [4:0]                 link_index,
-  input  logic [4:0]                 link_row,
+  input  logic [2:0]                 link_edge,
+  input  logic [BM_ENTRIES-1:0]      link_select,
+  input  logic [2:0][4:0]            link_row,
   input  logic [3:0]                 close_valid,
   input  logic [3:0][1:0]            close_edge,
   input  logic [3:0][4:0]            close_index,
@@ -45,8 +45,8 @@ module edge_table #(
   output logic [4:0]                 tile_partner_row,
   output logic                       vertical_member,
 
-  input  logic [3:0]                 head_valid,
-  input  logic [3:0][7:0]            head_tile,
+  input  logic [3:0][2:0]            head_column,
+  input  logic [3:0][1:0][4:0]       head_edge_row,
   output logic [3:0]                 head_member,
   output logic [3:0][4:0]            head_member_index,
   output logic [3:0]                 head_registering,
@@ -79,9 +79,11 @@ module edge_table #(
       logic release_entry;
       logic drop;
       logic gclk;
+      logic take_gclk;
+      logic link_gclk;
 
-      assign take          = register_valid && (register_edge == 2'(e)) && (register_index == 5'(k));
-      assign join_link     = link_valid && (link_edge == 2'(e)) && (link_index == 5'(k));
+      assign take          = register_valid && register_edge[e] && register_select[k];
+      assign join_link     = link_valid && link_edge[e] && link_select[k];
       always_comb begin
         close = 1'b0;
         drop  = 1'b0;
@@ -98,6 +100,21 @@ module edge_table #(
         .enable      (take || join_link || close || release_entry || drop),
         .test_enable (scan_en),
         .gclk        (gclk)
+      );
+
+      // the entry's fields have gates of their own, so a decision drives only the gate enables
+      clock_gate u_take_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gclk        (take_gclk)
+      );
+
+      clock_gate u_link_gate (
+        .clk         (clk),
+        .enable      (join_link),
+        .test_enable (scan_en),
+        .gclk        (link_gclk)
       );
 
       logic       valid_q;
@@ -137,16 +154,15 @@ module edge_table #(
         end
       end
 
-      always_ff @(posedge gclk) begin
-        if (take) begin
-          side_q     <= register_side;
-          frame_q    <= frame_bit;
-          row_q      <= register_row;
-          low_time_q <= register_low_time;
-        end
-        if (join_link) begin
-          partner_row_q <= link_row;
-        end
+      always_ff @(posedge take_gclk) begin
+        side_q     <= register_side;
+        frame_q    <= frame_bit;
+        row_q      <= register_row[e];
+        low_time_q <= register_low_time;
+      end
+
+      always_ff @(posedge link_gclk) begin
+        partner_row_q <= link_row[e];
       end
 
       assign entry_valid[e][k]   = valid_q;
@@ -228,50 +244,70 @@ module edge_table #(
     end
   end
 
-  // head lookups, each on its own edge: tile column 7 of stripe b sits on edge b, column 0 on edge b-1
+  // head lookups: tile column 7 of stripe b sits on edge b, column 0 on edge b-1. Both edges are searched
+  // at once and the head's column picks the result, which keeps the column off the wide compare.
+  logic [3:0][1:0]       side_member;
+  logic [3:0][1:0][4:0]  side_index;
+  logic [3:0][1:0]       side_registering;
+  logic [3:0][1:0]       side_partner_valid;
+  logic [3:0][1:0][4:0]  side_partner_row;
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic                  right_column;
-      logic                  left_column;
-      logic                  head_side;
-      logic [BM_ENTRIES-1:0] edge_live;
-      logic [BM_ENTRIES-1:0] edge_linked;
-      logic [BM_ENTRIES-1:0] edge_side;
-      logic [BM_ENTRIES-1:0][4:0] edge_row;
-      logic [BM_ENTRIES-1:0][4:0] edge_partner_row;
-      right_column = head_valid[b] && (head_tile[b][2:0] == 3'd7) && (b < 3);
-      left_column  = head_valid[b] && (head_tile[b][2:0] == 3'd0) && (b > 0);
-      head_side    = !right_column;
-      edge_live        = '0;
-      edge_linked      = '0;
-      edge_side        = '0;
-      edge_row         = '0;
-      edge_partner_row = '0;
-      for (int e = 0; e < 3; e++) begin
-        if ((right_column && (e == b)) || (left_column && (e == b - 1))) begin
-          edge_live        = entry_valid[e] & ~entry_closing[e];
-          edge_linked      = entry_linked[e];
-          edge_side        = side[e];
-          edge_row         = row[e];
-          edge_partner_row = partner_row[e];
+      for (int c = 0; c < 2; c++) begin
+        side_member[b][c]        = 1'b0;
+        side_index[b][c]         = 5'd0;
+        side_registering[b][c]   = 1'b0;
+        side_partner_valid[b][c] = 1'b0;
+        side_partner_row[b][c]   = 5'd0;
+        // c = 0: column 0 on edge b-1, right side; c = 1: column 7 on edge b, left side
+        if ((c == 0) ? (b > 0) : (b < 3)) begin
+          for (int k = 0; k < BM_ENTRIES; k++) begin
+            logic       own_side;
+            logic [4:0] member_row;
+            logic       hit;
+            own_side   = (side[(c == 0) ? b - 1 : b][k] == (c == 0));
+            member_row = own_side ? row[(c == 0) ? b - 1 : b][k] : partner_row[(c == 0) ? b - 1 : b][k];
+            hit        = entry_valid[(c == 0) ? b - 1 : b][k] && !entry_closing[(c == 0) ? b - 1 : b][k] &&
+                         (own_side || entry_linked[(c == 0) ? b - 1 : b][k]) && (member_row == head_edge_row[b][c]);
+            // at most one entry holds a tile, so the results are plain ORs
+            if (hit) begin
+              side_member[b][c]        = 1'b1;
+              side_index[b][c]         = side_index[b][c] | 5'(k);
+              side_registering[b][c]   = side_registering[b][c] | own_side;
+              side_partner_valid[b][c] = side_partner_valid[b][c] | !own_side | entry_linked[(c == 0) ? b - 1 : b][k];
+              side_partner_row[b][c]   = side_partner_row[b][c] |
+                                         (own_side ? partner_row[(c == 0) ? b - 1 : b][k] : row[(c == 0) ? b - 1 : b][k]);
+            end
+          end
         end
       end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic right_column;
+      logic left_column;
+      right_column = (head_column[b] == 3'd7) && (b < 3);
+      left_column  = (head_column[b] == 3'd0) && (b > 0);
       head_member[b]        = 1'b0;
       head_member_index[b]  = 5'd0;
       head_registering[b]   = 1'b0;
       head_partner_valid[b] = 1'b0;
       head_partner_row[b]   = 5'd0;
-      for (int k = 0; k < BM_ENTRIES; k++) begin
-        logic own_side;
-        own_side = (edge_side[k] == head_side);
-        if (edge_live[k] && (own_side ? (edge_row[k] == head_tile[b][7:3])
-                                      : (edge_linked[k] && (edge_partner_row[k] == head_tile[b][7:3])))) begin
-          head_member[b]        = 1'b1;
-          head_member_index[b]  = head_member_index[b] | 5'(k);
-          head_registering[b]   = own_side;
-          head_partner_valid[b] = own_side ? edge_linked[k] : 1'b1;
-          head_partner_row[b]   = head_partner_row[b] | (own_side ? edge_partner_row[k] : edge_row[k]);
-        end
+      if (right_column) begin
+        head_member[b]        = side_member[b][1];
+        head_member_index[b]  = side_index[b][1];
+        head_registering[b]   = side_registering[b][1];
+        head_partner_valid[b] = side_partner_valid[b][1];
+        head_partner_row[b]   = side_partner_row[b][1];
+      end else if (left_column) begin
+        head_member[b]        = side_member[b][0];
+        head_member_index[b]  = side_index[b][0];
+        head_registering[b]   = side_registering[b][0];
+        head_partner_valid[b] = side_partner_valid[b][0];
+        head_partner_row[b]   = side_partner_row[b][0];
       end
     end
   end

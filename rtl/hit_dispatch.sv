@@ -67,7 +67,7 @@ module hit_dispatch #(
   // time, frame and slot phase
   logic        frame_q;
   logic [10:0] now;
-  logic [9:0]  window_less_one;
+  logic [9:0]  due_age;
   logic        hit_slot;
   logic        marker_guard;
 
@@ -120,7 +120,8 @@ module hit_dispatch #(
   logic [3:0]            queue_empty;
   logic [3:0]            queue_full;
   logic [3:0][7:0]       queue_head_tile;
-  logic [3:0][10:0]      queue_head_time;
+  logic [3:0][1:0][4:0]  queue_head_edge_row;
+  logic [3:0]            queue_head_due;
   logic [3:0]            queue_head_frame;
   logic [3:0]            queue_head_dead;
 
@@ -158,15 +159,24 @@ module hit_dispatch #(
   logic                  look_tile_partner_valid;
   logic [4:0]            look_tile_partner_row;
   logic                  look_vertical_member;
-  // head steps of the last head cycle, for the word decision after it
-  logic [3:0]            last_close;
-  logic [3:0]            last_drop;
-  logic [3:0][7:0]       last_tile;
-  logic [3:0]            last_left;
-  logic [3:0][4:0]       last_left_row;
-  logic [3:0]            last_right;
-  logic [3:0][4:0]       last_right_row;
   logic                  heads_ran;
+  // head lookups of the last head cycle, for the queue-full evict of the word decision after it
+  logic [3:0]            evict_member_q;
+  logic [3:0][4:0]       evict_index_q;
+  logic [3:0]            evict_registering_q;
+  logic [3:0]            evict_partner_valid_q;
+  logic [3:0][4:0]       evict_partner_row_q;
+  logic                  evict_member;
+  logic [4:0]            evict_index;
+  logic                  evict_registering;
+  logic                  evict_partner_valid;
+  logic [4:0]            evict_partner_row;
+  // the word's tile, one copy and one row decode per stripe
+  logic [3:0][7:0]       stripe_tile;
+  logic [3:0][31:0]      stripe_row_hot;
+  logic [3:0]            stripe_frame_bit;
+  logic                  frame_next;
+  logic [2:0][4:0]       edge_member_row;
 
   // cluster accounting
   logic [1:0][10:0]      open_count;
@@ -225,15 +235,22 @@ module hit_dispatch #(
   logic [4:0]  member_row;
   logic        member_already;
   logic        edge_step;
-  logic [BM-1:0] closing_now;
+  logic [BM-1:0] evict_entry_hit;
+  logic [BM-1:0] link_base;
+  logic [BM-1:0] link_base_pick;
+  logic [BM-1:0] link_spare;
+  logic [BM-1:0] link_spare_pick;
+  logic          base_full;
+  logic          base_full_drop;
+  logic          spare_full;
+  logic [1:0]    tile_stale_drop;
+  logic [1:0]    tile_stale_keep;
   logic [BM-1:0] link_candidates;
   logic [BM-1:0] link_pick;
-  logic [4:0]  link_pick_index;
   logic [BM-1:0] free_candidates;
   logic [BM-1:0] free_pick;
   logic [4:0]  free_pick_index;
   logic [1:0]  member_stale;
-  logic [BM-1:0] registering_drop;
   logic        registering_full;
   logic        link_allowed;
   logic        do_link;
@@ -293,16 +310,15 @@ module hit_dispatch #(
   endfunction
 
   assign frame_bit = frame_q;
+  assign due_age   = window - 10'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      now             <= 11'd0;
-      hit_slot        <= 1'b0;
-      window_less_one <= 10'd15;
+      now      <= 11'd0;
+      hit_slot <= 1'b0;
     end else begin
-      now             <= now + 11'd1;
-      hit_slot        <= !hit_slot;
-      window_less_one <= window - 10'd1;
+      now      <= now + 11'd1;
+      hit_slot <= !hit_slot;
     end
   end
 
@@ -330,6 +346,18 @@ module hit_dispatch #(
       cur_valid <= 1'b1;
     end else if (run_word) begin
       cur_valid <= 1'b0;
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_copy
+    always_ff @(posedge clk) begin
+      if (take_word && (word_stripe == 2'(b))) begin
+        stripe_tile[b]      <= {word_tile_row, word_tile_column};
+        stripe_frame_bit[b] <= frame_next;
+      end
+      if (take_word) begin
+        stripe_row_hot[b] <= (word_stripe == 2'(b)) ? 32'd1 << word_tile_row : 32'd0;
+      end
     end
   end
 
@@ -378,8 +406,7 @@ module hit_dispatch #(
   logic [3:0][1:0][4:0]  tracker_partner_row;
   logic [3:0]            queue_push;
   logic [3:0]            queue_pop;
-  logic [3:0][1:0]       queue_mark_valid;
-  logic [3:0][1:0][7:0]  queue_mark_tile;
+  logic [3:0]            queue_mark_valid;
 
   for (genvar b = 0; b < 4; b++) begin : g_stripe
     stripe_tracker #(
@@ -389,9 +416,10 @@ module hit_dispatch #(
       .clk            (clk),
       .rst_n          (rst_n),
       .scan_en        (scan_en),
-      .frame_bit      (frame_q),
+      .frame_bit      (stripe_frame_bit[b]),
       .tile_valid     (tracker_tile_valid[b]),
-      .tile_addr      (tile_addr),
+      .tile_row_hot   (stripe_row_hot[b]),
+      .tile_column    (stripe_tile[b][2:0]),
       .tile_open      (open),
       .tile_close     (frame_close),
       .head_valid     (tracker_head_valid[b]),
@@ -408,22 +436,27 @@ module hit_dispatch #(
     );
 
     age_queue u_queue (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .now        (now),
-      .push       (queue_push[b]),
-      .push_tile  (tile_addr),
-      .push_frame (frame_q),
-      .pop        (queue_pop[b]),
-      .mark_valid (queue_mark_valid[b]),
-      .mark_tile  (queue_mark_tile[b]),
-      .empty      (queue_empty[b]),
-      .full       (queue_full[b]),
-      .head_tile  (queue_head_tile[b]),
-      .head_time  (queue_head_time[b]),
-      .head_frame (queue_head_frame[b]),
-      .head_dead  (queue_head_dead[b])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .scan_en       (scan_en),
+      .now           (now),
+      .due_age       (due_age),
+      .push          (queue_push[b]),
+      .push_tile     (stripe_tile[b]),
+      .push_frame    (stripe_frame_bit[b]),
+      .pop           (queue_pop[b]),
+      .mark_valid    (queue_mark_valid[b]),
+      .mark_tile     (stripe_tile[b]),
+      .partner_valid (tracker_partner_valid[b]),
+      .partner_right (tracker_partner_right[b]),
+      .partner_row   (tracker_partner_row[b]),
+      .empty         (queue_empty[b]),
+      .full          (queue_full[b]),
+      .head_tile     (queue_head_tile[b]),
+      .head_edge_row (queue_head_edge_row[b]),
+      .head_frame    (queue_head_frame[b]),
+      .head_due      (queue_head_due[b]),
+      .head_dead     (queue_head_dead[b])
     );
   end
 
@@ -443,16 +476,16 @@ module hit_dispatch #(
     .scan_en             (scan_en),
     .frame_bit           (frame_q),
     .register_valid      (run_hit && do_register),
-    .register_edge       (cur_edge),
-    .register_index      (free_pick_index),
+    .register_edge       (cur_edge_hot),
+    .register_select     (free_pick),
     .register_side       (cur_edge_side),
-    .register_row        (member_row),
+    .register_row        (edge_member_row),
     .register_low_time   (cur_low_time),
     .register_stale      (member_stale),
     .link_valid          (run_hit && do_link),
-    .link_edge           (cur_edge),
-    .link_index          (link_pick_index),
-    .link_row            (member_row),
+    .link_edge           (cur_edge_hot),
+    .link_select         (link_pick),
+    .link_row            (edge_member_row),
     .close_valid         (table_close_valid),
     .close_edge          (table_close_edge),
     .close_index         (table_close_index),
@@ -478,8 +511,9 @@ module hit_dispatch #(
     .tile_partner_valid  (table_tile_partner_valid),
     .tile_partner_row    (table_tile_partner_row),
     .vertical_member     (table_vertical_member),
-    .head_valid          (~queue_empty),
-    .head_tile           (queue_head_tile),
+    .head_column         ({queue_head_tile[3][2:0], queue_head_tile[2][2:0], queue_head_tile[1][2:0],
+                          queue_head_tile[0][2:0]}),
+    .head_edge_row       (queue_head_edge_row),
     .head_member         (table_head_member),
     .head_member_index   (table_head_index),
     .head_registering    (table_head_registering),
@@ -524,16 +558,40 @@ module hit_dispatch #(
     edge_column_stale = cur_edge_side ? stale_left[cur_stripe] : stale_right[cur_stripe];
   end
 
+  // the lookup reads the tracker before the head steps of its cycle, so it takes their closes and drops in
+  // here, and the word decision of the next cycle sees every close of the head cycle
+  function automatic logic closed_now(input logic [7:0] addr);
+    logic head_hit;
+    logic partner_hit;
+    head_hit    = head_close[cur_stripe] && (queue_head_tile[cur_stripe] == addr);
+    partner_hit = (left_valid[cur_stripe] && (addr == {left_row[cur_stripe], 3'd0})) ||
+                  (right_valid[cur_stripe] && (addr == {right_row[cur_stripe], 3'd7}));
+    return head_hit || partner_hit;
+  endfunction
+
+  function automatic logic dropped_now(input logic [7:0] addr);
+    return head_drop[cur_stripe] && (queue_head_tile[cur_stripe] == addr);
+  endfunction
+
+  function automatic logic partner_now(input logic [7:0] addr);
+    return (left_valid[cur_stripe] && (addr == {left_row[cur_stripe], 3'd0})) ||
+           (right_valid[cur_stripe] && (addr == {right_row[cur_stripe], 3'd7}));
+  endfunction
+
   always_ff @(posedge clk) begin
-    look_tile_live          <= tile_row_open[cur_tile_column] && (tile_row_frame[cur_tile_column] == frame_q);
-    look_tile_old           <= tile_row_open[cur_tile_column] && (tile_row_frame[cur_tile_column] != frame_q);
+    look_tile_live          <= tile_row_open[cur_tile_column] && (tile_row_frame[cur_tile_column] == frame_q) &&
+                               !closed_now(tile_addr);
+    look_tile_old           <= tile_row_open[cur_tile_column] && (tile_row_frame[cur_tile_column] != frame_q) &&
+                               !closed_now(tile_addr);
     look_side_live          <= cur_side_valid && tile_row_open[cur_side_column] &&
-                               (tile_row_frame[cur_side_column] == frame_q);
-    look_vertical_live      <= vertical_row_open[cur_tile_column] && (vertical_row_frame[cur_tile_column] == frame_q);
+                               (tile_row_frame[cur_side_column] == frame_q) && !closed_now(side_addr);
+    look_vertical_live      <= vertical_row_open[cur_tile_column] && (vertical_row_frame[cur_tile_column] == frame_q) &&
+                               !closed_now(vertical_addr);
     look_diagonal_live      <= cur_side_valid && vertical_row_open[cur_side_column] &&
-                               (vertical_row_frame[cur_side_column] == frame_q);
-    look_tile_stale         <= edge_column_stale[cur_tile_row];
-    look_vertical_stale     <= edge_column_stale[cur_vertical_row];
+                               (vertical_row_frame[cur_side_column] == frame_q) && !closed_now(diagonal_addr);
+    look_tile_stale         <= edge_column_stale[cur_tile_row] - {1'b0, dropped_now(tile_addr)} +
+                               {1'b0, partner_now(tile_addr)};
+    look_vertical_stale     <= edge_column_stale[cur_vertical_row] - {1'b0, dropped_now(vertical_addr)};
     look_match              <= table_match;
     look_match_low          <= table_match_low;
     look_tile_member        <= table_tile_member;
@@ -557,31 +615,13 @@ module hit_dispatch #(
   assign vertical_addr = {cur_vertical_row, cur_tile_column};
   assign diagonal_addr = {cur_vertical_row, cur_side_column};
 
-  function automatic logic closed_before(input logic [7:0] addr);
-    logic head_hit;
-    logic partner_hit;
-    head_hit    = last_close[cur_stripe] && (last_tile[cur_stripe] == addr);
-    partner_hit = (last_left[cur_stripe] && (addr == {last_left_row[cur_stripe], 3'd0})) ||
-                  (last_right[cur_stripe] && (addr == {last_right_row[cur_stripe], 3'd7}));
-    return head_hit || partner_hit;
-  endfunction
-
-  function automatic logic dropped_before(input logic [7:0] addr);
-    return last_drop[cur_stripe] && (last_tile[cur_stripe] == addr);
-  endfunction
-
-  function automatic logic partner_before(input logic [7:0] addr);
-    return (last_left[cur_stripe] && (addr == {last_left_row[cur_stripe], 3'd0})) ||
-           (last_right[cur_stripe] && (addr == {last_right_row[cur_stripe], 3'd7}));
-  endfunction
-
-  assign tile_live     = look_tile_live && !closed_before(tile_addr);
-  assign tile_old      = look_tile_old && !closed_before(tile_addr);
-  assign side_live     = look_side_live && !closed_before(side_addr);
-  assign vertical_live = look_vertical_live && !closed_before(vertical_addr);
-  assign diagonal_live = look_diagonal_live && !closed_before(diagonal_addr);
-  assign tile_stale     = look_tile_stale - {1'b0, dropped_before(tile_addr)} + {1'b0, partner_before(tile_addr)};
-  assign vertical_stale = look_vertical_stale - {1'b0, dropped_before(vertical_addr)};
+  assign tile_live      = look_tile_live;
+  assign tile_old       = look_tile_old;
+  assign side_live      = look_side_live;
+  assign vertical_live  = look_vertical_live;
+  assign diagonal_live  = look_diagonal_live;
+  assign tile_stale     = look_tile_stale;
+  assign vertical_stale = look_vertical_stale;
 
   // own tile, then H, V, D
   assign frame_close   = tile_old;
@@ -638,46 +678,67 @@ module hit_dispatch #(
                              (frame_close && (evict_tile == tile_addr));
   assign evict_close       = evict && !evict_dead;
   assign evict_drop        = evict && evict_dead;
-  assign evict_entry_close = evict_close && table_head_member[cur_stripe];
+  assign evict_entry_close = evict_close && evict_member;
   assign tile_entry_close  = frame_close && look_tile_member;
 
   // edge step
   assign member_row     = join_vertical ? cur_vertical_row : cur_tile_row;
+
+  // one copy of the member row per edge, so each drives only its own entries
+  always_comb begin
+    for (int e = 0; e < 3; e++) begin
+      edge_member_row[e] = cur_edge_hot[e] ? member_row : 5'd0;
+    end
+  end
   assign member_already = (join_tile && look_tile_member) || (join_vertical && look_vertical_member);
   assign edge_step      = cur_edge_hit && (open || join_tile || join_vertical) && !member_already;
 
+  // The evict only takes its own entry out of the link search or lowers its stale count, so the search is
+  // made for each outcome from registers and the evict picks one at the end.
   always_comb begin
-    closing_now      = '0;
-    registering_drop = '0;
     for (int k = 0; k < BM; k++) begin
-      if (evict_entry_close && (evict_edge == cur_edge) && (table_head_index[cur_stripe] == 5'(k))) begin
-        closing_now[k] = 1'b1;
-      end
-      if (evict_drop && table_head_member[cur_stripe] && table_head_registering[cur_stripe] &&
-          (evict_edge == cur_edge) && (table_head_index[cur_stripe] == 5'(k))) begin
-        registering_drop[k] = 1'b1;
-      end
+      evict_entry_hit[k] = evict_member && (evict_edge == cur_edge) && (evict_index == 5'(k));
     end
   end
 
-  assign link_candidates = look_match & edge_valid & ~edge_closing & ~edge_linked & ~closing_now;
-  assign link_pick       = lowest(link_candidates);
-  assign link_pick_index = encode(link_pick);
+  assign link_base       = look_match & edge_valid & ~edge_closing & ~edge_linked;
+  assign link_base_pick  = lowest(link_base);
+  assign link_spare      = link_base & ~evict_entry_hit;
+  assign link_spare_pick = lowest(link_spare);
+  assign link_candidates = evict_close ? link_spare : link_base;
+  assign link_pick       = evict_close ? link_spare_pick : link_base_pick;
   assign free_candidates = ~edge_valid;
   assign free_pick       = lowest(free_candidates);
   assign free_pick_index = encode(free_pick);
 
   always_comb begin
+    base_full       = 1'b0;
+    base_full_drop  = 1'b0;
+    spare_full      = 1'b0;
+    for (int k = 0; k < BM; k++) begin
+      if (link_base_pick[k]) begin
+        base_full      = edge_stale[k][1];
+        base_full_drop = edge_stale[k][1] && !(evict_entry_hit[k] && evict_registering && (edge_stale[k] == 2'd2));
+      end
+      if (link_spare_pick[k]) begin
+        spare_full = edge_stale[k][1];
+      end
+    end
+    if (evict_close) begin
+      registering_full = spare_full;
+    end else if (evict_drop) begin
+      registering_full = base_full_drop;
+    end else begin
+      registering_full = base_full;
+    end
+    tile_stale_drop = tile_stale + {1'b0, frame_close} - {1'b0, evict_tile == tile_addr};
+    tile_stale_keep = tile_stale + {1'b0, frame_close};
     if (join_vertical) begin
       member_stale = vertical_stale;
+    end else if (evict_drop) begin
+      member_stale = tile_stale_drop;
     end else begin
-      member_stale = tile_stale + {1'b0, frame_close} - {1'b0, evict_drop && (evict_tile == tile_addr)};
-    end
-    registering_full = 1'b0;
-    for (int k = 0; k < BM; k++) begin
-      if (link_pick[k]) begin
-        registering_full = edge_stale[k][1] && !(registering_drop[k] && (edge_stale[k] == 2'd2));
-      end
+      member_stale = tile_stale_keep;
     end
   end
 
@@ -692,7 +753,7 @@ module hit_dispatch #(
   // is even it closes one cycle before its deadline, in a cycle without a word.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      head_due[b]          = ({1'b0, window_less_one} <= (now - queue_head_time[b]));
+      head_due[b]          = queue_head_due[b];
       head_close[b]        = run_heads && !queue_empty[b] && !queue_head_dead[b] && head_due[b];
       head_drop[b]         = run_heads && !queue_empty[b] && queue_head_dead[b];
       head_right[b]        = (queue_head_tile[b][2:0] == 3'd7);
@@ -735,11 +796,11 @@ module hit_dispatch #(
     partner_row[0]     = look_tile_partner_row;
     partner_right[0]   = (cur_tile_column == 3'd0);
     partner_index[0]   = look_tile_index;
-    partner_valid[1]   = run_hit && evict_entry_close && table_head_partner_valid[cur_stripe];
+    partner_valid[1]   = run_hit && evict_entry_close && evict_partner_valid;
     partner_builder[1] = (evict_tile[2:0] == 3'd7) ? cur_stripe + 2'd1 : cur_stripe - 2'd1;
-    partner_row[1]     = table_head_partner_row[cur_stripe];
+    partner_row[1]     = evict_partner_row;
     partner_right[1]   = (evict_tile[2:0] == 3'd0);
-    partner_index[1]   = table_head_index[cur_stripe];
+    partner_index[1]   = evict_index;
   end
 
   // tracker, queue and table writes
@@ -769,12 +830,7 @@ module hit_dispatch #(
       end
       queue_push[b] = run_hit && open && (cur_stripe == 2'(b));
       queue_pop[b]  = tracker_head_valid[b] && (tracker_head_close[b] || tracker_head_drop[b]);
-      // the own tile and the first partner never fall in one stripe, so they share a mark port
-      queue_mark_valid[b][0] = (run_hit && frame_close && (cur_stripe == 2'(b))) || tracker_partner_valid[b][0];
-      queue_mark_tile[b][0]  = tracker_partner_valid[b][0] ?
-                               {tracker_partner_row[b][0], tracker_partner_right[b][0] ? 3'd7 : 3'd0} : tile_addr;
-      queue_mark_valid[b][1] = tracker_partner_valid[b][1];
-      queue_mark_tile[b][1]  = {tracker_partner_row[b][1], tracker_partner_right[b][1] ? 3'd7 : 3'd0};
+      queue_mark_valid[b] = run_hit && frame_close && (cur_stripe == 2'(b));
     end
     table_close_valid = '0;
     table_close_edge  = '0;
@@ -797,38 +853,48 @@ module hit_dispatch #(
       table_close_index[0] = look_tile_index;
       table_close_valid[1] = run_hit && evict_entry_close;
       table_close_edge[1]  = evict_edge;
-      table_close_index[1] = table_head_index[cur_stripe];
-      table_drop_valid[0]  = run_hit && evict_drop && table_head_member[cur_stripe] &&
-                             table_head_registering[cur_stripe];
+      table_close_index[1] = evict_index;
+      table_drop_valid[0]  = run_hit && evict_drop && evict_member && evict_registering;
       table_drop_edge[0]   = evict_edge;
-      table_drop_index[0]  = table_head_index[cur_stripe];
+      table_drop_index[0]  = evict_index;
     end
   end
 
-  // head steps of this cycle, for the word decision of the next
+  // A queue is full at a word decision only if its head did not move in the head cycle before, so the
+  // evict takes that cycle's head lookup, less the entries that the head steps closed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      heads_ran  <= 1'b0;
-      last_close <= 4'd0;
-      last_drop  <= 4'd0;
-      last_left  <= 4'd0;
-      last_right <= 4'd0;
+      heads_ran <= 1'b0;
     end else begin
-      heads_ran  <= run_heads;
-      last_close <= head_close;
-      last_drop  <= head_drop;
-      last_left  <= left_valid;
-      last_right <= right_valid;
+      heads_ran <= run_heads;
     end
   end
 
   always_ff @(posedge clk) begin
-    last_tile      <= queue_head_tile;
-    last_left_row  <= left_row;
-    last_right_row <= right_row;
+    for (int b = 0; b < 4; b++) begin
+      logic closed;
+      closed = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        closed = closed || (table_close_valid[p] && (table_close_edge[p] == head_edge[b]) &&
+                            (table_close_index[p] == table_head_index[b]));
+      end
+      evict_member_q[b]        <= table_head_member[b] && !closed;
+      evict_index_q[b]         <= closed ? 5'd0 : table_head_index[b];
+      evict_registering_q[b]   <= table_head_registering[b] && !closed;
+      evict_partner_valid_q[b] <= table_head_partner_valid[b] && !closed;
+      evict_partner_row_q[b]   <= closed ? 5'd0 : table_head_partner_row[b];
+    end
   end
 
+  assign evict_member        = evict_member_q[cur_stripe];
+  assign evict_index         = evict_index_q[cur_stripe];
+  assign evict_registering   = evict_registering_q[cur_stripe];
+  assign evict_partner_valid = evict_partner_valid_q[cur_stripe];
+  assign evict_partner_row   = evict_partner_row_q[cur_stripe];
+
   // frame markers
+  assign frame_next = (run_marker && !readout_busy && !marker_guard) ? !frame_q : frame_q;
+
   // after an accept, markers count as ignored until hist_engine shows readout_busy, which closes the
   // gap before its pending flag is visible here
   always_ff @(posedge clk or negedge rst_n) begin
@@ -856,8 +922,11 @@ module hit_dispatch #(
   end
 
   // clusters owed to the histogram and records still open, per frame
-  logic [1:0][10:0] count_opened;
-  logic [1:0][10:0] count_closed;
+  logic [1:0]       count_opened;
+  logic [1:0][7:0]  count_closed;
+  logic [1:0][3:0]  closed_sum;
+  logic [1:0]       opened_q;
+  logic [1:0][7:0]  closed_q;
   logic [1:0][3:0]  count_issued;
   logic [1:0]       count_drained;
 
@@ -876,12 +945,13 @@ module hit_dispatch #(
       issue_frame[1] = queue_head_frame[cur_stripe];
     end
     for (int f = 0; f < 2; f++) begin
-      count_opened[f] = {10'd0, run_hit && open && (frame_q == f[0])};
-      count_closed[f] = 11'd0;
+      count_opened[f] = run_hit && open && (frame_q == f[0]);
+      count_closed[f] = 8'd0;
       count_issued[f] = 4'd0;
       for (int i = 0; i < 4; i++) begin
         if (run_heads && (queue_head_frame[i] == f[0])) begin
-          count_closed[f] = count_closed[f] + {10'd0, head_close[i]} + {10'd0, head_partner_close[i]};
+          count_closed[f][i]     = head_close[i];
+          count_closed[f][i + 4] = head_partner_close[i];
         end
         if (issue_valid[i] && (issue_frame[i] == f[0])) begin
           count_issued[f] = count_issued[f] + 4'd1;
@@ -889,8 +959,15 @@ module hit_dispatch #(
       end
       for (int i = 0; i < 2; i++) begin
         if (issue_valid[i] && !run_heads && (issue_frame[i] == f[0])) begin
-          count_closed[f] = count_closed[f] + 11'd1 + {10'd0, partner_valid[i]};
+          count_closed[f][2 * i]     = 1'b1;
+          count_closed[f][2 * i + 1] = partner_valid[i];
         end
+      end
+    end
+    for (int f = 0; f < 2; f++) begin
+      closed_sum[f] = 4'd0;
+      for (int i = 0; i < 8; i++) begin
+        closed_sum[f] = closed_sum[f] + {3'd0, closed_q[f][i]};
       end
     end
     count_drained[0] = (issue_pending[0] != 4'd0);
@@ -900,13 +977,19 @@ module hit_dispatch #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_count       <= '0;
+      opened_q         <= '0;
+      closed_q         <= '0;
       issue_pending    <= '0;
       cluster_issued   <= 1'b0;
       cluster_frame    <= 1'b0;
       open_frame_empty <= 2'b11;
     end else begin
+      // Opens and closes are counted a cycle late to keep the sum of the closes off the decision. Only a
+      // frame that has ended is tested for empty, and it opens no record.
       for (int f = 0; f < 2; f++) begin
-        open_count[f]       <= open_count[f] + count_opened[f] - count_closed[f];
+        opened_q[f]         <= count_opened[f];
+        closed_q[f]         <= count_closed[f];
+        open_count[f]       <= open_count[f] + {10'd0, opened_q[f]} - {7'd0, closed_sum[f]};
         issue_pending[f]    <= issue_pending[f] + count_issued[f] - {3'd0, count_drained[f]};
         open_frame_empty[f] <= (open_count[f] == 11'd0) && !entry_live_frame[f] && (issue_pending[f] == 4'd0);
       end
@@ -994,8 +1077,8 @@ module hit_dispatch #(
           cmd_close_entry[b][1]  <= partner_index[0];
         end else begin
           cmd_close_addr[b][1]   <= evict_tile;
-          cmd_close_member[b][1] <= table_head_member[cur_stripe];
-          cmd_close_entry[b][1]  <= table_head_index[cur_stripe];
+          cmd_close_member[b][1] <= evict_member;
+          cmd_close_entry[b][1]  <= evict_index;
         end
         cmd_close_addr[b][2]   <= {partner_row[1], partner_right[1] ? 3'd7 : 3'd0};
         cmd_close_member[b][2] <= 1'b1;

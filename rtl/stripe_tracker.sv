@@ -9,7 +9,8 @@ module stripe_tracker #(
   input  logic              frame_bit,
 
   input  logic              tile_valid,
-  input  logic [7:0]        tile_addr,
+  input  logic [31:0]       tile_row_hot,
+  input  logic [2:0]        tile_column,
   input  logic              tile_open,
   input  logic              tile_close,
 
@@ -28,29 +29,39 @@ module stripe_tracker #(
   output logic [31:0][1:0]  stale_right
 );
 
-  logic [31:0] tile_row_hit;
   logic [31:0] head_row_hit;
   logic [1:0][31:0] partner_row_hit;
-  logic [7:0]  tile_column_hit;
-  logic [7:0]  head_column_hit;
+  logic [7:0]  tile_set_column;
+  logic [7:0]  tile_clear_column;
+  logic [7:0]  head_clear_column;
+  logic        tile_write;
+  logic        head_write;
+  logic [1:0]  partner_left_valid;
+  logic [1:0]  partner_right_valid;
   logic [31:0] row_enable;
   logic [31:0] row_gclk;
 
-  // address decode
+  // The decisions are gated once per column and the row decodes come from registers, so no decision
+  // drives every tile of the stripe.
   always_comb begin
-    for (int r = 0; r < 32; r++) begin
-      tile_row_hit[r] = tile_valid && (tile_addr[7:3] == 5'(r));
-      head_row_hit[r] = head_valid && (head_addr[7:3] == 5'(r));
-      for (int p = 0; p < 2; p++) begin
-        partner_row_hit[p][r] = partner_valid[p] && (partner_row[p] == 5'(r));
-      end
-      row_enable[r] = (tile_row_hit[r] && (tile_open || tile_close)) ||
-                      (head_row_hit[r] && (head_close || head_drop)) ||
-                      partner_row_hit[0][r] || partner_row_hit[1][r];
-    end
     for (int c = 0; c < 8; c++) begin
-      tile_column_hit[c] = (tile_addr[2:0] == 3'(c));
-      head_column_hit[c] = (head_addr[2:0] == 3'(c));
+      tile_set_column[c]   = tile_valid && tile_open && (tile_column == 3'(c));
+      tile_clear_column[c] = tile_valid && tile_close && (tile_column == 3'(c));
+      head_clear_column[c] = head_valid && head_close && (head_addr[2:0] == 3'(c));
+    end
+    tile_write      = tile_valid && (tile_open || tile_close);
+    head_write      = head_valid && (head_close || head_drop);
+    for (int p = 0; p < 2; p++) begin
+      partner_left_valid[p]  = partner_valid[p] && !partner_right[p];
+      partner_right_valid[p] = partner_valid[p] && partner_right[p];
+    end
+    for (int r = 0; r < 32; r++) begin
+      head_row_hit[r] = (head_addr[7:3] == 5'(r));
+      for (int p = 0; p < 2; p++) begin
+        partner_row_hit[p][r] = (partner_row[p] == 5'(r));
+      end
+      row_enable[r] = (tile_row_hot[r] && tile_write) || (head_row_hit[r] && head_write) ||
+                      (partner_row_hit[0][r] && partner_valid[0]) || (partner_row_hit[1][r] && partner_valid[1]);
     end
   end
 
@@ -69,16 +80,15 @@ module stripe_tracker #(
       .gclk        (row_gclk[r])
     );
 
-    assign partner_left      = (partner_row_hit[0][r] && !partner_right[0]) ||
-                               (partner_row_hit[1][r] && !partner_right[1]);
-    assign partner_right_hit = (partner_row_hit[0][r] && partner_right[0]) ||
-                               (partner_row_hit[1][r] && partner_right[1]);
+    assign partner_left      = (partner_row_hit[0][r] && partner_left_valid[0]) ||
+                               (partner_row_hit[1][r] && partner_left_valid[1]);
+    assign partner_right_hit = (partner_row_hit[0][r] && partner_right_valid[0]) ||
+                               (partner_row_hit[1][r] && partner_right_valid[1]);
 
     always_comb begin
       for (int c = 0; c < 8; c++) begin
-        tile_set[c]   = tile_row_hit[r] && tile_column_hit[c] && tile_open;
-        tile_clear[c] = (tile_row_hit[r] && tile_column_hit[c] && tile_close) ||
-                        (head_row_hit[r] && head_column_hit[c] && head_close);
+        tile_set[c]   = tile_row_hot[r] && tile_set_column[c];
+        tile_clear[c] = (tile_row_hot[r] && tile_clear_column[c]) || (head_row_hit[r] && head_clear_column[c]);
       end
       tile_clear[0] = tile_clear[0] || partner_left;
       tile_clear[7] = tile_clear[7] || partner_right_hit;
@@ -111,18 +121,22 @@ module stripe_tracker #(
       logic increment;
       logic decrement;
 
-      assign increment = (tile_row_hit[r] && tile_column_hit[0] && tile_close) || partner_left;
-      assign decrement = head_row_hit[r] && head_column_hit[0] && head_drop;
+      assign increment = (tile_row_hot[r] && tile_clear_column[0]) || partner_left;
+      assign decrement = head_row_hit[r] && head_valid && head_drop && (head_addr[2:0] == 3'd0);
 
       logic [1:0] stale_q;
+      logic [1:0] stale_up;
+      logic [1:0] stale_down;
+
+      // both outcomes ready, so the late partner close only selects
+      assign stale_up   = decrement ? stale_q : stale_q + 2'd1;
+      assign stale_down = decrement ? stale_q - 2'd1 : stale_q;
 
       always_ff @(posedge row_gclk[r] or negedge rst_n) begin
         if (!rst_n) begin
           stale_q <= 2'd0;
-        end else if (increment && !decrement) begin
-          stale_q <= stale_q + 2'd1;
-        end else if (decrement && !increment) begin
-          stale_q <= stale_q - 2'd1;
+        end else begin
+          stale_q <= increment ? stale_up : stale_down;
         end
       end
 
@@ -135,18 +149,22 @@ module stripe_tracker #(
       logic increment;
       logic decrement;
 
-      assign increment = (tile_row_hit[r] && tile_column_hit[7] && tile_close) || partner_right_hit;
-      assign decrement = head_row_hit[r] && head_column_hit[7] && head_drop;
+      assign increment = (tile_row_hot[r] && tile_clear_column[7]) || partner_right_hit;
+      assign decrement = head_row_hit[r] && head_valid && head_drop && (head_addr[2:0] == 3'd7);
 
       logic [1:0] stale_q;
+      logic [1:0] stale_up;
+      logic [1:0] stale_down;
+
+      // both outcomes ready, so the late partner close only selects
+      assign stale_up   = decrement ? stale_q : stale_q + 2'd1;
+      assign stale_down = decrement ? stale_q - 2'd1 : stale_q;
 
       always_ff @(posedge row_gclk[r] or negedge rst_n) begin
         if (!rst_n) begin
           stale_q <= 2'd0;
-        end else if (increment && !decrement) begin
-          stale_q <= stale_q + 2'd1;
-        end else if (decrement && !increment) begin
-          stale_q <= stale_q - 2'd1;
+        end else begin
+          stale_q <= increment ? stale_up : stale_down;
         end
       end
 
