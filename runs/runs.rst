@@ -35,3 +35,13 @@ Runs
      - not routed
      - 1.73
      - 54.2%
+   * - `place_03 <place_03.rst>`_
+     - f957b24
+     - placement
+     - -3.886 (func, slow; -1.858 internal)
+     - -383
+     - -0.528
+     - not routed
+     - not routed
+     - 1.71
+     - 52.6%

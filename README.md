@@ -7,20 +7,20 @@ single-electron level), and adds the count to a frame histogram. Two histogram b
 alternate at frame markers, one filling while the other streams out on a 16-bit output link. The chip is built
 flat in IHP SG13G2 at 120 MHz with its pad ring, twelve SRAMs and an SPI register port.
 
-![placement](runs/place_02.png)
+![placement](runs/place_03.png)
 
-The picture is the placement of run place_02: histogram buffer A along the north edge, buffer B along the
+The picture is the placement of run place_03: histogram buffer A along the north edge, buffer B along the
 south, the four cluster SRAMs in two facing rows in the west, pads all round.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Timing, slow corner, every mode | slack >= 0 | -4.541 ns setup in func and bist, +25.08 ns in shift, after placement with ideal clocks | place_02 |
-| Core utilization at RTL freeze | 53% | 54.2% on the derived outline, before RTL freeze | place_02 |
+| Timing, slow corner, every mode | slack >= 0 | -1.858 ns internal and -3.886 ns on the output link (ideal forwarded clock) in func and bist, +25.28 ns in shift, after placement with ideal clocks | place_03 |
+| Core utilization at RTL freeze | 53% | 52.6% on the derived outline (die 3,516 x 2,930 um), before RTL freeze | place_03 |
 | Static IR drop per rail at 1.25 x peak | 2% (1.6% at peak) | not run | |
 | Antenna, DRC, LVS on the final GDS | clean | not routed | |
-| Spare-cell groups | 2% of cell area, every site within 150 um | 2.05%, 225 groups | place_02 |
+| Spare-cell groups | 2% of cell area, every site within 150 um | 1.95% (212 groups), farthest site 120 um | place_03 |
 | Decap share of filler space | at least half | not routed | |
 | BIST on every SRAM in final-netlist simulation | pass | BIST passes on RTL (+test=bist); final netlist not run | |
 | Throughput (`bench_hits_per_kcycle`) | at least 416 | 416.57 | bench, +test=workload |
@@ -29,7 +29,7 @@ The design is not signed off. No run has reached SIGNOFF PASS.
 
 ## Status
 
-Figures above come from commit c6c9bb3 (flow) and the bench run of commit b67fedc.
+Placement figures come from run place_03 (RTL of commit f957b24), the throughput from the bench run of commit b67fedc.
 
 Closed: the specification with its clustering rules, budgets and derivation of the design window `W_d` = 491
 cycles (doc/spec.rst, doc/interface.rst, doc/design_review.rst); the reference model (model/gansu_model.py); the
@@ -38,7 +38,7 @@ testbench, whose nine runs pass through `signoff`; line and branch coverage abov
 with stitched scan chains and the floorplan check.
 
 Open, with their figures in signoff/pending or the table above: the mutant score (21 of 30 caught against 26),
-placed setup timing in func and bist (logic depth in `hit_dispatch`), clock tree, routing, GDS and every layout
+placed setup timing in func and bist (the partner close of `hit_dispatch`'s head cycle), the spare share (1.95% against 2%), clock tree, routing, GDS and every layout
 sign-off item. The cell count is about twice the plan's estimate of 32,000 (78,388 logic and sequential cells at
 the first synthesis), and `BM_ENTRIES` is kept at 16 because at 8 the share of crossing clusters that the
 entries sustain at `W_d` falls to 2% (run synth_01).
