@@ -6,6 +6,7 @@ SIGNOFF_CORES := 8
 
 include flow/flow.mk
 include model/murphi/model.mk
+include scripts/checks.mk
 
 .PHONY: ci bench function model-tools early clean-flow
 

@@ -470,8 +470,9 @@ edge at which the divider raises ``tx_clk``.
 Modes
 -----
 
-``func`` is normal operation. ``shift`` shifts the four scan chains at 20 MHz, each on its own clock pin: chain 0 on
-``rx_clk``, chain 1 on ``spi_sck``, chains 2 and 3 on ``clk``. ``test_mode`` high bypasses every reset synchronizer
+``func`` is normal operation. ``shift`` shifts the four scan chains at 20 MHz, each on its own clock pin: chains 0 and
+1 on ``clk``, chain 2 on ``rx_clk``, chain 3 on ``spi_sck``. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and the
+two ``clk`` chains are stitched by location to lengths within 5% of each other. ``test_mode`` high bypasses every reset synchronizer
 and derived reset, so that every flop is reset from ``rst_n`` directly, and ``scan_en`` opens every clock gate.
 ``bist`` is entered with ``bist_mode`` and runs ``mbist_ctrl`` at 120 MHz.
 

@@ -1,0 +1,40 @@
+# the project's own checks of what signoff does not measure
+FLOW_OUT ?= build/flow
+CHECK_OUT := build/checks
+CHECK_PENDING := signoff/pending
+SCAN_ODB ?= $(FLOW_OUT)/5_place.odb
+SPARE_ODB ?= $(FLOW_OUT)/5_place.odb
+DECAP_ODB ?= $(FLOW_OUT)/final.odb
+BIST_ODB ?= $(FLOW_OUT)/final.odb
+# a gate netlist for the four-state run, e.g. FOURSTATE_NETLIST=build/flow/1_synth.v; the RTL when empty
+FOURSTATE_NETLIST ?=
+# a netlist that stands in for the final one in the BIST run, e.g. BIST_NETLIST=build/flow/1_synth.v
+BIST_NETLIST ?=
+
+.PHONY: check-own check-fourstate check-scan check-spares check-decap check-bist
+
+# every check runs, and the target fails if any of them failed
+check-own:
+	@status=0; \
+	for target in check-fourstate check-scan check-spares check-decap check-bist; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
+	done; \
+	exit $$status
+
+check-fourstate:
+	python3 scripts/check_fourstate.py --pending $(CHECK_PENDING) --out $(CHECK_OUT)/fourstate \
+	  $(if $(FOURSTATE_NETLIST),--netlist $(FOURSTATE_NETLIST))
+
+check-scan:
+	python3 scripts/check_scan.py --odb $(SCAN_ODB) --log $(FLOW_OUT)/5_1_global_place.log \
+	  --pending $(CHECK_PENDING) --out $(CHECK_OUT)/scan
+
+check-spares:
+	python3 scripts/check_spares.py $(SPARE_ODB) --pending $(CHECK_PENDING) --out $(CHECK_OUT)/spares
+
+check-decap:
+	python3 scripts/check_decap.py $(DECAP_ODB) --pending $(CHECK_PENDING) --out $(CHECK_OUT)/decap
+
+check-bist:
+	python3 scripts/check_bist.py --pending $(CHECK_PENDING) --out $(CHECK_OUT)/bist \
+	  $(if $(BIST_NETLIST),--netlist $(BIST_NETLIST),--odb $(BIST_ODB))
