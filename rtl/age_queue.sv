@@ -19,6 +19,9 @@ module age_queue (
   output logic            full,
   output logic [7:0]      head_tile,
   output logic [1:0][4:0] head_edge_row,
+  output logic [4:0]      next_row,
+  output logic            head_next,
+  output logic            head_pushed,
   output logic            head_frame,
   output logic            head_due,
   output logic            head_dead
@@ -124,6 +127,35 @@ module age_queue (
   assign next_read   = read_pointer + 5'd1;
   assign load_pushed = push && ((count == 6'd0) || ((count == 6'd1) && pop));
   assign load_next   = pop && (count > 6'd1);
+
+  // one-hot copy of the read pointer plus one, so the row of the entry behind the head is a plain AND-OR
+  logic [DEPTH-1:0] next_hot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_hot <= DEPTH'(2);
+    end else if (pop) begin
+      next_hot <= {next_hot[DEPTH-2:0], next_hot[DEPTH-1]};
+    end
+  end
+
+  always_comb begin
+    next_row = 5'd0;
+    for (int i = 0; i < DEPTH; i++) begin
+      next_row = next_row | (next_hot[i] ? entry_tile[i][7:3] : 5'd0);
+    end
+  end
+
+  // how the head was loaded, for the edge-entry search made a cycle ahead
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_next   <= 1'b0;
+      head_pushed <= 1'b0;
+    end else begin
+      head_next   <= load_next && !load_pushed;
+      head_pushed <= load_pushed;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (load_pushed) begin

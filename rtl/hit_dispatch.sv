@@ -121,6 +121,9 @@ module hit_dispatch #(
   logic [3:0]            queue_full;
   logic [3:0][7:0]       queue_head_tile;
   logic [3:0][1:0][4:0]  queue_head_edge_row;
+  logic [3:0][4:0]       queue_next_row;
+  logic [3:0]            queue_head_next;
+  logic [3:0]            queue_head_pushed;
   logic [3:0]            queue_head_due;
   logic [3:0]            queue_head_frame;
   logic [3:0]            queue_head_dead;
@@ -128,6 +131,7 @@ module hit_dispatch #(
   // edge table
   logic [BM-1:0]         table_match;
   logic [BM-1:0]         table_match_low;
+  logic                  table_match_open;
   logic                  table_tile_member;
   logic [4:0]            table_tile_index;
   logic                  table_tile_partner_valid;
@@ -138,6 +142,7 @@ module hit_dispatch #(
   logic [3:0]            table_head_registering;
   logic [3:0]            table_head_partner_valid;
   logic [3:0][4:0]       table_head_partner_row;
+  logic [3:0]            table_head_partner_faced;
   logic [2:0][BM-1:0]    entry_valid;
   logic [2:0][BM-1:0]    entry_closing;
   logic [2:0][BM-1:0]    entry_linked;
@@ -154,6 +159,7 @@ module hit_dispatch #(
   logic [1:0]            look_vertical_stale;
   logic [BM-1:0]         look_match;
   logic [BM-1:0]         look_match_low;
+  logic                  look_match_open;
   logic                  look_tile_member;
   logic [4:0]            look_tile_index;
   logic                  look_tile_partner_valid;
@@ -263,7 +269,6 @@ module hit_dispatch #(
   logic [3:0]        head_drop;
   logic [3:0]        head_right;
   logic [3:0][1:0]   head_edge;
-  logic [3:0][7:0]   head_partner_tile;
   logic [3:0]        head_entry_close;
   logic [3:0]        head_partner_own;
   logic [3:0]        head_partner_close;
@@ -454,6 +459,9 @@ module hit_dispatch #(
       .full          (queue_full[b]),
       .head_tile     (queue_head_tile[b]),
       .head_edge_row (queue_head_edge_row[b]),
+      .next_row      (queue_next_row[b]),
+      .head_next     (queue_head_next[b]),
+      .head_pushed   (queue_head_pushed[b]),
       .head_frame    (queue_head_frame[b]),
       .head_due      (queue_head_due[b]),
       .head_dead     (queue_head_dead[b])
@@ -506,6 +514,7 @@ module hit_dispatch #(
     .query_vertical_row  (cur_vertical_row),
     .match               (table_match),
     .match_low           (table_match_low),
+    .match_open          (table_match_open),
     .tile_member         (table_tile_member),
     .tile_member_index   (table_tile_index),
     .tile_partner_valid  (table_tile_partner_valid),
@@ -514,11 +523,15 @@ module hit_dispatch #(
     .head_column         ({queue_head_tile[3][2:0], queue_head_tile[2][2:0], queue_head_tile[1][2:0],
                           queue_head_tile[0][2:0]}),
     .head_edge_row       (queue_head_edge_row),
+    .head_next_row       (queue_next_row),
+    .head_next           (queue_head_next),
+    .head_pushed         (queue_head_pushed),
     .head_member         (table_head_member),
     .head_member_index   (table_head_index),
     .head_registering    (table_head_registering),
     .head_partner_valid  (table_head_partner_valid),
     .head_partner_row    (table_head_partner_row),
+    .head_partner_faced  (table_head_partner_faced),
     .entry_valid         (entry_valid),
     .entry_closing       (entry_closing),
     .entry_linked        (entry_linked),
@@ -594,6 +607,7 @@ module hit_dispatch #(
     look_vertical_stale     <= edge_column_stale[cur_vertical_row] - {1'b0, dropped_now(vertical_addr)};
     look_match              <= table_match;
     look_match_low          <= table_match_low;
+    look_match_open         <= table_match_open;
     look_tile_member        <= table_tile_member;
     look_tile_index         <= table_tile_index;
     look_tile_partner_valid <= table_tile_partner_valid;
@@ -647,7 +661,8 @@ module hit_dispatch #(
   assign direct_candidates = look_match & edge_valid & ~edge_closing;
   assign direct_pick       = lowest(direct_candidates);
   assign direct_pick_index = encode(direct_pick);
-  assign direct            = !joined && cur_edge_hit && (|direct_candidates);
+  // the head cycle takes its closes out of the match, so the decision needs no entry state here
+  assign direct            = !joined && cur_edge_hit && look_match_open;
   assign open              = !joined && !direct;
 
   always_comb begin
@@ -758,16 +773,15 @@ module hit_dispatch #(
       head_drop[b]         = run_heads && !queue_empty[b] && queue_head_dead[b];
       head_right[b]        = (queue_head_tile[b][2:0] == 3'd7);
       head_edge[b]         = head_right[b] ? 2'(b) : 2'(b - 1);
-      head_partner_tile[b] = {table_head_partner_row[b], head_right[b] ? 3'd0 : 3'd7};
       head_entry_close[b]  = head_close[b] && table_head_member[b];
     end
     // a partner that its own head closes at its deadline in this cycle is closed once, not early
     for (int b = 0; b < 4; b++) begin
       head_partner_own[b] = 1'b0;
       if (head_right[b] && (b < 3)) begin
-        head_partner_own[b] = head_close[(b + 1) % 4] && (queue_head_tile[(b + 1) % 4] == head_partner_tile[b]);
+        head_partner_own[b] = head_close[(b + 1) % 4] && table_head_partner_faced[b];
       end else if (!head_right[b] && (b > 0)) begin
-        head_partner_own[b] = head_close[(b + 3) % 4] && (queue_head_tile[(b + 3) % 4] == head_partner_tile[b]);
+        head_partner_own[b] = head_close[(b + 3) % 4] && table_head_partner_faced[b];
       end
       head_partner_close[b] = head_entry_close[b] && table_head_partner_valid[b] && !head_partner_own[b];
       // both members at their deadline: the left one speaks for the entry
