@@ -5,11 +5,20 @@ YOSYS := yosys -q
 STAMP := flow/lib/stamp.sh
 SDC := constraints/gansu_roc.sdc $(MODES:%=constraints/%.sdc)
 SRAM_VIEWS := $(foreach m,$(SRAMS),$(foreach c,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(FLOW_OUT)/views/$(m)_$(c).lib))
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+LEF_FILES := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+  $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(SRAMS:%=$(PLATFORM_DIR)/lef/%.lef)
+GDS_FILES := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+  $(SRAMS:%=$(PLATFORM_DIR)/gds/%.gds)
+# the SRAM views hold empty bit-cell placeholders
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 COMMON := $(BLOCK)/config.mk flow/lib/flow.tcl flow/lib/scan_chains.tcl $(BLOCK)/setup.tcl $(SRAM_VIEWS)
 
 export FLOW_OUT RTL_FILES
 
-.PHONY: synth floorplan scan pdn place reports check cts FORCE
+.PHONY: synth floorplan scan pdn place reports check cts route finish FORCE
 synth: $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 scan: $(FLOW_OUT)/3_scan.odb
@@ -18,7 +27,9 @@ place: $(FLOW_OUT)/5_place.odb reports
 reports: $(MODES:%=$(FLOW_OUT)/reports/5_place_%.summary)
 check: $(FLOW_OUT)/5_place.odb
 	python3 scripts/check_floorplan.py $(FLOW_OUT)/5_place.json
-cts: $(FLOW_OUT)/6_cts.odb
+cts: $(FLOW_OUT)/6_cts.odb $(foreach m,$(MODES),$(CORNERS:%=$(FLOW_OUT)/reports/6_cts_$(m)_%.summary))
+route: $(FLOW_OUT)/final.odb $(foreach m,$(MODES),$(CORNERS:%=$(FLOW_OUT)/reports/final_$(m)_%.summary))
+finish: $(FLOW_OUT)/final.gds
 
 $(FLOW_OUT)/reports:
 	mkdir -p $@
@@ -66,14 +77,67 @@ $(FLOW_OUT)/5_place.odb: $(FLOW_OUT)/5_place.hash
 	python3 flow/lib/picture.py $(FLOW_OUT)/5_place.json $(FLOW_OUT)/reports/5_place.png
 
 $(FLOW_OUT)/6_cts.hash: $(FLOW_OUT)/5_place.odb FORCE
-	@$(STAMP) $@ $(COMMON) $(BLOCK)/clock.tcl $(SDC) $<
+	@$(STAMP) $@ $(COMMON) $(BLOCK)/clock.tcl flow/lib/clock_tree.tcl $(SDC) $<
 $(FLOW_OUT)/6_cts.odb: $(FLOW_OUT)/6_cts.hash
 	$(OPENROAD) -log $(FLOW_OUT)/6_cts.log $(BLOCK)/clock.tcl >/dev/null
+
+$(FLOW_OUT)/7_1_global_route.hash: $(FLOW_OUT)/6_cts.odb FORCE
+	@$(STAMP) $@ $(COMMON) $(BLOCK)/global_route.tcl flow/lib/clock_tree.tcl $(SDC) $<
+# The routing stages log through stdout, line by line, since openroad's own log is written only at the end.
+# Detailed routing starts only from a guide without overflow: with any, the database is kept under
+# another name for the congestion map and the stage fails.
+$(FLOW_OUT)/7_1_global_route.odb: $(FLOW_OUT)/7_1_global_route.hash
+	stdbuf -oL $(OPENROAD) $(BLOCK)/global_route.tcl > $(FLOW_OUT)/7_1_global_route.log 2>&1
+	@if grep -qE 'GRT-011[56]|Total wire overflow: *[1-9]' $(FLOW_OUT)/7_1_global_route.log; then \
+	  mv $@ $(FLOW_OUT)/7_1_global_route_overflow.odb; \
+	  grep -E 'GRT-011[56]|Total wire overflow' $(FLOW_OUT)/7_1_global_route.log; exit 1; fi
+
+$(FLOW_OUT)/7_2_fill.hash: $(FLOW_OUT)/7_1_global_route.odb FORCE
+	@$(STAMP) $@ $(COMMON) $(BLOCK)/fill.tcl $<
+$(FLOW_OUT)/7_2_fill.odb: $(FLOW_OUT)/7_2_fill.hash
+	$(OPENROAD) -log $(FLOW_OUT)/7_2_fill.log $(BLOCK)/fill.tcl >/dev/null
+
+$(FLOW_OUT)/final.hash: $(FLOW_OUT)/7_2_fill.odb FORCE
+	@$(STAMP) $@ $(COMMON) $(BLOCK)/detail_route.tcl $<
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.hash
+	stdbuf -oL openroad -threads $(ROUTE_THREADS) -no_init -exit $(BLOCK)/detail_route.tcl > $(FLOW_OUT)/final.log 2>&1
+$(FLOW_OUT)/final.def: $(FLOW_OUT)/final.odb
+
+$(FLOW_OUT)/reports/6_cts_%.hash: $(FLOW_OUT)/6_cts.odb FORCE
+	@$(STAMP) $@ $(COMMON) $(BLOCK)/report.tcl flow/lib/clock_tree.tcl $(SDC) $<
+$(FLOW_OUT)/reports/6_cts_%.summary: $(FLOW_OUT)/reports/6_cts_%.hash
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) STAGE=6_cts \
+	  $(OPENROAD) -log $(FLOW_OUT)/reports/6_cts_$*.log $(BLOCK)/report.tcl >/dev/null
+
+$(FLOW_OUT)/reports/final_%.hash: $(FLOW_OUT)/final.odb FORCE
+	@$(STAMP) $@ $(COMMON) $(BLOCK)/report.tcl flow/lib/clock_tree.tcl $(SDC) $<
+$(FLOW_OUT)/reports/final_%.summary: $(FLOW_OUT)/reports/final_%.hash
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) STAGE=final \
+	  $(OPENROAD) -log $(FLOW_OUT)/reports/final_$*.log $(BLOCK)/report.tcl >/dev/null
+
+# stream, seal ring and fill
+# The layer map puts pin shapes on datatype 2 and their labels on 25, as the decks read them. Each LEF
+# path in the technology file counts from the DEF's folder.
+$(FLOW_OUT)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(FLOW_OUT) \
+	  --lef-files $(LEF_FILES) --map-files $(PLATFORM_DIR)/sg13g2.map
+$(FLOW_OUT)/final.gds.hash: $(FLOW_OUT)/final.def $(FLOW_OUT)/klayout.lyt FORCE
+	@$(STAMP) $@ $(BLOCK)/config.mk $(FLOW_OUT)/klayout.lyt $<
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.gds.hash
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd output=$(FLOW_OUT)/sealring.gds \
+	  $$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print "-rd width=" $$7 / unit, "-rd height=" $$8 / unit}' \
+	  $(FLOW_OUT)/final.def) > $(FLOW_OUT)/final_gds.log 2>&1
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FLOW_OUT)/final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file=$(FLOW_OUT)/sealring.gds -rd out_file=$(FLOW_OUT)/final_merged.gds \
+	  -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_OUT)/final_gds.log 2>&1
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(FLOW_OUT)/final_filled.gds $(FLOW_OUT)/final_merged.gds \
+	  >> $(FLOW_OUT)/final_gds.log 2>&1
+	mv $(FLOW_OUT)/final_filled.gds $@
 
 $(FLOW_OUT)/reports/5_place_%.hash: $(FLOW_OUT)/5_place.odb FORCE
 	@$(STAMP) $@ $(COMMON) $(BLOCK)/report.tcl $(SDC) $<
 $(FLOW_OUT)/reports/5_place_%.summary: $(FLOW_OUT)/reports/5_place_%.hash
 	MODE=$* STAGE=5_place $(OPENROAD) -log $(FLOW_OUT)/reports/5_place_$*.log $(BLOCK)/report.tcl >/dev/null
 
-.SECONDARY: $(MODES:%=$(FLOW_OUT)/reports/5_place_%.hash)
+.SECONDARY: $(MODES:%=$(FLOW_OUT)/reports/5_place_%.hash) $(foreach s,6_cts final,$(foreach m,$(MODES),$(CORNERS:%=$(FLOW_OUT)/reports/$(s)_$(m)_%.hash)))
 FORCE:

@@ -45,3 +45,23 @@ Runs
      - not routed
      - 1.71
      - 52.6%
+   * - `cts_01 <cts_01.rst>`_
+     - after 39629ae
+     - clock tree
+     - -5.121 (func, slow)
+     - -10,295
+     - -2.224 (tx outputs)
+     - not routed
+     - not routed
+     - 
+     - 
+   * - `groute_01 <groute_01.rst>`_
+     - after 39629ae
+     - global route (failed, overflow 7)
+     - -7.184 (func, slow)
+     - 
+     - -0.749 (fast)
+     - 7
+     - not routed
+     - 
+     - 

@@ -1,24 +1,89 @@
 source flow/lib/flow.tcl
+source flow/lib/clock_tree.tcl
 source flow/gansu_roc/setup.tcl
 set out $::env(FLOW_OUT)
 load_stage $out/5_place.odb constraints/func.sdc
 source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -]
+set_dont_use $dont_use
+set block [ord::get_db_block]
 
-# the Liberty fanout limit of 8 binds the tree as well
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -apply_ndr none
+# The tree builder gives macros a tree of their own, balanced apart from the registers, so the SRAM clock
+# pins leave the clock net here and join leaves of the register tree once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach name {A_CLK A_BIST_CLK} {
+    set term [$inst findITerm $name]
+    lappend sram_clock_pins $term
+    $term disconnect
+  }
+}
+
+# clk with its clock gates, rx_clk and spi_sck
+# Liberty's fanout limit of 8 binds the clock nets too, so leaves take at most 8 sinks and the trunk is
+# buffered every 100 um.
+set start [clock seconds]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
+  -repair_clock_nets -apply_ndr none
+puts "clock_tree_synthesis: [expr {[clock seconds] - $start}] s"
+
+# SRAM clock pins on the register tree
+set core_clock [[$block findITerm u_pad_clk/p2c] getNet]
+attach_to_leaves $core_clock $sram_clock_pins $clock_fanout
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 0.03
+# scan_en is left free here so that the shift paths of every chain get hold repair as well
+unset_case_analysis [get_ports scan_en]
+# With both corners in one session the fast corner takes the slow corner's tx_clk latency up to the
+# divider, so hold at the forwarded outputs reads several nanoseconds short. It is judged in the
+# one-corner reports instead, and left out of the repair.
+set_false_path -hold -to [get_ports {tx_data[*] tx_valid tx_first}]
+report_slack_summary "after the tree"
+
+# setup repair, bounded while the dispatch logic is too deep for the period
+set start [clock seconds]
+repair_timing -setup -repair_tns 0 -max_passes $repair_passes -skip_last_gasp -max_utilization $repair_utilization \
+  -max_buffer_percent $repair_buffer_percent
+puts "repair_timing -setup: [expr {[clock seconds] - $start}] s"
+
+# hold repair at both corners
+set start [clock seconds]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+puts "repair_timing -hold: [expr {[clock seconds] - $start}] s"
+
+# tx_clk drive, balanced by hand against the output registers
+# Placement repair left the divider driving the tx_clk pad through a chain of small buffers, so tx_clk
+# reached its pad over 4 ns after the data it forwards. The divider and the pad input get the data
+# path's drive instead: the divider is upsized and one buf_16 beside it drives the wire to the pad.
+set pad_input [$block findITerm u_pad_tx_clk/c2p]
+set chain {}
+set driver [[$pad_input getNet] getFirstOutput]
+while {[regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+  lappend chain [[$driver getInst] getName]
+  set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+}
+if {[llength $chain]} {
+  remove_buffers {*}$chain
+}
+set divider [$driver getInst]
+replace_cell [$divider getName] $forwarded_clock_register
+lassign [$divider getLocation] x y
+set dbu [$block getDbUnitsPerMicron]
+insert_buffer -buffer_cell $forwarded_clock_buffer -load_pins [get_pins u_pad_tx_clk/c2p] \
+  -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name tx_clk_drive \
+  -net_name tx_clk_pad
 detailed_placement
 check_placement
+estimate_parasitics -placement
+report_slack_summary "after repair"
 
-report_clock_skew > $out/reports/6_cts_skew.txt
-report_cell_counts $out/reports/cts_cells.txt
+report_clock_skew -digits 3 > $out/reports/6_cts_skew.txt
+report_cell_counts $out/reports/6_cts_cells.txt
 save_stage $out/6_cts.odb

@@ -108,3 +108,24 @@ set spare_share 0.02
 set spare_reach 150.0
 set spare_group_area 150.0
 set signal_layers {Metal1 Metal5}
+
+# clock tree and repair after it
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_fanout 8
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 100
+set hold_margin 0.05
+set forwarded_clock_register sg13g2_sdfrbpq_2
+set forwarded_clock_buffer sg13g2_buf_16
+
+# routing
+# Vertical routing crosses the SRAM rows only in their gaps, and any adjustment on Metal2 to Metal5
+# overflowed there, so only Metal1, which the cell pins and rails fill, is held back.
+set route_adjustments {Metal1 0.9 Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 30
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells {sg13g2_fill_2 sg13g2_fill_1}

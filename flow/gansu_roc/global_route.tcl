@@ -1,0 +1,57 @@
+source flow/lib/flow.tcl
+source flow/lib/clock_tree.tcl
+source flow/gansu_roc/setup.tcl
+set out $::env(FLOW_OUT)
+load_stage $out/6_cts.odb
+source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -]
+set_dont_use $dont_use
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+set_false_path -hold -to [get_ports {tx_data[*] tx_valid tx_first}]
+
+# electrical repair with scan_en free
+# Under case analysis scan_en reaches every scan flop from its pad unbuffered (15,537 pins), so it is
+# buffered here, ahead of routing.
+set_dont_touch [get_nets -of_objects [get_pins u_pad_*/pad]]
+set start [clock seconds]
+repair_design
+detailed_placement
+puts "repair_design: [expr {[clock seconds] - $start}] s"
+
+# global route
+# FastRoute left over a thousand overflows in the narrow gaps between the SRAM rows after its
+# congestion iterations, where CUGR left a handful in nine seconds, so CUGR routes here; it takes no
+# layer adjustment.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set start [clock seconds]
+global_route -use_cugr -allow_congestion -verbose
+puts "global_route: [expr {[clock seconds] - $start}] s"
+estimate_parasitics -global_routing
+report_slack_summary "global route"
+
+# hold repair on the routed wires
+set start [clock seconds]
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+detailed_placement
+global_route -end_incremental
+puts "repair_timing -hold: [expr {[clock seconds] - $start}] s"
+estimate_parasitics -global_routing
+report_slack_summary "after hold repair"
+
+# antenna diodes
+set start [clock seconds]
+repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement
+check_antennas -report_file $out/reports/7_1_antennas.txt
+puts "repair_antennas: [expr {[clock seconds] - $start}] s"
+
+estimate_parasitics -global_routing
+report_slack_summary "after antenna repair"
+report_cell_counts $out/reports/7_1_cells.txt
+save_stage $out/7_1_global_route.odb

@@ -1,0 +1,114 @@
+# nets of the ungated tree below net that drive register clock pins, found through buffers only
+proc clock_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    set registers 0
+    foreach term [$current getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_buf_} $master]} {
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend pending [$other getNet]
+          }
+        }
+      } elseif {[regexp {^sg13g2_s?df} $master] && [[$term getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+# join each macro's clock pins to the nearest leaf of the tree below net that has room for them
+proc attach_to_leaves {net terms fanout} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set room [dict create]
+  set place [dict create]
+  foreach leaf [clock_leaves $net] {
+    set loads [expr {[llength [$leaf getITerms]] - 1}]
+    foreach term [$leaf getITerms] {
+      if {[$term isOutputSignal]} {
+        lassign [[$term getInst] getLocation] x y
+        dict set place $leaf [list $x $y]
+      }
+    }
+    dict set room $leaf [expr {$fanout - $loads}]
+  }
+  set groups [dict create]
+  foreach term $terms {
+    dict lappend groups [$term getInst] $term
+  }
+  dict for {inst pins} $groups {
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    dict for {leaf free} $room {
+      if {$free < [llength $pins]} continue
+      lassign [dict get $place $leaf] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no leaf of [$net getName] has room for the clock pins of [$inst getName]"
+    }
+    foreach term $pins {
+      $term connect $best
+    }
+    dict incr room $best [expr {-[llength $pins]}]
+    puts [format "%s: clock pins on %s, driver %.0f um away" [$inst getName] [$best getName] \
+      [expr {$best_distance / double($dbu)}]]
+  }
+}
+
+# clock arrival at the register clock pins and at the macro clock pins, by clock and corner
+proc report_clock_arrivals {file clocks} {
+  set out [open $file w]
+  puts $out [format "%-8s %-6s %-10s %6s %8s %8s %8s %8s" clock corner sinks count min_ns mean_ns max_ns spread_ns]
+  foreach clock $clocks {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set times [dict create]
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners {
+        dict lappend times $corner $time
+      }
+    }
+    set macro_times [dict create]
+    foreach pin [get_pins -quiet -hierarchical *u_macro/A_CLK] {
+      dict for {key corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+        if {$key ne $name} continue
+        dict for {corner time} $corners {
+          dict lappend macro_times $corner $time
+        }
+      }
+    }
+    foreach {kind table} [list registers $times macros $macro_times] {
+      dict for {corner values} $table {
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts $out [format "%-8s %-6s %-10s %6d %8.3f %8.3f %8.3f %8.3f" $name $corner $kind [llength $values] \
+          [expr {$low * 1e9}] [expr {$mean * 1e9}] [expr {$high * 1e9}] [expr {($high - $low) * 1e9}]]
+      }
+    }
+  }
+  close $out
+  puts [exec cat $file]
+}
+
+proc report_slack_summary {label} {
+  foreach corner $::corners {
+    puts [format "%s, %s corner: setup worst %.3f ns, total %.1f ns; hold worst %.3f ns, total %.2f ns" $label $corner \
+      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+  }
+}
