@@ -65,3 +65,13 @@ Runs
      - not routed
      - 
      - 
+   * - `place_04 <place_04.rst>`_
+     - c752c2f
+     - placement
+     - -3.847 (func, slow; -1.684 internal)
+     - -127
+     - -0.531
+     - not routed
+     - not routed
+     - 1.77
+     - 52.4%
