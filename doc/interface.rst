@@ -482,7 +482,7 @@ Concurrent requests
      - Dropped and counted in ``FIFO_DROP``.
    * - Reads of ``FIFO_DROP`` or ``LINK_ERR`` while they change
      - The counters are Gray-coded and synchronized, so a read returns the old or the new value, never a mix, at
-       most three ``clk`` cycles old.
+       most four ``clk`` cycles old.
    * - ``rst_n`` during an SPI transaction
      - The transaction is lost. ``spi_cs_n`` is raised before ``rst_n`` rises, and the transaction is repeated.
    * - A soft reset or BIST during an SPI transaction

@@ -465,7 +465,9 @@ Read data return without a handshake, because ``spi_sck`` cannot clock a synchro
 its answer, a few ``clk`` cycles after the read request at ``spi_sck`` edge 8, until the next read, and
 ``spi_slave`` samples them at edge 16, eight ``spi_sck`` periods (320 ns) after the request. ``clk`` is
 one tree with ``clock_gate`` cells below it. The output registers of ``out_framer`` are clocked by ``clk`` on the
-edge at which the divider raises ``tx_clk``.
+edge at which the divider raises ``tx_clk``. The ``tx_clk`` pad is driven by a divider flop of its own, which
+toggles with the framer's phase flop and drives nothing else, so that it can be placed beside the pad as the output
+registers are placed beside theirs.
 
 Modes
 -----

@@ -37,7 +37,6 @@ module age_queue (
   logic [DEPTH-1:0]       entry_frame;
   logic [DEPTH-1:0]       entry_dead;
   logic [DEPTH-1:0]       entry_gclk;
-  logic [4:0]  next_read;
   logic        load_pushed;
   logic        load_next;
   logic [10:0] head_time;
@@ -124,7 +123,6 @@ module age_queue (
   end
 
   // head copy, kept in flops so the deadline test starts from registers
-  assign next_read   = read_pointer + 5'd1;
   assign load_pushed = push && ((count == 6'd0) || ((count == 6'd1) && pop));
   assign load_next   = pop && (count > 6'd1);
 
@@ -139,12 +137,26 @@ module age_queue (
     end
   end
 
+  // the entry behind the head, read through the one-hot pointer
+  logic [7:0]  next_tile;
+  logic [10:0] next_time;
+  logic        next_frame;
+  logic        next_dead;
+
   always_comb begin
-    next_row = 5'd0;
+    next_tile  = '0;
+    next_time  = '0;
+    next_frame = 1'b0;
+    next_dead  = 1'b0;
     for (int i = 0; i < DEPTH; i++) begin
-      next_row = next_row | (next_hot[i] ? entry_tile[i][7:3] : 5'd0);
+      next_tile  = next_tile  | (next_hot[i] ? entry_tile[i] : 8'd0);
+      next_time  = next_time  | (next_hot[i] ? entry_time[i] : 11'd0);
+      next_frame = next_frame | (next_hot[i] && entry_frame[i]);
+      next_dead  = next_dead  | (next_hot[i] && entry_dead[i]);
     end
   end
+
+  assign next_row = next_tile[7:3];
 
   // how the head was loaded, for the edge-entry search made a cycle ahead
   always_ff @(posedge clk or negedge rst_n) begin
@@ -163,9 +175,9 @@ module age_queue (
       head_time  <= now;
       head_frame <= push_frame;
     end else if (load_next) begin
-      head_tile  <= entry_tile[next_read];
-      head_time  <= entry_time[next_read];
-      head_frame <= entry_frame[next_read];
+      head_tile  <= next_tile;
+      head_time  <= next_time;
+      head_frame <= next_frame;
     end
   end
 
@@ -175,8 +187,8 @@ module age_queue (
     always_ff @(posedge clk) begin
       if (load_pushed && (push_tile[2:0] == ((c == 0) ? 3'd0 : 3'd7))) begin
         head_edge_row[c] <= push_tile[7:3];
-      end else if (load_next && (entry_tile[next_read][2:0] == ((c == 0) ? 3'd0 : 3'd7))) begin
-        head_edge_row[c] <= entry_tile[next_read][7:3];
+      end else if (load_next && (next_tile[2:0] == ((c == 0) ? 3'd0 : 3'd7))) begin
+        head_edge_row[c] <= next_tile[7:3];
       end
     end
   end
@@ -188,8 +200,8 @@ module age_queue (
       head_due  <= ({1'b0, due_age} <= 11'd1);
       head_dead <= 1'b0;
     end else if (load_next) begin
-      head_due  <= ({1'b0, due_age} <= (now + 11'd1 - entry_time[next_read]));
-      head_dead <= entry_dead[next_read] || marked(entry_tile[next_read]);
+      head_due  <= ({1'b0, due_age} <= (now + 11'd1 - next_time));
+      head_dead <= next_dead || marked(next_tile);
     end else begin
       head_due  <= ({1'b0, due_age} <= (now + 11'd1 - head_time));
       head_dead <= head_dead || marked(head_tile);

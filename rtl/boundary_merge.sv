@@ -70,6 +70,9 @@ module boundary_merge #(
   logic [12:0] select_col_sum;
   logic [1:0]  next_edge;
   logic [4:0]  next_index;
+  logic [2:0][BM-1:0]       direct_select;
+  logic [3:0][2:0][BM-1:0]  record_select;
+  logic [2:0][BM-1:0]       next_select;
   logic [1:0]  row_step_q;
   logic [4:0]  lookup_row_q;
   logic        lookup_linked_q;
@@ -195,6 +198,33 @@ module boundary_merge #(
     lookup_linked_q <= entry_lookup_linked;
   end
 
+  // entry select, decoded for the direct add and for every builder ahead of the grant
+  // The decode of each builder's record runs beside the arbitration, so the grant only picks one of five
+  // selects instead of steering the wide entry mux through its index.
+  always_comb begin
+    direct_select = '0;
+    for (int e = 0; e < 3; e++) begin
+      for (int k = 0; k < BM; k++) begin
+        direct_select[e][k] = (direct_edge == 2'(e)) && (direct_index == 5'(k));
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      record_select[b] = '0;
+      for (int e = 0; e < 3; e++) begin
+        for (int k = 0; k < BM; k++) begin
+          record_select[b][e][k] = (((record_addr[b][2:0] == 3'd7) ? 2'(b) : 2'(b) - 2'd1) == 2'(e)) &&
+                                   (record_entry[b] == 5'(k));
+        end
+      end
+    end
+    next_select = direct_add ? direct_select : '0;
+    for (int b = 0; b < 4; b++) begin
+      if (!direct_add && (granted == 2'(b))) begin
+        next_select = record_select[b];
+      end
+    end
+  end
+
   // direct sums of the next entry, bypassed with this cycle's register and update
   always_comb begin
     next_stored_valid  = 1'b0;
@@ -202,11 +232,11 @@ module boundary_merge #(
     next_stored_row    = '0;
     next_stored_col    = '0;
     for (int e = 0; e < 3; e++) begin
-      if (next_edge == 2'(e)) begin
-        next_stored_valid  = direct_valid[e][next_index[$clog2(BM)-1:0]];
-        next_stored_energy = direct_energy_q[e][next_index[$clog2(BM)-1:0]];
-        next_stored_row    = direct_row_q[e][next_index[$clog2(BM)-1:0]];
-        next_stored_col    = direct_col_q[e][next_index[$clog2(BM)-1:0]];
+      for (int k = 0; k < BM; k++) begin
+        next_stored_valid  = next_stored_valid  | (next_select[e][k] & direct_valid[e][k]);
+        next_stored_energy = next_stored_energy | ({10{next_select[e][k]}} & direct_energy_q[e][k]);
+        next_stored_row    = next_stored_row    | ({14{next_select[e][k]}} & direct_row_q[e][k]);
+        next_stored_col    = next_stored_col    | ({13{next_select[e][k]}} & direct_col_q[e][k]);
       end
     end
     if (direct_write && (select_edge == next_edge) && (select_index == next_index)) begin

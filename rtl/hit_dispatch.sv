@@ -188,6 +188,7 @@ module hit_dispatch #(
   logic [1:0][10:0]      open_count;
   logic [1:0][3:0]       issue_pending;
   logic [3:0]            merge_owed;
+  logic                  merge_owed_high;
   logic [3:0]            merge_added;
   logic                  merge_done;
 
@@ -544,29 +545,38 @@ module hit_dispatch #(
   );
 
   // lookup stage
-  logic [255:0] stripe_open;
-  logic [255:0] stripe_frame;
+  logic [3:0][7:0] stripe_tile_open;
+  logic [3:0][7:0] stripe_tile_frame;
+  logic [3:0][7:0] stripe_vertical_open;
+  logic [3:0][7:0] stripe_vertical_frame;
   logic [7:0]   tile_row_open;
   logic [7:0]   tile_row_frame;
   logic [7:0]   vertical_row_open;
   logic [7:0]   vertical_row_frame;
   logic [31:0][1:0] edge_column_stale;
   always_comb begin
-    stripe_open  = '0;
-    stripe_frame = '0;
+    // rows first in every stripe, then the stripe, which keeps the stripe select's fanout small
     for (int b = 0; b < 4; b++) begin
-      stripe_open  = stripe_open  | (open_bits[b]  & {256{cur_stripe_hot[b]}});
-      stripe_frame = stripe_frame | (frame_bits[b] & {256{cur_stripe_hot[b]}});
+      stripe_tile_open[b]      = '0;
+      stripe_tile_frame[b]     = '0;
+      stripe_vertical_open[b]  = '0;
+      stripe_vertical_frame[b] = '0;
+      for (int r = 0; r < 32; r++) begin
+        stripe_tile_open[b]      = stripe_tile_open[b]      | (open_bits[b][8*r +: 8]  & {8{cur_tile_row_hot[r]}});
+        stripe_tile_frame[b]     = stripe_tile_frame[b]     | (frame_bits[b][8*r +: 8] & {8{cur_tile_row_hot[r]}});
+        stripe_vertical_open[b]  = stripe_vertical_open[b]  | (open_bits[b][8*r +: 8]  & {8{cur_vertical_row_hot[r]}});
+        stripe_vertical_frame[b] = stripe_vertical_frame[b] | (frame_bits[b][8*r +: 8] & {8{cur_vertical_row_hot[r]}});
+      end
     end
     tile_row_open      = '0;
     tile_row_frame     = '0;
     vertical_row_open  = '0;
     vertical_row_frame = '0;
-    for (int r = 0; r < 32; r++) begin
-      tile_row_open      = tile_row_open      | (stripe_open[8*r +: 8]  & {8{cur_tile_row_hot[r]}});
-      tile_row_frame     = tile_row_frame     | (stripe_frame[8*r +: 8] & {8{cur_tile_row_hot[r]}});
-      vertical_row_open  = vertical_row_open  | (stripe_open[8*r +: 8]  & {8{cur_vertical_row_hot[r]}});
-      vertical_row_frame = vertical_row_frame | (stripe_frame[8*r +: 8] & {8{cur_vertical_row_hot[r]}});
+    for (int b = 0; b < 4; b++) begin
+      tile_row_open      = tile_row_open      | (stripe_tile_open[b]      & {8{cur_stripe_hot[b]}});
+      tile_row_frame     = tile_row_frame     | (stripe_tile_frame[b]     & {8{cur_stripe_hot[b]}});
+      vertical_row_open  = vertical_row_open  | (stripe_vertical_open[b]  & {8{cur_stripe_hot[b]}});
+      vertical_row_frame = vertical_row_frame | (stripe_vertical_frame[b] & {8{cur_stripe_hot[b]}});
     end
     edge_column_stale = cur_edge_side ? stale_left[cur_stripe] : stale_right[cur_stripe];
   end
@@ -616,8 +626,7 @@ module hit_dispatch #(
   end
 
   // decision slots: words on odd cycles, the heads of all four age queues on even cycles
-  assign stall      = !(&cmd_ready) || issue_pending[0][3] || issue_pending[1][3] ||
-                      (merge_owed > 4'(MERGE_SLOTS - 4));
+  assign stall      = !(&cmd_ready) || issue_pending[0][3] || issue_pending[1][3] || merge_owed_high;
   assign run_word   = hit_slot && cur_valid && !stall && heads_ran;
   assign run_hit    = run_word && !cur_marker;
   assign run_marker = run_word && cur_marker;
@@ -1026,12 +1035,19 @@ module hit_dispatch #(
 
   assign merge_done = entry_free && entry_linked[entry_free_edge][entry_free_index[$clog2(BM)-1:0]];
 
+  // the stall test of the owed count is registered with the count, so the decision starts from a flop
+  logic [3:0] merge_owed_next;
+
+  assign merge_owed_next = merge_owed + {3'd0, merge_added[0]} + {3'd0, merge_added[1]} + {3'd0, merge_added[2]} +
+                           {3'd0, merge_added[3]} - {3'd0, merge_done};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      merge_owed <= 4'd0;
+      merge_owed      <= 4'd0;
+      merge_owed_high <= 1'b0;
     end else begin
-      merge_owed <= merge_owed + {3'd0, merge_added[0]} + {3'd0, merge_added[1]} + {3'd0, merge_added[2]} +
-                    {3'd0, merge_added[3]} - {3'd0, merge_done};
+      merge_owed      <= merge_owed_next;
+      merge_owed_high <= (merge_owed_next > 4'(MERGE_SLOTS - 4));
     end
   end
 

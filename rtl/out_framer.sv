@@ -24,17 +24,22 @@ module out_framer (
   logic [15:0] next_beat;
 
   // tx_clk divider
-  // the pad is driven straight from this flop. Only the core reset stops it, so the receiver keeps
+  // The pad has a divider of its own that drives nothing else, so that placement can put it beside the
+  // pad as the output registers sit beside theirs. Only the core reset stops both, so the receiver keeps
   // its clock while the pipeline is held in reset.
+  (* keep *) logic tx_clk_divider;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      tx_phase <= 1'b0;
+      tx_phase       <= 1'b0;
+      tx_clk_divider <= 1'b0;
     end else begin
-      tx_phase <= !tx_phase;
+      tx_phase       <= !tx_phase;
+      tx_clk_divider <= !tx_clk_divider;
     end
   end
 
-  assign tx_clk = tx_phase;
+  assign tx_clk = tx_clk_divider;
 
   // outputs load on the edge that raises tx_clk
   assign launch = !tx_phase;

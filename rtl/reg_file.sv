@@ -147,10 +147,16 @@ module reg_file #(
     .q     ({drop_sync, error_sync})
   );
 
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      drop_count[i] = ^(drop_sync >> i);
-      error_count[i] = ^(error_sync >> i);
+  // the binary counts are registered, since the Gray decode and the read mux do not fit one cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_count  <= '0;
+      error_count <= '0;
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        drop_count[i]  <= ^(drop_sync >> i);
+        error_count[i] <= ^(error_sync >> i);
+      end
     end
   end
 

@@ -93,8 +93,10 @@ if {[file exists $synth_stat]} {
 }
 
 # macros
+# The halo away from the pins is twice the plan's 20 um: with 20 um, the slits where the cluster rows meet
+# the histogram stacks and the gaps between cluster SRAMs were the only vertical routes and overflowed.
 set halo_pin_side 10.0
-set halo_other 20.0
+set halo_other 40.0
 set hist_channel 160.0
 set hist_column_gap 100.0
 
