@@ -38,6 +38,11 @@ set tx_edge [at_mean_arrival tx_clk]
 set tx_outputs [get_ports {tx_data[*] tx_valid tx_first}]
 set_output_delay {*}$tx_edge -max $tx_output_max $tx_outputs
 set_output_delay {*}$tx_edge -min 0.0 $tx_outputs
+# The output registers load only on the clk edge that raises tx_clk, so their data have two clk periods
+# to the next rising tx_clk edge, and hold is checked at the edge that launched them. The testbench fails
+# if an output changes on any other clk edge.
+set_multicycle_path -setup -start 2 -from [get_clocks clk] -to $tx_outputs
+set_multicycle_path -hold -start 1 -from [get_clocks clk] -to $tx_outputs
 
 # spi
 set spi_edge [at_mean_arrival spi_sck]

@@ -81,7 +81,17 @@
 
   // outputs change on rising clk edges, so the value sampled on the falling edge before a rising tx_clk edge is
   // what the receiver captures there
+  // The constraints give the output link two clk periods to the next tx_clk edge (a multicycle path), which
+  // holds only if the outputs change on the clk edges that raise tx_clk and never on those that lower it.
+  logic sampled_in_reset = 1'b1;
+
   always @(negedge clk) begin
+    if (monitor_on && rst_n && !sampled_in_reset && tx_clk === 1'b0 &&
+        {tx_valid, tx_first, tx_data} !== {sampled_valid, sampled_first, sampled_data}) begin
+      fail($sformatf("output link changed on a clk edge that lowered tx_clk (tx_valid %b, tx_first %b, tx_data %h)",
+                     tx_valid, tx_first, tx_data));
+    end
+    sampled_in_reset <= !rst_n;
     sampled_valid <= tx_valid;
     sampled_first <= tx_first;
     sampled_data <= tx_data;
