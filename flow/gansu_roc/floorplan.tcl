@@ -187,15 +187,15 @@ dict for {bank inst} $hist_srams {
   }
 }
 
-# cluster SRAMs in the west, stripes 0 and 1 above the builder channel and 3 and 2 below it, each row one
-# halo off the stack beside it
-set upper_row [expr {$core_y1 - $stack_height - $halo_other - $cluster_height}]
-set lower_row [expr {$core_y0 + $stack_height + $halo_other}]
-set east_column [expr {$core_x0 + $cluster_width + 2 * $halo_other}]
-place_sram [dict get $cluster_srams 0] $core_x0 $upper_row R0
-place_sram [dict get $cluster_srams 1] $east_column $upper_row R0
-place_sram [dict get $cluster_srams 2] $east_column $lower_row MX
-place_sram [dict get $cluster_srams 3] $core_x0 $lower_row MX
+# cluster SRAMs in two facing pairs in the west corners, stripes 0 and 1 in the north and 2 and 3 in the
+# south, each pair around a builder channel. Rows of two beside the stacks left vertical routes only in
+# the gaps between macros, and global routing overflowed there; the corners leave a free column between
+# the pairs and the stacks.
+set cluster_stack [expr {2 * $cluster_height + $cluster_channel}]
+place_sram [dict get $cluster_srams 0] $core_x0 [expr {$core_y1 - $cluster_height}] R0
+place_sram [dict get $cluster_srams 1] $core_x0 [expr {$core_y1 - $cluster_stack}] MX
+place_sram [dict get $cluster_srams 2] $core_x0 [expr {$core_y0 + $cluster_height + $cluster_channel}] R0
+place_sram [dict get $cluster_srams 3] $core_x0 $core_y0 MX
 
 # halos as hard placement blockages, narrow on the pin side
 set core [$block getCoreArea]
@@ -215,7 +215,9 @@ foreach inst [concat [dict values $hist_srams] [dict values $cluster_srams]] {
   set y1 [expr {min([$box yMax] + $north, [$core yMax])}]
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }
-cut_rows -halo_width_x 0 -halo_width_y 0
+# rows stop at the halos, and the slivers left between halos, such as the middle of a stack's column gap,
+# are removed, since a cell there would sit alone beyond the reach of a spare group
+cut_rows -halo_width_x $halo_other -halo_width_y $halo_pin_side -row_min_width 30
 
 global_connect
 set_routing_layers -signal [join $signal_layers -]

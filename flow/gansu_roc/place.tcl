@@ -33,8 +33,8 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "slow corner setup: worst %.3f ns, total %.1f ns" [worst_slack -corner slow -max] [total_negative_slack -corner slow -max]]
 set start [clock seconds]
-repair_timing -setup -repair_tns 0 -max_passes $repair_passes -skip_last_gasp -max_utilization $repair_utilization \
-  -max_buffer_percent $repair_buffer_percent
+repair_timing -setup -repair_tns $repair_endpoints -max_passes $repair_passes -skip_last_gasp \
+  -max_utilization $repair_utilization -max_buffer_percent $repair_buffer_percent
 puts "repair_timing: [expr {[clock seconds] - $start}] s"
 detailed_placement
 check_placement

@@ -46,7 +46,7 @@ set manufacturing_grid 0.005
 # cells, 15.6% of the scan netlist in the second timing-driven placement. The die is 1.2 times as wide as high, with the
 # pad ring depth on every side:
 #   core = (placed + sram) / 0.53 = (1.2 h - 2 d) (h - 2 d), with d the ring depth
-# solved for the die height h. The outline is fixed at RTL freeze by writing the printed die size here.
+# solved for the die height h.
 set target_utilization 0.53
 set aspect_ratio 1.2
 set repair_growth 0.15
@@ -92,18 +92,26 @@ if {[file exists $synth_stat]} {
   set die_width [expr {$aspect_ratio * $die_height}]
 }
 
+# outline frozen at RTL freeze
+# The derivation above gave 3,552 x 2,960 um, at which the placed design (run place_05) filled 51.9% of the
+# core. This die gives 53%.
+set die_width 3528.0
+set die_height 2940.0
+
 # macros
-# The halo away from the pins is twice the plan's 20 um: with 20 um, the slits where the cluster rows meet
-# the histogram stacks and the gaps between cluster SRAMs were the only vertical routes and overflowed.
+# The halo away from the pins is twice the plan's 20 um, which widens the vertical routes between macros,
+# where the first global route overflowed.
 set halo_pin_side 10.0
 set halo_other 40.0
 set hist_channel 160.0
+set cluster_channel 200.0
 set hist_column_gap 100.0
 
 # placement and repair
 set place_density 0.62
 set timing_driven_overflow 30
-set repair_passes 4
+set repair_passes 10
+set repair_endpoints 100
 set repair_utilization 70
 set repair_buffer_percent 5
 set spare_share 0.02
