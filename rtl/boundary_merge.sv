@@ -70,9 +70,6 @@ module boundary_merge #(
   logic [12:0] select_col_sum;
   logic [1:0]  next_edge;
   logic [4:0]  next_index;
-  logic [2:0][BM-1:0]       direct_select;
-  logic [3:0][2:0][BM-1:0]  record_select;
-  logic [2:0][BM-1:0]       next_select;
   logic [1:0]  row_step_q;
   logic [4:0]  lookup_row_q;
   logic        lookup_linked_q;
@@ -85,10 +82,6 @@ module boundary_merge #(
   logic [MS-1:0][15:0] slot_col_sum;
 
   // update stage
-  logic        next_stored_valid;
-  logic [9:0]  next_stored_energy;
-  logic [13:0] next_stored_row;
-  logic [12:0] next_stored_col;
   logic [MS-1:0] next_slot_hit;
   logic [MS-1:0] slot_hit_q;
   logic [9:0]  stored_energy;
@@ -198,67 +191,22 @@ module boundary_merge #(
     lookup_linked_q <= entry_lookup_linked;
   end
 
-  // entry select, decoded for the direct add and for every builder ahead of the grant
-  // The decode of each builder's record runs beside the arbitration, so the grant only picks one of five
-  // selects instead of steering the wide entry mux through its index.
+  // direct sums of the selected entry, read in the select cycle
+  // The entry registers already hold the update and the registration of the cycle before, so the read
+  // needs no bypass.
   always_comb begin
-    direct_select = '0;
+    stored_energy = '0;
+    stored_row    = '0;
+    stored_col    = '0;
     for (int e = 0; e < 3; e++) begin
       for (int k = 0; k < BM; k++) begin
-        direct_select[e][k] = (direct_edge == 2'(e)) && (direct_index == 5'(k));
-      end
-    end
-    for (int b = 0; b < 4; b++) begin
-      record_select[b] = '0;
-      for (int e = 0; e < 3; e++) begin
-        for (int k = 0; k < BM; k++) begin
-          record_select[b][e][k] = (((record_addr[b][2:0] == 3'd7) ? 2'(b) : 2'(b) - 2'd1) == 2'(e)) &&
-                                   (record_entry[b] == 5'(k));
+        if ((select_edge == 2'(e)) && (select_index == 5'(k)) && direct_valid[e][k]) begin
+          stored_energy = stored_energy | direct_energy_q[e][k];
+          stored_row    = stored_row    | direct_row_q[e][k];
+          stored_col    = stored_col    | direct_col_q[e][k];
         end
       end
     end
-    next_select = direct_add ? direct_select : '0;
-    for (int b = 0; b < 4; b++) begin
-      if (!direct_add && (granted == 2'(b))) begin
-        next_select = record_select[b];
-      end
-    end
-  end
-
-  // direct sums of the next entry, bypassed with this cycle's register and update
-  always_comb begin
-    next_stored_valid  = 1'b0;
-    next_stored_energy = '0;
-    next_stored_row    = '0;
-    next_stored_col    = '0;
-    for (int e = 0; e < 3; e++) begin
-      for (int k = 0; k < BM; k++) begin
-        next_stored_valid  = next_stored_valid  | (next_select[e][k] & direct_valid[e][k]);
-        next_stored_energy = next_stored_energy | ({10{next_select[e][k]}} & direct_energy_q[e][k]);
-        next_stored_row    = next_stored_row    | ({14{next_select[e][k]}} & direct_row_q[e][k]);
-        next_stored_col    = next_stored_col    | ({13{next_select[e][k]}} & direct_col_q[e][k]);
-      end
-    end
-    if (direct_write && (select_edge == next_edge) && (select_index == next_index)) begin
-      next_stored_valid  = 1'b1;
-      next_stored_energy = direct_energy_next;
-      next_stored_row    = direct_row_next;
-      next_stored_col    = direct_col_next;
-    end
-    if (entry_register && (entry_register_edge == next_edge) && (entry_register_index == next_index)) begin
-      next_stored_valid = 1'b0;
-    end
-    if (!next_stored_valid) begin
-      next_stored_energy = '0;
-      next_stored_row    = '0;
-      next_stored_col    = '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stored_energy <= next_stored_energy;
-    stored_row    <= next_stored_row;
-    stored_col    <= next_stored_col;
   end
 
   // direct add with the record rule for saturation
