@@ -176,8 +176,13 @@
     watchdog_ns = 800.0e3;
     load_run("edges");
     power_up(100.0);
-    write_register(WINDOW, 16'd1023);
+
+    // a burst that waits in the fifo through the zero sweep
+    write_register(WINDOW, 16'd16);
     play_segment(0);
+    while (core_cycle < reset_end_cycle + SWEEP_CYCLES + 200) @(posedge clk);
+    write_register(WINDOW, 16'd1023);
+    play_segment(1);
 
     // the window shrinks while the overload's records are open, so every builder closes its overdue records
     // at once, in opening order. The clusters are those that the model closes at the old window.
@@ -185,20 +190,20 @@
     write_register(WINDOW, 16'd100);
     wait_cycles(300);
     check_point(0);
-    play_segment(1);
+    play_segment(2);
     wait_cycles(300);
     write_register(T_JOIN, 16'd0);
-    play_segment(2);
+    play_segment(3);
     wait_cycles(300);
     write_register(T_JOIN, 16'd4);
     write_register(WINDOW, 16'd16);
-    play_segment(3);
+    play_segment(4);
     wait_cycles(300);
     write_register(WINDOW, 16'd120);
-    play_segment(4);
+    play_segment(5);
     wait_cycles(400);
     write_register(WINDOW, 16'd100);
-    play_segment(5);
+    play_segment(6);
     wait_frames(1, 200.0e3);
     wait_cycles(400);
     check_point(1);
@@ -224,11 +229,14 @@
     load_run("frames");
     power_up(100.0);
     write_register(WINDOW, 16'd16);
+
+    // a burst that waits in the fifo through the zero sweep
     play_segment(0);
+    play_segment(1);
     wait_cycles(200);
     write_register(WINDOW, 16'(W_DESIGN));
     fork
-      play_segment(1);
+      play_segment(2);
       begin
         wait (marker_capture_ns.size() >= 1);
         read_register(STATUS, value);
@@ -243,8 +251,8 @@
     join
     wait_cycles(W_DESIGN + 200);
     write_register(E_SINGLE, 16'd40);
-    play_segment(2);
     play_segment(3);
+    play_segment(4);
     wait_frames(3, 400.0e3);
     wait_cycles(400);
     check_point(1);

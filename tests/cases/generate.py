@@ -138,6 +138,16 @@ class Run:
     def backlog(self, word, index=0):
         return self.word(word, time=math.ceil(self.reset_time) + gm.SWEEP_CYCLES + 4 + index)
 
+    # Hits sent during a zero sweep wait in the fifo and then leave it one every two-cycle slot, so their decision
+    # cycles are exact and need no guard. Each hit comes with the decision that it must give.
+    def burst(self, hits):
+        for index, (row, column, time_stamp, energy, action, edge) in enumerate(hits):
+            time = math.ceil(self.reset_time) + gm.SWEEP_CYCLES + 4 + 2 * index
+            decision = self.hit(row, column, time_stamp, energy, time=time)
+            if decision.action != action or decision.edge_action != edge:
+                raise GeneratorError(f"{self.name}: burst hit {row},{column} gave {decision.action}/"
+                                     f"{decision.edge_action}, not {action}/{edge}")
+
     def hit(self, row, column, time_stamp, energy, **options):
         return self.word(gm.hit_word(row, column, time_stamp & 0x3FF, energy), **options)
 
@@ -541,10 +551,52 @@ def saturate(run, row, idle=30):
         run.idle(idle)
 
 
+# Words sent at W = 16 during the zero sweep. Stripe 2's head A closes at its deadline in the head cycle right
+# after B is pushed behind it, and B takes a hit two slots later. The two runs place B four cycles apart, which
+# covers both values of bit 2 of its opening time. With no lead, B registers entry 2 of edge 1, and a record of
+# stripe 1 links to that entry in the word cycle just before B's own deadline.
+def head_burst(run, lead):
+    spare = [(5, 6), (5, 110), (13, 14), (13, 118), (21, 6), (21, 110), (29, 14), (29, 118)]
+
+    def filler():
+        return (*spare.pop(0), 0, 64, "open", None)
+
+    hits = [filler() for _ in range(lead)]
+    hits += [(5, 76, 0, 64, "open", None), (1, 62, 0, 64, "open", "register"), (17, 62, 0, 64, "open", "register")]
+    hits += [filler() for _ in range(4)]
+    hits += [(41, 64, 100, 70, "open", "register"), filler(), (42, 66, 100, 50, "join", None)]
+    if lead == 0:
+        hits += [filler(), filler(), (41, 61, 100, 40, "open", None), filler(), (41, 63, 100, 40, "join", "link")]
+    run.burst(hits)
+
+
+# Tile (30, 0) of stripe 3 opens 32 records in turn, so every age-queue entry of the stripe has held it, and the
+# last one links to an entry whose registering member closes first. The link lies well inside the window but within
+# the guard of its deadlines. Then 33 records open in quick succession in other tiles of stripe 3, so that every
+# entry holds one that waits behind the head, and each of those tiles takes a second hit after its deadline, which
+# must open a new record.
+def reused_entries(run):
+    case = Case(run, run.slot_time())
+    for k in range(32):
+        case.hit(36 * k, 121, 98, 0, 64, action="open")
+    case.hit(1152, 121, 95, 300, 64, action="open", edge="register")
+    case.hit(1152, 121, 98, 300, 64, action="open", guard=None)
+    case.hit(1152, 121, 96, 300, 64, action="join", edge="link", guard=None)
+    tiles = [(tile_row, tile_column) for tile_row in range(8, 30, 2) for tile_column in (2, 4, 6)]
+    for tile_row, tile_column in tiles:
+        case.hit(1200, 4 * tile_row + 1, 96 + 4 * tile_column + 1, 0, 64, action="open")
+    for tile_row, tile_column in tiles:
+        case.hit(1340, 4 * tile_row + 2, 96 + 4 * tile_column + 2, 0, 64, action="open")
+
+
 def run_frames():
     run = Run("frames")
     run.write("WINDOW", 16)
+    run.segment()
+    head_burst(run, 0)
+    run.end_segment()
     run.segment(since_reset=AFTER_SWEEP)
+    reused_entries(run)
     saturate(run, 90)
     run.end_segment()
     run.wait(200)
@@ -650,6 +702,11 @@ def edge_overload(run, rng):
 
 def run_edges():
     run = Run("edges")
+    run.write("WINDOW", 16)
+    run.segment()
+    head_burst(run, 2)
+    run.end_segment()
+    run.now = max(run.now, run.reset_time + gm.SWEEP_CYCLES + 200)
     run.write("WINDOW", 1023)
     run.segment(since_reset=AFTER_SWEEP)
     edge_overload(run, run.rng)
