@@ -3,8 +3,8 @@ Design review
 =============
 
 The architecture was reviewed twice before design work by working concrete cases through it. Rows DR-1 to DR-10 come
-from the first review and DR-11 to DR-16 from the second. Every fault was adopted and fixed as stated. Tests are
-named by their testbench run.
+from the first review and DR-11 to DR-16 from the second, and DR-17 and DR-18 were found during implementation.
+Every fault was adopted and fixed as stated. Tests are named by their testbench run.
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +128,12 @@ named by their testbench run.
        one side can split uncounted. The design workload has clusters of at most two columns, and the
        specification states the limit.
      - ``model/gansu_model.py --self-test`` (wide crossing case)
+   * - DR-18
+     - The planned floorplan puts the cluster SRAMs in two rows of two beside the histogram stacks. SRAMs block
+       Metal1 to Metal4 and Metal5 runs east-west, so north-south wires cross those rows only in the gaps between
+       macros. Global routing overflowed there by 7 with 20 um halos (run groute_01) and by 33 with 40 um halos
+       (run place_05).
+     - high
+     - The cluster SRAMs stand in facing pairs in the west corners around 300 um builder channels, which leaves a
+       free column about 440 um wide between them and the stacks. Halos away from the pins are 40 um.
+     - Global route without overflow (run groute_03, ``Total wire overflow: 0``), the floorplan check in CI.

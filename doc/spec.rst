@@ -597,14 +597,14 @@ Floorplan
 Die and core
 ------------
 
-The standard cells are estimated at 0.83 mm2 (about 32,000 cells). The twelve SRAMs from the kit LEFs take 1.484
-mm2: four ``RM_IHPSG13_1P_256x48_c2_bm_bist`` of 596.48 x 118.78 um and eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` of
-784.48 x 191.34 um. At 53 % utilization the core needs 4.366 mm2. The pad ring takes 320 um at each edge (seal ring,
-bond pad, pad cell) and the core ring 50 um more. A die 1.2 times as wide as it is high then gives a core of
-2,364 x 1,847 um, which is set to a core box of 2,360 x 1,850 um at (370, 370) in a die of 3,100 x 2,590 um. The
-utilization is 53.0 %. The west and east rows have 24 slots of 80 um and the north and south rows 30. The outline is
-fixed from the first synthesis and frozen at RTL freeze. Core coordinates below are from the core box's lower left
-corner, in um.
+The twelve SRAMs from the kit LEFs take 1.484 mm2: four ``RM_IHPSG13_1P_256x48_c2_bm_bist`` of 596.48 x 118.78 um
+and eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` of 784.48 x 191.34 um. The standard cells after scan, placement repair
+and spare groups take 1.750 mm2 (run place_06), about 2.1 times the plan's estimate of 0.83 mm2. At 53 %
+utilization the core needs 6.11 mm2. The pad ring takes 320 um at each edge (seal ring, bond pad, pad cell) and the
+core ring 50 um more, and the die is 1.2 times as wide as it is high. The outline is frozen at a die of 3,528 x 2,940
+um with a core box of 2,787.84 x 2,196.18 um at (370.08, 370.44), on the site and row grid. The placed design fills
+52.8 % of it. The west and east rows have 28 slots of 80 um and the north and south rows 36. Core coordinates below
+are from the core box's lower left corner, in um.
 
 Macros
 ------
@@ -618,47 +618,50 @@ Macros
      - Orientation
      - Pins face
    * - A2, A3
-     - (691.04, 1658.66), (1575.52, 1658.66)
+     - (1118.88, 2004.84), (2003.36, 2004.84)
      - R0
      - south, into the stack A channel
    * - A0, A1
-     - (691.04, 1307.32), (1575.52, 1307.32)
+     - (1118.88, 1653.50), (2003.36, 1653.50)
      - MX
      - north, into the stack A channel
    * - B0, B1
-     - (691.04, 351.34), (1575.52, 351.34)
+     - (1118.88, 351.34), (2003.36, 351.34)
      - R0
      - south, into the stack B channel
    * - B2, B3
-     - (691.04, 0), (1575.52, 0)
+     - (1118.88, 0), (2003.36, 0)
      - MX
      - north, into the stack B channel
    * - C0
-     - (20, 1318.54)
+     - (0, 2077.40)
      - R0
-     - south, into the builder channel
+     - south, into the north builder channel
    * - C1
-     - (636.48, 1168.54)
-     - R0
-     - south, into the builder channel
+     - (0, 1758.62)
+     - MX
+     - north, into the north builder channel
    * - C2
-     - (636.48, 562.68)
-     - MX
-     - north, into the builder channel
+     - (0, 318.78)
+     - R0
+     - south, into the south builder channel
    * - C3
-     - (20, 412.68)
+     - (0, 0)
      - MX
-     - north, into the builder channel
+     - north, into the south builder channel
 
 The SRAM signal pins lie along one long edge on Metal2, and the supply pins are Metal4 stripes across the macro.
 Histogram buffer A is a 2 x 2 stack against the north edge and buffer B the mirror stack against the south edge,
 both in the east 1,668.96 um of the core. In each stack the two rows face one 160 um channel, and the two columns
-stand 100 um apart. The stacks leave a centre band from y = 542.68 to 1307.32 (764.64 um). Cluster SRAMs C1 and C2
-stand in the band below and above the stacks, facing each other. C0 and C3, west of the stacks, stand 150 um further
-out, which widens the west half of the builder channel.
+stand 100 um apart. The cluster SRAMs stand in two facing pairs in the west corners, C0 and C1 in the north and C2
+and C3 in the south, each pair around a 300 um builder channel. Between the pairs and the stacks a free column
+about 440 um wide runs the full height of the core.
 
-Macros keep a 10 um halo on their pin sides and 20 um elsewhere, on the manufacturing grid. SRAMs block Metal1 to
-Metal4, and Metal5 runs east-west, so no signal crosses a stack north to south except through its gap.
+SRAMs block Metal1 to Metal4, and Metal5 runs east-west, so north-south wires pass the macros only through the free
+column, the gaps between the histogram columns and the core's west edge. The plan placed the cluster SRAMs in two
+rows of two beside the stacks, which left only the gaps between macros for those wires, and global routing
+overflowed there (runs groute_01 and place_05). Macros keep a 10 um halo on their pin sides and 40 um elsewhere, on
+the manufacturing grid, twice the plan's 20 um, and rows stop at the halos.
 
 Regions
 -------
@@ -669,44 +672,42 @@ Regions
 
    * - Region
      - Units
-     - Area (mm2)
+     - Free area (mm2)
      - Cells (mm2)
      - Density
-   * - builder channel
-     - ``cluster_builder`` x4, ``link_rx`` and FIFO, cluster comparators
-     - 0.751
-     - 0.446
-     - 59 %
-   * - band east of the channel
-     - ``hit_dispatch``, ``boundary_merge``, ``centroid_pileup``, ``hist_engine``, ``out_framer``
-     - 0.802
-     - 0.301
-     - 37 %
+   * - builder channels, north and south
+     - part of each ``cluster_builder``
+     - 0.072 each
+     - 0.041, 0.033
+     - 58 %, 46 %
+   * - west band between the pairs
+     - ``boundary_merge``, the FIFO, most of each ``cluster_builder``, part of ``hit_dispatch``
+     - 0.790
+     - 0.473
+     - 60 %
+   * - free column
+     - parts of ``hit_dispatch``, ``boundary_merge``, ``centroid_pileup`` and the builders
+     - 0.972
+     - 0.407
+     - 42 %
+   * - centre band east of the column
+     - most of ``hit_dispatch``, ``reg_file``, ``out_framer``
+     - 1.763
+     - 0.685
+     - 39 %
    * - each stack channel and gap
-     - four ``hist_bank``, bank comparators
-     - 0.257
-     - 0.026
-     - 10 %
-   * - north-west corner
-     - ``mbist_ctrl``
-     - 0.264
-     - 0.011
-     - 4 %
-   * - south-west corner
-     - ``spi_slave``, ``reg_file``
-     - 0.264
-     - 0.021
-     - 8 %
+     - four ``hist_bank`` and the bank side of ``hist_engine``
+     - 0.138
+     - 0.053, 0.055
+     - 38 %, 40 %
 
-The builders are estimated at 0.42 mm2 and ``hit_dispatch`` with ``boundary_merge`` at 0.25 mm2, the other units by
-cell count. Every region stays below 65 %. The builder channel is 767.08 um high in the west and 467.08 um under the
-stacks. ``link_rx`` and its pad capture registers sit at the west end of the builder channel, facing ``rx_clk``.
-``hit_dispatch``, the FIFO read side and ``boundary_merge`` sit at the channel's east mouth, then
-``centroid_pileup`` and ``hist_engine``, and ``out_framer`` with the output registers at the east edge. The data path
-runs west to east through the band and never crosses an SRAM. Each bank's logic sits in its stack channel beside the
-pins, so every ``A_DOUT`` register is within about 100 um of its pin. The crossbar, readout and BIST buses reach the
-stack channels through the 100 um gaps. The spare-cell groups (2 % of the standard-cell area) are spread so that
-every row site lies within 150 um of one, and decap cells fill at least half of the filler space.
+The densities are cell area over the area left by macros and halos in the placement of run place_06, by region
+box, and the units are those with most of their cell area in the region. The highest 100 um bin is at 68 % and
+four of 446 bins exceed 65 %. The data path runs west to east through the centre band and never crosses an SRAM.
+Each bank's logic sits in its stack channel beside the pins. The crossbar, readout and BIST buses reach
+the stack channels through the 100 um gaps and from the free column. The spare-cell groups (2 % of the
+standard-cell area) are spread so that every row site lies within 150 um of one, and decap cells fill at least
+half of the filler space.
 
 Power grid
 ==========

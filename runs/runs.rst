@@ -75,3 +75,33 @@ Runs
      - not routed
      - 1.77
      - 52.4%
+   * - `groute_02 <place_05.rst>`_
+     - 8d50ed7 (r2)
+     - global route (failed, overflow 33)
+     - -7.253 (func, slow)
+     - -3,651
+     - -1.033
+     - 33
+     - not routed
+     -
+     -
+   * - `place_05 <place_05.rst>`_
+     - c125d9e (r4)
+     - placement
+     - -0.340 (func, slow)
+     - -0.716
+     - -0.499
+     - not routed
+     - not routed
+     - 1.76
+     - 51.9%
+   * - `place_06 <place_06.rst>`_
+     - 67083c3 (r6)
+     - placement
+     - -0.167 (func, slow)
+     - -0.241
+     - -0.535
+     - not routed
+     - not routed
+     - 1.75
+     - 52.8%

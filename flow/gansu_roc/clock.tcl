@@ -47,10 +47,10 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -hold -to [get_ports {tx_data[*] tx_valid tx_first}]
 report_slack_summary "after the tree"
 
-# setup repair, bounded while the dispatch logic is too deep for the period
+# setup repair on every violating endpoint, without the last-gasp phase
 set start [clock seconds]
-repair_timing -setup -repair_tns 0 -max_passes $repair_passes -skip_last_gasp -max_utilization $repair_utilization \
-  -max_buffer_percent $repair_buffer_percent
+repair_timing -setup -repair_tns $repair_endpoints -max_passes $repair_passes -skip_last_gasp \
+  -max_utilization $repair_utilization -max_buffer_percent $repair_buffer_percent
 puts "repair_timing -setup: [expr {[clock seconds] - $start}] s"
 
 # hold repair at both corners
