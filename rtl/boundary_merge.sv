@@ -65,6 +65,7 @@ module boundary_merge #(
   logic        select_frame;
   logic [1:0]  select_edge;
   logic [4:0]  select_index;
+  logic [2:0][BM-1:0] select_hot;
   logic [9:0]  select_energy;
   logic [13:0] select_row_sum;
   logic [12:0] select_col_sum;
@@ -169,6 +170,11 @@ module boundary_merge #(
     select_frame   <= record_frame[granted];
     select_edge    <= next_edge;
     select_index   <= next_index;
+    for (int e = 0; e < 3; e++) begin
+      for (int k = 0; k < BM; k++) begin
+        select_hot[e][k] <= (next_edge == 2'(e)) && (next_index == 5'(k));
+      end
+    end
     if (direct_add) begin
       select_energy  <= {2'd0, direct_energy};
       select_row_sum <= {2'd0, 12'(direct_energy) * 12'(direct_row_offset)};
@@ -191,7 +197,7 @@ module boundary_merge #(
     lookup_linked_q <= entry_lookup_linked;
   end
 
-  // direct sums of the selected entry, read in the select cycle
+  // direct sums of the selected entry, read in the select cycle through a registered one-hot select
   // The entry registers already hold the update and the registration of the cycle before, so the read
   // needs no bypass.
   always_comb begin
@@ -200,7 +206,7 @@ module boundary_merge #(
     stored_col    = '0;
     for (int e = 0; e < 3; e++) begin
       for (int k = 0; k < BM; k++) begin
-        if ((select_edge == 2'(e)) && (select_index == 5'(k)) && direct_valid[e][k]) begin
+        if (select_hot[e][k] && direct_valid[e][k]) begin
           stored_energy = stored_energy | direct_energy_q[e][k];
           stored_row    = stored_row    | direct_row_q[e][k];
           stored_col    = stored_col    | direct_col_q[e][k];
@@ -233,7 +239,7 @@ module boundary_merge #(
       logic gclk;
 
       assign take   = entry_register && (entry_register_edge == 2'(e)) && (entry_register_index == 5'(k));
-      assign update = direct_write && (select_edge == 2'(e)) && (select_index == 5'(k));
+      assign update = direct_write && select_hot[e][k];
 
       logic        valid_q;
       logic [9:0]  energy_q;
