@@ -1,10 +1,14 @@
 include = ["signoff/gansu_roc.limits.toml", "signoff/gansu_roc.power.toml"]
 design = "design.json"
 
+# the flow's output folder, for example -D flow=build/flow_r8
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # pad cells' timing views
 [[corner]]
@@ -18,6 +22,11 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.li
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# power over the full-rate segment of the workload run
+[power]
+from_ns = "bench_peak_from_ns"
+to_ns = "bench_peak_to_ns"
 
 [[mode]]
 name = "func"

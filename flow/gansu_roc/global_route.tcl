@@ -23,8 +23,7 @@ puts "repair_design: [expr {[clock seconds] - $start}] s"
 
 # global route
 # FastRoute left over a thousand overflows in the narrow gaps between the SRAM rows after its
-# congestion iterations, where CUGR left a handful in nine seconds, so CUGR routes here; it takes no
-# layer adjustment.
+# congestion iterations, where CUGR left a handful in nine seconds, so CUGR routes here.
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -104,7 +104,7 @@ set die_height 2940.0
 set halo_pin_side 10.0
 set halo_other 40.0
 set hist_channel 160.0
-set cluster_channel 200.0
+set cluster_channel 300.0
 set hist_column_gap 100.0
 
 # placement and repair
@@ -121,7 +121,8 @@ set signal_layers {Metal1 Metal5}
 
 # clock tree and repair after it
 set clock_root_buffer sg13g2_buf_16
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# buf_16 at every level of the tree took about 260,000 um2, so the tree below the root uses buf_4 and buf_8
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set clock_fanout 8
 set clock_cluster_size 8
 set clock_cluster_diameter 60
@@ -131,9 +132,9 @@ set forwarded_clock_register sg13g2_sdfrbpq_2
 set forwarded_clock_buffer sg13g2_buf_16
 
 # routing
-# Vertical routing crosses the SRAM rows only in their gaps, and any adjustment on Metal2 to Metal5
-# overflowed there, so only Metal1, which the cell pins and rails fill, is held back.
-set route_adjustments {Metal1 0.9 Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+# Without adjustments the detailed router met Metal2 full and left 92,000 violations after its first
+# iteration (run r6). These are the largest that still route globally without overflow (probes on r7).
+set route_adjustments {Metal1 0.9 Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.0}
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 30
