@@ -105,3 +105,13 @@ Runs
      - not routed
      - 1.75
      - 52.8%
+   * - `place_07 <place_07.rst>`_
+     - 08e6423 (r10)
+     - placement
+     - -0.239 (func, slow)
+     - -0.239
+     - -0.536
+     - not routed
+     - not routed
+     - 1.75
+     - 52.9%
