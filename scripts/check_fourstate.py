@@ -2,6 +2,7 @@
 """Four-state simulation of the chip in Icarus Verilog: after rst_n no control output is ever X or Z."""
 
 import argparse
+import itertools
 import json
 import os
 import re
@@ -34,6 +35,66 @@ def elaborate_rtl(folder):
     leftovers = sorted(set(re.findall(r"^\s+\\(\$\w+)\s", open(output).read(), re.M)))
     if leftovers:
         raise CannotRun(f"the elaborated RTL keeps internal cells that Icarus lacks: {', '.join(leftovers)}")
+    return output
+
+
+def storage_cells():
+    """The kit's flops and latches with their outputs, without the clock gates, whose output is a clock."""
+    text = open(kit_path("sg13g2_stdcell", "verilog", "sg13g2_stdcell.v")).read()
+    cells = {}
+    for block in re.split(r"(?=^module )", text, flags=re.M):
+        match = re.match(r"module (\w+)", block)
+        if not match or not re.search(r"^\s*ihp_(dff|latch)\w*\s*\(", block, re.M):
+            continue
+        outputs = [name.strip() for line in re.findall(r"^\s*output\s+([\w, ]+);", block, re.M) for name in line.split(",")]
+        if "GCLK" not in outputs:
+            cells[match.group(1)] = outputs
+    if not cells:
+        raise CannotRun("the kit's cell models define no flop")
+    return cells
+
+
+def delay_storage_outputs(netlist, output):
+    """Icarus runs a zero-delay clock tree one buffer at a time, so a flop on a short branch can change
+    its Q before a flop on a longer branch of the same edge has sampled it. Every flop and latch output
+    gets a 10 ps delay, so that each clock edge reaches all its sinks before any data move."""
+    cells = storage_cells()
+    text = open(netlist).read()
+    if "fourstate_q_" in text:
+        raise CannotRun(f"{netlist} already holds names that the delayed copy would add")
+    instance = re.compile(r"^(\s*(" + "|".join(map(re.escape, cells)) + r")\s+(?:\\\S+|\w+)\s*\()(.*?)(\);)", re.M | re.S)
+    names = itertools.count()
+    delayed = 0
+    modules = []
+    for module in re.split(r"(?=^module )", text, flags=re.M):
+        wires = []
+        assigns = []
+
+        def pin(connection):
+            net = connection.group(2).rstrip()
+            name = f"fourstate_q_{next(names)}"
+            wires.append(f"  wire {name};\n")
+            assigns.append(f"  assign #0.01 {net} = {name};\n")
+            return f".{connection.group(1)}({name})"
+
+        def rewrite(match):
+            outputs = r"\.(" + "|".join(cells[match.group(2)]) + r")\s*\(\s*((?:\\\S+\s*|[A-Za-z_][\w$]*)(?:\[\d+\])?)\s*\)"
+            return match.group(1) + re.sub(outputs, pin, match.group(3)) + match.group(4)
+
+        module = instance.sub(rewrite, module)
+
+        # Icarus wants every net declared before its first use, so the new wires follow the header and the
+        # delays go last
+        if wires:
+            header = re.search(r"^module\b.*?\);\n", module, re.S)
+            end = module.rindex("endmodule")
+            module = (module[:header.end()] + "".join(wires) + module[header.end():end] + "".join(assigns)
+                      + module[end:])
+            delayed += len(wires)
+        modules.append(module)
+    with open(output, "w") as out:
+        out.write("`timescale 1ns/1ps\n" + "".join(modules))
+    print(f"    {delayed} flop and latch outputs delayed by 10 ps in {output}")
     return output
 
 
@@ -87,6 +148,8 @@ def main():
             design = need_file(arguments.netlist, "netlist")
         else:
             design = elaborate_rtl(arguments.out)
+        if arguments.odb or arguments.netlist:
+            design = delay_storage_outputs(design, os.path.join(arguments.out, "netlist_delayed.v"))
         stdcell = kit_path("sg13g2_stdcell", "verilog", "sg13g2_stdcell.v")
         sources = [os.path.join(ROOT, "tests", "fourstate_tb.sv"), design,
                    kit_path("sg13g2_sram", "verilog", "RM_IHPSG13_1P_256x48_c2_bm_bist.v"),

@@ -55,8 +55,10 @@ module fourstate_tb;
 
   `include "chip_spi.svh"
 
-  // control outputs
-  wire [9:0] control = {tx_clk, tx_valid, tx_first, spi_miso, bist_done, bist_fail, scan_out};
+  // control and status outputs
+  // scan_out is not judged, because outside shift it shows the last flop of each chain, which can be a
+  // register without reset.
+  wire [5:0] control = {tx_clk, tx_valid, tx_first, spi_miso, bist_done, bist_fail};
   logic checking = 1'b0;
   int unknowns = 0;
   int tx_clk_edges = 0;
@@ -69,8 +71,8 @@ module fourstate_tb;
     if (checking && $isunknown(control)) begin
       unknowns++;
       if (unknowns <= 10) begin
-        $display("FOURSTATE X at %0.3f ns: tx_clk %b tx_valid %b tx_first %b spi_miso %b bist_done %b bist_fail %b scan_out %b",
-                 $realtime, tx_clk, tx_valid, tx_first, spi_miso, bist_done, bist_fail, scan_out);
+        $display("FOURSTATE X at %0.3f ns: tx_clk %b tx_valid %b tx_first %b spi_miso %b bist_done %b bist_fail %b",
+                 $realtime, tx_clk, tx_valid, tx_first, spi_miso, bist_done, bist_fail);
       end
     end
   endtask
@@ -152,6 +154,8 @@ module fourstate_tb;
     wait_clk(400);
 
     // bist in the middle of the frame, to its end
+    // bist_mode changes 1 ns after a clk edge, so that the first synchronizer stage never races it.
+    #(1.0);
     bist_mode = 1'b1;
     limit = 0;
     while (bist_done !== 1'b1 && limit < 60000) begin
