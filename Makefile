@@ -8,7 +8,7 @@ include flow/flow.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 
-.PHONY: ci bench function model-tools early clean-flow
+.PHONY: ci bench function model-tools early clean-flow signoff
 
 ci: function place check early
 
@@ -24,6 +24,15 @@ function:
 early: $(FLOW_OUT)/5_place.odb
 	signoff run $(CONFIG) --early $(FLOW_OUT)/5_place.odb -j $(SIGNOFF_CORES)
 
+# clean rebuild to GDS, whole sign-off and the project's own checks, outside CI
+# The sign-off command and the own checks both run, and the target fails if either failed.
+signoff:
+	rm -rf $(FLOW_OUT)
+	$(MAKE) --no-print-directory route finish
+	@status=0; \
+	signoff run $(CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory check-own || status=1; \
+	exit $$status
 
 # the protocol models need rumur, which the machine image lacks
 model-tools:

@@ -122,16 +122,22 @@ $(FLOW_OUT)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(FLOW_OUT) \
 	  --lef-files $(LEF_FILES) --map-files $(PLATFORM_DIR)/sg13g2.map
 $(FLOW_OUT)/final.gds.hash: $(FLOW_OUT)/final.def $(FLOW_OUT)/klayout.lyt FORCE
-	@$(STAMP) $@ $(BLOCK)/config.mk $(FLOW_OUT)/klayout.lyt $<
+	@$(STAMP) $@ $(BLOCK)/config.mk $(FLOW_OUT)/klayout.lyt flow/lib/activ_fill.py $<
+# The kit's sealring.py hands its width to the ring's extent in y and its height to x, so the die's
+# height goes in as width.
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.gds.hash
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd output=$(FLOW_OUT)/sealring.gds \
-	  $$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print "-rd width=" $$7 / unit, "-rd height=" $$8 / unit}' \
+	  $$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print "-rd width=" $$8 / unit, "-rd height=" $$7 / unit}' \
 	  $(FLOW_OUT)/final.def) > $(FLOW_OUT)/final_gds.log 2>&1
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FLOW_OUT)/final.def \
 	  -rd in_files="$(GDS_FILES)" -rd seal_file=$(FLOW_OUT)/sealring.gds -rd out_file=$(FLOW_OUT)/final_merged.gds \
 	  -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_OUT)/final_gds.log 2>&1
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(FLOW_OUT)/final_filled.gds $(FLOW_OUT)/final_merged.gds \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(FLOW_OUT)/final_metal_fill.gds $(FLOW_OUT)/final_merged.gds \
 	  >> $(FLOW_OUT)/final_gds.log 2>&1
+	klayout -zz -r flow/lib/activ_fill.py -rd step=keepout -rd input=$(FLOW_OUT)/final_metal_fill.gds -rd work=$(FLOW_OUT)/fill \
+	  >> $(FLOW_OUT)/final_gds.log 2>&1
+	$(KIT_KLAYOUT) -r flow/lib/activ_fill.py -rd step=fill -rd input=$(FLOW_OUT)/final_metal_fill.gds \
+	  -rd output=$(FLOW_OUT)/final_filled.gds -rd work=$(FLOW_OUT)/fill $(FLOW_OUT)/fill/activ_keepout.gds >> $(FLOW_OUT)/final_gds.log 2>&1
 	mv $(FLOW_OUT)/final_filled.gds $@
 
 $(FLOW_OUT)/reports/5_place_%.hash: $(FLOW_OUT)/5_place.odb FORCE

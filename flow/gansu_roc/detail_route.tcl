@@ -9,8 +9,8 @@ if {![grt::have_routes]} {
 }
 
 set start [clock seconds]
-detailed_route -output_drc $out/reports/final_route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers end] -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $out/reports/final_route_drc.rpt -drc_report_iter_step 4 -droute_end_iter $route_iterations \
+  -verbose 1
 puts "detailed_route: [expr {[clock seconds] - $start}] s"
 
 check_antennas -report_file $out/reports/final_antennas.txt

@@ -3,10 +3,11 @@ source flow/gansu_roc/setup.tcl
 set out $::env(FLOW_OUT)
 load_stage $out/7_1_global_route.odb
 
-# Decap cells go in before detailed routing, where the router keeps clear of their Metal1, and take
-# every gap of four sites or more; plain fill cells close the rest.
-filler_placement -prefix DECAP_ $decap_cells
-filler_placement -prefix FILL_ $fill_cells
+# Decap cells go in before detailed routing, where the router keeps clear of their Metal1. Both kinds
+# are placed in one call, widest first, so decap takes every gap of four sites or more and plain fill
+# closes the rest: decap cells alone cannot fill a gap whose width is not a multiple of four sites
+# (DPL-0002).
+filler_placement -prefix FILL_ [concat $decap_cells $fill_cells]
 check_placement
 global_connect
 

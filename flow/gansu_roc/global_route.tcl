@@ -34,6 +34,9 @@ estimate_parasitics -global_routing
 report_slack_summary "global route"
 
 # hold repair on the routed wires
+# Setup repair here stopped twice: on a net whose guide the incremental hold repair had lost (GRT-0703),
+# and with a segmentation fault in RepairSetup on the plain global-route parasitics. Setup is repaired
+# after the tree only, for now.
 set start [clock seconds]
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
@@ -42,19 +45,6 @@ global_route -end_incremental
 puts "repair_timing -hold: [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 report_slack_summary "after hold repair"
-
-# setup repair on the routed wires
-# Weak cells left on long wires after the tree read up to 4 ns each with global-route parasitics, which
-# the placement estimate had missed.
-set start [clock seconds]
-global_route -start_incremental
-repair_timing -setup -repair_tns $repair_endpoints -max_passes $repair_passes -skip_last_gasp \
-  -max_utilization $repair_utilization -max_buffer_percent $repair_buffer_percent
-detailed_placement
-global_route -end_incremental
-puts "repair_timing -setup: [expr {[clock seconds] - $start}] s"
-estimate_parasitics -global_routing
-report_slack_summary "after setup repair"
 
 # antenna diodes
 set start [clock seconds]

@@ -60,6 +60,7 @@ foreach corner $corners {
 }
 close $summary
 check_setup -verbose > $out/reports/${report_name}_check_setup.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/${report_name}_electrical.txt
 puts [exec cat $out/reports/$report_name.summary]
 
 if {"slow" in $corners} {

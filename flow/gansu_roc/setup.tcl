@@ -135,6 +135,9 @@ set forwarded_clock_buffer sg13g2_buf_16
 # Without adjustments the detailed router met Metal2 full and left 92,000 violations after its first
 # iteration (run r6). These are the largest that still route globally without overflow (probes on r7).
 set route_adjustments {Metal1 0.9 Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.0}
+# The router stops after this many iterations and keeps what is left, so that a database and its violations
+# exist for the sign-off run; the leftovers are mended by ECO.
+set route_iterations 12
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 30
