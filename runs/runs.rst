@@ -115,3 +115,13 @@ Runs
      - not routed
      - 1.75
      - 52.9%
+   * - `route_01 <route_01.rst>`_
+     - 08e6423 (r10)
+     - global route and fill
+     - -0.832 (func, slow, after the tree)
+     - -98.6
+     - -0.060 (fast, global route)
+     - 0
+     - not routed
+     - 2.03
+     - 
