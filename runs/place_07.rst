@@ -36,3 +36,16 @@ Results
 One endpoint misses setup at the slow corner with ideal clocks, by 2.9% of the period. Hold is repaired
 after the tree. The synthesis holds 61,549 logic and 16,207 sequential cells (77,756); after placement
 there are 16,840 repair buffers, 1,762 ties and 3,094 spare cells. The picture is place_07.png.
+
+Spare share
+===========
+
+The spare groups came to 1.99% of the standard-cell area, because each group took cells until it came
+nearest its share. They now take cells until they reach it. Placement again from r10's global placement with
+that change (``make -f flow/flow.mk FLOW_OUT=build/flow_sp -o build/flow_sp/5_1_global_place.odb place``,
+3 threads) gives the same slack in every mode, and::
+
+    PASS utilization: 52.9% (1.752 mm2 of cells and 1.484 mm2 of SRAM in 6.123 mm2)
+    PASS spares: 221 groups, 2.17% of cell area, farthest free row site 127 um away
+
+The clock tree and routes of record route_01 were built on the placement before this change.

@@ -60,7 +60,7 @@ proc insert_spare_groups {share reach group_area template extra clock_net} {
 
   set groups [spare_spots $rows $blocked $targets $group_width $site_width $reach $dbu]
 
-  # cells per group until the spares come nearest their share
+  # cells per group until the spares reach their share
   set area 0.0
   foreach master [concat $masters $tie] {
     set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
@@ -72,7 +72,7 @@ proc insert_spare_groups {share reach group_area template extra clock_net} {
     set name [lindex $extra [expr {$index % [llength $extra]}]]
     set master [$db findMaster $name]
     set more [expr {[$master getWidth] * double([$master getHeight])}]
-    if {$area + $more / 2 > $wanted} break
+    if {$area >= $wanted} break
     lappend contents $name
     set area [expr {$area + $more}]
     incr group_width [$master getWidth]
