@@ -83,7 +83,7 @@ about 41 s against the 40 s aim.
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs
 `signoff run signoff/gansu_roc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement,
 the floorplan check (`scripts/check_floorplan.py`) and `signoff run --early` on the placed database. On a clean
-clone of d0e2fca it passed in 21 minutes on 4 cores.
+clone of 08e15ff it passed in 21 minutes on 4 cores, with the placement figures of record place_07.
 
 | Command | What it does |
 |---|---|
