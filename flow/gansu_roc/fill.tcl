@@ -9,7 +9,19 @@ load_stage $out/7_1_global_route.odb
 # (DPL-0002).
 filler_placement -prefix FILL_ [concat $decap_cells $fill_cells]
 check_placement
+
+# global_connect passes over dont_touch cells, so the spare groups take their supply pins with the hold lifted
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 
 set decap 0.0
 set fill 0.0

@@ -84,7 +84,7 @@ proc insert_spare_groups {share reach group_area template extra clock_net} {
   set total 0.0
   foreach spot $groups {
     lassign $spot x y orient
-    set net [odb::dbNet_create $block spare_${number}_tie]
+    set net [odb::dbNet_create $block spare_${number}_tie_net]
     set tie_inst [odb::dbInst_create $block $tie spare_${number}_tie]
     [$tie_inst findITerm L_LO] connect $net
     set cells [concat [list $tie_inst] [lmap name $contents {

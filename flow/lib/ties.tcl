@@ -25,7 +25,7 @@ proc share_tie_cells {master_name pin_name fanout} {
   dict for {band members} $bands {
     for {set first 0} {$first < [llength $members]} {incr first $fanout} {
       set group [lrange $members $first [expr {$first + $fanout - 1}]]
-      set net [odb::dbNet_create $block ${master_name}_shared_$count]
+      set net [odb::dbNet_create $block ${master_name}_shared_${count}_net]
       set tie [odb::dbInst_create $block $master ${master_name}_shared_$count]
       [$tie findITerm $pin_name] connect $net
       set sum_x 0
