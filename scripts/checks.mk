@@ -2,8 +2,8 @@
 FLOW_OUT ?= build/flow
 CHECK_OUT := build/checks
 CHECK_PENDING := signoff/pending
-SCAN_ODB ?= $(FLOW_OUT)/5_place.odb
-SPARE_ODB ?= $(FLOW_OUT)/5_place.odb
+SCAN_ODB ?= $(FLOW_OUT)/final.odb
+SPARE_ODB ?= $(FLOW_OUT)/final.odb
 DECAP_ODB ?= $(FLOW_OUT)/final.odb
 BIST_ODB ?= $(FLOW_OUT)/final.odb
 # a gate netlist for the four-state run, e.g. FOURSTATE_NETLIST=build/flow/1_synth.v; the RTL when empty

@@ -19,12 +19,16 @@ set start [clock seconds]
 repair_design
 puts "repair_design: [expr {[clock seconds] - $start}] s"
 
-# spare groups sized against the repaired netlist
+# spare groups sized against the final netlist
+# The share is judged on the routed database, where the clock tree and the repairs after it have added
+# about 14% to the standard-cell area (run r10: 1.99% of the placed area was 1.75% of the final one), so
+# the groups take that much more here.
+set spare_growth 1.15
 set spare_template {sg13g2_dfrbpq_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
   sg13g2_inv_1 sg13g2_a21oi_1}
 set spare_extra {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1}
 set clock_net [[[ord::get_db_block] findITerm u_pad_clk/p2c] getNet]
-insert_spare_groups $spare_share $spare_reach $spare_group_area $spare_template $spare_extra $clock_net
+insert_spare_groups [expr {$spare_share * $spare_growth}] $spare_reach $spare_group_area $spare_template $spare_extra $clock_net
 detailed_placement
 
 # setup repair at the slow corner, bounded
