@@ -44,11 +44,20 @@ foreach inst [$block getInsts] {
   lappend boxes($kind) [box_text [$inst getBBox] $dbu]
 }
 
-# a net counts as routed when it has detailed wiring
+# a net counts as routed when it has detailed wiring; a net between a pad and its bond pad joins them by
+# abutment and needs none
 set signal_nets 0
 set routed_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  set abutted 1
+  foreach term [$net getITerms] {
+    set master [[$term getInst] getMaster]
+    if {![$master isPad] && ![$master isCover]} {
+      set abutted 0
+    }
+  }
+  if {$abutted} continue
   incr signal_nets
   if {[$net getWire] ne "NULL"} {
     incr routed_nets

@@ -25,8 +25,8 @@ extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C
 
 # power over the full-rate segment of the workload run
 [power]
-from_ns = "bench_peak_from_ns"
-to_ns = "bench_peak_to_ns"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
 
 [[mode]]
 name = "func"
@@ -90,6 +90,16 @@ reason = "read data are held stable in the core domain until the next read reque
 scheme = "synchroniser"
 from = ["bist_mode"]
 reason = "an outside pin, through u_mbist.u_mode_sync"
+
+# The SPI domain has no free-running clock to release a reset with, so rst_n reaches its registers raw.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["core_spi_miso", "u_core.u_spi.address", "u_core.u_spi.edge_count", "u_core.u_spi.out_shift", "u_core.u_spi.read_cmd",
+  "u_core.u_spi.shift", "u_core.rd_addr", "u_core.rd_toggle", "u_core.u_regs.wr_addr", "u_core.u_regs.wr_data",
+  "u_core.u_regs.wr_toggle"]
+modes = ["func", "bist"]
+reason = "spi_sck runs only while spi_cs_n is low: the bit counter and shift registers are held in reset while rst_n is low or spi_cs_n is high, and the request toggles and held words are reset by rst_n alone, which rises while spi_cs_n is high, so no spi_sck edge comes near its release"
 
 [[crossing]]
 scheme = "reset"

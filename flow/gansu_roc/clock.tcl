@@ -33,6 +33,11 @@ puts "clock_tree_synthesis: [expr {[clock seconds] - $start}] s"
 # SRAM clock pins on the register tree
 set core_clock [[$block findITerm u_pad_clk/p2c] getNet]
 attach_to_leaves $core_clock $sram_clock_pins $clock_fanout
+
+# The spi_sck sinks lie within about 100 um, closer than the buffer distance, so the tree builder hung all
+# sixteen branches of its tree on the root buffer (fanout 16 in the sign-off of run r10). Every tree
+# driver above the fanout limit gets a level of its own master in groups of eight, taken in x order.
+split_clock_fanout $block $clock_fanout
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -79,6 +84,29 @@ set dbu [$block getDbUnitsPerMicron]
 insert_buffer -buffer_cell $forwarded_clock_buffer -load_pins [get_pins u_pad_tx_clk/c2p] \
   -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name tx_clk_drive \
   -net_name tx_clk_pad
+
+# output link data, delayed by hand against the forwarded clock
+# tx_clk reaches its pin through the divider register, its drive buffer and a rising pad output, so the
+# data that the same clk edge launches changed 0.69 ns (fast corner) to 1.06 ns (slow corner) before the
+# tx_clk edge at the pins, against a receiver hold of 0 (sign-off of run r10). Four delay cells of about
+# 0.3 ns (fast) to 0.7 ns (slow) each go between each output register and its pad; the setup slack at
+# these outputs was 6.2 ns at the slow corner.
+set tx_delay_cell sg13g2_dlygate4sd3_1
+set tx_delay_stages 4
+foreach pad [lsort [lmap term [get_pins u_pad_tx_*/c2p] {get_full_name $term}]] {
+  if {$pad eq "u_pad_tx_clk/c2p"} continue
+  set driver [[[$block findITerm $pad] getNet] getFirstOutput]
+  lassign [[$driver getInst] getLocation] x y
+  for {set stage 0} {$stage < $tx_delay_stages} {incr stage} {
+    insert_buffer -buffer_cell $tx_delay_cell -load_pins [get_pins $pad] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name tx_delay -net_name tx_delay
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match tx_delay* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement

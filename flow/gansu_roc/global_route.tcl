@@ -33,6 +33,19 @@ puts "global_route: [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 report_slack_summary "global route"
 
+# electrical repair on the global route
+# Placement's estimate runs straight over the SRAMs, where routes go round them: a net across the SRAM of
+# stripe 2 came out of detailed routing with a slew of 8.8 ns, and 399 pins broke the slew limit at the
+# slow corner (sign-off of run r10). repair_design runs again on the global-route parasitics.
+set start [clock seconds]
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental
+puts "repair_design on the global route: [expr {[clock seconds] - $start}] s"
+estimate_parasitics -global_routing
+report_slack_summary "after repair_design"
+
 # hold repair on the routed wires
 # Setup repair here stopped twice: on a net whose guide the incremental hold repair had lost (GRT-0703),
 # and with a segmentation fault in RepairSetup on the plain global-route parasitics. Setup is repaired

@@ -112,3 +112,42 @@ proc report_slack_summary {label} {
       [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
   }
 }
+
+# Every clock-tree driver with more loads than fanout gets a level of buffers of its own master, one for
+# each group of at most fanout loads taken in x order, so that every branch below it gains the same stage.
+proc split_clock_fanout {block fanout} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL"} continue
+    set net [$output getNet]
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lassign [[$term getInst] getLocation] x y
+        lappend loads [list $x $y "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+      }
+    }
+    if {[llength $loads] <= $fanout} continue
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {int(ceil([llength $loads] / double($fanout)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    puts "[$inst getName]: [llength $loads] loads in $groups groups"
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach load $group {
+        lassign $load x y name
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins [get_pins [string map {[ \\[ ] \\]} $name]]
+      }
+      insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins $pins \
+        -location [list [expr {$sum_x / double([llength $group]) / $dbu}] [expr {$sum_y / double([llength $group]) / $dbu}]] \
+        -buffer_name [$inst getName]_split -net_name [$inst getName]_split
+    }
+  }
+}
