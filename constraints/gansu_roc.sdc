@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # clocks
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name rx_clk -period $rx_clk_period [get_ports rx_clk]
@@ -27,14 +25,17 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Every port sits at a pad, so its budget counts from the edge of its clock at the clock pin, where the
+# board sees both.
+
 # receive link
-set rx_edge [at_mean_arrival rx_clk]
+set rx_edge [list -clock rx_clk]
 set rx_inputs [get_ports {rx_data[*] rx_valid rx_first}]
 set_input_delay {*}$rx_edge -max $rx_input_max $rx_inputs
 set_input_delay {*}$rx_edge -min $rx_input_min $rx_inputs
 
 # output link, counted from the tx_clk pin
-set tx_edge [at_mean_arrival tx_clk]
+set tx_edge [list -clock tx_clk]
 set tx_outputs [get_ports {tx_data[*] tx_valid tx_first}]
 set_output_delay {*}$tx_edge -max $tx_output_max $tx_outputs
 set_output_delay {*}$tx_edge -min 0.0 $tx_outputs
@@ -45,20 +46,20 @@ set_multicycle_path -setup -start 2 -from [get_clocks clk] -to $tx_outputs
 set_multicycle_path -hold -start 1 -from [get_clocks clk] -to $tx_outputs
 
 # spi
-set spi_edge [at_mean_arrival spi_sck]
+set spi_edge [list -clock spi_sck]
 set_input_delay {*}$spi_edge -max $spi_budget [get_ports {spi_mosi spi_cs_n}]
 set_input_delay {*}$spi_edge -min 0.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay {*}$spi_edge -max $spi_budget [get_ports spi_miso]
 set_output_delay {*}$spi_edge -min 0.0 [get_ports spi_miso]
 
 # test and status pins, 20% of their clock period
-set clk_edge [at_mean_arrival clk]
+set clk_edge [list -clock clk]
 set_output_delay {*}$clk_edge -max [expr {0.2 * $clk_period}] [get_ports {bist_done bist_fail}]
 set_output_delay {*}$clk_edge -min 0.0 [get_ports {bist_done bist_fail}]
 
 # scan chains 0 and 1 shift on clk, chain 2 on rx_clk and chain 3 on spi_sck
 foreach {bit clock period} [list 0 clk $clk_period 1 clk $clk_period 2 rx_clk $rx_clk_period 3 spi_sck $spi_sck_period] {
-  set edge [at_mean_arrival $clock]
+  set edge [list -clock $clock]
   set_input_delay {*}$edge -max [expr {0.2 * $period}] [get_ports scan_in[$bit]]
   set_input_delay {*}$edge -min 0.0 [get_ports scan_in[$bit]]
   set_output_delay {*}$edge -max [expr {0.2 * $period}] [get_ports scan_out[$bit]]

@@ -34,11 +34,19 @@ puts "clock_tree_synthesis: [expr {[clock seconds] - $start}] s"
 set core_clock [[$block findITerm u_pad_clk/p2c] getNet]
 attach_to_leaves $core_clock $sram_clock_pins $clock_fanout
 
+set_propagated_clock [all_clocks]
+
 # The spi_sck sinks lie within about 100 um, closer than the buffer distance, so the tree builder hung all
 # sixteen branches of its tree on the root buffer (fanout 16 in the sign-off of run r10). Every tree
 # driver above the fanout limit gets a level of its own master in groups of eight, taken in x order.
 split_clock_fanout $block $clock_fanout
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Registers in sparse rows, spare flops most of all, hung on leaf wires of up to 350 um, with clock-pin
+# slews up to 340 ps at the typical corner against 150 ps (87 pins in the sign-off of run r10, whose
+# worst read 0.17 ns at the slow corner on placement parasitics). Registers over 0.1 ns there get a
+# buffer of their own.
+shorten_clock_leaves $block 0.1 [lindex $clock_buffers 0]
 estimate_parasitics -placement
 
 # port budgets follow the built tree, so the constraints are read again

@@ -143,11 +143,38 @@ proc split_clock_fanout {block fanout} {
         lassign $load x y name
         incr sum_x $x
         incr sum_y $y
-        lappend pins [get_pins [string map {[ \\[ ] \\]} $name]]
+        lappend pins [get_pins $name]
       }
       insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins $pins \
         -location [list [expr {$sum_x / double([llength $group]) / $dbu}] [expr {$sum_y / double([llength $group]) / $dbu}]] \
         -buffer_name [$inst getName]_split -net_name [$inst getName]_split
     }
   }
+}
+
+# A register far from its tree driver, such as a spare flop in an empty stretch of rows, hangs on a long
+# leaf wire whose slew exceeds the clock-pin limit; each register whose clock pin is slower than limit (ns,
+# the worst corner, on the current parasitics) gets a buffer of its own beside it.
+proc shorten_clock_leaves {block limit buffer} {
+  set dbu [$block getDbUnitsPerMicron]
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL"} continue
+    foreach term [[$output getNet] getITerms] {
+      if {![$term isInputSignal] || [[$term getMTerm] getName] ne "CLK"} continue
+      set pin [get_pins "[[$term getInst] getName]/CLK"]
+      if {[get_property $pin slew_max] > $limit} {
+        lappend loads [list $pin [$term getInst]]
+      }
+    }
+  }
+  foreach load $loads {
+    lassign $load pin inst
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $buffer -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clkbuf_leaf_near -net_name clknet_leaf_near
+  }
+  puts "clock leaves shortened: [llength $loads]"
 }
