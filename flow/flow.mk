@@ -93,14 +93,21 @@ $(FLOW_OUT)/7_1_global_route.odb: $(FLOW_OUT)/7_1_global_route.hash
 	  grep -E 'GRT-011[56]|Total wire overflow' $(FLOW_OUT)/7_1_global_route.log; exit 1; fi
 
 $(FLOW_OUT)/7_2_fill.hash: $(FLOW_OUT)/7_1_global_route.odb FORCE
-	@$(STAMP) $@ $(COMMON) $(BLOCK)/fill.tcl $<
+	@$(STAMP) $@ $(COMMON) flow/lib/routing.tcl $(BLOCK)/fill.tcl $<
 $(FLOW_OUT)/7_2_fill.odb: $(FLOW_OUT)/7_2_fill.hash
 	$(OPENROAD) -log $(FLOW_OUT)/7_2_fill.log $(BLOCK)/fill.tcl >/dev/null
 
-$(FLOW_OUT)/final.hash: $(FLOW_OUT)/7_2_fill.odb FORCE
-	@$(STAMP) $@ $(COMMON) $(BLOCK)/detail_route.tcl $<
+$(FLOW_OUT)/7_3_route.hash: $(FLOW_OUT)/7_2_fill.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/lib/routing.tcl $(BLOCK)/detail_route.tcl $<
+$(FLOW_OUT)/7_3_route.odb: $(FLOW_OUT)/7_3_route.hash
+	stdbuf -oL openroad -threads $(ROUTE_THREADS) -no_init -exit $(BLOCK)/detail_route.tcl > $(FLOW_OUT)/7_3_route.log 2>&1
+
+# repair on the routed wires, from parasitics extracted in a session of their own
+$(FLOW_OUT)/final.hash: $(FLOW_OUT)/7_3_route.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/lib/routing.tcl $(BLOCK)/extract.tcl $(BLOCK)/route_repair.tcl $(SDC) $<
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.hash
-	stdbuf -oL openroad -threads $(ROUTE_THREADS) -no_init -exit $(BLOCK)/detail_route.tcl > $(FLOW_OUT)/final.log 2>&1
+	$(OPENROAD) -log $(FLOW_OUT)/extract.log $(BLOCK)/extract.tcl >/dev/null
+	stdbuf -oL openroad -threads $(ROUTE_THREADS) -no_init -exit $(BLOCK)/route_repair.tcl > $(FLOW_OUT)/final.log 2>&1
 $(FLOW_OUT)/final.def: $(FLOW_OUT)/final.odb
 
 $(FLOW_OUT)/reports/6_cts_%.hash: $(FLOW_OUT)/6_cts.odb FORCE
@@ -110,7 +117,7 @@ $(FLOW_OUT)/reports/6_cts_%.summary: $(FLOW_OUT)/reports/6_cts_%.hash
 	  $(OPENROAD) -log $(FLOW_OUT)/reports/6_cts_$*.log $(BLOCK)/report.tcl >/dev/null
 
 $(FLOW_OUT)/reports/final_%.hash: $(FLOW_OUT)/final.odb FORCE
-	@$(STAMP) $@ $(COMMON) $(BLOCK)/report.tcl flow/lib/clock_tree.tcl $(SDC) $<
+	@$(STAMP) $@ $(COMMON) flow/lib/routing.tcl $(BLOCK)/report.tcl flow/lib/clock_tree.tcl $(SDC) $<
 $(FLOW_OUT)/reports/final_%.summary: $(FLOW_OUT)/reports/final_%.hash
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) STAGE=final \
 	  $(OPENROAD) -log $(FLOW_OUT)/reports/final_$*.log $(BLOCK)/report.tcl >/dev/null

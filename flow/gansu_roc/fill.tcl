@@ -1,4 +1,5 @@
 source flow/lib/flow.tcl
+source flow/lib/routing.tcl
 source flow/gansu_roc/setup.tcl
 set out $::env(FLOW_OUT)
 load_stage $out/7_1_global_route.odb
@@ -7,21 +8,7 @@ load_stage $out/7_1_global_route.odb
 # are placed in one call, widest first, so decap takes every gap of four sites or more and plain fill
 # closes the rest: decap cells alone cannot fill a gap whose width is not a multiple of four sites
 # (DPL-0002).
-filler_placement -prefix FILL_ [concat $decap_cells $fill_cells]
-check_placement
-
-# global_connect passes over dont_touch cells, so the spare groups take their supply pins with the hold lifted
-set held {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend held $inst
-  }
-}
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
+fill_and_connect
 
 set decap 0.0
 set fill 0.0

@@ -1,5 +1,6 @@
 source flow/lib/flow.tcl
 source flow/lib/clock_tree.tcl
+source flow/lib/routing.tcl
 source flow/gansu_roc/setup.tcl
 set out $::env(FLOW_OUT)
 set mode $::env(MODE)
@@ -20,21 +21,11 @@ if {$placed} {
 }
 source $platform_dir/setRC.tcl
 if {$stage eq "final"} {
-  # Extracted parasitics reach the timer only through a SPEF, which is read back here. The rules are
-  # nominal, so the SPEF's capacitance unit carries the corner's scale (1.12 at slow, 0.88 at fast), and
-  # the cuts take the kit's resistance, as in the sign-off timing.
-  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  write_extracted_parasitics $platform_dir $out/reports/$report_name.spef $corners
+  read_corner_parasitics $out/reports/$report_name.spef $corners
+  foreach corner $corners {
+    file delete $out/reports/$report_name.spef.$corner
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set spef $out/reports/$report_name.spef
-  write_spef $spef.raw
-  set scale [dict get {slow 1.12 fast 0.88} [lindex $corners 0]]
-  exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef.raw > $spef
-  file delete $spef.raw
-  read_spef $spef
-  file delete $spef
 } else {
   estimate_parasitics -placement
 }
