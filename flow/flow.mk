@@ -104,7 +104,7 @@ $(FLOW_OUT)/7_3_route.odb: $(FLOW_OUT)/7_3_route.hash
 
 # repair on the routed wires, from parasitics extracted in a session of their own
 $(FLOW_OUT)/final.hash: $(FLOW_OUT)/7_3_route.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/lib/routing.tcl $(BLOCK)/extract.tcl $(BLOCK)/route_repair.tcl $(SDC) $<
+	@$(STAMP) $@ $(COMMON) flow/lib/clock_tree.tcl flow/lib/routing.tcl $(BLOCK)/extract.tcl $(BLOCK)/route_repair.tcl $(SDC) $<
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.hash
 	$(OPENROAD) -log $(FLOW_OUT)/extract.log $(BLOCK)/extract.tcl >/dev/null
 	stdbuf -oL openroad -threads $(ROUTE_THREADS) -no_init -exit $(BLOCK)/route_repair.tcl > $(FLOW_OUT)/final.log 2>&1

@@ -1,4 +1,5 @@
 source flow/lib/flow.tcl
+source flow/lib/clock_tree.tcl
 source flow/lib/routing.tcl
 source flow/gansu_roc/setup.tcl
 set out $::env(FLOW_OUT)
