@@ -126,13 +126,3 @@ reason = "the output pads drive the board's 5 pF, inside their tables (to 15 pF)
 [[timing.macro_pin]]
 name = ["*.u_sram.u_macro/A_DOUT*"]
 reason = "the SRAM views give the A_DOUT limit in farads under a picofarad unit; the SDC sets the datasheet's 0.064 pF"
-
-# registers that synthesis merged into an equal register or a constant, so the final netlist keeps none of
-# their names (the rtl check of the sign-off of run r10 lists them as only in the RTL)
-[[retimed]]
-registers = ["u_core.direct_col_offset[2]", "u_core.u_dispatch.cur_direct_column[2]", "u_core.u_merge.out_ref_col[9]",
-  "u_core.u_merge.out_ref_col[1]", "u_core.u_merge.out_ref_row[9]", "u_core.u_merge.out_ref_row[1]",
-  "u_core.u_centroid.s3_ref_col[1]", "u_core.u_centroid.s3_ref_row[1]", "u_core.u_centroid.s2_ref_col[1]",
-  "u_core.u_centroid.s2_ref_row[1]", "u_core.u_centroid.s1_ref_col[1]", "u_core.u_centroid.s1_ref_row[1]",
-  "u_core.g_stripe*.u_builder.g_slot*.close_member_q[2]"]
-reason = "synthesis merges each of these bits with an equal register or a constant, so the netlist has no register of its name"
