@@ -107,7 +107,7 @@ foreach pad [lsort [lmap term [get_pins u_pad_tx_*/c2p] {get_full_name $term}]] 
   lassign [[$driver getInst] getLocation] x y
   for {set stage 0} {$stage < $tx_delay_stages} {incr stage} {
     insert_buffer -buffer_cell $tx_delay_cell -load_pins [get_pins $pad] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name tx_delay -net_name tx_delay
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name tx_delay -net_name tx_delay_net
   }
 }
 foreach inst [$block getInsts] {

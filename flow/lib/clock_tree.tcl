@@ -147,7 +147,7 @@ proc split_clock_fanout {block fanout} {
       }
       insert_buffer -buffer_cell [[$inst getMaster] getName] -load_pins $pins \
         -location [list [expr {$sum_x / double([llength $group]) / $dbu}] [expr {$sum_y / double([llength $group]) / $dbu}]] \
-        -buffer_name [$inst getName]_split -net_name [$inst getName]_split
+        -buffer_name [$inst getName]_split -net_name [$inst getName]_split_net
     }
   }
 }
