@@ -3,8 +3,8 @@ Design review
 =============
 
 The architecture was reviewed twice before design work by working concrete cases through it. Rows DR-1 to DR-10 come
-from the first review and DR-11 to DR-16 from the second, and DR-17 and DR-18 were found during implementation.
-Every fault was adopted and fixed as stated. Tests are named by their testbench run.
+from the first review and DR-11 to DR-16 from the second, and DR-17 to DR-19 were found during implementation.
+Every fault was adopted and fixed as stated, except DR-19, which is open. Tests are named by their testbench run.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,13 @@ Every fault was adopted and fixed as stated. Tests are named by their testbench 
      - The cluster SRAMs stand in facing pairs in the west corners around 300 um builder channels, which leaves a
        free column about 440 um wide between them and the stacks. Halos away from the pins are 40 um.
      - Global route without overflow (run groute_03, ``Total wire overflow: 0``), the floorplan check in CI.
+   * - DR-19
+     - The test and status pins of the clk domain (``scan_out[0]``, ``scan_out[1]``, ``bist_done``,
+       ``bist_fail``) have 20% of the 8.333 ns period outside the chip, counted from the clock pin. Inside, the
+       tree reaches the registers about 3.3 ns after the pin at the slow corner, the register's clock to output
+       takes about 0.7 ns and a 16 mA output pad into 5 pF about 3.2 ns, which leaves nothing of the 6.4 ns for
+       the wire: sign-off of run route_03 gives -2.62 ns at ``scan_out[1]``.
+     - medium
+     - Open. Sign-off holds port registers within 300 ps of the mean arrival, so they cannot take an early clock
+       of their own; the remedy is a shorter clk tree or a stronger output pad for these pins.
+     - Sign-off slack items ``output_setup`` in func and bist, record route_03

@@ -125,3 +125,23 @@ Runs
      - not routed
      - 2.03
      - 
+   * - `route_02 <route_02.rst>`_
+     - 08e6423 (r10)
+     - detailed route, GDS, sign-off
+     - -6.913 (func, slow, sign-off)
+     - -1,778
+     - -0.078 (fast, sign-off)
+     - 0
+     - 4 shorts
+     - 2.03
+     - 
+   * - `route_03 <route_03.rst>`_
+     - b97b70b (r12)
+     - detailed route, GDS, sign-off
+     - -3.645 (func, slow, sign-off)
+     - -2,005
+     - -1.130 (shift, slow, sign-off)
+     - 0
+     - 0
+     - 2.04
+     - 52.9%

@@ -7,58 +7,72 @@ single-electron level), and adds the count to a frame histogram. Two histogram b
 alternate at frame markers, one filling while the other streams out on a 16-bit output link. The chip is built
 flat in IHP SG13G2 at 120 MHz with its pad ring, twelve SRAMs and an SPI register port.
 
-![placement](runs/place_07.png)
+![layout](runs/route_03.png)
 
-The picture is the placement of run place_07 on the frozen RTL: histogram buffer A along the north edge, buffer B
-along the south, the four cluster SRAMs in facing pairs in the west corners with a free column beside them, pads
-all round.
+The picture is the GDS of run route_03 (Metal2 to TopMetal2 only): histogram buffer A along the north edge,
+buffer B along the south, the four cluster SRAMs in facing pairs in the west corners, pads and seal ring all
+round.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Placed timing, slow corner, every mode (ideal clocks) | slack >= -0.42 ns | -0.239 ns in func and bist (one endpoint), +33.90 ns in shift | place_07 |
-| Timing after the tree, slow corner, func | slack >= 0 | -0.832 ns, TNS -98.6 ns; hold met at both corners | route_01 |
-| Global route | no overflow | 0, with adjustments of 0.3, 0.2 and 0.1 on Metal2 to Metal4 | route_01 |
-| Core utilization at RTL freeze | 53% | 52.9% on the frozen outline | place_07 |
-| Static IR drop per rail | 5% | not run | |
-| Antenna, DRC, LVS on the final GDS | clean | not run | |
-| Spare-cell groups | 2% of cell area, every site within 150 um | 2.17% (221 groups), farthest free row site 127 um | place_07 |
-| Decap share of filler space | at least half | 93.6% before detailed routing | route_01 |
-| BIST on every SRAM in final-netlist simulation | pass | passes on the synthesized netlist; final netlist not run | check-bist |
+| Setup, signed off, every mode and corner | slack >= 0 | -3.645 ns at the slow corner in func and bist (2,424 endpoints); met at the typical and fast corners and in shift | route_03 |
+| Hold, signed off, every mode and corner | slack >= 0 | -0.130 ns (func, slow), -1.130 ns (shift, slow, receive inputs) | route_03 |
+| Output budgets of the clk test and status pins | 20% of the period against the pin | -2.62 ns at `scan_out[1]` (DR-19) | route_03 |
+| Global route | no overflow | 0 | route_03 |
+| Detailed route and antennas | clean | 0 violations, 0 antenna nets after two diode rounds | route_03 |
+| Core utilization at RTL freeze | 53% | 52.9% on the frozen outline | place_07, route_03 |
+| Static IR drop per rail | 5% | not measured: the r12 sign-off run stopped before it (memory limit) | route_03 |
+| DRC, LVS on the final GDS | clean | not measured on r12 (run stopped); on r10: LVS one router short, DRC pad exit-length and metal-density markers (record route_02) | route_03 |
+| Spare-cell groups | 2% of cell area, every site within 150 um | 2.17% of the routed cell area (252 groups), farthest free row site 111 um | route_03 |
+| Decap share of filler space | at least half | 93.6% of the routed database's filler space | route_03 |
+| BIST on every SRAM in final-netlist simulation | pass | all 12 pass (`BIST_PASS` 0xFFF) on the routed netlist | route_03 |
+| Scan shift through every chain of the final netlist | pass | 4 chains (7,497, 7,490, 681 and 65 flops) | route_03 |
 | Throughput (`bench_hits_per_kcycle`) | at least 416 | 416.57 | bench, +test=workload |
 | Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 | function |
 | Line and branch coverage | 90% | 99.30% of lines, 98.58% of branches | function |
 
-The design is not signed off. No run has reached SIGNOFF PASS.
+The design is not signed off. The whole sign-off run of record route_03 was stopped by the machine's memory limit
+after its timing and power checks; what failed and what did not run stand in signoff/pending.
 
 ## Status
 
 RTL freeze is declared at commit 08e6423. After it an RTL change needs a reason from a report, a review or a
-failing test. The die outline is frozen at 3,528 x 2,940 um with a core box of 2,787.84 x 2,196.18 um at
-(370.08, 370.44), where the placed design fills 52.9% of the core (run place_07). Placement, throughput, mutant
-and coverage figures come from commit d0e2fca (CI on a clean clone gives the same placement), the spare share
-from the placement of the spare change after it, with the same slack (record place_07), and the clock tree and
-global route from run r10 on the placement of d0e2fca (record route_01).
+failing test; none has been made. The die outline is frozen at 3,528 x 2,940 um with a core box of
+2,787.84 x 2,196.18 um at (370.08, 370.44), where the placed design fills 52.9% of the core (run place_07).
+
+The figures of the routed design come from run r12 (record route_03): synthesis to placement of commit
+002b0bd, the clock tree to detailed routing of commits cfc34ea and b97b70b, signed off with the configuration
+of 8b1fda3 on the routed database before the repair stage, with 72 net names changed in a copy (the flow names
+them apart since 8de4789). The placement, mutant and coverage figures come from commit d0e2fca (record
+place_07).
 
 Closed: the specification with its clustering rules, budgets and derivation of the design window `W_d` = 491
-cycles (doc/spec.rst, doc/interface.rst, doc/design_review.rst with DR-1 to DR-18); the reference model; the
+cycles (doc/spec.rst, doc/interface.rst, doc/design_review.rst with DR-1 to DR-19); the reference model; the
 protocol models (`make model`, doc/protocol_check.rst); the RTL of every unit; the chip testbench, whose nine runs
-pass; coverage and mutants in CI; the flow through placement with stitched scan chains and the floorplan check;
-placed timing within 5% of the period in every mode; the clock tree, with setup and hold repair at both corners,
-and global routing without overflow.
+pass on RTL and on the routed netlist; coverage and mutants in CI; the flow from synthesis to a routed, filled GDS
+with seal ring (`make route finish`); the project's own
+checks on the routed database (`make check-own`).
 
-Open:
-- Detailed routing, the GDS with seal ring and metal fill, and the full `signoff run` in every mode and corner
-  have not completed on the frozen design. Decap fills 93.6% of the filler space before detailed routing (run
-  r10). The first detailed routes (on older floorplans) left about 92,000 violations after their first
-  iteration, nearly all on Metal2, which a global route without adjustments had filled to its last track, and
-  r10's detailed route, with adjustments, had not finished at this commit (record route_01).
-- Setup after the tree is -0.832 ns at the slow corner (record route_01), from the merge's entry lookup and the
-  edge-table decisions in `hit_dispatch`.
-- The own checks that need a routed database (decap share, BIST on the final netlist) stand in signoff/pending,
-  Scan shift through every chain passes on the placed database, BIST
-  on the synthesized netlist, and the four-state run on the RTL (`make check-own`, run r10).
+Open (each sign-off item has its row in signoff/pending):
+- Setup at the slow corner, -3.645 ns in func and bist: nets that run round an SRAM of the builder stripes break
+  the slew and load limits (203 pins at the slow corner, worst 5.29 ns), and the builders' record paths through
+  them miss. The repair stage on the routed wires (`flow/gansu_roc/route_repair.tcl`, extraction at both
+  corners, repair, routing of the changed nets) is in the flow, but its first run on r12 had not finished when
+  the sign-off run started.
+- Hold: two receive inputs at the slow corner and 13 SRAM address and data pins at the fast corner, by up to
+  0.13 ns; in shift the receive inputs' minimum delay is 0 against 1.0 ns in func, and the flow repairs hold
+  with the func constraints only, so shift misses by up to 1.13 ns.
+- DR-19: the clk test and status outputs cannot meet 20% of the period against the pin with a 3.3 ns clock tree
+  and 16 mA pads into 5 pF. The register at the end of scan chain 1 is also clocked 0.61 ns after the mean of
+  the port registers (at most 0.5).
+- Clock-pin slew at the typical corner: 11 register clock pins over 150 ps (worst 251 ps), after the leaf
+  buffers that took 87 pins of r10 under the limit.
+- The decks, routing, LVS, IR and project checks of the sign-off have not run on r12: the run was stopped by the
+  memory limit while the repair stage held 8 GB. A whole run needs the machine to itself (about 90 minutes).
+- The repair stage's result (build/flow_r12/final.odb) has not been signed off; its own estimate is -2.619 ns.
 - Setup repair at global route is left out: it stopped once on a lost guide (GRT-0703) and once with a
   segmentation fault (record route_01).
 - The head copies in `age_queue` (and the edge table's row registers) have no reset. A netlist of an earlier RTL
@@ -76,7 +90,9 @@ its select writes during every BIST read, which the kit model then reads back un
 the SPI toggle synchronizer without reset can only raise requests that use held words reset by `rst_n`. The frames
 case that catches the stuck bit of the age queue's `next_time` depends on the power-up phase at which its burst
 leaves the FIFO; the same case in the edges run, at the other phase, catches nothing today. The bench runs total
-about 41 s against the 40 s aim.
+about 41 s against the 40 s aim. The own BIST check read the ID register as 0000 in the routed netlist of r10
+(its first SPI read after reset) while the later reads were right; on r12's routed netlist it read right. The
+cause was not found.
 
 ## Use
 
