@@ -99,7 +99,7 @@ cause was not found.
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs
 `signoff run signoff/gansu_roc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement,
 the floorplan check (`scripts/check_floorplan.py`) and `signoff run --early` on the placed database. On a clean
-clone of 08e15ff it passed in 21 minutes on 4 cores, with the placement figures of record place_07.
+clone of b97b70b it passed in about 23 minutes on 5 cores shared with a routing run.
 
 | Command | What it does |
 |---|---|
