@@ -145,3 +145,13 @@ Runs
      - 0
      - 2.04
      - 52.9%
+   * - `route_04 <route_04.rst>`_
+     - b97b70b (r12f)
+     - repair stage, GDS, whole sign-off
+     - -2.975 (func, slow, sign-off)
+     - -1,087
+     - -0.817 (shift, slow, sign-off)
+     - 0
+     - 0 (router); 73 density markers (decks)
+     - 2.05
+     - 52.9%

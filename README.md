@@ -18,24 +18,24 @@ round.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Placed timing, slow corner, every mode (ideal clocks) | slack >= -0.42 ns | -0.239 ns in func and bist (one endpoint), +33.90 ns in shift | place_07 |
-| Setup, signed off, every mode and corner | slack >= 0 | -3.645 ns at the slow corner in func and bist (2,424 endpoints); met at the typical and fast corners and in shift | route_03 |
-| Hold, signed off, every mode and corner | slack >= 0 | -0.130 ns (func, slow), -1.130 ns (shift, slow, receive inputs) | route_03 |
-| Output budgets of the clk test and status pins | 20% of the period against the pin | -2.62 ns at `scan_out[1]` (DR-19) | route_03 |
+| Setup, signed off, every mode and corner | slack >= 0 | -2.975 ns at the slow corner in func and bist (2,500 endpoints); met at the typical and fast corners and in shift | route_04 |
+| Hold, signed off, every mode and corner | slack >= 0 | met in func and bist (+0.044 ns); -0.817 ns in shift at the receive inputs (slow) | route_04 |
+| Output budgets of the clk test and status pins | 20% of the period against the pin | -2.609 ns at `scan_out[1]` (DR-19) | route_04 |
 | Global route | no overflow | 0 | route_03 |
 | Detailed route and antennas | clean | 0 violations, 0 antenna nets after two diode rounds | route_03 |
 | Core utilization at RTL freeze | 53% | 52.9% on the frozen outline | place_07, route_03 |
-| Static IR drop per rail | 5% | not measured: the r12 sign-off run stopped before it (memory limit) | route_03 |
-| DRC, LVS on the final GDS | clean | not measured on r12 (run stopped); on r10: LVS one router short, DRC pad exit-length and metal-density markers (record route_02) | route_03 |
-| Spare-cell groups | 2% of cell area, every site within 150 um | 2.17% of the routed cell area (252 groups), farthest free row site 111 um | route_03 |
-| Decap share of filler space | at least half | 93.6% of the routed database's filler space | route_03 |
-| BIST on every SRAM in final-netlist simulation | pass | all 12 pass (`BIST_PASS` 0xFFF) on the routed netlist | route_03 |
-| Scan shift through every chain of the final netlist | pass | 4 chains (7,497, 7,490, 681 and 65 flops) | route_03 |
+| Static IR drop per rail | 2% at 1.25 times peak power (1.6% at the workload's peak) | 0.678% on VDD, 0.638% on VSS, fed at the supply pads | route_04 |
+| DRC, LVS on the final GDS | clean | LVS clean; DRC misses only metal density on Metal2 to Metal5 (M2.j, MxFil.h) | route_04 |
+| Spare-cell groups | 2% of cell area, every site within 150 um | 2.16% of the cell area (252 groups), farthest free row site 111 um | route_04 |
+| Decap share of filler space | at least half | 93.5% of the filler space | route_04 |
+| BIST on every SRAM in final-netlist simulation | pass | all 12 pass (`BIST_PASS` 0xFFF), but the check fails: the first SPI read after reset returned 0000 for the ID register | route_04 |
+| Scan shift through every chain of the final netlist | pass | 4 chains (7,497, 7,490, 681 and 65 flops) | route_04 |
 | Throughput (`bench_hits_per_kcycle`) | at least 416 | 416.57 | bench, +test=workload |
 | Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 | function |
 | Line and branch coverage | 90% | 99.30% of lines, 98.58% of branches | function |
 
-The design is not signed off. The whole sign-off run of record route_03 was stopped by the machine's memory limit
-after its timing and power checks; what failed and what did not run stand in signoff/pending.
+The design is not signed off. The whole sign-off run of record route_04 ran on the repaired, routed database of
+run r12; what failed stands in signoff/pending.
 
 ## Status
 
@@ -43,11 +43,11 @@ RTL freeze is declared at commit 08e6423. After it an RTL change needs a reason 
 failing test; none has been made. The die outline is frozen at 3,528 x 2,940 um with a core box of
 2,787.84 x 2,196.18 um at (370.08, 370.44), where the placed design fills 52.9% of the core (run place_07).
 
-The figures of the routed design come from run r12 (record route_03): synthesis to placement of commit
-002b0bd, the clock tree to detailed routing of commits cfc34ea and b97b70b, signed off with the configuration
-of 8b1fda3 on the routed database before the repair stage, with 72 net names changed in a copy (the flow names
-them apart since 8de4789). The placement, mutant and coverage figures come from commit d0e2fca (record
-place_07).
+The figures of the routed design come from run r12f (record route_04): synthesis to placement of commit
+002b0bd, the clock tree to detailed routing of commits cfc34ea and b97b70b and the repair stage of b97b70b (run
+r12, record route_03), with 72 net names changed in a copy as the flow names them since 8de4789. Its whole
+sign-off run used the configuration of a3cbd87; the timing checks ran again with the committed constraints.
+The placement, mutant and coverage figures come from commit d0e2fca (record place_07).
 
 Closed: the specification with its clustering rules, budgets and derivation of the design window `W_d` = 491
 cycles (doc/spec.rst, doc/interface.rst, doc/design_review.rst with DR-1 to DR-19); the reference model; the
@@ -57,22 +57,22 @@ with seal ring (`make route finish`); the project's own
 checks on the routed database (`make check-own`).
 
 Open (each sign-off item has its row in signoff/pending):
-- Setup at the slow corner, -3.645 ns in func and bist: nets that run round an SRAM of the builder stripes break
-  the slew and load limits (203 pins at the slow corner, worst 5.29 ns), and the builders' record paths through
-  them miss. The repair stage on the routed wires (`flow/gansu_roc/route_repair.tcl`, extraction at both
-  corners, repair, routing of the changed nets) is in the flow, but its first run on r12 had not finished when
-  the sign-off run started.
-- Hold: two receive inputs at the slow corner and 13 SRAM address and data pins at the fast corner, by up to
-  0.13 ns; in shift the receive inputs' minimum delay is 0 against 1.0 ns in func, and the flow repairs hold
-  with the func constraints only, so shift misses by up to 1.13 ns.
+- Setup at the slow corner, -2.975 ns in func and bist (2,500 endpoints) after the repair stage: size-1 gates and
+  fanout buffers drive nets that detailed routing took round the SRAMs and crowded channels (an o21ai_1 into
+  361 fF at 5.3 ns of slew), which also break the slew and load limits at 93 and 71 pins. repair_timing on the
+  routed database could not buffer them (RSZ-0075).
+- Hold in shift at the receive inputs, -0.817 ns: shift gives them a minimum input delay of 0 ns against func's
+  1.0 ns, and the repair stage repaired hold with func's.
 - DR-19: the clk test and status outputs cannot meet 20% of the period against the pin with a 3.3 ns clock tree
-  and 16 mA pads into 5 pF. The register at the end of scan chain 1 is also clocked 0.61 ns after the mean of
+  and 16 mA pads into 5 pF. The register at the end of scan chain 1 is also clocked 0.60 ns after the mean of
   the port registers (at most 0.5).
-- Clock-pin slew at the typical corner: 11 register clock pins over 150 ps (worst 251 ps), after the leaf
-  buffers that took 87 pins of r10 under the limit.
-- The decks, routing, LVS, IR and project checks of the sign-off have not run on r12: the run was stopped by the
-  memory limit while the repair stage held 8 GB. A whole run needs the machine to itself (about 90 minutes).
-- The repair stage's result (build/flow_r12/final.odb) has not been signed off; its own estimate is -2.619 ns.
+- Clock-pin slew at the typical corner: 14 register clock pins over 150 ps (worst 239.5 ps).
+- Metal density: the kit's metal fill leaves Metal2 at 32.8% of the die (at least 35%) and most 800 um windows
+  of the core on Metal2 to Metal5 under 25%.
+- The rtl check finds 27 registers whose next states differ, each through one of 28 RTL registers that synthesis
+  merged into an equal register or a constant; equiv and gatesim pass.
+- The routing check counts the ports' bond pads on TopMetal2 against its top layer of Metal5 (57 nets); every
+  signal wire of the core is on Metal1 to Metal5.
 - Setup repair at global route is left out: it stopped once on a lost guide (GRT-0703) and once with a
   segmentation fault (record route_01).
 - The head copies in `age_queue` (and the edge table's row registers) have no reset. A netlist of an earlier RTL
@@ -90,9 +90,9 @@ its select writes during every BIST read, which the kit model then reads back un
 the SPI toggle synchronizer without reset can only raise requests that use held words reset by `rst_n`. The frames
 case that catches the stuck bit of the age queue's `next_time` depends on the power-up phase at which its burst
 leaves the FIFO; the same case in the edges run, at the other phase, catches nothing today. The bench runs total
-about 41 s against the 40 s aim. The own BIST check read the ID register as 0000 in the routed netlist of r10
-(its first SPI read after reset) while the later reads were right; on r12's routed netlist it read right. The
-cause was not found.
+about 41 s against the 40 s aim. The own BIST check read the ID register as 0000 in the routed netlists of r10 and of r12f
+(its first SPI read after reset) while the later reads were right; on r12's netlist before the repair stage it
+read right. The cause was not found, and the check fails on r12f.
 
 ## Use
 
