@@ -42,9 +42,11 @@ sdc = ["constraints/bist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "tb/sram_models.sv"
 
 [[inserted]]
 hold = { scan_en = 0 }

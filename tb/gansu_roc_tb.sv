@@ -1,5 +1,22 @@
 `timescale 1ns/1ps
 
+// The SRAM models judge their pins only while armed, because the enables are not defined before the first reset.
+package sram_rules;
+
+  bit armed = 1'b0;
+  int violations = 0;
+
+  function automatic void violation(input string text);
+    violations++;
+    if (violations <= 10) $display("ERROR at %0.1f ns: %s", $realtime, text);
+    if (violations >= 20) begin
+      $display("BENCH FAIL: %0d SRAM cycles broke the pin rules", violations);
+      $finish;
+    end
+  endfunction
+
+endpackage
+
 module gansu_roc_tb;
 
   // chip pins
@@ -150,11 +167,12 @@ module gansu_roc_tb;
     if (time_ns > $realtime) #(time_ns - $realtime);
   endtask
 
-  `include "gansu_roc_tb_spi.svh"
-  `include "gansu_roc_tb_link.svh"
-  `include "gansu_roc_tb_monitor.svh"
-  `include "gansu_roc_tb_runs.svh"
-  `include "gansu_roc_tb_resets.svh"
+  // from the project root, because the SRAM models take the package from this file without the tb include path
+  `include "tb/gansu_roc_tb_spi.svh"
+  `include "tb/gansu_roc_tb_link.svh"
+  `include "tb/gansu_roc_tb_monitor.svh"
+  `include "tb/gansu_roc_tb_runs.svh"
+  `include "tb/gansu_roc_tb_resets.svh"
 
   // watchdog
   real watchdog_ns = 2.0e6;

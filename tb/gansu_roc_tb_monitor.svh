@@ -185,6 +185,8 @@
   end
   always @(negedge bist_mode) bist_fall_ns = $realtime;
 
+  always @(monitor_on or rst_n) sram_rules::armed = monitor_on && rst_n;
+
   // the core domain leaves reset through two flops, so the divider first raises tx_clk at the third clk edge
   // after rst_n rises. A rise within 0.1 ns of a clk edge is not judged.
   always @(posedge rst_n) begin

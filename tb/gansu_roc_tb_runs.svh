@@ -63,6 +63,7 @@
     if (frames_started != frames_expected) begin
       fail($sformatf("%0d frames seen, %0d expected", frames_started, frames_expected));
     end
+    if (sram_rules::violations > 0) fail($sformatf("%0d SRAM cycles broke the pin rules", sram_rules::violations));
   endtask
 
   function automatic real latency_cycles(input int index);

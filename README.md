@@ -31,7 +31,7 @@ round.
 | BIST on every SRAM in final-netlist simulation | pass | all 12 pass (`BIST_PASS` 0xFFF), but the check fails: the first SPI read after reset returned 0000 for the ID register | route_04 |
 | Scan shift through every chain of the final netlist | pass | 4 chains (7,497, 7,490, 681 and 65 flops) | route_04 |
 | Throughput (`bench_hits_per_kcycle`) | at least 416 | 416.57 | bench, +test=workload |
-| Mutants | 85% of 30, 70% of 20 in control logic | 28 of 30, 20 of 20 | function |
+| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | sign-off run sram_model |
 | Line and branch coverage | 90% | 99.30% of lines, 98.58% of branches | function |
 
 The design is not signed off. The whole sign-off run of record route_04 ran on the repaired, routed database of
@@ -85,12 +85,15 @@ Open (each sign-off item has its row in signoff/pending):
   synth_02), and `BM_ENTRIES` is kept at 16 because 8 entries sustain only 2% of crossing clusters at `W_d`
   (run synth_01).
 
-Known misses of the tests: two mutants survive and cannot be seen at the ports. `A_BIST_WEN` of bank A0 stuck at
-its select writes during every BIST read, which the kit model then reads back unchanged, and the first stage of
-the SPI toggle synchronizer without reset can only raise requests that use held words reset by `rst_n`. The frames
+Known misses of the tests: one mutant survives and cannot be seen at the ports. The first stage of the SPI
+toggle synchronizer without reset differs only when `clk` is stopped through a reset in test mode, where it
+raises two requests with the reset address (a read of `ID` and an ignored write). The testbench's SRAM models
+(tb/sram_models.sv, named as the macros' models in signoff/gansu_roc.toml) check the macros' pin rules in every
+run: no access next to a change of `A_BIST_EN`, `A_DLY` tied to 1, and no write-through, which the design never
+uses; the last catches `A_BIST_WEN` stuck at its select, whose BIST reads the kit's model would pass. The frames
 case that catches the stuck bit of the age queue's `next_time` depends on the power-up phase at which its burst
-leaves the FIFO; the same case in the edges run, at the other phase, catches nothing today. The bench runs total
-about 41 s against the 40 s aim. The own BIST check read the ID register as 0000 in the routed netlists of r10 and of r12f
+leaves the FIFO; the same case in the edges run, at the other phase, catches nothing today. The bench runs took
+55 s in all in the run sram_model, against the 40 s aim. The own BIST check read the ID register as 0000 in the routed netlists of r10 and of r12f
 (its first SPI read after reset) while the later reads were right; on r12's netlist before the repair stage it
 read right. The cause was not found, and the check fails on r12f.
 
