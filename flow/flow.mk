@@ -102,12 +102,18 @@ $(FLOW_OUT)/7_3_route.hash: $(FLOW_OUT)/7_2_fill.odb FORCE
 $(FLOW_OUT)/7_3_route.odb: $(FLOW_OUT)/7_3_route.hash
 	stdbuf -oL openroad -threads $(ROUTE_THREADS) -no_init -exit $(BLOCK)/detail_route.tcl > $(FLOW_OUT)/7_3_route.log 2>&1
 
-# repair on the routed wires, from parasitics extracted in a session of their own
-$(FLOW_OUT)/final.hash: $(FLOW_OUT)/7_3_route.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/lib/clock_tree.tcl flow/lib/routing.tcl $(BLOCK)/extract.tcl $(BLOCK)/route_repair.tcl $(SDC) $<
+# repair on the routed wires, then a timing ECO on the repaired wires, each from parasitics extracted in a
+# session of its own
+$(FLOW_OUT)/7_4_repair.hash: $(FLOW_OUT)/7_3_route.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/lib/clock_tree.tcl flow/lib/routing.tcl flow/lib/edits.tcl $(BLOCK)/extract.tcl $(BLOCK)/route_repair.tcl $(SDC) $<
+$(FLOW_OUT)/7_4_repair.odb: $(FLOW_OUT)/7_4_repair.hash
+	EXTRACT_STAGE=7_3_route $(OPENROAD) -log $(FLOW_OUT)/7_3_extract.log $(BLOCK)/extract.tcl >/dev/null
+	stdbuf -oL openroad -threads $(ROUTE_THREADS) -no_init -exit $(BLOCK)/route_repair.tcl > $(FLOW_OUT)/7_4_repair.log 2>&1
+$(FLOW_OUT)/final.hash: $(FLOW_OUT)/7_4_repair.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/lib/clock_tree.tcl flow/lib/routing.tcl flow/lib/edits.tcl $(BLOCK)/extract.tcl $(BLOCK)/eco.tcl $(SDC) $<
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.hash
-	$(OPENROAD) -log $(FLOW_OUT)/extract.log $(BLOCK)/extract.tcl >/dev/null
-	stdbuf -oL openroad -threads $(ROUTE_THREADS) -no_init -exit $(BLOCK)/route_repair.tcl > $(FLOW_OUT)/final.log 2>&1
+	EXTRACT_STAGE=7_4_repair $(OPENROAD) -log $(FLOW_OUT)/7_4_extract.log $(BLOCK)/extract.tcl >/dev/null
+	stdbuf -oL openroad -threads $(ROUTE_THREADS) -no_init -exit $(BLOCK)/eco.tcl > $(FLOW_OUT)/final.log 2>&1
 $(FLOW_OUT)/final.def: $(FLOW_OUT)/final.odb
 
 $(FLOW_OUT)/reports/6_cts_%.hash: $(FLOW_OUT)/6_cts.odb FORCE
@@ -128,8 +134,9 @@ $(FLOW_OUT)/reports/final_%.summary: $(FLOW_OUT)/reports/final_%.hash
 $(FLOW_OUT)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(FLOW_OUT) \
 	  --lef-files $(LEF_FILES) --map-files $(PLATFORM_DIR)/sg13g2.map
+DENSE_FILL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
 $(FLOW_OUT)/final.gds.hash: $(FLOW_OUT)/final.def $(FLOW_OUT)/klayout.lyt FORCE
-	@$(STAMP) $@ $(BLOCK)/config.mk $(FLOW_OUT)/klayout.lyt flow/lib/activ_fill.py $<
+	@$(STAMP) $@ $(BLOCK)/config.mk $(FLOW_OUT)/klayout.lyt flow/lib/activ_fill.py flow/lib/metal_fill.py $<
 # The kit's sealring.py hands its width to the ring's extent in y and its height to x, so the die's
 # height goes in as width.
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.gds.hash
@@ -139,11 +146,19 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.gds.hash
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FLOW_OUT)/final.def \
 	  -rd in_files="$(GDS_FILES)" -rd seal_file=$(FLOW_OUT)/sealring.gds -rd out_file=$(FLOW_OUT)/final_merged.gds \
 	  -rd tech_file=$(FLOW_OUT)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_OUT)/final_gds.log 2>&1
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(FLOW_OUT)/final_metal_fill.gds $(FLOW_OUT)/final_merged.gds \
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$(FLOW_OUT)/final_metal_fill.gds $(FLOW_OUT)/final_merged.gds \
 	  >> $(FLOW_OUT)/final_gds.log 2>&1
-	klayout -zz -r flow/lib/activ_fill.py -rd step=keepout -rd input=$(FLOW_OUT)/final_metal_fill.gds -rd work=$(FLOW_OUT)/fill \
+	mkdir -p $(FLOW_OUT)/fill
+	pids=""; for layer in $(DENSE_FILL_LAYERS); do \
+	  klayout -zz -r flow/lib/metal_fill.py -rd step=fill -rd layer=$$layer -rd input=$(FLOW_OUT)/final_metal_fill.gds \
+	    -rd output=$(FLOW_OUT)/fill/dense_$$layer.gds > $(FLOW_OUT)/fill/dense_$$layer.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; cat $(FLOW_OUT)/fill/dense_*.log >> $(FLOW_OUT)/final_gds.log; \
+	exit $$status
+	klayout -zz -r flow/lib/metal_fill.py -rd step=merge -rd input=$(FLOW_OUT)/final_metal_fill.gds \
+	  -rd fills="$(DENSE_FILL_LAYERS:%=$(FLOW_OUT)/fill/dense_%.gds)" -rd output=$(FLOW_OUT)/final_dense_fill.gds >> $(FLOW_OUT)/final_gds.log 2>&1
+	klayout -zz -r flow/lib/activ_fill.py -rd step=keepout -rd input=$(FLOW_OUT)/final_dense_fill.gds -rd work=$(FLOW_OUT)/fill \
 	  >> $(FLOW_OUT)/final_gds.log 2>&1
-	$(KIT_KLAYOUT) -r flow/lib/activ_fill.py -rd step=fill -rd input=$(FLOW_OUT)/final_metal_fill.gds \
+	$(KIT_KLAYOUT) -r flow/lib/activ_fill.py -rd step=fill -rd input=$(FLOW_OUT)/final_dense_fill.gds \
 	  -rd output=$(FLOW_OUT)/final_filled.gds -rd work=$(FLOW_OUT)/fill $(FLOW_OUT)/fill/activ_keepout.gds >> $(FLOW_OUT)/final_gds.log 2>&1
 	mv $(FLOW_OUT)/final_filled.gds $@
 

@@ -155,3 +155,23 @@ Runs
      - 0 (router); 73 density markers (decks)
      - 2.05
      - 52.9%
+   * - `route_05 <route_05.rst>`_
+     - ECO stage (r13)
+     - timing ECO, detailed route stopped
+     - -2.665 (func, slow, estimate before routing)
+     - -348
+     - -0.817 (before the ECO's hold repair)
+     - 0
+     - 268 after iteration 9 (router)
+     - not saved
+     - 
+   * - `route_06 <route_06.rst>`_
+     - ECO stage (r14)
+     - timing ECO, detailed route and antenna rounds running
+     - -2.665 (func, slow, estimate before routing)
+     - -1,012
+     - 
+     - 0
+     - 0 after detailed route, 2 in the first antenna round
+     - not saved
+     - 

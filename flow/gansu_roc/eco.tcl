@@ -1,21 +1,38 @@
 source flow/lib/flow.tcl
+source flow/lib/clock_tree.tcl
+source flow/lib/routing.tcl
+source flow/lib/edits.tcl
 source flow/gansu_roc/setup.tcl
 set out $::env(FLOW_OUT)
-load_stage $::env(ECO_START) constraints/func.sdc
+load_stage $out/7_4_repair.odb
 source $platform_dir/setRC.tcl
+set_routing_layers -signal [join $signal_layers -]
+set_dont_use $dont_use
 
-# cells of the frozen design stay where they are; only new and resized cells move
-set frozen {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend frozen $inst
-  }
-}
-source $::env(ECO_EDITS)
-detailed_placement
-foreach inst $frozen {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-save_stage $::env(ECO_RESULT)
+# Timing ECO on the repaired, routed database
+# On the extracted wires of the repair stage's result (a session of its own writes the SPEF of each
+# corner), the drivers that the routed wires overload are strengthened, hold is repaired once more, and
+# only the changed nets are routed again. repair_timing does not run here: the new nets have no parasitics
+# until they are routed, and it would judge them on wire-load estimates (EST-0027).
+# drivers over 0.6 ns of slew at the slow corner on paths within 0.3 ns of failing, or over 1.5 ns on any
+# path, are strengthened towards 0.3 ns, outside bins whose cells cover more than 70% (1,059 drivers of run
+# r12's repaired database before that limit)
+set eco_slew_limit 0.6
+set eco_slew_target 0.3
+set eco_slack_margin 0.3
+set eco_slew_always 1.5
+set eco_crowded 0.7
+read_corner_parasitics $out/reports/7_4_repair.spef {slow fast}
+read_repair_constraints
+report_slack_summary "repaired and routed"
+
+set snapshot [snapshot_design]
+remove_fillers
+global_route -start_incremental
+strengthen_drivers $eco_slew_limit $eco_slew_target $eco_slack_margin $eco_slew_always $eco_crowded
+report_slack_summary "after strengthening (new nets unextracted)"
+set start [clock seconds]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+puts "repair_timing -hold: [expr {[clock seconds] - $start}] s"
+
+finish_routed_edit $out $snapshot final

@@ -1,7 +1,10 @@
+# parasitics of a routed stage for the repair after it, in a session of its own: EXTRACT_STAGE names the
+# database, and the SPEF of each corner goes beside it under reports/
 source flow/lib/flow.tcl
 source flow/lib/routing.tcl
 source flow/gansu_roc/setup.tcl
 set out $::env(FLOW_OUT)
-load_stage $out/7_3_route.odb
+set stage $::env(EXTRACT_STAGE)
+load_stage $out/$stage.odb
 source $platform_dir/setRC.tcl
-write_extracted_parasitics $platform_dir $out/reports/route_repair.spef {slow fast}
+write_extracted_parasitics $platform_dir $out/reports/$stage.spef {slow fast}

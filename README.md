@@ -60,15 +60,22 @@ Open (each sign-off item has its row in signoff/pending):
 - Setup at the slow corner, -2.975 ns in func and bist (2,500 endpoints) after the repair stage: size-1 gates and
   fanout buffers drive nets that detailed routing took round the SRAMs and crowded channels (an o21ai_1 into
   361 fF at 5.3 ns of slew), which also break the slew and load limits at 93 and 71 pins. repair_timing on the
-  routed database could not buffer them (RSZ-0075).
+  routed database could not buffer them (RSZ-0075). A timing ECO stage after the repair stage
+  (`flow/gansu_roc/eco.tcl`) strengthens such drivers by size or by a buffer beside them, except in bins that
+  cells already fill to 70%; without that limit routing did not converge (record route_05), and with it most of
+  the worst drivers stay as they are (record route_06). The remedy lies in placement.
 - Hold in shift at the receive inputs, -0.817 ns: shift gives them a minimum input delay of 0 ns against func's
-  1.0 ns, and the repair stage repaired hold with func's.
+  1.0 ns, and the repair stage of r12 repaired hold with func's. The repair and ECO stages now repair hold
+  against 0 ns on those inputs (43 hold buffers in run r14, not yet signed off).
 - DR-19: the clk test and status outputs cannot meet 20% of the period against the pin with a 3.3 ns clock tree
   and 16 mA pads into 5 pF. The register at the end of scan chain 1 is also clocked 0.60 ns after the mean of
   the port registers (at most 0.5).
 - Clock-pin slew at the typical corner: 14 register clock pins over 150 ps (worst 239.5 ps).
-- Metal density: the kit's metal fill leaves Metal2 at 32.8% of the die (at least 35%) and most 800 um windows
-  of the core on Metal2 to Metal5 under 25%.
+- Metal density: the kit's metal fill left Metal2 at 32.8% of the die (at least 35%) and most 800 um windows
+  of the core on Metal2 to Metal5 under 25%. The flow now fills Metal1 to Metal5 with its own denser fill
+  (`flow/lib/metal_fill.py`, record route_06). The kit's density deck, run by hand on r12f's database with it,
+  finds only Metal2 short (28.2% of the die, 8 windows from 23.0% to 24.9%); the sign-off's drc check has not
+  yet run on it.
 - The rtl check finds 27 registers whose next states differ, each through one of 28 RTL registers that synthesis
   merged into an equal register or a constant; equiv and gatesim pass.
 - The routing check counts the ports' bond pads on TopMetal2 against its top layer of Metal5 (57 nets); every
