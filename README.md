@@ -109,7 +109,7 @@ read right. The cause was not found, and the check fails on r12f.
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs
 `signoff run signoff/gansu_roc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement,
 the floorplan check (`scripts/check_floorplan.py`) and `signoff run --early` on the placed database. On a clean
-clone of b97b70b it passed in about 23 minutes on 5 cores shared with a routing run.
+clone of 057390c it passed in 22 minutes on 5 cores shared with a routing run.
 
 | Command | What it does |
 |---|---|
