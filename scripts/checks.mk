@@ -6,17 +6,18 @@ SCAN_ODB ?= $(FLOW_OUT)/final.odb
 SPARE_ODB ?= $(FLOW_OUT)/final.odb
 DECAP_ODB ?= $(FLOW_OUT)/final.odb
 BIST_ODB ?= $(FLOW_OUT)/final.odb
+LAYERS_ODB ?= $(FLOW_OUT)/final.odb
 # a gate netlist for the four-state run, e.g. FOURSTATE_NETLIST=build/flow/1_synth.v; the RTL when empty
 FOURSTATE_NETLIST ?=
 # a netlist that stands in for the final one in the BIST run, e.g. BIST_NETLIST=build/flow/1_synth.v
 BIST_NETLIST ?=
 
-.PHONY: check-own check-fourstate check-scan check-spares check-decap check-bist
+.PHONY: check-own check-fourstate check-scan check-spares check-decap check-layers check-bist
 
 # every check runs, and the target fails if any of them failed
 check-own:
 	@status=0; \
-	for target in check-fourstate check-scan check-spares check-decap check-bist; do \
+	for target in check-fourstate check-scan check-spares check-decap check-layers check-bist; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -34,6 +35,9 @@ check-spares:
 
 check-decap:
 	python3 scripts/check_decap.py $(DECAP_ODB) --pending $(CHECK_PENDING) --out $(CHECK_OUT)/decap
+
+check-layers:
+	python3 scripts/check_layers.py $(LAYERS_ODB) --pending $(CHECK_PENDING) --out $(CHECK_OUT)/layers
 
 check-bist:
 	python3 scripts/check_bist.py --pending $(CHECK_PENDING) --out $(CHECK_OUT)/bist \

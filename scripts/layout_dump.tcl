@@ -1,17 +1,5 @@
 # cells, rows and macros of a database or DEF for the spare and decap checks
-source flow/gansu_roc/setup.tcl
-set input $::env(CHECK_LAYOUT)
-if {[string match *.def $input]} {
-  read_lef $tech_lef
-  foreach lef $cell_lefs {
-    read_lef $lef
-  }
-  read_def $input
-} else {
-  read_db $input
-}
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+source scripts/read_layout.tcl
 
 proc box_text {box dbu} {
   return [format {[%.3f, %.3f, %.3f, %.3f]} [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \

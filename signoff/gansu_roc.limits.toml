@@ -1,12 +1,11 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000
+cells = 78000
 
 [limits]
 ir_drop_pct = 1.6
 
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -101,3 +100,7 @@ load_ff = 5000.0
 [[goal]]
 figure = "bench_hits_per_kcycle"
 min = 416.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 10372320.0

@@ -49,6 +49,11 @@ r12, record route_03), with 72 net names changed in a copy as the flow names the
 sign-off run used the configuration of a3cbd87; the timing checks ran again with the committed constraints.
 The placement, mutant and coverage figures come from commit d0e2fca (record place_07).
 
+The locked limits set no routing top layer, since the sign-off command counts the ports at their bond pads on
+TopMetal2. Signal routing on Metal1 to Metal5 is held by the project's own layer check (`make check-layers`),
+which passes on r12f's database: 109,515 signal and clock nets wired on Metal1 to Metal5 and the vias between
+them, none above, and 57 pad-to-bond-pad nets joined by abutment.
+
 Closed: the specification with its clustering rules, budgets and derivation of the design window `W_d` = 491
 cycles (doc/spec.rst, doc/interface.rst, doc/design_review.rst with DR-1 to DR-19); the reference model; the
 protocol models (`make model`, doc/protocol_check.rst); the RTL of every unit; the chip testbench, whose nine runs
@@ -78,8 +83,6 @@ Open (each sign-off item has its row in signoff/pending):
   yet run on it.
 - The rtl check finds 27 registers whose next states differ, each through one of 28 RTL registers that synthesis
   merged into an equal register or a constant; equiv and gatesim pass.
-- The routing check counts the ports' bond pads on TopMetal2 against its top layer of Metal5 (57 nets); every
-  signal wire of the core is on Metal1 to Metal5.
 - Setup repair at global route is left out: it stopped once on a lost guide (GRT-0703) and once with a
   segmentation fault (record route_01).
 - The head copies in `age_queue` (and the edge table's row registers) have no reset. A netlist of an earlier RTL
@@ -119,7 +122,7 @@ clone of 057390c it passed in 22 minutes on 5 cores shared with a routing run.
 | `make place check` | synthesis, pad ring, floorplan, scan flops, power grid, placement and the floorplan check, in build/flow |
 | `make cts`, `make route`, `make finish` | clock tree, routing, and the GDS with seal ring and fill, after `make place` |
 | `make signoff` | a clean rebuild to GDS, then the whole sign-off run and the project's own checks (outside CI) |
-| `make check-own` | the project's own checks: four-state, scan shift, spares, decap, BIST on a netlist |
+| `make check-own` | the project's own checks: four-state, scan shift, spares, decap, signal layers, BIST on a netlist |
 | `make model` | the Murphi protocol models (installs Debian's rumur if missing) |
 | `python3 model/gansu_model.py --self-test` | the reference model's own cases |
 | `python3 model/budget.py` | every derived figure that the specification quotes |
