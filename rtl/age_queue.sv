@@ -169,8 +169,14 @@ module age_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_pushed) begin
+  // The head copies take the reset although empty masks them, so that a gate netlist shows no unknown
+  // through them in four-state simulation.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_tile  <= 8'd0;
+      head_time  <= 11'd0;
+      head_frame <= 1'b0;
+    end else if (load_pushed) begin
       head_tile  <= push_tile;
       head_time  <= now;
       head_frame <= push_frame;
@@ -184,8 +190,10 @@ module age_queue (
   // Row copies for the edge-entry search, one for a head in tile column 0 and one for column 7. Each is
   // loaded only with a head of its column, which keeps the copies apart and the search fanout low.
   for (genvar c = 0; c < 2; c++) begin : g_edge_row
-    always_ff @(posedge clk) begin
-      if (load_pushed && (push_tile[2:0] == ((c == 0) ? 3'd0 : 3'd7))) begin
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_edge_row[c] <= 5'd0;
+      end else if (load_pushed && (push_tile[2:0] == ((c == 0) ? 3'd0 : 3'd7))) begin
         head_edge_row[c] <= push_tile[7:3];
       end else if (load_next && (next_tile[2:0] == ((c == 0) ? 3'd0 : 3'd7))) begin
         head_edge_row[c] <= next_tile[7:3];
@@ -195,8 +203,11 @@ module age_queue (
 
   // Deadline and stale tests of the next head, a cycle ahead. The deadline uses the window of this cycle,
   // as a registered window would, and a full queue can pop and push in one cycle only past its head.
-  always_ff @(posedge clk) begin
-    if (load_pushed) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_due  <= 1'b0;
+      head_dead <= 1'b0;
+    end else if (load_pushed) begin
       head_due  <= ({1'b0, due_age} <= 11'd1);
       head_dead <= 1'b0;
     end else if (load_next) begin

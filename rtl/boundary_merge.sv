@@ -40,8 +40,8 @@ module boundary_merge #(
   output logic [11:0]      cluster_energy,
   output logic [15:0]      cluster_row_sum,
   output logic [15:0]      cluster_col_sum,
-  output logic [7:0]       cluster_ref_row,
-  output logic [7:0]       cluster_ref_col
+  output logic [7:2]       cluster_ref_row,
+  output logic [7:2]       cluster_ref_col
 );
 
   localparam int BM = BM_ENTRIES;
@@ -67,7 +67,7 @@ module boundary_merge #(
   logic [4:0]  select_index;
   logic [2:0][BM-1:0] select_hot;
   logic [9:0]  select_energy;
-  logic [13:0] select_row_sum;
+  logic [12:0] select_row_sum;
   logic [12:0] select_col_sum;
   logic [1:0]  next_edge;
   logic [4:0]  next_index;
@@ -122,8 +122,8 @@ module boundary_merge #(
   logic [1:0][11:0] out_energy;
   logic [1:0][15:0] out_row_sum;
   logic [1:0][15:0] out_col_sum;
-  logic [1:0][7:0]  out_ref_row;
-  logic [1:0][7:0]  out_ref_col;
+  logic [1:0][7:2]  out_ref_row;
+  logic [1:0][7:2]  out_ref_col;
   logic             emit_frame;
   logic [11:0]      emit_energy;
   logic [15:0]      emit_row_sum;
@@ -177,11 +177,11 @@ module boundary_merge #(
     end
     if (direct_add) begin
       select_energy  <= {2'd0, direct_energy};
-      select_row_sum <= {2'd0, 12'(direct_energy) * 12'(direct_row_offset)};
+      select_row_sum <= {1'b0, 12'(direct_energy) * 12'(direct_row_offset)};
       select_col_sum <= {1'b0, 12'(direct_energy) * 12'(direct_col_offset)};
     end else begin
       select_energy  <= record_energy[granted];
-      select_row_sum <= {1'b0, record_row_sum[granted]};
+      select_row_sum <= record_row_sum[granted];
       select_col_sum <= record_col_sum[granted];
     end
   end
@@ -284,11 +284,11 @@ module boundary_merge #(
   assign row_step = row_step_q;
 
   always_comb begin
-    member_row_sum = {2'd0, select_row_sum};
+    member_row_sum = {3'd0, select_row_sum};
     if (row_step[1]) begin
-      member_row_sum = {2'd0, select_row_sum} + {3'd0, select_energy, 3'b000};
+      member_row_sum = {3'd0, select_row_sum} + {3'd0, select_energy, 3'b000};
     end else if (row_step[0]) begin
-      member_row_sum = {2'd0, select_row_sum} + {4'd0, select_energy, 2'b00};
+      member_row_sum = {3'd0, select_row_sum} + {4'd0, select_energy, 2'b00};
     end
     member_col_sum = {3'd0, select_col_sum};
     if (select_addr[2:0] == 3'd0) begin
@@ -396,7 +396,7 @@ module boundary_merge #(
       emit_ref_col = {1'b0, select_edge, 5'd26};
     end else begin
       emit_energy  = {2'd0, select_energy};
-      emit_row_sum = {2'd0, select_row_sum};
+      emit_row_sum = {3'd0, select_row_sum};
       emit_col_sum = {3'd0, select_col_sum};
       emit_ref_row = {1'b0, select_addr[7:3], 2'b00} - 8'd2;
       emit_ref_col = {1'b0, select_builder, select_addr[2:0], 2'b00} - 8'd2;
@@ -424,6 +424,8 @@ module boundary_merge #(
   assign cluster_energy  = out_energy[out_head];
   assign cluster_row_sum = out_row_sum[out_head];
   assign cluster_col_sum = out_col_sum[out_head];
+  // A reference lies two pixels before a tile origin, so its bits 1:0 are always 2'b10 and are not
+  // carried.
   assign cluster_ref_row = out_ref_row[out_head];
   assign cluster_ref_col = out_ref_col[out_head];
 
@@ -451,8 +453,8 @@ module boundary_merge #(
       out_energy[out_tail]  <= emit_energy;
       out_row_sum[out_tail] <= emit_row_sum;
       out_col_sum[out_tail] <= emit_col_sum;
-      out_ref_row[out_tail] <= emit_ref_row;
-      out_ref_col[out_tail] <= emit_ref_col;
+      out_ref_row[out_tail] <= emit_ref_row[7:2];
+      out_ref_col[out_tail] <= emit_ref_col[7:2];
     end
   end
 

@@ -8,8 +8,8 @@ module centroid_pileup (
   input  logic [11:0] cluster_energy,
   input  logic [15:0] cluster_row_sum,
   input  logic [15:0] cluster_col_sum,
-  input  logic [7:0]  cluster_ref_row,
-  input  logic [7:0]  cluster_ref_col,
+  input  logic [7:2]  cluster_ref_row,
+  input  logic [7:2]  cluster_ref_col,
   output logic        count_valid,
   input  logic        count_ready,
   output logic        count_frame,
@@ -77,29 +77,29 @@ module centroid_pileup (
   logic        s1_valid;
   logic        s1_frame;
   logic [11:0] s1_energy;
-  logic [14:0] s1_triple;
+  logic [14:1] s1_triple;
   logic [17:0] s1_row_numerator;
   logic [17:0] s1_col_numerator;
-  logic [7:0]  s1_ref_row;
-  logic [7:0]  s1_ref_col;
+  logic [7:2]  s1_ref_row;
+  logic [7:2]  s1_ref_col;
   logic [2:0]  s1_electrons;
 
   logic        s2_valid;
   logic        s2_frame;
   logic [11:0] s2_energy;
-  logic [14:0] s2_triple;
+  logic [14:1] s2_triple;
   logic [17:0] s2_row_upper;
   logic [17:0] s2_col_upper;
-  logic [7:0]  s2_ref_row;
-  logic [7:0]  s2_ref_col;
+  logic [7:2]  s2_ref_row;
+  logic [7:2]  s2_ref_col;
   logic [2:0]  s2_electrons;
 
   logic        s3_valid;
   logic        s3_frame;
   logic [3:0]  s3_row_quotient;
   logic [3:0]  s3_col_quotient;
-  logic [7:0]  s3_ref_row;
-  logic [7:0]  s3_ref_col;
+  logic [7:2]  s3_ref_row;
+  logic [7:2]  s3_ref_col;
   logic [2:0]  s3_electrons;
 
   logic        out_open;
@@ -164,7 +164,7 @@ module centroid_pileup (
     if (s1_open && cluster_valid) begin
       s1_frame <= cluster_frame;
       s1_energy <= cluster_energy;
-      s1_triple <= {1'b0, cluster_energy, 2'b0} + {2'b0, cluster_energy, 1'b0};
+      s1_triple <= {1'b0, cluster_energy, 1'b0} + {2'b0, cluster_energy};
       s1_row_numerator <= {1'b0, cluster_row_sum, 1'b0} + {6'b0, cluster_energy};
       s1_col_numerator <= {1'b0, cluster_col_sum, 1'b0} + {6'b0, cluster_energy};
       s1_ref_row <= cluster_ref_row;
@@ -179,8 +179,8 @@ module centroid_pileup (
       s2_frame <= s1_frame;
       s2_energy <= s1_energy;
       s2_triple <= s1_triple;
-      s2_row_upper <= upper_step(s1_row_numerator, s1_energy, s1_triple);
-      s2_col_upper <= upper_step(s1_col_numerator, s1_energy, s1_triple);
+      s2_row_upper <= upper_step(s1_row_numerator, s1_energy, {s1_triple, 1'b0});
+      s2_col_upper <= upper_step(s1_col_numerator, s1_energy, {s1_triple, 1'b0});
       s2_ref_row <= s1_ref_row;
       s2_ref_col <= s1_ref_col;
       s2_electrons <= s1_electrons;
@@ -191,8 +191,8 @@ module centroid_pileup (
   always_ff @(posedge clk) begin
     if (s3_open && s2_valid) begin
       s3_frame <= s2_frame;
-      s3_row_quotient <= lower_step(s2_row_upper, s2_energy, s2_triple);
-      s3_col_quotient <= lower_step(s2_col_upper, s2_energy, s2_triple);
+      s3_row_quotient <= lower_step(s2_row_upper, s2_energy, {s2_triple, 1'b0});
+      s3_col_quotient <= lower_step(s2_col_upper, s2_energy, {s2_triple, 1'b0});
       s3_ref_row <= s2_ref_row;
       s3_ref_col <= s2_ref_col;
       s3_electrons <= s2_electrons;
@@ -203,8 +203,8 @@ module centroid_pileup (
   always_ff @(posedge clk) begin
     if (out_open && s3_valid) begin
       count_frame <= s3_frame;
-      count_row <= clamp_pixel(s3_ref_row, s3_row_quotient);
-      count_col <= clamp_pixel(s3_ref_col, s3_col_quotient);
+      count_row <= clamp_pixel({s3_ref_row, 2'b10}, s3_row_quotient);
+      count_col <= clamp_pixel({s3_ref_col, 2'b10}, s3_col_quotient);
       count_electrons <= s3_electrons;
     end
   end

@@ -5,7 +5,7 @@ module cluster_builder (
 
   input  logic [2:0]      cmd_close_valid,
   input  logic [2:0][7:0] cmd_close_addr,
-  input  logic [2:0]      cmd_close_member,
+  input  logic [1:0]      cmd_close_member,
   input  logic [2:0][4:0] cmd_close_entry,
   input  logic            cmd_hit_valid,
   input  logic            cmd_hit_open,
@@ -53,7 +53,7 @@ module cluster_builder (
   logic [DEPTH-1:0]           gclk;
   logic [DEPTH-1:0][2:0]      queue_close_valid;
   logic [DEPTH-1:0][2:0][7:0] queue_close_addr;
-  logic [DEPTH-1:0][2:0]      queue_close_member;
+  logic [DEPTH-1:0][1:0]      queue_close_member;
   logic [DEPTH-1:0][2:0][4:0] queue_close_entry;
   logic [DEPTH-1:0]           queue_hit_valid;
   logic [DEPTH-1:0]           queue_hit_open;
@@ -156,7 +156,7 @@ module cluster_builder (
 
     logic [2:0]      close_valid_q;
     logic [2:0][7:0] close_addr_q;
-    logic [2:0]      close_member_q;
+    logic [1:0]      close_member_q;
     logic [2:0][4:0] close_entry_q;
     logic            hit_valid_q;
     logic            hit_open_q;
@@ -210,7 +210,8 @@ module cluster_builder (
   assign dequeue       = issue_hit || (issue_close && pending_last && !pending_hit);
 
   assign issue_addr   = issue_close ? queue_close_addr[read_pointer][issue_slot] : queue_hit_addr[read_pointer];
-  assign issue_member = queue_close_member[read_pointer][issue_slot];
+  // slot 2 always closes a linked partner, which is a member of its entry
+  assign issue_member = (issue_slot == 2'd2) || queue_close_member[read_pointer][issue_slot[0]];
   assign issue_entry  = queue_close_entry[read_pointer][issue_slot];
 
   always_ff @(posedge clk or negedge rst_n) begin

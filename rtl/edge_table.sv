@@ -163,12 +163,25 @@ module edge_table #(
       always_ff @(posedge take_gclk) begin
         side_q     <= register_side;
         frame_q    <= frame_bit;
-        row_q      <= register_row[e];
         low_time_q <= register_low_time;
       end
 
-      always_ff @(posedge link_gclk) begin
-        partner_row_q <= link_row[e];
+      // The rows take the reset although valid_q masks them, so that a gate netlist shows no unknown through
+      // them in four-state simulation.
+      always_ff @(posedge take_gclk or negedge rst_n) begin
+        if (!rst_n) begin
+          row_q <= 5'd0;
+        end else begin
+          row_q <= register_row[e];
+        end
+      end
+
+      always_ff @(posedge link_gclk or negedge rst_n) begin
+        if (!rst_n) begin
+          partner_row_q <= 5'd0;
+        end else begin
+          partner_row_q <= link_row[e];
+        end
       end
 
       assign entry_valid[e][k]   = valid_q;

@@ -58,6 +58,8 @@ module gansu_core #(
 
   // bist
   logic        hold_pipeline;
+  logic        bist_status_done;
+  logic        bist_status_fail;
   logic        bist_active;
   logic [11:0] bist_pass;
   logic        bist_en;
@@ -87,7 +89,7 @@ module gansu_core #(
   logic [3:0]            cmd_ready;
   logic [3:0][2:0]       cmd_close_valid;
   logic [3:0][2:0][7:0]  cmd_close_addr;
-  logic [3:0][2:0]       cmd_close_member;
+  logic [3:0][1:0]       cmd_close_member;
   logic [3:0][2:0][4:0]  cmd_close_entry;
   logic [3:0]            cmd_hit_valid;
   logic                  cmd_hit_open;
@@ -133,8 +135,8 @@ module gansu_core #(
   logic [11:0] merged_energy;
   logic [15:0] merged_row_sum;
   logic [15:0] merged_col_sum;
-  logic [7:0]  merged_ref_row;
-  logic [7:0]  merged_ref_col;
+  logic [7:2]  merged_ref_row;
+  logic [7:2]  merged_ref_col;
   logic        count_valid;
   logic        count_ready;
   logic        count_frame;
@@ -463,8 +465,8 @@ module gansu_core #(
     .readout_pending      (readout_pending),
     .streaming            (streaming),
     .bist_active          (bist_active),
-    .bist_done            (bist_done),
-    .bist_fail            (bist_fail),
+    .bist_done            (bist_status_done),
+    .bist_fail            (bist_status_fail),
     .bist_pass            (bist_pass),
     .drop_gray            (drop_gray),
     .error_gray           (error_gray),
@@ -483,8 +485,8 @@ module gansu_core #(
     .bist_mode     (bist_mode),
     .hold_pipeline (hold_pipeline),
     .bist_active   (bist_active),
-    .bist_done     (bist_done),
-    .bist_fail     (bist_fail),
+    .bist_done     (bist_status_done),
+    .bist_fail     (bist_status_fail),
     .bist_pass     (bist_pass),
     .bist_en       (bist_en),
     .bist_sel      (bist_sel),
@@ -498,6 +500,19 @@ module gansu_core #(
     .bist_clear    (bist_clear),
     .bist_error    (bist_error)
   );
+
+  // bist pin registers
+  // The status pins have registers of their own, which the layout places beside their pads and clocks
+  // ahead of the tree, so that they meet 20% of the period against the clock pin (DR-19).
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bist_done <= 1'b0;
+      bist_fail <= 1'b0;
+    end else begin
+      bist_done <= bist_status_done;
+      bist_fail <= bist_status_fail;
+    end
+  end
 
   // the flow stitches the chains
   assign scan_out = '0;

@@ -31,7 +31,7 @@ module hit_dispatch #(
   input  logic [3:0]          cmd_ready,
   output logic [3:0][2:0]     cmd_close_valid,
   output logic [3:0][2:0][7:0] cmd_close_addr,
-  output logic [3:0][2:0]     cmd_close_member,
+  output logic [3:0][1:0]     cmd_close_member,
   output logic [3:0][2:0][4:0] cmd_close_entry,
   output logic [3:0]          cmd_hit_valid,
   output logic                cmd_hit_open,
@@ -76,12 +76,9 @@ module hit_dispatch #(
   logic        cur_marker;
   logic [13:0] cur_number;
   logic [1:0]  cur_stripe;
-  logic [3:0]  cur_stripe_hot;
   logic [4:0]  cur_tile_row;
-  logic [31:0] cur_tile_row_hot;
   logic [2:0]  cur_tile_column;
   logic [4:0]  cur_vertical_row;
-  logic [31:0] cur_vertical_row_hot;
   logic [2:0]  cur_side_column;
   logic        cur_side_valid;
   logic [2:0]  cur_row_offset;
@@ -97,7 +94,8 @@ module hit_dispatch #(
   logic        cur_edge_side;
   logic [5:0]  cur_band;
   logic [1:0]  cur_band_offset;
-  logic [3:0]  cur_direct_column;
+  logic [1:0]  cur_direct_column;
+  logic [1:0]  direct_column;
 
   logic [31:0] word;
   logic [6:0]  word_row;
@@ -111,6 +109,7 @@ module hit_dispatch #(
   logic        word_up;
   logic        word_left;
   logic [7:0]  word_row_sum;
+  logic [31:0] word_vertical_hot;
 
   // tracker and queue state
   logic [3:0][255:0]     open_bits;
@@ -180,6 +179,8 @@ module hit_dispatch #(
   // the word's tile, one copy and one row decode per stripe
   logic [3:0][7:0]       stripe_tile;
   logic [3:0][31:0]      stripe_row_hot;
+  logic [3:0][31:0]      lookup_row_hot;
+  logic [3:0][31:0]      lookup_vertical_hot;
   logic [3:0]            stripe_frame_bit;
   logic                  frame_next;
   logic [2:0][4:0]       edge_member_row;
@@ -341,6 +342,8 @@ module hit_dispatch #(
   assign word_up          = !pixel_row[1];
   assign word_left        = !pixel_column[1];
   assign word_row_sum     = {1'b0, word_row} + 8'd2;
+  assign word_vertical_hot = (word_up ? (word_tile_row != 5'd0) : (word_tile_row != 5'd31)) ?
+                             32'd1 << (word_up ? word_tile_row - 5'd1 : word_tile_row + 5'd1) : 32'd0;
 
   assign take_word = hit_slot && fifo_valid && !sweep_active && (!cur_valid || run_word);
   assign fifo_pop  = take_word;
@@ -362,6 +365,17 @@ module hit_dispatch #(
         stripe_frame_bit[b] <= frame_next;
       end
       if (take_word) begin
+        lookup_row_hot[b]      <= (word_stripe == 2'(b)) ? 32'd1 << word_tile_row : 32'd0;
+        lookup_vertical_hot[b] <= (word_stripe == 2'(b)) ? word_vertical_hot : 32'd0;
+      end
+    end
+
+    // The tracker writes and the lookup have equal copies of the row decode, so that each drives only its
+    // own loads. Only this copy takes the reset, because Yosys merges equal flops even under (* keep *).
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stripe_row_hot[b] <= 32'd0;
+      end else if (take_word) begin
         stripe_row_hot[b] <= (word_stripe == 2'(b)) ? 32'd1 << word_tile_row : 32'd0;
       end
     end
@@ -372,13 +386,9 @@ module hit_dispatch #(
       cur_marker              <= fifo_word[32];
       cur_number              <= word[31:18];
       cur_stripe              <= word_stripe;
-      cur_stripe_hot          <= 4'b0001 << word_stripe;
       cur_tile_row            <= word_tile_row;
-      cur_tile_row_hot        <= 32'd1 << word_tile_row;
       cur_tile_column         <= word_tile_column;
       cur_vertical_row        <= word_up ? word_tile_row - 5'd1 : word_tile_row + 5'd1;
-      cur_vertical_row_hot    <= (word_up ? (word_tile_row != 5'd0) : (word_tile_row != 5'd31)) ?
-                                 32'd1 << (word_up ? word_tile_row - 5'd1 : word_tile_row + 5'd1) : 32'd0;
       cur_side_column         <= word_left ? word_tile_column - 3'd1 : word_tile_column + 3'd1;
       cur_side_valid          <= word_left ? (word_tile_column != 3'd0) : (word_tile_column != 3'd7);
       cur_row_offset          <= {1'b0, pixel_row} + 3'd2;
@@ -397,7 +407,7 @@ module hit_dispatch #(
       cur_edge_side           <= (word_tile_column == 3'd0);
       cur_band                <= word_row_sum[7:2];
       cur_band_offset         <= word_row_sum[1:0];
-      cur_direct_column       <= (word_tile_column == 3'd0) ? 4'd6 + {3'd0, word_local[0]} : 4'd4 + {3'd0, word_local[0]};
+      cur_direct_column       <= {word_tile_column == 3'd0, word_local[0]};
     end
   end
 
@@ -545,38 +555,24 @@ module hit_dispatch #(
   );
 
   // lookup stage
-  logic [3:0][7:0] stripe_tile_open;
-  logic [3:0][7:0] stripe_tile_frame;
-  logic [3:0][7:0] stripe_vertical_open;
-  logic [3:0][7:0] stripe_vertical_frame;
   logic [7:0]   tile_row_open;
   logic [7:0]   tile_row_frame;
   logic [7:0]   vertical_row_open;
   logic [7:0]   vertical_row_frame;
   logic [31:0][1:0] edge_column_stale;
   always_comb begin
-    // rows first in every stripe, then the stripe, which keeps the stripe select's fanout small
-    for (int b = 0; b < 4; b++) begin
-      stripe_tile_open[b]      = '0;
-      stripe_tile_frame[b]     = '0;
-      stripe_vertical_open[b]  = '0;
-      stripe_vertical_frame[b] = '0;
-      for (int r = 0; r < 32; r++) begin
-        stripe_tile_open[b]      = stripe_tile_open[b]      | (open_bits[b][8*r +: 8]  & {8{cur_tile_row_hot[r]}});
-        stripe_tile_frame[b]     = stripe_tile_frame[b]     | (frame_bits[b][8*r +: 8] & {8{cur_tile_row_hot[r]}});
-        stripe_vertical_open[b]  = stripe_vertical_open[b]  | (open_bits[b][8*r +: 8]  & {8{cur_vertical_row_hot[r]}});
-        stripe_vertical_frame[b] = stripe_vertical_frame[b] | (frame_bits[b][8*r +: 8] & {8{cur_vertical_row_hot[r]}});
-      end
-    end
+    // the row selects of other stripes are zero, so each select drives only its own stripe
     tile_row_open      = '0;
     tile_row_frame     = '0;
     vertical_row_open  = '0;
     vertical_row_frame = '0;
     for (int b = 0; b < 4; b++) begin
-      tile_row_open      = tile_row_open      | (stripe_tile_open[b]      & {8{cur_stripe_hot[b]}});
-      tile_row_frame     = tile_row_frame     | (stripe_tile_frame[b]     & {8{cur_stripe_hot[b]}});
-      vertical_row_open  = vertical_row_open  | (stripe_vertical_open[b]  & {8{cur_stripe_hot[b]}});
-      vertical_row_frame = vertical_row_frame | (stripe_vertical_frame[b] & {8{cur_stripe_hot[b]}});
+      for (int r = 0; r < 32; r++) begin
+        tile_row_open      = tile_row_open      | (open_bits[b][8*r +: 8]  & {8{lookup_row_hot[b][r]}});
+        tile_row_frame     = tile_row_frame     | (frame_bits[b][8*r +: 8] & {8{lookup_row_hot[b][r]}});
+        vertical_row_open  = vertical_row_open  | (open_bits[b][8*r +: 8]  & {8{lookup_vertical_hot[b][r]}});
+        vertical_row_frame = vertical_row_frame | (frame_bits[b][8*r +: 8] & {8{lookup_vertical_hot[b][r]}});
+      end
     end
     edge_column_stale = cur_edge_side ? stale_left[cur_stripe] : stale_right[cur_stripe];
   end
@@ -1095,7 +1091,6 @@ module hit_dispatch #(
         cmd_close_member[b][1] <= 1'b1;
         cmd_close_entry[b][1]  <= left_index[b];
         cmd_close_addr[b][2]   <= {right_row[b], 3'd7};
-        cmd_close_member[b][2] <= 1'b1;
         cmd_close_entry[b][2]  <= right_index[b];
       end else begin
         cmd_close_addr[b][0]   <= tile_addr;
@@ -1111,7 +1106,6 @@ module hit_dispatch #(
           cmd_close_entry[b][1]  <= evict_index;
         end
         cmd_close_addr[b][2]   <= {partner_row[1], partner_right[1] ? 3'd7 : 3'd0};
-        cmd_close_member[b][2] <= 1'b1;
         cmd_close_entry[b][2]  <= partner_index[1];
       end
     end
@@ -1136,13 +1130,16 @@ module hit_dispatch #(
     end
   end
 
+  // a direct add's column offset is 4 to 7
+  assign direct_col_offset = {2'b01, direct_column};
+
   always_ff @(posedge clk) begin
     entry_register_edge  <= cur_edge;
     entry_register_index <= free_pick_index;
     direct_edge          <= cur_edge;
     direct_index         <= direct_pick_index;
     direct_row_offset    <= (|(direct_pick & look_match_low)) ? {2'b10, cur_band_offset} : {2'b01, cur_band_offset};
-    direct_col_offset    <= cur_direct_column;
+    direct_column        <= cur_direct_column;
     direct_energy        <= cur_energy;
   end
 

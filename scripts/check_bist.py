@@ -39,7 +39,10 @@ def main():
         os.makedirs(models, exist_ok=True)
         sources = [os.path.join(ROOT, "tests", "bist_tb.sv"), netlist, cell_models(models),
                    os.path.join(ROOT, "tests", "sg13g2_slgcp_1.v"), pad_models(models)] + sram_models(arguments.sram_model)
-        binary = verilator_build("bist_tb", sources + ["-I" + os.path.join(ROOT, "tests")], arguments.out)
+        # fire the edges of initial values, since spi_cs_n holds the SPI bit counter in reset from time zero
+        # with spi_sck idle, and Verilator otherwise never applies that reset and keeps the random start state
+        binary = verilator_build("bist_tb", sources + ["-I" + os.path.join(ROOT, "tests"), "--x-initial-edge"],
+                                 arguments.out)
         text = run_tool([binary, "+verilator+rand+reset+2", "+verilator+seed+3"],
                         os.path.join(arguments.out, "simulation.log"), 600)
         lines, unknown = verilator_lines(text, "BIST ")
