@@ -61,7 +61,8 @@
       "tests/cases/overflow",
       "tests/cases/edges",
       "tests/cases/clusters",
-      "tests/cases/frames"
+      "tests/cases/frames",
+      "tests/cases/mix"
     ],
     "plusargs": [
       "+test=workload",
@@ -72,7 +73,8 @@
       "+test=overflow",
       "+test=edges",
       "+test=clusters",
-      "+test=frames"
+      "+test=frames",
+      "+test=mix"
     ]
   },
   "spec": "doc/spec.rst",

@@ -3,8 +3,8 @@ Design review
 =============
 
 The architecture was reviewed twice before design work by working concrete cases through it. Rows DR-1 to DR-10 come
-from the first review and DR-11 to DR-16 from the second, and DR-17 to DR-19 were found during implementation.
-Every fault was adopted and fixed as stated, except DR-19, which is open. Tests are named by their testbench run.
+from the first review and DR-11 to DR-16 from the second, and DR-17 to DR-20 were found during implementation.
+Every fault was adopted and fixed as stated, except DR-19 and DR-20, which are open. Tests are named by their testbench run.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,15 @@ Every fault was adopted and fixed as stated, except DR-19, which is open. Tests 
      - Open. Sign-off holds port registers within 300 ps of the mean arrival, so they cannot take an early clock
        of their own; the remedy is a shorter clk tree or a stronger output pad for these pins.
      - Sign-off slack items ``output_setup`` in func and bist, record route_03
+   * - DR-20
+     - At the design window ``W_d`` with a quarter of the clusters crossing a stripe edge, the tiles beside the
+       edges often hold an open record that is already an edge entry's member. A crossing cluster's far-side
+       hit joins that older record (rule 2), and a member is never offered to the edge again, so the near half
+       leaves as a cluster of its own and the far half adds to the older one. In the reference model of the
+       stated-mix run, 578 of 1,467 crossing clusters (39.4%) left as more than one cluster, and 152 of 3,202
+       clusters inside a stripe (4.7%); the split counter counts none of them, and the bar on split clusters is
+       met (2 of 1,713 registering records).
+     - high
+     - Open. The clustering rules count such a cluster's electrons twice; a fix changes the join rule at the
+       edges and needs its own review.
+     - Printed by the bench run ``mix``, which does not fail on it

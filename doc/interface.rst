@@ -4,8 +4,9 @@ Gansu-ROC interface
 
 Gansu-ROC takes hits from the pixel chip on the west pads, streams finished frame histograms out on the east pads,
 and is set up and read over SPI on the south pads, where reset, test and BIST pins also sit. The core clock enters on
-the north. Every timing figure is at the pins, with 5 pF on every output and 1 ns edges on every input. Pad slots
-and supplies are listed in the specification (Pads).
+the north. Every timing figure is at the pins, with 5 pF on every output and 1 ns edges on every input. The order of the
+pads in each row and the supply pads are given in the specification (Pads), and the bond-pad positions in the
+Gansu-ROC pinout.
 
 Ports
 =====
@@ -121,7 +122,7 @@ Ports
      - out
      - chain clock
      - 20 % of the period
-     - Chain outputs.
+     - Chain outputs, low while ``scan_en`` is low (Test and status outputs).
    * - south
      - ``bist_mode``
      - in
@@ -133,13 +134,13 @@ Ports
      - out
      - ``clk``
      - 20 % of the period
-     - BIST finished.
+     - BIST finished, one ``clk`` cycle after ``STATUS`` bit 4.
    * - south
      - ``bist_fail``
      - out
      - ``clk``
      - 20 % of the period
-     - BIST found an error.
+     - BIST found an error, one ``clk`` cycle after ``STATUS`` bit 5.
    * - north
      - ``clk``
      - in
@@ -206,6 +207,21 @@ earlier than ``tx_clk`` does and at least 7.5 ns before its next rising edge.
 
 The frame that a marker ends starts once every cluster of it has been written. The latency bound from marker to
 ``tx_first`` is given in the specification (Latency).
+
+Test and status outputs
+=======================
+
+``scan_out[i]`` is driven through an AND gate with ``scan_en`` from the last flop of scan chain ``i``, which is the
+flop of that chain nearest the pad. While ``scan_en`` is low, as in ``func`` and ``bist``, the pin is held low.
+While ``scan_en`` is high it carries the last flop of the chain and changes after the rising edge of the chain's
+clock.
+
+``bist_done`` and ``bist_fail`` are driven by pin registers of their own in ``gansu_core``, which copy the done and
+fail flops of ``mbist_ctrl`` at every rising ``clk`` edge. ``STATUS`` bits 4 and 5 read those flops directly, so
+each pin follows its ``STATUS`` bit one ``clk`` cycle later, when it rises at the end of a run and when it falls
+after ``bist_mode`` falls. The pin registers are reset by ``rst_n`` and are 0 outside ``bist``. They are placed
+beside their pads and clocked by a branch from the ``clk`` pad, off the clock tree, so that the pins meet 20 % of
+the period.
 
 .. begin registers
 
@@ -401,7 +417,9 @@ Counters are 16 bits and wrap. Each counts by one per event.
      - every word discarded for a beat error
      - receive reset
    * - ``SPLIT``
-     - every record that would register on an edge and finds no free entry
+     - every hit in an edge's columns that joins or opens a record that is not an edge member, when that edge has
+       no entry for the record to link to and no free entry. A record counts once for each such hit, so one record
+       can count more than once.
      - core reset
    * - ``QUEUE_FULL``
      - every live record closed because an open found its age queue full

@@ -351,7 +351,9 @@ Design window
 
    ``W_d`` = 491 cycles,
 
-with 8.86 erlang offered and 0.99 % lost. ``WINDOW`` resets to ``W_d``, and the throughput run uses it.
+with 8.86 erlang offered and 0.99 % lost. ``WINDOW`` resets to ``W_d``, and the throughput run uses it. A second
+bench run sends the design workload at ``W_d`` with positions and arrival times at random and fails when ``SPLIT``
+exceeds 1 % of the registering records.
 
 .. list-table:: Entries per edge at W_d
    :header-rows: 1
@@ -472,11 +474,13 @@ registers are placed beside theirs.
 Modes
 -----
 
-``func`` is normal operation. ``shift`` shifts the four scan chains at 20 MHz, each on its own clock pin: chains 0 and
-1 on ``clk``, chain 2 on ``rx_clk``, chain 3 on ``spi_sck``. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and the
-two ``clk`` chains are stitched by location to lengths within 5% of each other. ``test_mode`` high bypasses every reset synchronizer
-and derived reset, so that every flop is reset from ``rst_n`` directly, and ``scan_en`` opens every clock gate.
-``bist`` is entered with ``bist_mode`` and runs ``mbist_ctrl`` at 120 MHz.
+``func`` is normal operation. ``shift`` shifts the four scan chains at 20 MHz, each on its own clock pin: chains 0
+and 1 on ``clk``, chain 2 on ``rx_clk``, chain 3 on ``spi_sck``. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``, and the two ``clk`` chains are stitched by location to lengths within 5% of each other. Each chain
+ends on the flop nearest its ``scan_out`` pad. ``scan_out[i]`` is driven through an AND gate with ``scan_en``, so it
+is held low outside shift and carries the last flop of its chain only in shift. ``test_mode`` high bypasses every
+reset synchronizer and derived reset, so that every flop is reset from ``rst_n`` directly, and ``scan_en`` opens
+every clock gate. ``bist`` is entered with ``bist_mode`` and runs ``mbist_ctrl`` at 120 MHz.
 
 Resets
 ------
@@ -544,12 +548,14 @@ to B3:
 
    up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0)
 
-with all-zero and all-one words. This is 10 accesses per word, 51,200 in all, 427 us at one access per cycle.
-The comparator in each wrapper checks the registered read data when ``mbist_ctrl`` asks and keeps a sticky error.
-At the end ``bist_done`` rises, ``bist_fail`` shows any error, and ``BIST_PASS`` holds one pass bit per SRAM. When
-``bist_mode`` falls, ``A_BIST_EN`` is cleared with the same guard and the core pipeline leaves reset through the
-zero sweep. ``bist_done`` and ``bist_fail`` are 0 outside ``bist``. Testing one SRAM at a time keeps BIST power below
-the functional peak that sizes the grid.
+with all-zero and all-one words. This is 10 accesses per word, 51,200 in all, 427 us at one access per cycle. The
+comparator in each wrapper checks the registered read data when ``mbist_ctrl`` asks and keeps a sticky error. At the
+end the done and fail flops of ``mbist_ctrl`` are set, the second if any comparator holds an error, and
+``BIST_PASS`` holds one pass bit per SRAM. ``STATUS`` reads the done and fail flops directly. The pins ``bist_done``
+and ``bist_fail`` come from pin registers of their own in ``gansu_core``, which copy those flops one ``clk`` cycle
+later (see Ports). When ``bist_mode`` falls, ``A_BIST_EN`` is cleared with the same guard and the core pipeline
+leaves reset through the zero sweep. ``bist_done`` and ``bist_fail`` are 0 outside ``bist``. Testing one SRAM at a
+time keeps BIST power below the functional peak that sizes the grid.
 
 .. include:: interface.rst
    :start-after: .. begin registers
@@ -559,52 +565,131 @@ Pads
 ====
 
 Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``, 80 x 180 um each, with ``sg13g2_Corner`` cells
-and fillers between. Slots are numbered from the north end of the west and east rows and from the west end of the north
-and south rows.
+and fillers between. A row has as many slots as 80 um pad widths fit along it between the corner cells, 28 on the
+west and east and 36 on the north and south. The pads of the west, east and south rows are spread at an even pitch
+over the whole row. The north row is set by the floorplan instead, as given in the table. The west and east rows are
+listed from south to north, the north and south rows from west to east.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 78
+   :widths: 10 14 76
 
    * - Side
-     - Slots used
-     - Pads in slot order
+     - Pads in slots
+     - Pads in order
    * - west
-     - 19 of 24
-     - slots 2 to 20: ``rx_data[15]`` to ``rx_data[8]``, ``rx_valid``, ``rx_clk``, ``rx_first``, ``rx_data[7]`` to
-       ``rx_data[0]``
+     - 19 in 28
+     - ``rx_clk``, ``rx_data[0]`` to ``rx_data[15]``, ``rx_valid``, ``rx_first``
    * - east
-     - 23 of 24
-     - slots 0 to 22: ``tx_data[15]`` to ``tx_data[8]``, ``tx_valid``, VDD, IOVDD, ``tx_clk``, IOVSS, VSS,
-       ``tx_first``, ``tx_data[7]`` to ``tx_data[0]``
+     - 23 in 28
+     - ``tx_clk``, ``tx_data[0]`` to ``tx_data[7]``, VDD, VSS, IOVDD, IOVSS, ``tx_data[8]`` to ``tx_data[15]``,
+       ``tx_valid``, ``tx_first``
    * - south
-     - 24 of 30
-     - slots 0 to 3 ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``; 4 VDD; 5 VSS; 6 to 10 ``rst_n``,
-       ``test_mode``, ``scan_en``, ``bist_mode``, ``bist_done``; 11 VDD; 12 VSS; 13 ``bist_fail``; 14 to 17
-       ``scan_in[0]`` to ``scan_in[3]``; 18 to 21 ``scan_out[0]`` to ``scan_out[3]``; 28 IOVDD; 29 IOVSS
+     - 24 in 36
+     - ``spi_sck``, VDD, ``spi_cs_n``, VSS, ``spi_mosi``, ``spi_miso``, ``rst_n``, VDD, ``test_mode``, VSS,
+       ``scan_en``, ``scan_in[0]`` to ``scan_in[3]``, ``scan_out[0]`` to ``scan_out[3]``, ``bist_mode``,
+       ``bist_done``, ``bist_fail``, IOVDD, IOVSS
    * - north
-     - 7 of 30
-     - 4 VDD; 5 VSS; 11 VDD; 12 VSS; 19 ``clk``; 28 IOVDD; 29 IOVSS
+     - 7 in 36
+     - VDD, VSS, VDD, VSS spread over the west half of the row, ``clk`` at the gap between the two columns of
+       histogram stack A, IOVDD and IOVSS at the east end of the row
 
-Core VDD and VSS have five pads each, two on the north, two on the south and one on the east. The north and south
-pairs stand towards the west, which has none. The east row carries the 19 outputs of the output link, so it has its
-own IOVDD and IOVSS in the middle, beside ``tx_clk``, and the north and south IO pairs stand at the east ends of their
-rows. The receive and output pads are centred on their rows, so that ``rx_clk`` and ``tx_clk`` face the centre band.
+Core VDD and VSS have five pads each, two on the north, two on the south and one on the east. The west row has
+none, so the north and south pairs stand in the west halves of their rows. IOVDD and IOVSS have three pads each,
+one pair in the middle of the east row and one pair at the east end of each of the north and south rows, next to
+the east row. The east row carries the 19 outputs of the output link, which switch together, and the three IO pairs
+share their current (see Power grid). The bond-pad positions are listed in the Gansu-ROC pinout.
 
 Floorplan
 =========
+
+Size
+----
+
+The planned size is 78,000 cells. Cells are counted in the synthesized netlist without the buffers, delay cells and
+ties that synthesis inserts, and without pads and SRAMs. The requirements estimated about 32,000 cells, which
+understated this architecture in this kit, and the planned size was corrected at RTL freeze to the count of the
+frozen RTL. Most of the excess lies in ``hit_dispatch``, because the trackers, age queues and edge tables that every
+decision reads in arrival order are held in flops.
+
+The final synthesis (run r16) has 77,606 cells, of which 15,923 are flops and 474 are clock gates. The table below
+was made from its netlist and synthesis report by ``scripts/unit_cells.py``. Flops and clock gates are counted in the
+unit that holds them in the RTL. Combinational cells lose their hierarchy in synthesis, so each is counted with the
+nearest flop, clock gate, SRAM or pad that it feeds, through any buffers.
+
+.. list-table:: Cells and flops by unit, run r16 (totals exact, split of combinational cells estimated)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Unit
+     - Cells
+     - Flops
+   * - ``link_rx``
+     - 533
+     - 132
+   * - ``async_fifo``
+     - 1,714
+     - 566
+   * - ``hit_dispatch`` with the trackers and edge tables
+     - 50,828
+     - 7,824
+   * - ``cluster_builder`` 0
+     - 2,313
+     - 736
+   * - ``cluster_builder`` 1
+     - 2,112
+     - 736
+   * - ``cluster_builder`` 2
+     - 2,098
+     - 736
+   * - ``cluster_builder`` 3
+     - 2,090
+     - 736
+   * - ``boundary_merge``
+     - 7,619
+     - 2,481
+   * - ``centroid_pileup``
+     - 2,012
+     - 231
+   * - ``hist_engine``
+     - 850
+     - 161
+   * - ``hist_bank`` x8
+     - 3,695
+     - 1,096
+   * - ``out_framer``
+     - 183
+     - 71
+   * - ``spi_slave``
+     - 211
+     - 65
+   * - ``reg_file``
+     - 977
+     - 274
+   * - ``mbist_ctrl``
+     - 357
+     - 70
+   * - ``gansu_core`` (reset synchronizers, soft resets, pin registers)
+     - 14
+     - 8
+   * - total
+     - 77,606
+     - 15,923
 
 Die and core
 ------------
 
 The twelve SRAMs from the kit LEFs take 1.484 mm2: four ``RM_IHPSG13_1P_256x48_c2_bm_bist`` of 596.48 x 118.78 um
-and eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` of 784.48 x 191.34 um. The standard cells after scan, placement repair
-and spare groups take 1.750 mm2 (run place_06), about 2.1 times the plan's estimate of 0.83 mm2. At 53 %
-utilization the core needs 6.11 mm2. The pad ring takes 320 um at each edge (seal ring, bond pad, pad cell) and the
-core ring 50 um more, and the die is 1.2 times as wide as it is high. The outline is frozen at a die of 3,528 x 2,940
-um with a core box of 2,787.84 x 2,196.18 um at (370.08, 370.44), on the site and row grid. The placed design fills
-52.8 % of it. The west and east rows have 28 slots of 80 um and the north and south rows 36. Core coordinates below
-are from the core box's lower left corner, in um.
+and eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` of 784.48 x 191.34 um. The flow estimates the standard-cell area from
+the synthesis report, with every flop replaced by its scan twin and 15 % added for placement repair, which gives
+1.827 mm2 for run r16. At 53 % utilization the core needs 6.25 mm2. The pad ring takes 320 um at each edge (seal
+ring, bond pad, pad cell) and the core ring 50 um more, and the die is 1.2 times as wide as it is high, so the die
+would be 3,558 x 2,965 um.
+
+The outline was frozen at RTL freeze at a die of 3,528 x 2,940 um, which the placed area of run place_05 fills to
+53 %, with a core box of 2,787.84 x 2,196.18 um (6.123 mm2) at (370.08, 370.44), on the site and row grid. The
+placed design of the frozen RTL fills 52.9 % of it (run place_07). By the estimate of run r16 it would fill 54.1 %.
+Core coordinates below are from the core box's lower left corner, in um.
 
 Macros
 ------
@@ -719,21 +804,29 @@ at 100 um pitch per net, tied to the ring. TopMetal1 straps reach the Metal1 rai
 Over each SRAM, Metal5 straps cross the Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and connect up to the
 TopMetal1 straps.
 
-The static drop limit is 2 % at 1.25 times peak power. Drop is linear in current, so the limit at peak power is 1.6 %
-per rail, 19.2 mV at 1.2 V, measured with the pads as the only sources. The peak workload is the full-rate hit stream
-with every bank of the filling buffer updating while the other buffer streams out. At that workload the SRAMs draw
-9.5 mW from the kit's access energies, and the cells are estimated at 29.9 mW (2.5 uW per flop and 0.3 uW per other cell at 120 MHz), 39.4 mW (32.9 mA)
-in all. A resistive
-model of ring and mesh with that current spread over the core gives 1.2 mV at the worst point of VDD. Via stacks and
-Metal1 rails add well under 1 mV at this current density, so the grid has about ten times its margin, which covers
-the uncertainty in the power estimate. BIST and the zero sweep use one SRAM at a time and stay below the functional
-peak. Their drop is an estimate.
+The static drop limit is 2 % at 1.25 times peak power. Drop is linear in current, so the limit at peak power is
+1.6 % per rail, 19.2 mV at 1.2 V, measured with the pads as the only sources. The peak workload is the full-rate hit
+stream with every bank of the filling buffer updating while the other buffer streams out. At that workload the SRAMs
+draw 9.5 mW from the kit's access energies, and the cells are estimated at 58.3 mW (2.5 uW per flop and 0.3 uW per
+other cell at 120 MHz, with the counts of run r16), 67.8 mW (56.5 mA) in all. A resistive model of ring and mesh
+with that current spread over the core and the five VDD pads where the floorplan places them gives 2.3 mV at the
+worst point of VDD. Via stacks and Metal1 rails add well under 1 mV at this current density, so the grid has about
+six times its margin, which covers the uncertainty in the power estimate. BIST and the zero sweep use one SRAM at a
+time and stay below the functional peak. Their drop is an estimate.
 
-The east row drives 19 outputs of 16 mA into 5 pF. With the fastest edge (0.94 ns fall at the fast corner, 3.6 V),
-18 outputs falling together draw 0.59 A/ns. With 3 nH per IO supply pad for bond wire and package and 0.65 nH of IO
-ring to the IO pads at the east ends of the north and south rows, the ground bounce is about 1.07 V without an IO
-pair on the east row and 0.67 V with the pair in its middle. A quiet low output then stays below the 0.8 V input low
-level of the receiver. This is an estimate, not a simulation, and rests on the assumed package inductance.
+The east row drives 19 outputs of 16 mA into 5 pF. At most 19 of them rise together, at the first beat of a frame
+with ``tx_clk``, and at most 17 fall together, because ``tx_clk`` falls one ``clk`` cycle after the data change and
+``tx_valid`` and ``tx_first`` never fall on the same beat. The output pad's fastest edges in the kit's IO Liberty
+(fast corner, 3.6 V, 5 pF) are a 0.94 ns fall and a 0.98 ns rise, 10 to 90 %. With the peak rate of change of
+each output's current taken as 1.6 V C / t^2 for a 10 to 90 % time t, the falling outputs draw 0.555 A/ns and the
+rising ones 0.572 A/ns. Each IO supply pad is taken as 3 nH of bond wire and package.
+
+The estimate assumes that the three IO pairs share this current equally. That holds when the IO supply rails of the
+pad ring, which join the east row's own pair to the pairs at the east ends of the north and south rows, add an
+inductance small against the 3 nH of a pad. The ground bounce is then 0.56 V and the IO supply droop 0.57 V, and a
+quiet low output stays below the 0.8 V input low level of the receiver. If the east pair carried the current alone,
+the bounce would be 1.67 V, above that level. This is an estimate, not a simulation, and rests on the assumed package
+inductance and on that sharing.
 
 Timing budgets
 ==============
@@ -755,7 +848,8 @@ Ports
 -----
 
 These are the specification's port limits. Budgets count from the mean clock arrival at the port registers, which
-stand within 300 ps of each other.
+stand within 300 ps of each other. The pin registers of ``bist_done`` and ``bist_fail`` are the exception. They
+are clocked apart for pin timing, and the sign-off configuration lists them as such.
 
 .. list-table::
    :header-rows: 1
@@ -787,8 +881,13 @@ stand within 300 ps of each other.
    * - test and status ports
      - own clock
      - 20 % of the period in and out
-     - ``bist_done`` and ``bist_fail`` have 6.42 ns on ``clk``, 1.67 ns after pad, flop and tree. Scan ports have
-       10 ns at 20 MHz. ``rst_n`` and ``bist_mode`` are asynchronous and synchronized.
+     - ``bist_done`` and ``bist_fail`` have 6.42 ns on ``clk`` from the clock pin. Their pin registers (see Memory
+       BIST) are placed beside their pads and clocked by a branch from the clock pad, off the tree, about 1.5 ns
+       ahead of the tree's mean of about 3.3 ns at the slow corner. With about 0.7 ns from clock to output and
+       3.2 ns for the pad into 5 pF, about 0.7 ns is left for wire. ``scan_out[0]`` to ``scan_out[3]`` pass an AND
+       gate with ``scan_en``, so they are held low outside ``shift`` and no path reaches them in ``func`` or
+       ``bist``. In ``shift`` the scan ports have 10 ns at 20 MHz. ``rst_n`` and ``bist_mode`` are asynchronous
+       and synchronized.
 
 Every output drives 5 pF, and every board input edge is 1 ns. The 5 pF load lies above the output pad's
 characterized range at the slow corner (2.10 pF), so its outside pin is held to its table's range.

@@ -160,60 +160,41 @@ def floorplan():
     cluster = (596.48, 118.78)
     bank = (784.48, 191.34)
     sram_area = (4 * cluster[0] * cluster[1] + 8 * bank[0] * bank[1]) / 1e6
-    cells = 0.83
+    planned_cells = 78000
+    estimate_cells = 32000
+
+    # final synthesis, run r16: cells without buffers, delay cells, ties, pads and SRAMs, and the cell
+    # area that the flow derives from it for after scan and placement repair
+    synth_cells, synth_flops = 77606, 15923
+    placed_area = 1.827
     utilization = 0.53
-    core_area = (cells + sram_area) / utilization
-    margin = 320 + 50
+    core_area = (placed_area + sram_area) / utilization
+    ring = 320 + 50
     ratio = 1.2
-    # width = ratio * (height + 2 margin) - 2 margin and width * height = core_area
-    a, b, c = ratio, (ratio - 1) * 2 * margin / 1000, -core_area
-    height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    width = core_area / height
-    core_w, core_h = 2360.0, 1850.0
-    die_w, die_h = core_w + 2 * margin, core_h + 2 * margin
-    print("floorplan")
+
+    # (ratio h - 2 ring) (h - 2 ring) = core area, for the die height h, rounded up to 5 um
+    a, b, c = ratio, -2 * ring * (1 + ratio), 4 * ring * ring - core_area * 1e6
+    height = math.ceil((-b + math.sqrt(b * b - 4 * a * c)) / (2 * a) / 5) * 5
+    die_w, die_h = 3528.0, 2940.0
+    core_w, core_h = 2787.84, 2196.18
+    print("size and floorplan")
+    print(f"  planned size                         {planned_cells} cells, "
+          f"{planned_cells / estimate_cells:.1f} times the first estimate")
+    print(f"  final synthesis (r16)                {synth_cells} cells, {synth_flops} flops, "
+          f"{100 * synth_cells / planned_cells:.1f} % of the planned size")
     print(f"  SRAM area                            {sram_area:.3f} mm2")
-    print(f"  core area at 53 %                    {core_area:.3f} mm2")
-    print(f"  core from ratio 1.2                  {1000 * width:.0f} x {1000 * height:.0f} um")
-    print(f"  core box                             {core_w:.0f} x {core_h:.0f} um")
-    print(f"  die                                  {die_w:.0f} x {die_h:.0f} um, ratio {die_w / die_h:.3f}")
-    print(f"  utilization                          {100 * (cells + sram_area) / (core_w * core_h / 1e6):.1f} %")
+    print(f"  cells after scan and repair (r16)    {placed_area:.3f} mm2")
+    print(f"  core area at 53 %                    {core_area:.2f} mm2")
+    print(f"  die from ratio 1.2                   {ratio * height:.0f} x {height:.0f} um")
+    print(f"  frozen die                           {die_w:.0f} x {die_h:.0f} um, ratio {die_w / die_h:.3f}")
+    print(f"  frozen core box                      {core_w:.2f} x {core_h:.2f} um, {core_w * core_h / 1e6:.3f} mm2")
+    print(f"  utilization of it, r16 estimate      {100 * (placed_area + sram_area) / (core_w * core_h / 1e6):.1f} %")
     print(f"  slots west and east                  {int((die_h - 640) // 80)}")
     print(f"  slots north and south                {int((die_w - 640) // 80)}")
     signals = {"west": 19, "east": 19, "south": 18, "north": 1}
     supplies = {"west": 0, "east": 4, "south": 6, "north": 6}
     for side in signals:
         print(f"  pads {side:5s}                           {signals[side] + supplies[side]}")
-
-    stack_w = 2 * bank[0] + 100
-    stack_h = 2 * bank[1] + 160
-    stack_x = core_w - stack_w
-    band = (stack_h, core_h - stack_h)
-    print(f"  histogram stack                      {stack_w:.2f} x {stack_h:.2f} um from x = {stack_x:.2f}")
-    print(f"  centre band                          y {band[0]:.2f} to {band[1]:.2f} ({band[1] - band[0]:.2f} um)")
-    c1_y = band[1] - 20 - cluster[1]
-    c2_y = band[0] + 20
-    shift = 150.0
-    c0_y = c1_y + shift
-    c3_y = c2_y - shift
-    east_channel = (c1_y - 10) - (c2_y + cluster[1] + 10)
-    west_channel = (c0_y - 10) - (c3_y + cluster[1] + 10)
-    print(f"  C0 R0 (20, {c0_y:.2f})  C1 R0 (636.48, {c1_y:.2f})  C2 MX (636.48, {c2_y:.2f})  C3 MX (20, {c3_y:.2f})")
-    print(f"  builder channel height               {west_channel:.2f} um west, {east_channel:.2f} um under the stacks")
-
-    builder_region = (616.48 * west_channel + cluster[0] * east_channel) / 1e6
-    band_east = (core_w - (636.48 + cluster[0] + 20)) * (band[1] - band[0] - 40) / 1e6
-    stack_region = (140 * stack_w + 60 * 2 * bank[1]) / 1e6
-    corner = stack_x - 20, core_h - (c0_y + cluster[1] + 20)
-    corner_region = corner[0] * corner[1] / 1e6
-    rest = (cells - 0.42 - 0.25) / 11700
-    regions = [("builder channel", builder_region, 0.42 + rest * (1500 + 400)),
-               ("band east of the channel", band_east, 0.25 + rest * (1500 + 1600 + 600)),
-               ("each stack channel", stack_region, rest * (1500 + 400)),
-               ("north-west corner", corner_region, rest * 800),
-               ("south-west corner", corner_region, rest * 1500)]
-    for name, area, load in regions:
-        print(f"  {name:36s} {area:.3f} mm2, cells {load:.3f} mm2, density {100 * load / area:.0f} %")
 
 
 def power():
@@ -226,7 +207,9 @@ def power():
     cluster_pj = hit_rate * (cluster_write + cluster_read)
     bank_pj = cluster_rate * (bank_read + bank_write) + (bank_read + bank_write) / 8
     sram_mw = (cluster_pj + bank_pj) * 120e6 * 1e-12 * 1e3
-    logic_mw = 9500 * 2.5e-3 + 20500 * 0.3e-3
+    # 2.5 uW per flop and 0.3 uW per other cell, counts of the final synthesis (run r16)
+    flops, cells = 15923, 77606
+    logic_mw = flops * 2.5e-3 + (cells - flops) * 0.3e-3
     peak = sram_mw + logic_mw
     print("power")
     print(f"  SRAM power at peak                   {sram_mw:.1f} mW")
@@ -235,7 +218,7 @@ def power():
     print(f"  drop limit at peak                   {0.016 * volts * 1000:.1f} mV per rail (1.6 %)")
 
     pitch = 50.0
-    nx, ny = int(2360 / pitch), int(1850 / pitch)
+    nx, ny = int(2787.84 / pitch), int(2196.18 / pitch)
     tm1_sheet, tm2_sheet = 0.021, 0.0145
     coverage = 10.0 / 100.0
     r_vertical = tm1_sheet / coverage
@@ -245,8 +228,10 @@ def power():
     r_ring_v = tm1_sheet * pitch / ring_width
     r_pad = 0.02
     current = peak / volts / 1000 / (nx * ny)
-    pads = [(680 - 370, ny - 1), (1240 - 370, ny - 1), (680 - 370, 0), (1240 - 370, 0)]
-    pads = [(int(x / pitch), y) for x, y in pads] + [(nx - 1, int((1510 - 370) / pitch))]
+    # VDD bond pads as the floorplan spreads them, die x 500 and 1222 on the north and south rows, die y 1270
+    # on the east row, less the core origin
+    pads = [(500 - 370.08, ny - 1), (1222 - 370.08, ny - 1), (500 - 370.08, 0), (1222 - 370.08, 0)]
+    pads = [(int(x / pitch), y) for x, y in pads] + [(nx - 1, int((1270 - 370.44) / pitch))]
 
     def neighbours(i, j):
         if i > 0:
@@ -280,17 +265,17 @@ def power():
     print(f"  mesh and ring drop, VDD              {-1000 * worst:.1f} mV ({-100 * worst / volts:.2f} %)")
 
     # east row outputs switching together, fast corner
-    outputs = 18
+    # IO Liberty fast_1p32V_3p6V_m40C, sg13g2_IOPadOut16mA at 5 pF between the 3 and 7 pF points, 10 to 90 %
     load = 5e-12
     io_volts = 3.6
-    fall = 0.94e-9
-    di_dt = outputs * 2 * load * 0.8 * io_volts / fall ** 2
-    remote = 3e-9 + 0.65e-9
-    before = 1 / (2 / remote)
-    after = 1 / (1 / 3e-9 + 2 / remote)
-    print(f"  east row di/dt                       {di_dt / 1e9:.2f} A/ns")
-    print(f"  ground bounce without east pair      {before * di_dt:.2f} V")
-    print(f"  ground bounce with east pair         {after * di_dt:.2f} V")
+    pad_inductance = 3e-9
+    pairs = 3
+    edges = {"falling": (17, 0.939e-9), "rising": (19, 0.978e-9)}
+    for name, (outputs, transition) in edges.items():
+        di_dt = outputs * 2 * load * 0.8 * io_volts / transition ** 2
+        print(f"  east row di/dt, {outputs} {name:8s}          {di_dt / 1e9:.3f} A/ns")
+        print(f"    bounce, three pairs sharing        {pad_inductance / pairs * di_dt:.2f} V")
+        print(f"    bounce, east pair alone            {pad_inductance * di_dt:.2f} V")
 
 
 def timing():
@@ -306,8 +291,11 @@ def timing():
     print(f"  rx hold window                       {1.0 - HOLD_UNCERTAINTY:.2f} ns")
     print(f"  tx data at pin after tx_clk          {TX_NS - 7.5 - SETUP_UNCERTAINTY:.2f} ns")
     print(f"  spi input and miso budget            {SPI_NS - 16 - SETUP_UNCERTAINTY:.2f} ns")
+    # pin registers on a branch about 1.5 ns ahead of the tree's 3.3 ns, 0.7 ns clock to output, pad 3.2 ns
     status = CLK_NS - 0.2 * CLK_NS - SETUP_UNCERTAINTY
-    print(f"  status outputs on clk                {status:.2f} ns, {status - 3.4 - 0.35 - 1.0:.2f} ns after pad and tree")
+    branch = 3.3 - 1.5
+    print(f"  status outputs on clk                {status:.2f} ns, {status - branch - 0.7 - 3.2:.2f} ns after branch, "
+          f"register and pad")
     print(f"  scan ports at 20 MHz                 {0.2 * 50:.1f} ns in and out")
 
 

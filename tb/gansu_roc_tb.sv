@@ -174,6 +174,56 @@ module gansu_roc_tb;
   `include "tb/gansu_roc_tb_runs.svh"
   `include "tb/gansu_roc_tb_resets.svh"
 
+  // the stated mix at the design window, positions and arrivals random with nothing avoided
+  // The summary holds clusters sent, crossing clusters, registering records, SPLIT, crossing clusters left split
+  // for want of an entry and in all (the last four from the model), and the bar in hundredths of a percent.
+  task automatic run_mix();
+    logic [31:0] summary [0:7];
+    string summary_file = "tests/cases/mix/summary.hex";
+    logic [15:0] hits;
+    logic [15:0] split;
+    longint cycles;
+    real rate;
+    real bar;
+    watchdog_ns = 800.0e3;
+    load_run("mix");
+    for (int i = 0; i < 8; i++) summary[i] = 32'hFFFF_FFFF;
+    void'($value$plusargs("summary=%s", summary_file));
+    $readmemh(summary_file, summary);
+    if (summary[6] == 32'hFFFF_FFFF || summary[0] == 0 || summary[1] == 0 || summary[2] == 0) begin
+      fail($sformatf("%s is missing or short", summary_file));
+      return;
+    end
+    power_up(100.0);
+    play_segment(0);
+    cycles = segment_last_cycle - segment_first_cycle;
+    wait_frames(2, 50.0e3);
+    wait_cycles(W_DESIGN + 200);
+    check_point(1);
+    read_register(HITS, hits);
+    read_register(SPLIT, split);
+    bar = real'(summary[6]) / 100.0;
+    $display("%0d clusters, %0d crossing an edge (%0.1f %%)", summary[0], summary[1],
+             100.0 * real'(summary[1]) / real'(summary[0]));
+    $display("SPLIT %0d of %0d registering records (%0.2f %%), model %0d (%0.2f %%), bar %0.2f %%", split,
+             summary[2], 100.0 * real'(split) / real'(summary[2]), summary[3],
+             100.0 * real'(summary[3]) / real'(summary[2]), bar);
+    $display("crossing clusters left split for want of an entry: %0d of %0d (%0.2f %%, model), bar %0.2f %%",
+             summary[4], summary[1], 100.0 * real'(summary[4]) / real'(summary[1]), bar);
+    $display("crossing clusters issued as more than one cluster: %0d of %0d (%0.1f %%, model)", summary[5],
+             summary[1], 100.0 * real'(summary[5]) / real'(summary[1]));
+    if (100.0 * real'(split) > bar * real'(summary[2])) begin
+      fail($sformatf("SPLIT %0d is above %0.2f %% of %0d registering records", split, bar, summary[2]));
+    end
+    if (100.0 * real'(summary[4]) > bar * real'(summary[1])) begin
+      fail($sformatf("%0d crossing clusters left split for want of an entry, above %0.2f %% of %0d", summary[4], bar,
+                     summary[1]));
+    end
+    rate = real'(hits) * 1000.0 / real'(cycles);
+    $display("%0d hits in %0d core cycles", hits, cycles);
+    $display("FIGURE hits_per_kcycle %0.2f", rate);
+  endtask
+
   // watchdog
   real watchdog_ns = 2.0e6;
 
@@ -197,6 +247,7 @@ module gansu_roc_tb;
       "edges": run_edges();
       "clusters": run_clusters();
       "frames": run_frames();
+      "mix": run_mix();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_checks();

@@ -24,6 +24,15 @@ DISPATCH = 9
 HIT_GUARD = 16
 MARKER_GUARD = 200
 
+# the bench's clock phases move a word's dispatch against another's by a few cycles
+MIX_GUARD = 4
+
+# at most 1 % of registering records find no free entry, in hundredths of a percent
+MIX_BAR = 100
+
+# replays that set the mask, and as many again that test it
+MIX_REPLAYS = 8
+
 # the bench starts traffic this long after a core reset ends
 AFTER_SWEEP = gm.SWEEP_CYCLES + 64
 
@@ -63,6 +72,8 @@ class Run:
         self.resets = []
         self.markers = []
         self.groups = []
+        self.summaries = {}
+        self.events = []
 
     # link segments
 
@@ -123,6 +134,7 @@ class Run:
             return time
         self.last_word_time = time
         decision = self.model.apply(event)
+        self.events.append(event)
         if decision.edge_action in ("register", "split"):
             self.registering += 1
         return decision
@@ -288,6 +300,8 @@ class Run:
         write_hex(folder / "link.hex", self.entries + [0xF << 60], 16)
         write_hex(folder / "frames.hex", frame_lines, 10)
         write_hex(folder / "checks.hex", check_lines, 8)
+        for name, values in self.summaries.items():
+            write_hex(folder / name, values, 8)
         summary = (f"{self.name}: {self.segment_count} segments, {len(self.entries)} link entries, "
                    f"{len(frames)} frames ({sum(cut for _, cut in frames)} cut), counters {result.counters}, "
                    f"registering {self.registering}, redrawn {self.redrawn}, skipped slots {self.skipped}")
@@ -421,6 +435,262 @@ def run_workload():
     run.checks[-1][1].append((0x2, REGISTERS["SPLIT"], bound))
     run.notes.append(f"workload: {workload.clusters} clusters, {workload.hits} hits, SPLIT {values['SPLIT']} "
                      f"of {run.registering} registering records (bound {bound})")
+    return run
+
+
+# The stated mix: the shape shares of the specification's table over all clusters, a quarter crossing an edge and
+# taken from the two-column shapes. A new cluster starts at random while one or two are still arriving, so the hits of
+# neighbouring clusters interleave and every link slot carries a hit.
+class StatedMix:
+
+    def __init__(self, run, doubt, crossing=0.25, overlap=2, start_chance=0.4):
+        self.run = run
+        self.rng = run.rng
+        self.doubt = doubt
+        self.crossing = crossing
+        self.overlap = overlap
+        self.start_chance = start_chance
+        self.wide = [(share, shapes) for share, shapes in SHAPES if max(dc for _, dc in shapes[0]) == 1]
+        self.clusters = []
+        self.arriving = []
+
+    def draw(self):
+        rng = self.rng
+        if rng.random() < self.crossing:
+            shapes = rng.choices([shapes for _, shapes in self.wide], [share for share, _ in self.wide])[0]
+            shape = rng.choice(shapes)
+            column = 32 * rng.randrange(gm.EDGES) + 31
+        else:
+            wide_share = sum(share for share, _ in self.wide)
+            shares = [share * (1 - self.crossing / wide_share) if (share, shapes) in self.wide else share
+                      for share, shapes in SHAPES]
+            shape = rng.choice(rng.choices([shapes for _, shapes in SHAPES], shares)[0])
+            width = 1 + max(dc for _, dc in shape)
+            column = 32 * rng.randrange(gm.STRIPES) + rng.randrange(33 - width)
+        height = 1 + max(dr for dr, _ in shape)
+        row = rng.randrange(0, gm.SIZE + 1 - height)
+        pixels = [(row + dr, column + dc) for dr, dc in shape]
+        rng.shuffle(pixels)
+        total = rng.randrange(110, 150) if rng.random() < 0.1 else rng.randrange(50, 90)
+        return [(r, c, e) for (r, c), e in zip(pixels, split_energy(rng, total, len(pixels)))]
+
+    def start(self):
+        pixels = self.draw()
+        crossing = len({column >> 5 for _, column, _ in pixels}) > 1
+        self.clusters.append([crossing, self.run.slot_time() // 4 & 0x3FF, [], False])
+        self.arriving.append((len(self.clusters) - 1, pixels))
+
+    def send(self, starts=True):
+        rng = self.rng
+        if starts and (not self.arriving or len(self.arriving) < self.overlap and rng.random() < self.start_chance):
+            self.start()
+        number, pixels = rng.choice(self.arriving)
+        row, column, energy = pixels.pop(0)
+        if not pixels:
+            self.arriving.remove((number, pixels))
+        cluster = self.clusters[number]
+        place, edge_action = self.doubt.hit(row, column, cluster[1], energy)
+        cluster[2].append(place)
+        cluster[3] |= edge_action == "split"
+
+    def fill(self, until):
+        while self.run.slot_time() < until:
+            self.send()
+
+    def finish_clusters(self):
+        while self.arriving:
+            self.send(starts=False)
+
+    def marker(self, number):
+        self.finish_clusters()
+        while self.run.marker(number, guard=MARKER_GUARD) is None:
+            self.start()
+            self.finish_clusters()
+
+    # Crossing clusters whose hits ended in more than one issued cluster, in all and for want of a free entry. A
+    # record that is already a member of an entry takes no link, so a crossing cluster that joins one on either side
+    # is also left in two.
+    def split_crossing(self):
+        def issued(place):
+            return place.entry if isinstance(place, gm.Record) and place.entry is not None else place
+        split = [(places, refused) for crossing, _, places, refused in self.clusters
+                 if crossing and len({id(issued(place)) for place in places}) > 1]
+        return len(split), sum(1 for _, refused in split if refused)
+
+
+# Hits whose decision the bench's clock phases can change: a record or entry that the decision reads closes within
+# the guard of the hit's dispatch, or the edge is so nearly full that a free entry may come or go. The records and
+# entries that such a hit reaches are left out of the frame check.
+class Doubt:
+
+    def __init__(self, run, guard):
+        self.run = run
+        self.guard = guard
+        self.decisions = 0
+        self.edge_room = 0
+        self.queue_full = 0
+        self.longest_queue = 0
+
+    def near(self, moment, time):
+        return moment is not None and abs(moment - time) <= self.guard
+
+    def mask(self, time, rows, columns):
+        for row in rows:
+            for column in columns:
+                if 0 <= row < gm.SIZE and 0 <= column < gm.SIZE:
+                    self.run.ignored.append((time, row, column))
+
+    # the records that the join steps read, in their order, up to the first one whose state is certain
+    def join_doubt(self, time, stripe, tile, row, column):
+        model = self.run.model
+        doubtful = False
+        reached = [(stripe, tile)]
+        firm = None
+        for place in [(stripe, tile)] + [(stripe, neighbour) for neighbour in gm.neighbour_tiles(row, column)]:
+            record = model.builders[stripe].records.get(place[1])
+            if (self.near(model.record_closes.get(place), time)
+                    or record is not None and self.near(model.record_deadline(record), time)):
+                doubtful = True
+                reached.append(place)
+            elif record is not None and record.frame == model.frame_bit:
+                reached.append(place)
+                firm = record
+                break
+        return doubtful, reached, firm
+
+    def entry_doubt(self, time, row, edge):
+        model = self.run.model
+        for entry in model.entries[edge]:
+            if entry is not None and entry.adjacent(row) and self.near(model.entry_deadline(entry), time):
+                return True
+        return any(4 * tile_row - 2 <= row <= 4 * tile_row + 5 and self.near(closed, time)
+                   for tile_row, closed in model.entry_closes[edge].items())
+
+    def room_doubt(self, time, edge):
+        model = self.run.model
+        live = [entry for entry in model.entries[edge] if entry is not None]
+        spread = len([entry for entry in live if self.near(model.entry_deadline(entry), time)])
+        spread += int(self.near(model.last_frees[edge], time))
+        return len(live) - spread < model.entry_count <= len(live) + spread
+
+    def hit(self, row, column, time_stamp, energy):
+        run = self.run
+        model = run.model
+        time = run.slot_time()
+        model.advance(time)
+        stripe, tile = gm.locate(row, column)
+        doubtful, reached, firm = self.join_doubt(time, stripe, tile, row, column)
+        builder = model.builders[stripe]
+        self.longest_queue = max(self.longest_queue, len(builder.queue))
+        if len(builder.queue) >= gm.QUEUE_DEPTH - 1 and firm is None:
+            doubtful = True
+            self.queue_full += 1
+            reached.append((stripe, builder.queue[0][0]))
+        side = gm.edge_side(column)
+        edge_step = side is not None and (doubtful or firm is None or firm.entry is None)
+        if edge_step and self.room_doubt(time, side[0]):
+            doubtful = True
+            self.edge_room += 1
+        elif edge_step and self.entry_doubt(time, row, side[0]):
+            doubtful = True
+        decision = run.hit(row, column, time_stamp, energy)
+        words = decision.place.split()
+        if decision.action == "direct":
+            place = model.entries[int(words[1])][int(words[3])]
+        else:
+            place = model.builders[int(words[1])].records[tuple(int(word) for word in words[3].split(","))]
+            reached.append((place.stripe, place.tile))
+        if doubtful:
+            self.decisions += 1
+            for place_stripe, place_tile in reached:
+                reference_row, reference_column = gm.tile_reference(place_stripe, place_tile)
+                self.mask(time, range(reference_row, reference_row + 8), range(reference_column, reference_column + 8))
+            if edge_step:
+                for tile_row in range((row >> 2) - 1, (row >> 2) + 2):
+                    self.mask(time, range(4 * tile_row - 6, 4 * tile_row + 10),
+                              range(32 * side[0] + 26, 32 * side[0] + 38))
+        return place, decision.edge_action
+
+
+# The same words replayed with each dispatch moved by up to jitter cycles, as the bench's clock phases may move it.
+# Returns the frames' counts and the counters.
+def replay(events, seed, jitter):
+    rng = random.Random(seed)
+    model = gm.Model(W_DESIGN, start=0)
+    last = -1
+    for event in events:
+        time = max(event.time + rng.randint(-jitter, jitter), last + 1)
+        last = time
+        model.apply(gm.Word(time, event.word))
+    result = model.finish()
+    return [frame.counts for frame in result.frames], result.counters
+
+
+def run_mix():
+    run = Run("mix")
+    doubt = Doubt(run, guard=MIX_GUARD)
+    mix = StatedMix(run, doubt)
+    start = run.segment(since_reset=AFTER_SWEEP)
+    mix.fill(start + 1500)
+    mix.marker(1)
+    while readout_end(run, 1) is None or run.slot_time() <= readout_end(run, 1) + MARKER_GUARD:
+        mix.send()
+    mix.marker(2)
+    while readout_end(run, 2) is None or run.slot_time() < readout_end(run, 2):
+        mix.send()
+    mix.finish_clusters()
+    run.end_segment()
+    run.drain(200)
+
+    # pixels and counters that moved in replays with other dispatch cycles are left out or given a range; a second
+    # set of replays must then find nothing outside them
+    run.model.advance(math.ceil(run.now))
+    nominal = run.model.result()
+    frames = [frame.counts for frame in sorted(nominal.frames, key=lambda frame: frame.start)]
+    low = dict(nominal.counters)
+    high = dict(nominal.counters)
+    for seed in range(MIX_REPLAYS):
+        counts, counters = replay(run.events, seed, MIX_GUARD // 2)
+        for index, frame in enumerate(frames):
+            for pixel in range(gm.PIXELS):
+                if counts[index][pixel] != frame[pixel]:
+                    row, column = divmod(pixel, gm.SIZE)
+                    doubt.mask(run.markers[index] - 1, range(row - 2, row + 3), range(column - 2, column + 3))
+        for name, value in counters.items():
+            low[name] = min(low[name], value)
+            high[name] = max(high[name], value)
+    masked = [{row * gm.SIZE + column for time, row, column in run.ignored if run.frame_of(time, index)}
+              for index in range(len(frames))]
+    escaped = 0
+    for seed in range(MIX_REPLAYS, 2 * MIX_REPLAYS):
+        counts, counters = replay(run.events, seed, MIX_GUARD // 2)
+        escaped += sum(1 for index, frame in enumerate(frames) for pixel in range(gm.PIXELS)
+                       if counts[index][pixel] != frame[pixel] and pixel not in masked[index])
+        escaped += sum(1 for name, value in counters.items() if not low[name] - 2 <= value <= high[name] + 2)
+    if escaped:
+        raise GeneratorError(f"mix: replays moved {escaped} pixels or counters that the checks hold fixed")
+
+    ranges = {name: (low[name] - nominal.counters[name] - 2, high[name] - nominal.counters[name] + 2)
+              for name in ("CLUSTERS", "SPLIT", "STALE_FULL", "QUEUE_FULL")}
+    ranges["SPLIT"] = (ranges["SPLIT"][0] - doubt.edge_room, ranges["SPLIT"][1] + doubt.edge_room)
+    ranges["CLUSTERS"] = (ranges["CLUSTERS"][0] - doubt.decisions, ranges["CLUSTERS"][1] + doubt.decisions)
+    ranges = {name: (max(low_step, -nominal.counters[name]), high_step)
+              for name, (low_step, high_step) in ranges.items()}
+    values = run.checkpoint(1, ranges=ranges)
+    crossing = sum(1 for item in mix.clusters if item[0])
+    split, refused = mix.split_crossing()
+    summary = [len(mix.clusters), crossing, run.registering, values["SPLIT"], refused, split]
+    run.summaries["summary.hex"] = summary + [MIX_BAR]
+
+    # a bar that the run misses, for the bar check's own test (+summary=tests/cases/mix/bar_missed.hex)
+    if values["SPLIT"]:
+        run.summaries["bar_missed.hex"] = summary + [10000 * values["SPLIT"] // (2 * run.registering)]
+    run.notes.append(f"mix: {len(mix.clusters)} clusters, {crossing} crossing, SPLIT {values['SPLIT']} of "
+                     f"{run.registering} registering records, {split} crossing clusters left split, {refused} "
+                     f"of them for want of an entry, "
+                     f"{doubt.decisions} decisions in doubt ({doubt.edge_room} on edge room), "
+                     f"{[len(pixels) for pixels in masked]} pixels masked, ranges {ranges}, "
+                     f"longest age queue {doubt.longest_queue}")
     return run
 
 
