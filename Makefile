@@ -5,10 +5,11 @@ CONFIG := signoff/gansu_roc.toml
 SIGNOFF_CORES := 8
 
 include flow/flow.mk
+include flow/handoff.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 
-.PHONY: ci bench function model-tools early clean-flow signoff
+.PHONY: ci bench function model-tools early clean-flow signoff pinout
 
 ci: function place check early
 
@@ -24,7 +25,7 @@ function:
 early: $(FLOW_OUT)/5_place.odb
 	signoff run $(CONFIG) --early $(FLOW_OUT)/5_place.odb -j $(SIGNOFF_CORES)
 
-# clean rebuild to GDS, whole sign-off and the project's own checks, outside CI
+# clean rebuild to GDS, whole sign-off, the project's own checks and the hand-off views, outside CI
 # The sign-off command and the own checks both run, and the target fails if either failed.
 signoff:
 	rm -rf $(FLOW_OUT)
@@ -32,7 +33,12 @@ signoff:
 	@status=0; \
 	signoff run $(CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
+
+# pad list of the routed database
+pinout:
+	openroad -python -no_init -exit scripts/write_pinout.py $(FLOW_OUT)/final.odb doc/pinout.rst
 
 # the protocol models need rumur, which the machine image lacks
 model-tools:

@@ -121,7 +121,10 @@ clone of 057390c it passed in 22 minutes on 5 cores shared with a routing run.
 | `make function` | the testbench, coverage and mutants |
 | `make place check` | synthesis, pad ring, floorplan, scan flops, power grid, placement and the floorplan check, in build/flow |
 | `make cts`, `make route`, `make finish` | clock tree, routing, and the GDS with seal ring and fill, after `make place` |
-| `make signoff` | a clean rebuild to GDS, then the whole sign-off run and the project's own checks (outside CI) |
+| `make signoff` | a clean rebuild to GDS, then the whole sign-off run, the project's own checks and the view read-back (outside CI) |
+| `make handoff` | the hand-off views in `$(FLOW_OUT)/handoff`: GDS with seal ring and fill, LEF abstract, final netlist, SPEF and Liberty at the slow, typical and fast corners (each Liberty in a session with its corner alone), and the SDC of each mode, from the final database |
+| `make check-views` | reads every view back once in a fresh session, and runs the spi and latency runs of the testbench on the netlist |
+| `make pinout` | doc/pinout.rst from the database |
 | `make check-own` | the project's own checks: four-state, scan shift, spares, decap, signal layers, BIST on a netlist |
 | `make model` | the Murphi protocol models (installs Debian's rumur if missing) |
 | `python3 model/gansu_model.py --self-test` | the reference model's own cases |
