@@ -66,23 +66,23 @@ $(FLOW_OUT)/4_pdn.odb: $(FLOW_OUT)/4_pdn.hash
 # the same session ran for minutes and then stopped with EST-0104 (inconsistent parasitics state) or a
 # segmentation fault in RepairDesign::repairDriver
 $(FLOW_OUT)/5_1_global_place.hash: $(FLOW_OUT)/4_pdn.odb FORCE
-	@$(STAMP) $@ $(COMMON) $(BLOCK)/global_place.tcl $(SDC) $<
+	@$(STAMP) $@ $(COMMON) $(BLOCK)/global_place.tcl flow/lib/clock_tree.tcl $(SDC) $<
 $(FLOW_OUT)/5_1_global_place.odb: $(FLOW_OUT)/5_1_global_place.hash
 	$(OPENROAD) -log $(FLOW_OUT)/5_1_global_place.log $(BLOCK)/global_place.tcl >/dev/null
 
 $(FLOW_OUT)/5_place.hash: $(FLOW_OUT)/5_1_global_place.odb FORCE
-	@$(STAMP) $@ $(COMMON) $(BLOCK)/place.tcl flow/lib/spares.tcl flow/lib/ties.tcl $(SDC) $<
+	@$(STAMP) $@ $(COMMON) $(BLOCK)/place.tcl flow/lib/spares.tcl flow/lib/ties.tcl flow/lib/clock_tree.tcl $(SDC) $<
 $(FLOW_OUT)/5_place.odb: $(FLOW_OUT)/5_place.hash
 	$(OPENROAD) -log $(FLOW_OUT)/5_place.log $(BLOCK)/place.tcl >/dev/null
 	python3 flow/lib/picture.py $(FLOW_OUT)/5_place.json $(FLOW_OUT)/reports/5_place.png
 
 $(FLOW_OUT)/6_cts.hash: $(FLOW_OUT)/5_place.odb FORCE
-	@$(STAMP) $@ $(COMMON) $(BLOCK)/clock.tcl flow/lib/clock_tree.tcl $(SDC) $<
+	@$(STAMP) $@ $(COMMON) $(BLOCK)/clock.tcl flow/lib/clock_tree.tcl flow/lib/edits.tcl $(SDC) $<
 $(FLOW_OUT)/6_cts.odb: $(FLOW_OUT)/6_cts.hash
 	$(OPENROAD) -log $(FLOW_OUT)/6_cts.log $(BLOCK)/clock.tcl >/dev/null
 
 $(FLOW_OUT)/7_1_global_route.hash: $(FLOW_OUT)/6_cts.odb FORCE
-	@$(STAMP) $@ $(COMMON) $(BLOCK)/global_route.tcl flow/lib/clock_tree.tcl $(SDC) $<
+	@$(STAMP) $@ $(COMMON) $(BLOCK)/global_route.tcl flow/lib/clock_tree.tcl flow/lib/edits.tcl $(SDC) $<
 # The routing stages log through stdout, line by line, since openroad's own log is written only at the end.
 # Detailed routing starts only from a guide without overflow: with any, the database is kept under
 # another name for the congestion map and the stage fails.

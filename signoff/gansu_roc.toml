@@ -120,6 +120,11 @@ scheme = "other"
 from = ["u_core.rx_soft_n"]
 reason = "receive soft reset from the core domain, asserted asynchronously and released through u_rx_reset"
 
+# registers clocked apart for pin timing
+[[timing.offset]]
+name = ["core_bist_done*", "core_bist_fail*"]
+reason = "the pin registers of bist_done and bist_fail sit beside their pads on a branch from the clock pad, off the tree, so that the pad's 3.4 ns into the board's 5 pF fits 20% of the period against the clock pin (DR-19); they load the status flops of mbist_ctrl one cycle later"
+
 # pins whose Liberty limits no cell meets
 [[timing.macro_pin]]
 name = ["u_pad_tx_*/pad", "u_pad_spi_miso/pad", "u_pad_scan_out_*/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad"]

@@ -1,11 +1,12 @@
 source flow/lib/flow.tcl
 source flow/lib/clock_tree.tcl
+source flow/lib/edits.tcl
 source flow/gansu_roc/setup.tcl
 set out $::env(FLOW_OUT)
 load_stage $out/5_place.odb constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
-set_dont_use $dont_use
+set_dont_use $layout_dont_use
 set block [ord::get_db_block]
 
 # The tree builder gives macros a tree of their own, balanced apart from the registers, so the SRAM clock
@@ -18,6 +19,12 @@ foreach inst [$block getInsts] {
     lappend sram_clock_pins $term
     $term disconnect
   }
+}
+
+# The registers of the clk test and status pins leave the tree too, for a branch of their own (DR-19).
+set pin_registers [lmap pad $pin_register_pads {pad_register u_pad_$pad}]
+foreach inst $pin_registers {
+  [$inst findITerm CLK] disconnect
 }
 
 # clk with its clock gates, rx_clk and spi_sck
@@ -33,6 +40,13 @@ puts "clock_tree_synthesis: [expr {[clock seconds] - $start}] s"
 # SRAM clock pins on the register tree
 set core_clock [[$block findITerm u_pad_clk/p2c] getNet]
 attach_to_leaves $core_clock $sram_clock_pins $clock_fanout
+
+# The pin registers of bist_done and bist_fail sit beside their pads, and a branch from the clock pad
+# reaches them about 1.5 ns before the tree's mean. Through the tree, the pad's 3.4 ns into the board's
+# 5 pF and the register's clock to output left no room in 20% of the period against the clock pin.
+if {[llength $pin_registers]} {
+  early_clock_branch $core_clock $pin_registers $clock_root_buffer $pin_branch_spacing clkbuf_pins
+}
 
 set_propagated_clock [all_clocks]
 
@@ -50,20 +64,16 @@ shorten_clock_leaves $block 0.1 [lindex $clock_buffers 0]
 estimate_parasitics -placement
 
 # port budgets follow the built tree, so the constraints are read again
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-# scan_en is left free here so that the shift paths of every chain get hold repair as well
-unset_case_analysis [get_ports scan_en]
 # With both corners in one session the fast corner takes the slow corner's tx_clk latency up to the
 # divider, so hold at the forwarded outputs reads several nanoseconds short. It is judged in the
 # one-corner reports instead, and left out of the repair.
-set_false_path -hold -to [get_ports {tx_data[*] tx_valid tx_first}]
+read_repair_constraints
 report_slack_summary "after the tree"
 
 # setup repair on every violating endpoint, without the last-gasp phase
 set start [clock seconds]
-repair_timing -setup -repair_tns $repair_endpoints -max_passes $repair_passes -skip_last_gasp \
-  -max_utilization $repair_utilization -max_buffer_percent $repair_buffer_percent
+repair_setup -setup_margin $setup_margin -repair_tns $repair_endpoints -max_passes $repair_passes \
+  -skip_last_gasp -max_utilization $repair_utilization -max_buffer_percent $repair_buffer_percent
 puts "repair_timing -setup: [expr {[clock seconds] - $start}] s"
 
 # hold repair at both corners

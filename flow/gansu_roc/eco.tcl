@@ -7,7 +7,7 @@ set out $::env(FLOW_OUT)
 load_stage $out/7_4_repair.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
-set_dont_use $dont_use
+set_dont_use $routed_dont_use
 
 # Timing ECO on the repaired, routed database
 # On the extracted wires of the repair stage's result (a session of its own writes the SPEF of each

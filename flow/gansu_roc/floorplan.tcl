@@ -60,18 +60,21 @@ proc bus {name first last} {
 
 # pads in row order, west and east from south to north, north and south from west to east
 # the west row has no supply pads, so the core supply pads of the north and south rows stand in their west halves
+# The IO supply pairs of the north and south rows stand at their east ends, next to the east row, whose 19
+# outputs switch together; the ground bounce estimate of the specification rests on that.
 set west_pads [concat rx_clk [bus rx_data 0 15] rx_valid rx_first]
 set east_pads [concat tx_clk [bus tx_data 0 7] vdd_2 vss_2 iovdd_1 iovss_1 [bus tx_data 8 15] tx_valid \
   tx_first]
-set south_pads [concat spi_sck vdd_3 spi_cs_n vss_3 spi_mosi iovdd_2 spi_miso iovss_2 rst_n vdd_4 test_mode \
-  vss_4 scan_en [bus scan_in 0 3] [bus scan_out 0 3] bist_mode bist_done bist_fail]
-set north_supply_pads {vdd_0 vss_0 iovdd_0 iovss_0 vdd_1 vss_1}
+set south_pads [concat spi_sck vdd_3 spi_cs_n vss_3 spi_mosi spi_miso rst_n vdd_4 test_mode \
+  vss_4 scan_en [bus scan_in 0 3] [bus scan_out 0 3] bist_mode bist_done bist_fail iovdd_2 iovss_2]
+set north_supply_pads {vdd_0 vss_0 vdd_1 vss_1}
+set north_io_pads {iovdd_0 iovss_0}
 
 set row_start [expr {$io_offset + $pad_depth}]
 set row_length [expr {$die_width - 2 * $row_start}]
 set column_length [expr {$die_height - 2 * $row_start}]
 foreach {row pads length} [list west $west_pads $column_length east $east_pads $column_length \
-    south $south_pads $row_length north [concat clk $north_supply_pads] $row_length] {
+    south $south_pads $row_length north [concat clk $north_supply_pads $north_io_pads] $row_length] {
   set slots [expr {int(floor($length / $pad_width))}]
   if {$slots < [llength $pads]} {
     error "the $row row has $slots pad slots for [llength $pads] pads"
@@ -97,6 +100,8 @@ set hist_width [expr {[[[ord::get_db] findMaster RM_IHPSG13_1P_512x64_c2_bm_bist
 set hist_gap_center [expr {$core_x1 - $hist_width - $hist_column_gap / 2}]
 place_pad -row IO_NORTH -location [snap_down [expr {$hist_gap_center - $pad_width / 2}] 1.0] u_pad_clk
 place_spread IO_NORTH $north_supply_pads $row_start [expr {$die_width / 2 - $row_start}]
+place_spread IO_NORTH $north_io_pads [expr {$row_start + $row_length - [llength $north_io_pads] * $pad_width}] \
+  [expr {[llength $north_io_pads] * $pad_width}]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isPad] && ![$inst isPlaced]} {

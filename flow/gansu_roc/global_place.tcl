@@ -1,11 +1,13 @@
 source flow/lib/flow.tcl
 source flow/lib/scan_chains.tcl
+source flow/lib/clock_tree.tcl
 source flow/gansu_roc/setup.tcl
 set out $::env(FLOW_OUT)
 load_stage $out/4_pdn.odb constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
-set_dont_use $dont_use
+set_dont_use $layout_dont_use
+advance_clock_gates $clock_gate_master $clock_gate_advance
 
 # tie cells near their loads
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]] 0]

@@ -1,21 +1,18 @@
 source flow/lib/flow.tcl
 source flow/lib/clock_tree.tcl
+source flow/lib/edits.tcl
 source flow/gansu_roc/setup.tcl
 set out $::env(FLOW_OUT)
 load_stage $out/6_cts.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
-set_dont_use $dont_use
+set_dont_use $layout_dont_use
 estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
-set_false_path -hold -to [get_ports {tx_data[*] tx_valid tx_first}]
+read_repair_constraints
 
 # electrical repair with scan_en free
 # Under case analysis scan_en reaches every scan flop from its pad unbuffered (15,537 pins), so it is
 # buffered here, ahead of routing.
-set_dont_touch [get_nets -of_objects [get_pins u_pad_*/pad]]
 set start [clock seconds]
 repair_design
 detailed_placement
@@ -46,10 +43,24 @@ puts "repair_design on the global route: [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 report_slack_summary "after repair_design"
 
+# setup repair on the global route, ahead of the hold repair
+# It once stopped on a net whose guide the incremental hold repair had lost (GRT-0703), so it runs first,
+# in an incremental round of its own. Buffer removal is left out: its slew estimate stopped OpenROAD with
+# a segmentation fault in Resizer::stitchTrees on these parasitics (run r15).
+# Its chains of rebuffering stay here. Taken out in the incremental round, they stopped the stage twice: a
+# second repair pass in the same round met their stale routes (RSZ-0074, run r17), and the round's end
+# found a pin without a route (GRT-0703, run r18).
+set start [clock seconds]
+global_route -start_incremental
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_endpoints -max_passes $repair_passes \
+  -skip_last_gasp -skip_buffer_removal -max_utilization $repair_utilization -max_buffer_percent $repair_buffer_percent
+detailed_placement
+global_route -end_incremental
+puts "repair_timing -setup: [expr {[clock seconds] - $start}] s"
+estimate_parasitics -global_routing
+report_slack_summary "after setup repair"
+
 # hold repair on the routed wires
-# Setup repair here stopped twice: on a net whose guide the incremental hold repair had lost (GRT-0703),
-# and with a segmentation fault in RepairSetup on the plain global-route parasitics. Setup is repaired
-# after the tree only, for now.
 set start [clock seconds]
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization

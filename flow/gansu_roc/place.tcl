@@ -2,12 +2,14 @@ source flow/lib/flow.tcl
 source flow/lib/scan_chains.tcl
 source flow/lib/spares.tcl
 source flow/lib/ties.tcl
+source flow/lib/clock_tree.tcl
 source flow/gansu_roc/setup.tcl
 set out $::env(FLOW_OUT)
 load_stage $out/5_1_global_place.odb constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
-set_dont_use $dont_use
+set_dont_use $layout_dont_use
+advance_clock_gates $clock_gate_master $clock_gate_advance
 
 # shared tie cells and electrical repair
 share_tie_cells {*}$tie_high 8
@@ -29,6 +31,11 @@ set spare_template {sg13g2_dfrbpq_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nand2_1 
 set spare_extra {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1}
 set clock_net [[[ord::get_db_block] findITerm u_pad_clk/p2c] getNet]
 insert_spare_groups [expr {$spare_share * $spare_growth}] $spare_reach $spare_group_area $spare_template $spare_extra $clock_net
+
+# pin registers of the clk test and status outputs beside their pads
+foreach pad $pin_register_pads {
+  place_beside_pad [pad_register u_pad_$pad] u_pad_$pad
+}
 detailed_placement
 
 # setup repair at the slow corner, bounded
@@ -37,8 +44,8 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "slow corner setup: worst %.3f ns, total %.1f ns" [worst_slack -corner slow -max] [total_negative_slack -corner slow -max]]
 set start [clock seconds]
-repair_timing -setup -repair_tns $repair_endpoints -max_passes $repair_passes -skip_last_gasp \
-  -max_utilization $repair_utilization -max_buffer_percent $repair_buffer_percent
+repair_setup -setup_margin $setup_margin -repair_tns $repair_endpoints -max_passes $repair_passes \
+  -skip_last_gasp -max_utilization $repair_utilization -max_buffer_percent $repair_buffer_percent
 puts "repair_timing: [expr {[clock seconds] - $start}] s"
 detailed_placement
 check_placement

@@ -2,6 +2,8 @@ source flow/lib/flow.tcl
 source flow/lib/clock_tree.tcl
 source flow/lib/routing.tcl
 source flow/gansu_roc/setup.tcl
+# clock arrivals as the sign-off command measures them
+source /opt/signoff/sdc.tcl
 set out $::env(FLOW_OUT)
 set mode $::env(MODE)
 set stage $::env(STAGE)

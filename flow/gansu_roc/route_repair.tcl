@@ -7,7 +7,7 @@ set out $::env(FLOW_OUT)
 load_stage $out/7_3_route.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal [join $signal_layers -]
-set_dont_use $dont_use
+set_dont_use $routed_dont_use
 set block [ord::get_db_block]
 
 # Repair on the routed wires

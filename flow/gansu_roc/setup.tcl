@@ -108,16 +108,32 @@ set cluster_channel 300.0
 set hist_column_gap 100.0
 
 # placement and repair
-set place_density 0.62
+# Size-1 buffers on fanout trees and long nets cost up to 1.5 ns each once the routes went round the
+# SRAMs (run r12), so the layout stages never pick them.
+set layout_dont_use [concat $dont_use sg13g2_buf_1]
+set place_density 0.55
 set timing_driven_overflow 30
 set repair_passes 10
 set repair_endpoints 100
 set repair_utilization 70
 set repair_buffer_percent 5
+# Routing cost about 2 ns over the estimate of the tree stage on the worst paths (run r12), so the repairs
+# ahead of routing work to a margin.
+set setup_margin 0.5
+set route_setup_margin 0.2
+# Repair on routed wires times new nets by wire load, which made size-1 and size-2 buffers look fast on nets
+# of up to 1.9 mm (run r12), so those stages never pick them.
+set routed_dont_use [concat $layout_dont_use sg13g2_buf_2]
+# A clock gate's clock pin lies some levels above the registers that drive its enable, 0.7 ns at the edge
+# table's gates on the global route of run r15, so placement times the enables with the gates' clock that
+# much earlier.
+set clock_gate_master sg13g2_slgcp_1
+set clock_gate_advance 0.6
 set spare_share 0.02
 set spare_reach 150.0
 set spare_group_area 150.0
 set signal_layers {Metal1 Metal5}
+set scan_out_gate sg13g2_and2_2
 
 # clock tree and repair after it
 set clock_root_buffer sg13g2_buf_16
@@ -126,9 +142,12 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set clock_fanout 8
 set clock_cluster_size 8
 set clock_cluster_diameter 60
-set clock_buffer_distance 100
+set clock_buffer_distance 300
 set hold_margin 0.05
 set forwarded_clock_register sg13g2_sdfrbpq_2
+# clk outputs whose registers are clocked apart, and the buffer spacing of their branch
+set pin_register_pads {bist_done bist_fail}
+set pin_branch_spacing 400
 set forwarded_clock_buffer sg13g2_buf_16
 
 # routing

@@ -178,3 +178,107 @@ proc shorten_clock_leaves {block limit buffer} {
   }
   puts "clock leaves shortened: [llength $loads]"
 }
+
+# the register that drives a pad's input, through buffers, and nothing else outside its scan chain
+proc pad_register {pad} {
+  set term [[[ord::get_db_block] findInst $pad] findITerm c2p]
+  while 1 {
+    set net [$term getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "nothing drives $pad"
+    }
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal] && [[$other getMTerm] getName] ne "SCD"} {
+        incr loads
+      }
+    }
+    if {$loads != 1} {
+      error "[$net getName] on the way to $pad has other loads"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_s?df} $master]} {
+      return $inst
+    }
+    if {![regexp {^sg13g2_(buf|dlygate)} $master]} {
+      error "$pad is driven by [$inst getName] ($master), not by a register"
+    }
+    set term [$inst findITerm A]
+  }
+}
+
+# a register beside its pad, at the pad's input pin moved into the core
+proc place_beside_pad {inst pad} {
+  set block [ord::get_db_block]
+  lassign [[[$block findInst $pad] findITerm c2p] getAvgXY] found x y
+  set core [$block getCoreArea]
+  set master [$inst getMaster]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# A branch off the tree for registers clocked apart for pin timing: buffers every spacing um from the
+# clock pad's input pin, first along y and then along x, to the registers' mean position.
+proc early_clock_branch {source_net registers buffer spacing name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer]
+  lassign [[$source_net getFirstOutput] getAvgXY] found x0 y0
+  set x1 0
+  set y1 0
+  foreach inst $registers {
+    lassign [$inst getLocation] x y
+    set x1 [expr {$x1 + $x / double([llength $registers])}]
+    set y1 [expr {$y1 + $y / double([llength $registers])}]
+  }
+  set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+  set count [expr {max(1, int(ceil($length / ($spacing * $dbu))))}]
+  set core [$block getCoreArea]
+  set previous $source_net
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {$index * $length / double($count)}]
+    if {$along <= abs($y1 - $y0)} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - abs($y1 - $y0))}]
+      set y $y1
+    }
+    set buffer_inst [odb::dbInst_create $block $master ${name}_buf_$index]
+    set x [expr {int(min(max($x, [$core xMin]), [$core xMax] - [$master getWidth]))}]
+    set y [expr {int(min(max($y, [$core yMin]), [$core yMax] - [$master getHeight]))}]
+    $buffer_inst setLocation $x $y
+    $buffer_inst setPlacementStatus PLACED
+    [$buffer_inst findITerm A] connect $previous
+    set previous [odb::dbNet_create $block ${name}_net_$index]
+    $previous setSigType CLOCK
+    [$buffer_inst findITerm X] connect $previous
+  }
+  foreach inst $registers {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $previous
+  }
+  puts [format "%s: %d buffers over %.0f um to %d registers" $name $count [expr {$length / double($dbu)}] \
+    [llength $registers]]
+}
+
+# With ideal clocks, the clock pins of the clock gates ahead of the registers by advance ns. OpenSTA passes
+# a pin's latency on to the pins behind it, so the gated clocks get none again.
+proc advance_clock_gates {master advance} {
+  set pins {}
+  set gated {}
+  foreach cell [get_cells -filter "ref_name == $master"] {
+    lappend pins [get_pins [get_full_name $cell]/CLK]
+    lappend gated [get_pins [get_full_name $cell]/GCLK]
+  }
+  if {[llength $pins]} {
+    set_clock_latency [expr {-$advance}] $pins
+    set_clock_latency 0.0 $gated
+  }
+  puts "clock gates ahead by $advance ns: [llength $pins]"
+}

@@ -1,6 +1,6 @@
-# edits on the routed database, shared by the repair and ECO stages
+# repair constraints of the stages from the tree on, and edits on the routed database
 
-# The constraints that repair on the routed wires works to: func, with scan_en free so that the shift
+# The constraints that repair works to from the tree on: func, with scan_en free so that the shift
 # paths get hold repair, and the receive inputs at shift's minimum delay of 0 ns (func's is 1.0 ns), so that
 # one hold repair covers both modes. The forwarded outputs are judged apart for hold, as after the tree.
 # The clk test and status outputs (DR-19) are left out of setup repair, which cannot meet them with any

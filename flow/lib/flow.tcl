@@ -131,3 +131,35 @@ proc write_layout_summary {file} {
   puts $out "}"
   close $out
 }
+
+# repair_timing can string a dozen or more buffers of its rebuffering one after another on a path, each
+# driving only the next, about 0.1 ns apiece; chains of two or more such buffers are taken out again
+proc remove_buffer_chains {prefix} {
+  set block [ord::get_db_block]
+  set chained {}
+  foreach inst [$block getInsts] {
+    if {![string match $prefix* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [$output isSpecial]} continue
+    set loads [lmap term [$output getITerms] {expr {[$term isInputSignal] ? [$term getInst] : [continue]}}]
+    if {[llength $loads] != 1 || [llength [$output getBTerms]]} continue
+    set driver [$input getFirstOutput]
+    set feeds_chain [string match $prefix* [[lindex $loads 0] getName]]
+    set fed_by_chain [expr {$driver ne "NULL" && [string match $prefix* [[$driver getInst] getName]]}]
+    if {($feeds_chain || $fed_by_chain) && [llength [$input getITerms]] == 2} {
+      lappend chained [$inst getName]
+    }
+  }
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+  }
+  puts "buffers in chains removed: [llength $chained]"
+}
+
+# setup repair, then the same without new buffers once the chains of its rebuffering are out
+proc repair_setup {args} {
+  repair_timing -setup {*}$args
+  remove_buffer_chains rebuffer
+  repair_timing -setup -skip_buffering {*}$args
+}

@@ -50,7 +50,7 @@ proc scan_source {term} {
       return ""
     }
     set inst [$driver getInst]
-    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] && ![string match scan_out_gate_* [$inst getName]]} {
       return [$inst getName]
     }
     set term [$inst findITerm A]
@@ -166,8 +166,23 @@ proc stitch_scan_chains {chains clock_ports} {
     set clock [lindex $chain 0]
     set part_list [dict get $parts $clock]
     dict set parts $clock [lrange $part_list 1 end]
+    # the flop nearest the scan_out pad ends the chain, so that the pad's register sits beside it
+    set pad [$block findInst u_pad_scan_out_$index]
+    lassign [[$pad findITerm c2p] getAvgXY] found pad_x pad_y
+    set part [serpentine [lindex $part_list 0]]
+    set nearest ""
+    set nearest_distance 0
+    foreach inst $part {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $inst
+        set nearest_distance $distance
+      }
+    }
+    set part [concat [lsearch -all -inline -exact -not $part $nearest] [list $nearest]]
     set order {}
-    foreach inst [serpentine [lindex $part_list 0]] {
+    foreach inst $part {
       if {[dict exists $ahead $inst]} {
         lappend order [dict get $ahead $inst]
       }
@@ -218,7 +233,20 @@ proc stitch_scan_chains {chains clock_ports} {
         odb::dbNet_destroy $old
       }
     }
-    $pad_input connect $previous
+    # The scan output is held low outside shift, so that in func and bist no path reaches the pin, whose
+    # budget of 20% of the clk period the tree and the pad alone exceed (DR-19). The gate sits inside the
+    # core edge in front of the pad.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] scan_out_gate_$index]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $enable
+    set gated [odb::dbNet_create $block scan_out_net_$index]
+    [$gate findITerm X] connect $gated
+    $pad_input connect $gated
+    set core [$block getCoreArea]
+    set x [expr {min(max(int($pad_x), [$core xMin]), [$core xMax] - [[$gate getMaster] getWidth])}]
+    set y [expr {min(max(int($pad_y), [$core yMin]), [$core yMax] - [[$gate getMaster] getHeight])}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
     lappend lengths [llength $order]
     puts "scan chain $index on $clock: [llength $order] flops"
     incr index
