@@ -162,6 +162,11 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.gds.hash
 	  -rd output=$(FLOW_OUT)/final_filled.gds -rd work=$(FLOW_OUT)/fill $(FLOW_OUT)/fill/activ_keepout.gds >> $(FLOW_OUT)/final_gds.log 2>&1
 	mv $(FLOW_OUT)/final_filled.gds $@
 
+# the README's picture of the routed chip: pads, SRAMs and the density of logic cells, fill left out
+$(FLOW_OUT)/reports/final.png: $(FLOW_OUT)/final.odb
+	$(OPENROAD) -log $(FLOW_OUT)/reports/final_picture.log $(BLOCK)/picture.tcl >/dev/null
+	python3 flow/lib/picture.py $(FLOW_OUT)/reports/final.json $@
+
 $(FLOW_OUT)/reports/5_place_%.hash: $(FLOW_OUT)/5_place.odb FORCE
 	@$(STAMP) $@ $(COMMON) $(BLOCK)/report.tcl $(SDC) $<
 $(FLOW_OUT)/reports/5_place_%.summary: $(FLOW_OUT)/reports/5_place_%.hash

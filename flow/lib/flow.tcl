@@ -95,6 +95,8 @@ proc write_layout_summary {file} {
       lappend pads [format {{"name": "%s", "master": "%s", "box": %s}} $name [$master getName] $box]
     } elseif {[string match spare_* $name]} {
       lappend spares $box
+    } elseif {[regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+      continue
     } elseif {[$master isCore]} {
       lappend cells $box
       if {[string match sg13g2_sdf* [$master getName]]} {

@@ -7,11 +7,13 @@ single-electron level), and adds the count to a frame histogram. Two histogram b
 alternate at frame markers, one filling while the other streams out on a 16-bit output link. The chip is built
 flat in IHP SG13G2 at 120 MHz with its pad ring, twelve SRAMs and an SPI register port.
 
-![layout](runs/route_03.png)
+![layout](runs/route_04_layout.png)
 
-The picture is the GDS of run route_03 (Metal2 to TopMetal2 only): histogram buffer A along the north edge,
-buffer B along the south, the four cluster SRAMs in facing pairs in the west corners, pads and seal ring all
-round.
+The picture is the routed database of run r12f (record route_04), drawn by `make build/flow_X/reports/final.png`
+(flow/lib/picture.py): the twelve SRAMs in blue with their keep-outs, logic cells in red, spare-cell groups in
+green and pads in grey. Histogram buffer A lies along the north edge and buffer B along the south, the four cluster
+SRAMs stand in facing pairs in the west corners, and the dispatcher, boundary merge and centroid logic fill the
+middle of the core. Fill and decap cells are left out.
 
 ## Targets
 
@@ -25,75 +27,74 @@ round.
 | Detailed route and antennas | clean | 0 violations, 0 antenna nets after two diode rounds | route_03 |
 | Core utilization at RTL freeze | 53% | 52.9% on the frozen outline | place_07, route_03 |
 | Static IR drop per rail | 2% at 1.25 times peak power (1.6% at the workload's peak) | 0.678% on VDD, 0.638% on VSS, fed at the supply pads | route_04 |
-| DRC, LVS on the final GDS | clean | LVS clean; DRC misses only metal density on Metal2 to Metal5 (M2.j, MxFil.h) | route_04 |
+| DRC, LVS on the final GDS | clean | LVS clean; DRC misses only metal density on Metal2 to Metal5 (M2.j, MxFil.h) with the kit's fill; with the own fill of 4c6fdd6 the kit's density deck passes by hand (Metal2 52.0%, no window under 25%), not yet through the sign-off drc check | route_04, build/flow_fill |
 | Spare-cell groups | 2% of cell area, every site within 150 um | 2.16% of the cell area (252 groups), farthest free row site 111 um | route_04 |
 | Decap share of filler space | at least half | 93.5% of the filler space | route_04 |
-| BIST on every SRAM in final-netlist simulation | pass | all 12 pass (`BIST_PASS` 0xFFF), but the check fails: the first SPI read after reset returned 0000 for the ID register | route_04 |
+| BIST on every SRAM in final-netlist simulation | pass | all 12 pass (`BIST_PASS` 0xFFF), `ID` read right, on r12f's final netlist (the own check, with reset edges of initial values since d0e1a68) | route_04 |
 | Scan shift through every chain of the final netlist | pass | 4 chains (7,497, 7,490, 681 and 65 flops) | route_04 |
-| Throughput (`bench_hits_per_kcycle`) | at least 416 | 416.57 | bench, +test=workload |
-| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | sign-off run sram_model |
-| Line and branch coverage | 90% | 99.30% of lines, 98.58% of branches | function |
+| Throughput (`bench_hits_per_kcycle`) | at least 416 | 416.57 in the workload run; 416.57 in the stated-mix run (24.9% of clusters crossing, `SPLIT` 2 of 1,713 registering records against a 1% bar) | function_s5, +test=workload and +test=mix |
+| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | sign-off run function_s5 (d0e1a68) |
+| Line and branch coverage | 90% | 99.31% of lines, 98.62% of branches | function_s5 (d0e1a68) |
 
 The design is not signed off. The whole sign-off run of record route_04 ran on the repaired, routed database of
 run r12; what failed stands in signoff/pending.
 
 ## Status
 
-RTL freeze is declared at commit 08e6423. After it an RTL change needs a reason from a report, a review or a
-failing test; none has been made. The die outline is frozen at 3,528 x 2,940 um with a core box of
-2,787.84 x 2,196.18 um at (370.08, 370.44), where the placed design fills 52.9% of the core (run place_07).
+RTL freeze was declared at commit 08e6423. Since then one RTL change has landed, with its reasons from
+reports (d0e1a68): the 28 register bits that synthesis found constant left the RTL, each stripe has its own
+copies of the dispatcher's row decode, the age queue's head copies and the edge table's rows take the core
+reset, and `bist_done` and `bist_fail` have pin registers of their own. The die outline is frozen at
+3,528 x 2,940 um with a core box of 2,787.84 x 2,196.18 um at (370.08, 370.44), held by the locked limits'
+die-area goal; the placed design of run r18 fills 53.3% of the core.
 
 The figures of the routed design come from run r12f (record route_04): synthesis to placement of commit
 002b0bd, the clock tree to detailed routing of commits cfc34ea and b97b70b and the repair stage of b97b70b (run
 r12, record route_03), with 72 net names changed in a copy as the flow names them since 8de4789. Its whole
 sign-off run used the configuration of a3cbd87; the timing checks ran again with the committed constraints.
-The placement, mutant and coverage figures come from commit d0e2fca (record place_07).
+No database of the current RTL and flow has been routed yet: runs r15 to r20 (record route_07) were judged at
+placement, after the tree and at global route only.
 
 The locked limits set no routing top layer, since the sign-off command counts the ports at their bond pads on
 TopMetal2. Signal routing on Metal1 to Metal5 is held by the project's own layer check (`make check-layers`),
 which passes on r12f's database: 109,515 signal and clock nets wired on Metal1 to Metal5 and the vias between
 them, none above, and 57 pad-to-bond-pad nets joined by abutment.
 
-Closed: the specification with its clustering rules, budgets and derivation of the design window `W_d` = 491
-cycles (doc/spec.rst, doc/interface.rst, doc/design_review.rst with DR-1 to DR-19); the reference model; the
-protocol models (`make model`, doc/protocol_check.rst); the RTL of every unit; the chip testbench, whose nine runs
-pass on RTL and on the routed netlist; coverage and mutants in CI; the flow from synthesis to a routed, filled GDS
-with seal ring (`make route finish`); the project's own
-checks on the routed database (`make check-own`).
+Closed: the specification with its clustering rules, budgets, planned size (78,000 cells, with cells and flops
+by unit) and derivation of the design window `W_d` = 491 cycles (doc/spec.rst, doc/interface.rst,
+doc/design_review.rst with DR-1 to DR-20); the reference model; the protocol models (`make model`,
+doc/protocol_check.rst); the RTL of every unit; the chip testbench, whose ten runs pass on RTL, among them the
+stated-mix run at `W_d`; coverage and mutants in CI; the flow from synthesis to a routed, filled GDS with seal
+ring (`make route finish`); the hand-off views and their read-back (`make handoff check-views`, tested on r12f's
+database); the pinout and the integration notes (doc/pinout.rst, doc/integration.rst); the project's own checks
+on the routed database (`make check-own`), of which the BIST check now passes on r12f's netlist.
 
-Open (each sign-off item has its row in signoff/pending):
-- Setup at the slow corner, -2.975 ns in func and bist (2,500 endpoints) after the repair stage: size-1 gates and
-  fanout buffers drive nets that detailed routing took round the SRAMs and crowded channels (an o21ai_1 into
-  361 fF at 5.3 ns of slew), which also break the slew and load limits at 93 and 71 pins. repair_timing on the
-  routed database could not buffer them (RSZ-0075). A timing ECO stage after the repair stage
-  (`flow/gansu_roc/eco.tcl`) strengthens such drivers by size or by a buffer beside them, except in bins that
-  cells already fill to 70%; without that limit routing did not converge (record route_05), and with it most of
-  the worst drivers stay as they are (record route_06). The remedy lies in placement.
-- Hold in shift at the receive inputs, -0.817 ns: shift gives them a minimum input delay of 0 ns against func's
-  1.0 ns, and the repair stage of r12 repaired hold with func's. The repair and ECO stages now repair hold
-  against 0 ns on those inputs (43 hold buffers in run r14, not yet signed off).
-- DR-19: the clk test and status outputs cannot meet 20% of the period against the pin with a 3.3 ns clock tree
-  and 16 mA pads into 5 pF. The register at the end of scan chain 1 is also clocked 0.60 ns after the mean of
-  the port registers (at most 0.5).
-- Clock-pin slew at the typical corner: 14 register clock pins over 150 ps (worst 239.5 ps).
-- Metal density: the kit's metal fill left Metal2 at 32.8% of the die (at least 35%) and most 800 um windows
-  of the core on Metal2 to Metal5 under 25%. The flow now fills Metal1 to Metal5 with its own denser fill
-  (`flow/lib/metal_fill.py`, record route_06). The kit's density deck, run by hand on r12f's database with it,
-  finds only Metal2 short (28.2% of the die, 8 windows from 23.0% to 24.9%); the sign-off's drc check has not
-  yet run on it.
-- The rtl check finds 27 registers whose next states differ, each through one of 28 RTL registers that synthesis
-  merged into an equal register or a constant; equiv and gatesim pass.
-- Setup repair at global route is left out: it stopped once on a lost guide (GRT-0703) and once with a
-  segmentation fault (record route_01).
-- The head copies in `age_queue` (and the edge table's row registers) have no reset. A netlist of an earlier RTL
-  (c6c9bb3) showed `tx_valid` unknown in the four-state run because ABC built a NAND of such a flop and its
-  inverse, which the cell models cannot resolve. Current netlists pass, but a later synthesis can bring the X
-  back; putting those registers on the core reset is the remedy, not made since RTL freeze.
-- The workload run meets the bar on split crossing clusters trivially (no splits), because its generator keeps
-  hits away from nearly full edges; the overload case of the edges run counts splits exactly.
-- The cell count is about 2.4 times the plan's estimate of 32,000 (77,756 logic and sequential cells, run
-  synth_02), and `BM_ENTRIES` is kept at 16 because 8 entries sustain only 2% of crossing clusters at `W_d`
-  (run synth_01).
+Open (each sign-off item of r12f has its row in signoff/pending):
+- Setup at the slow corner. Signed off: -2.975 ns in func and bist (2,500 endpoints) on r12f. The correlation of
+  record route_07 traced the loss from placement to routing to size-1 buffers that the repair stage put on long
+  nets by wire load, clock skew at the clock gates, the tree's repeaters every 100 um and a builder placed on both
+  sides of an SRAM. The flow now keeps size-1 buffers out, spaces the repeaters 300 um, repairs to a margin,
+  repairs setup on the global route, times clock-gate enables early at placement and takes out the chains of
+  rebuffering. On the global route of runs r15 and r18 the worst slack is still about -0.86 ns, set by the
+  dispatcher's registration and link decisions into the edge table (8 ns of logic in one cycle, into clock
+  gates that see their clock 0.7 ns early), so no run has been routed since.
+- Global-route overflow came back with the RTL of d0e1a68: 26 at the first pass of run r18 (placement density
+  0.62) and 5 in run r19 (0.55), against 0 for r15; r19's incremental global route then stopped on a usage count
+  at its 16-bit limit (GRT-0228), a fault of the router (record route_07).
+- Hold in shift at the receive inputs, -0.817 ns on r12f: the tree and global-route stages now repair hold
+  against shift's 0 ns minimum delay too; not yet signed off.
+- DR-19: the scan outputs are held low outside shift and each chain ends on the flop nearest its pad; `bist_done`
+  and `bist_fail` come from pin registers beside their pads on a branch from the clock pad. Not yet signed off.
+- Clock-pin slew at the typical corner: 14 register clock pins over 150 ps on r12f.
+- Metal density: the flow's own fill passes the kit's density deck by hand on r12f's GDS (build/flow_fill); the
+  sign-off drc check has not run on it.
+- The rtl check (27 registers through 28 merged or constant bits on r12f) has not run on the new RTL, which needs a
+  routed database.
+- DR-20: at `W_d` with a quarter of the clusters crossing, 39.4% of the crossing clusters leave as more than one
+  cluster in the reference model, because a far-side hit joins an older member record; the split counter does not
+  count them. The clustering rules need a change and a review.
+- The cell count is about 2.4 times the requirements' estimate of 32,000 (77,606 cells in run r16's synthesis);
+  the locked planned size is 78,000.
 
 Known misses of the tests: one mutant survives and cannot be seen at the ports. The first stage of the SPI
 toggle synchronizer without reset differs only when `clk` is stopped through a reset in test mode, where it
@@ -103,9 +104,11 @@ run: no access next to a change of `A_BIST_EN`, `A_DLY` tied to 1, and no write-
 uses; the last catches `A_BIST_WEN` stuck at its select, whose BIST reads the kit's model would pass. The frames
 case that catches the stuck bit of the age queue's `next_time` depends on the power-up phase at which its burst
 leaves the FIFO; the same case in the edges run, at the other phase, catches nothing today. The bench runs took
-55 s in all in the run sram_model, against the 40 s aim. The own BIST check read the ID register as 0000 in the routed netlists of r10 and of r12f
-(its first SPI read after reset) while the later reads were right; on r12's netlist before the repair stage it
-read right. The cause was not found, and the check fails on r12f.
+53 s in all in the run function_s5, against the 40 s aim. The own BIST check's Verilator build fires the edges of
+initial values (`--x-initial-edge`): without it, the SPI bit counter, whose reset is held from time zero by
+`spi_cs_n` with `spi_sck` idle, kept its random start state and the first SPI read returned 0000 on RTL and
+netlists alike; a netlist with that reset cut still fails the check. The view read-back runs the netlist in
+Verilator, since the chip testbench does not compile in Icarus 13.
 
 ## Use
 
