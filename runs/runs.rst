@@ -175,3 +175,43 @@ Runs
      - 0 after detailed route, 2 in the first antenna round
      - not saved
      - 
+   * - `route_07 <route_07.rst>`_
+     - r15 (r12's synthesis, 460ad90's flow settings in part)
+     - global route
+     - -0.857 (func, slow, global route after repair)
+     - -99
+     - +0.121 (slow, global route)
+     - 0
+     - not routed
+     - 
+     - 
+   * - `route_07 <route_07.rst>`_
+     - r18 (RTL d0e1a68, flow 460ad90 but density 0.62)
+     - global route (failed, overflow 26)
+     - -0.850 (func, slow, global route after repair)
+     - -92
+     - -0.317 (slow, global route)
+     - 26
+     - not routed
+     - 1.78
+     - 53.3%
+   * - `route_07 <route_07.rst>`_
+     - r19 (RTL d0e1a68, flow 460ad90)
+     - global route (stopped, GRT-0228)
+     - -1.380 (func, slow, global route before repair)
+     - -152
+     - -0.384 (fast, global route before repair)
+     - 5
+     - not routed
+     - 1.78
+     - 53.4%
+   * - `route_07 <route_07.rst>`_
+     - r21 (r19 at placement density 0.50)
+     - global route (stopped, RSZ-0074)
+     - -0.855 (func, slow, global route before repair)
+     - -226
+     - -0.302 (fast, global route before repair)
+     - 0
+     - not routed
+     - 
+     - 

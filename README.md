@@ -52,7 +52,7 @@ The figures of the routed design come from run r12f (record route_04): synthesis
 002b0bd, the clock tree to detailed routing of commits cfc34ea and b97b70b and the repair stage of b97b70b (run
 r12, record route_03), with 72 net names changed in a copy as the flow names them since 8de4789. Its whole
 sign-off run used the configuration of a3cbd87; the timing checks ran again with the committed constraints.
-No database of the current RTL and flow has been routed yet: runs r15 to r20 (record route_07) were judged at
+No database of the current RTL and flow has been routed yet: runs r15 to r21 (record route_07) were judged at
 placement, after the tree and at global route only.
 
 The locked limits set no routing top layer, since the sign-off command counts the ports at their bond pads on
@@ -67,7 +67,9 @@ doc/protocol_check.rst); the RTL of every unit; the chip testbench, whose ten ru
 stated-mix run at `W_d`; coverage and mutants in CI; the flow from synthesis to a routed, filled GDS with seal
 ring (`make route finish`); the hand-off views and their read-back (`make handoff check-views`, tested on r12f's
 database); the pinout and the integration notes (doc/pinout.rst, doc/integration.rst); the project's own checks
-on the routed database (`make check-own`), of which the BIST check now passes on r12f's netlist.
+on the routed database (`make check-own`), of which the BIST check now passes on r12f's netlist; the rtl check
+on the netlist of the new RTL (run rtl_r18, on r18's database after the tree: 16,029 of 16,053 registers proved,
+the other 24 without difference in 64 random runs of 20,000 cycles).
 
 Open (each sign-off item of r12f has its row in signoff/pending):
 - Setup at the slow corner. Signed off: -2.975 ns in func and bist (2,500 endpoints) on r12f. The correlation of
@@ -75,7 +77,7 @@ Open (each sign-off item of r12f has its row in signoff/pending):
   nets by wire load, clock skew at the clock gates, the tree's repeaters every 100 um and a builder placed on both
   sides of an SRAM. The flow now keeps size-1 buffers out, spaces the repeaters 300 um, repairs to a margin,
   repairs setup on the global route, times clock-gate enables early at placement and takes out the chains of
-  rebuffering. On the global route of runs r15 and r18 the worst slack is still about -0.86 ns, set by the
+  rebuffering. On the global route of runs r15, r18 and r21 the worst slack is still about -0.86 ns, set by the
   dispatcher's registration and link decisions into the edge table (8 ns of logic in one cycle, into clock
   gates that see their clock 0.7 ns early), so no run has been routed since.
 - Global-route overflow came back with the RTL of d0e1a68: 26 at the first pass of run r18 (placement density
@@ -88,8 +90,6 @@ Open (each sign-off item of r12f has its row in signoff/pending):
 - Clock-pin slew at the typical corner: 14 register clock pins over 150 ps on r12f.
 - Metal density: the flow's own fill passes the kit's density deck by hand on r12f's GDS (build/flow_fill); the
   sign-off drc check has not run on it.
-- The rtl check (27 registers through 28 merged or constant bits on r12f) has not run on the new RTL, which needs a
-  routed database.
 - DR-20: at `W_d` with a quarter of the clusters crossing, 39.4% of the crossing clusters leave as more than one
   cluster in the reference model, because a far-side hit joins an older member record; the split counter does not
   count them. The clustering rules need a change and a review.
