@@ -115,7 +115,8 @@ Verilator, since the chip testbench does not compile in Icarus 13.
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs
 `signoff run signoff/gansu_roc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement,
 the floorplan check (`scripts/check_floorplan.py`) and `signoff run --early` on the placed database. On a clean
-clone of 057390c it passed in 22 minutes on 5 cores shared with a routing run.
+clone of ba9877a it passed in 36 minutes on 8 cores shared with a sign-off drc run; placement with its setup repair
+takes 13 of them.
 
 | Command | What it does |
 |---|---|
