@@ -27,7 +27,7 @@ middle of the core. Fill and decap cells are left out.
 | Detailed route and antennas | clean | 0 violations, 0 antenna nets after two diode rounds | route_03 |
 | Core utilization at RTL freeze | 53% | 52.9% on the frozen outline | place_07, route_03 |
 | Static IR drop per rail | 2% at 1.25 times peak power (1.6% at the workload's peak) | 0.678% on VDD, 0.638% on VSS, fed at the supply pads | route_04 |
-| DRC, LVS on the final GDS | clean | LVS clean; DRC misses only metal density on Metal2 to Metal5 (M2.j, MxFil.h) with the kit's fill; with the own fill of 4c6fdd6 the kit's density deck passes by hand (Metal2 52.0%, no window under 25%), not yet through the sign-off drc check | route_04, build/flow_fill |
+| DRC, LVS on the final GDS | clean | LVS clean; DRC misses only metal density on Metal2 to Metal5 (M2.j, MxFil.h) with the kit's fill; with the own fill of 4c6fdd6 the sign-off drc check's front-end, well and density decks find nothing and its back-end deck only the 862 recommended Pad.fR markers that r12f's run also listed; its extra-rules deck had not finished at this commit | route_04, fill_drc |
 | Spare-cell groups | 2% of cell area, every site within 150 um | 2.16% of the cell area (252 groups), farthest free row site 111 um | route_04 |
 | Decap share of filler space | at least half | 93.5% of the filler space | route_04 |
 | BIST on every SRAM in final-netlist simulation | pass | all 12 pass (`BIST_PASS` 0xFFF), `ID` read right, on r12f's final netlist (the own check, with reset edges of initial values since d0e1a68) | route_04 |
@@ -88,8 +88,10 @@ Open (each sign-off item of r12f has its row in signoff/pending):
 - DR-19: the scan outputs are held low outside shift and each chain ends on the flop nearest its pad; `bist_done`
   and `bist_fail` come from pin registers beside their pads on a branch from the clock pad. Not yet signed off.
 - Clock-pin slew at the typical corner: 14 register clock pins over 150 ps on r12f.
-- Metal density: the flow's own fill passes the kit's density deck by hand on r12f's GDS (build/flow_fill); the
-  sign-off drc check has not run on it.
+- Metal density: with the flow's own fill on r12f's GDS (build/flow_fill), the sign-off drc check (run fill_drc,
+  -j 2) found no marker in its front-end, well and density decks, and in its back-end deck only the 862
+  recommended Pad.fR exit-length markers beside the bond pads that r12f's run also listed and did not count;
+  its extra-rules deck, which checks the fill's own spacing, was still running when this was written.
 - DR-20: at `W_d` with a quarter of the clusters crossing, 39.4% of the crossing clusters leave as more than one
   cluster in the reference model, because a far-side hit joins an older member record; the split counter does not
   count them. The clustering rules need a change and a review.
