@@ -25,13 +25,14 @@ function:
 early: $(FLOW_OUT)/5_place.odb
 	signoff run $(CONFIG) --early $(FLOW_OUT)/5_place.odb -j $(SIGNOFF_CORES)
 
-# clean rebuild to GDS, whole sign-off, the project's own checks and the hand-off views, outside CI
+# clean rebuild to GDS, whole sign-off (its figures written to runs/signoff.csv), the project's own checks and
+# the hand-off views, outside CI
 # The sign-off command and the own checks both run, and the target fails if either failed.
 signoff:
 	rm -rf $(FLOW_OUT)
 	$(MAKE) --no-print-directory route finish
 	@status=0; \
-	signoff run $(CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status

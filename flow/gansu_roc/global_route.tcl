@@ -34,9 +34,15 @@ report_slack_summary "global route"
 # Placement's estimate runs straight over the SRAMs, where routes go round them: a net across the SRAM of
 # stripe 2 came out of detailed routing with a slew of 8.8 ns, and 399 pins broke the slew limit at the
 # slow corner (sign-off of run r10). repair_design runs again on the global-route parasitics.
+# The resizer keeps the global route of the nets it changes up to date itself (its own incremental round,
+# opened whenever parasitics come from the global route), so each repair runs outside any round of ours and
+# only the legalization after it runs in one, as the installed flow's global-route script does. Wrapped in a
+# round of ours as well, two incremental routers ripped up the same nets: a route lost its segments
+# (GRT-0304), and the repair after it stopped on that net (RSZ-0074, run r21) or the router found an edge
+# usage of 65535, a count taken below zero (GRT-0228, run r19).
 set start [clock seconds]
-global_route -start_incremental
 repair_design
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 puts "repair_design on the global route: [expr {[clock seconds] - $start}] s"
@@ -44,16 +50,14 @@ estimate_parasitics -global_routing
 report_slack_summary "after repair_design"
 
 # setup repair on the global route, ahead of the hold repair
-# It once stopped on a net whose guide the incremental hold repair had lost (GRT-0703), so it runs first,
-# in an incremental round of its own. Buffer removal is left out: its slew estimate stopped OpenROAD with
-# a segmentation fault in Resizer::stitchTrees on these parasitics (run r15).
-# Its chains of rebuffering stay here. Taken out in the incremental round, they stopped the stage twice: a
-# second repair pass in the same round met their stale routes (RSZ-0074, run r17), and the round's end
-# found a pin without a route (GRT-0703, run r18).
+# Buffer removal is left out: its slew estimate stopped OpenROAD with a segmentation fault in
+# Resizer::stitchTrees on these parasitics (run r15, inside a round of ours; not tried again since).
+# Its chains of rebuffering stay here. Taken out, they stopped the stage twice (RSZ-0074 in run r17,
+# GRT-0703 in run r18), both times inside a round of ours.
 set start [clock seconds]
-global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_endpoints -max_passes $repair_passes \
   -skip_last_gasp -skip_buffer_removal -max_utilization $repair_utilization -max_buffer_percent $repair_buffer_percent
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 puts "repair_timing -setup: [expr {[clock seconds] - $start}] s"
@@ -62,8 +66,8 @@ report_slack_summary "after setup repair"
 
 # hold repair on the routed wires
 set start [clock seconds]
-global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 puts "repair_timing -hold: [expr {[clock seconds] - $start}] s"

@@ -111,7 +111,9 @@ set hist_column_gap 100.0
 # Size-1 buffers on fanout trees and long nets cost up to 1.5 ns each once the routes went round the
 # SRAMs (run r12), so the layout stages never pick them.
 set layout_dont_use [concat $dont_use sg13g2_buf_1]
-set place_density 0.55
+# The RTL of d0e1a68 left 26 global-route overflows at a placement density of 0.62 (run r18), 5 at 0.55
+# (run r19) and none at 0.50 (run r21).
+set place_density 0.50
 set timing_driven_overflow 30
 set repair_passes 10
 set repair_endpoints 100
