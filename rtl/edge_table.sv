@@ -14,6 +14,8 @@ module edge_table #(
   input  logic [2:0][4:0]            register_row,
   input  logic [9:0]                 register_low_time,
   input  logic [1:0]                 register_stale,
+  input  logic                       load_valid,
+  input  logic [BM_ENTRIES-1:0]      load_link_select,
   input  logic                       link_valid,
   input  logic [2:0]                 link_edge,
   input  logic [BM_ENTRIES-1:0]      link_select,
@@ -84,7 +86,8 @@ module edge_table #(
       logic close;
       logic release_entry;
       logic drop;
-      logic gclk;
+      logic take_load;
+      logic link_load;
       logic take_gclk;
       logic link_gclk;
 
@@ -101,24 +104,22 @@ module edge_table #(
 
       assign release_entry = free_valid && (free_edge == 2'(e)) && (free_index == 5'(k));
 
-      clock_gate u_gate (
-        .clk         (clk),
-        .enable      (take || join_link || close || release_entry || drop),
-        .test_enable (scan_en),
-        .gclk        (gclk)
-      );
+      // The field gates open for the entry that a registration or link of this cycle can pick, ahead of
+      // the decision, and only the flags take the decision itself. A field loaded without a registration
+      // or link is never used, since its entry is free or, for the partner row, not linked.
+      assign take_load = load_valid && register_edge[e] && register_select[k];
+      assign link_load = load_valid && link_edge[e] && load_link_select[k];
 
-      // the entry's fields have gates of their own, so a decision drives only the gate enables
       clock_gate u_take_gate (
         .clk         (clk),
-        .enable      (take),
+        .enable      (take_load),
         .test_enable (scan_en),
         .gclk        (take_gclk)
       );
 
       clock_gate u_link_gate (
         .clk         (clk),
-        .enable      (join_link),
+        .enable      (link_load),
         .test_enable (scan_en),
         .gclk        (link_gclk)
       );
@@ -133,7 +134,7 @@ module edge_table #(
       logic [9:0] low_time_q;
       logic [4:0] partner_row_q;
 
-      always_ff @(posedge gclk or negedge rst_n) begin
+      always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           valid_q   <= 1'b0;
           closing_q <= 1'b0;

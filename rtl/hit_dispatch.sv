@@ -96,6 +96,8 @@ module hit_dispatch #(
   logic [1:0]  cur_band_offset;
   logic [1:0]  cur_direct_column;
   logic [1:0]  direct_column;
+  logic [1:0]  decide_stripe;
+  logic [2:0]  table_edge_hot;
 
   logic [31:0] word;
   logic [6:0]  word_row;
@@ -110,6 +112,7 @@ module hit_dispatch #(
   logic        word_left;
   logic [7:0]  word_row_sum;
   logic [31:0] word_vertical_hot;
+  logic [2:0]  word_edge_hot;
 
   // tracker and queue state
   logic [3:0][255:0]     open_bits;
@@ -165,12 +168,7 @@ module hit_dispatch #(
   logic [4:0]            look_tile_partner_row;
   logic                  look_vertical_member;
   logic                  heads_ran;
-  // head lookups of the last head cycle, for the queue-full evict of the word decision after it
-  logic [3:0]            evict_member_q;
-  logic [3:0][4:0]       evict_index_q;
-  logic [3:0]            evict_registering_q;
-  logic [3:0]            evict_partner_valid_q;
-  logic [3:0][4:0]       evict_partner_row_q;
+  // head lookup of the word's stripe in the last head cycle, for the queue-full evict of the word decision
   logic                  evict_member;
   logic [4:0]            evict_index;
   logic                  evict_registering;
@@ -233,6 +231,8 @@ module hit_dispatch #(
 
   logic [7:0]  evict_tile;
   logic [1:0]  evict_edge;
+  logic        evict_frame;
+  logic        evict_own_tile;
   logic        evict;
   logic        evict_dead;
   logic        evict_close;
@@ -244,6 +244,7 @@ module hit_dispatch #(
   logic        member_already;
   logic        edge_step;
   logic [BM-1:0] evict_entry_hit;
+  logic        load_valid;
   logic [BM-1:0] link_base;
   logic [BM-1:0] link_base_pick;
   logic [BM-1:0] link_spare;
@@ -344,6 +345,9 @@ module hit_dispatch #(
   assign word_row_sum     = {1'b0, word_row} + 8'd2;
   assign word_vertical_hot = (word_up ? (word_tile_row != 5'd0) : (word_tile_row != 5'd31)) ?
                              32'd1 << (word_up ? word_tile_row - 5'd1 : word_tile_row + 5'd1) : 32'd0;
+  assign word_edge_hot     = ((word_tile_column == 3'd7) && (word_stripe != 2'd3)) ? 3'b001 << word_stripe :
+                             ((word_tile_column == 3'd0) && (word_stripe != 2'd0)) ? 3'b001 << (word_stripe - 2'd1) :
+                             3'b000;
 
   assign take_word = hit_slot && fifo_valid && !sweep_active && (!cur_valid || run_word);
   assign fifo_pop  = take_word;
@@ -400,14 +404,25 @@ module hit_dispatch #(
       cur_low_time            <= word[17:8] - t_join;
       cur_edge_hit            <= ((word_local >= 5'd30) && (word_stripe != 2'd3)) ||
                                  ((word_local <= 5'd1) && (word_stripe != 2'd0));
-      cur_edge_hot            <= ((word_tile_column == 3'd7) && (word_stripe != 2'd3)) ? 3'b001 << word_stripe :
-                                 ((word_tile_column == 3'd0) && (word_stripe != 2'd0)) ? 3'b001 << (word_stripe - 2'd1) :
-                                 3'b000;
+      cur_edge_hot            <= word_edge_hot;
       cur_edge                <= (word_tile_column == 3'd7) ? word_stripe : word_stripe - 2'd1;
       cur_edge_side           <= (word_tile_column == 3'd0);
       cur_band                <= word_row_sum[7:2];
       cur_band_offset         <= word_row_sum[1:0];
       cur_direct_column       <= {word_tile_column == 3'd0, word_local[0]};
+    end
+  end
+
+  // The entry decision selects its queue's full and dead bits and its edge's entry flags through copies of
+  // the stripe and edge registers, away from their fanout. Only these copies take the reset, because Yosys
+  // merges equal flops even under (* keep *).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_stripe  <= 2'd0;
+      table_edge_hot <= 3'd0;
+    end else if (take_word) begin
+      decide_stripe  <= word_stripe;
+      table_edge_hot <= word_edge_hot;
     end
   end
 
@@ -501,6 +516,8 @@ module hit_dispatch #(
     .register_row        (edge_member_row),
     .register_low_time   (cur_low_time),
     .register_stale      (member_stale),
+    .load_valid          (load_valid),
+    .load_link_select    (link_base),
     .link_valid          (run_hit && do_link),
     .link_edge           (cur_edge_hot),
     .link_select         (link_pick),
@@ -656,9 +673,9 @@ module hit_dispatch #(
     edge_linked  = '0;
     edge_stale   = '0;
     for (int e = 0; e < 3; e++) begin
-      edge_valid   = edge_valid   | (entry_valid[e]   & {BM{cur_edge_hot[e]}});
-      edge_closing = edge_closing | (entry_closing[e] & {BM{cur_edge_hot[e]}});
-      edge_linked  = edge_linked  | (entry_linked[e]  & {BM{cur_edge_hot[e]}});
+      edge_valid   = edge_valid   | (entry_valid[e]   & {BM{table_edge_hot[e]}});
+      edge_closing = edge_closing | (entry_closing[e] & {BM{table_edge_hot[e]}});
+      edge_linked  = edge_linked  | (entry_linked[e]  & {BM{table_edge_hot[e]}});
       edge_stale   = edge_stale   | (entry_stale[e]   & {(2*BM){cur_edge_hot[e]}});
     end
   end
@@ -691,11 +708,8 @@ module hit_dispatch #(
   end
 
   // full age queue: its head goes first
-  assign evict_tile        = queue_head_tile[cur_stripe];
-  assign evict_edge        = (evict_tile[2:0] == 3'd7) ? cur_stripe : cur_stripe - 2'd1;
-  assign evict             = open && queue_full[cur_stripe];
-  assign evict_dead        = queue_head_dead[cur_stripe] ||
-                             (frame_close && (evict_tile == tile_addr));
+  assign evict             = open && queue_full[decide_stripe];
+  assign evict_dead        = queue_head_dead[decide_stripe] || (frame_close && evict_own_tile);
   assign evict_close       = evict && !evict_dead;
   assign evict_drop        = evict && evict_dead;
   assign evict_entry_close = evict_close && evict_member;
@@ -712,15 +726,10 @@ module hit_dispatch #(
   end
   assign member_already = (join_tile && look_tile_member) || (join_vertical && look_vertical_member);
   assign edge_step      = cur_edge_hit && (open || join_tile || join_vertical) && !member_already;
+  assign load_valid     = run_hit && edge_step;
 
   // The evict only takes its own entry out of the link search or lowers its stale count, so the search is
   // made for each outcome from registers and the evict picks one at the end.
-  always_comb begin
-    for (int k = 0; k < BM; k++) begin
-      evict_entry_hit[k] = evict_member && (evict_edge == cur_edge) && (evict_index == 5'(k));
-    end
-  end
-
   assign link_base       = look_match & edge_valid & ~edge_closing & ~edge_linked;
   assign link_base_pick  = lowest(link_base);
   assign link_spare      = link_base & ~evict_entry_hit;
@@ -751,7 +760,7 @@ module hit_dispatch #(
     end else begin
       registering_full = base_full;
     end
-    tile_stale_drop = tile_stale + {1'b0, frame_close} - {1'b0, evict_tile == tile_addr};
+    tile_stale_drop = tile_stale + {1'b0, frame_close} - {1'b0, evict_own_tile};
     tile_stale_keep = tile_stale + {1'b0, frame_close};
     if (join_vertical) begin
       member_stale = vertical_stale;
@@ -880,7 +889,8 @@ module hit_dispatch #(
   end
 
   // A queue is full at a word decision only if its head did not move in the head cycle before, so the
-  // evict takes that cycle's head lookup, less the entries that the head steps closed.
+  // evict takes that cycle's head and its lookup, less the entries that the head steps closed. The word
+  // is already in place in the head cycle, so its stripe's head is selected there.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       heads_ran <= 1'b0;
@@ -890,26 +900,30 @@ module hit_dispatch #(
   end
 
   always_ff @(posedge clk) begin
+    logic [3:0] closed;
+    logic [1:0] head_stripe_edge;
     for (int b = 0; b < 4; b++) begin
-      logic closed;
-      closed = 1'b0;
+      closed[b] = 1'b0;
       for (int p = 0; p < 4; p++) begin
-        closed = closed || (table_close_valid[p] && (table_close_edge[p] == head_edge[b]) &&
-                            (table_close_index[p] == table_head_index[b]));
+        closed[b] = closed[b] || (table_close_valid[p] && (table_close_edge[p] == head_edge[b]) &&
+                                  (table_close_index[p] == table_head_index[b]));
       end
-      evict_member_q[b]        <= table_head_member[b] && !closed;
-      evict_index_q[b]         <= closed ? 5'd0 : table_head_index[b];
-      evict_registering_q[b]   <= table_head_registering[b] && !closed;
-      evict_partner_valid_q[b] <= table_head_partner_valid[b] && !closed;
-      evict_partner_row_q[b]   <= closed ? 5'd0 : table_head_partner_row[b];
+    end
+    head_stripe_edge    = head_edge[cur_stripe];
+    evict_member        <= table_head_member[cur_stripe] && !closed[cur_stripe];
+    evict_index         <= closed[cur_stripe] ? 5'd0 : table_head_index[cur_stripe];
+    evict_registering   <= table_head_registering[cur_stripe] && !closed[cur_stripe];
+    evict_partner_valid <= table_head_partner_valid[cur_stripe] && !closed[cur_stripe];
+    evict_partner_row   <= closed[cur_stripe] ? 5'd0 : table_head_partner_row[cur_stripe];
+    evict_tile          <= queue_head_tile[cur_stripe];
+    evict_edge          <= head_stripe_edge;
+    evict_frame         <= queue_head_frame[cur_stripe];
+    evict_own_tile      <= (queue_head_tile[cur_stripe] == tile_addr);
+    for (int k = 0; k < BM; k++) begin
+      evict_entry_hit[k] <= table_head_member[cur_stripe] && !closed[cur_stripe] &&
+                            (head_stripe_edge == cur_edge) && (table_head_index[cur_stripe] == 5'(k));
     end
   end
-
-  assign evict_member        = evict_member_q[cur_stripe];
-  assign evict_index         = evict_index_q[cur_stripe];
-  assign evict_registering   = evict_registering_q[cur_stripe];
-  assign evict_partner_valid = evict_partner_valid_q[cur_stripe];
-  assign evict_partner_row   = evict_partner_row_q[cur_stripe];
 
   // frame markers
   assign frame_next = (run_marker && !readout_busy && !marker_guard) ? !frame_q : frame_q;
@@ -961,7 +975,7 @@ module hit_dispatch #(
       issue_valid[0] = run_hit && frame_close;
       issue_frame[0] = !frame_q;
       issue_valid[1] = run_hit && evict_close;
-      issue_frame[1] = queue_head_frame[cur_stripe];
+      issue_frame[1] = evict_frame;
     end
     for (int f = 0; f < 2; f++) begin
       count_opened[f] = run_hit && open && (frame_q == f[0]);
