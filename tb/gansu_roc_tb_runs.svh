@@ -208,6 +208,91 @@
     wait_frames(1, 200.0e3);
     wait_cycles(400);
     check_point(1);
+
+    write_register(WINDOW, 16'd1023);
+    last_entry_link();
+    full_queue_heads();
+  endtask
+
+  // hits sent straight from the bench at the full link rate
+  task automatic send_hit(input int row, input int column, input int time_stamp, input int energy);
+    link_word({7'(row), 7'(column), 10'(time_stamp), 8'(energy)}, 0);
+  endtask
+
+  task automatic send_marker(input int number);
+    link_word({14'(number), 18'h00000}, 0);
+  endtask
+
+  // tile k of a stripe that touches no other of these tiles and no edge column, at pixel offset (1, 1)
+  function automatic int lone_row(input int k);
+    return 8 * (k % 16) + 1;
+  endfunction
+
+  function automatic int lone_column(input int stripe, input int k);
+    return 32 * stripe + 8 * (k / 16) + 5;
+  endfunction
+
+  // Entries 0 to 10 of edge 1 are taken first, so that the record of tile row 24 registers in entry 11 and a
+  // record of stripe 2 links to it. The entry's close must close the linked record with it, in one cluster.
+  task automatic last_entry_link();
+    logic [15:0] clusters_before;
+    logic [15:0] clusters_after;
+    read_register(CLUSTERS, clusters_before);
+    for (int k = 0; k < 11; k++) send_hit(8 * k + 1, 63, 100, 50);
+    send_hit(97, 63, 100, 50);
+    send_hit(97, 66, 100, 40);
+    send_hit(97, 65, 100, 30);
+    link_idle(1);
+
+    // both deadlines of the linked record and the writes of its cluster
+    wait_cycles(1023 + 100);
+    read_register(CLUSTERS, clusters_after);
+    expect_equal(16'(clusters_after - clusters_before), 12,
+                 "CLUSTERS from entries 0 to 11 of edge 1, entry 11 with a linked record");
+  endtask
+
+  // Stripe 3 fills its age queue with records of the old frame, and a hit of the new frame then lands in the
+  // tile of the head, which it closes early, so the full queue drops that head instead of closing it again.
+  // Stripe 2 keeps 15 stale queue entries behind its head A, and stripe 0 fills its queue in the new frame.
+  // Stripe 2's head is stale for 15 word slots after A's deadline, and an open in stripe 0 in that time must
+  // close stripe 0's live head. The run ends before the old frame's last record closes, so no readout starts.
+  task automatic full_queue_heads();
+    logic [15:0] clusters_before;
+    logic [15:0] clusters_after;
+    logic [15:0] queue_before;
+    logic [15:0] queue_after;
+    longint start;
+    read_register(CLUSTERS, clusters_before);
+    read_register(QUEUE_FULL, queue_before);
+
+    // stripe 2, head A and 15 records behind it
+    start = core_cycle;
+    send_hit(lone_row(0), lone_column(2, 0), 0, 50);
+    for (int k = 0; k < 15; k++) send_hit(lone_row(k), lone_column(2, 16 + k), 0, 50);
+    link_idle(1);
+
+    // stripe 3 full, then the new frame
+    while (core_cycle < start + 700) @(posedge clk);
+    for (int k = 0; k < 32; k++) send_hit(lone_row(k), lone_column(3, k), 0, 50);
+    send_marker(9);
+    send_hit(lone_row(0), lone_column(3, 0), 0, 45);
+    for (int k = 0; k < 15; k++) send_hit(lone_row(k) + 1, lone_column(2, 16 + k), 0, 45);
+    for (int k = 0; k < 32; k++) send_hit(lone_row(k), lone_column(0, k), 0, 50);
+    link_idle(1);
+
+    // A is taken about 12 cycles after start and closes 1022 cycles later, and this open is taken about 15
+    // cycles after that, in the middle of the 15 slots
+    while (core_cycle < start + 1023 + 15) @(posedge clk);
+    send_hit(lone_row(32), lone_column(0, 32), 0, 50);
+    link_idle(1);
+    wait_cycles(40);
+
+    // early closes of the 15 records and of stripe 3's head, A at its deadline, stripe 0's head
+    read_register(QUEUE_FULL, queue_after);
+    read_register(CLUSTERS, clusters_after);
+    expect_equal(16'(queue_after - queue_before), 1, "QUEUE_FULL from two opens into full age queues");
+    expect_equal(16'(clusters_after - clusters_before), 18, "CLUSTERS from the full age queues");
+    expect_register(STATUS, 16'h0002, "while the old frame's records are open");
   endtask
 
   // every arrival order at tile borders and stripe edges, and a marker among open clusters
