@@ -49,22 +49,14 @@ puts "repair_design on the global route: [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 report_slack_summary "after repair_design"
 
-# setup repair on the global route, ahead of the hold repair
-# Buffer removal is left out: its slew estimate stopped OpenROAD with a segmentation fault in
-# Resizer::stitchTrees on these parasitics (run r15, inside a round of ours; not tried again since).
-# Its chains of rebuffering stay here. Taken out, they stopped the stage twice (RSZ-0074 in run r17,
-# GRT-0703 in run r18), both times inside a round of ours.
-set start [clock seconds]
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_endpoints -max_passes $repair_passes \
-  -skip_last_gasp -skip_buffer_removal -max_utilization $repair_utilization -max_buffer_percent $repair_buffer_percent
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-puts "repair_timing -setup: [expr {[clock seconds] - $start}] s"
-estimate_parasitics -global_routing
-report_slack_summary "after setup repair"
+# no setup repair on the global route
+# On the CUGR route the resizer's own incremental round lost the segments of nets whose cells it had resized
+# (GRT-0304) and then stopped on one of them (RSZ-0074, runs r21 and r22). On a FastRoute route of the same
+# placement (run r24) it ran through but left the worst slack at -1.088 ns from -1.041 ns, and -1.155 ns once
+# the moved cells were routed again, since the misses lie in the edge table's decision logic, not in the
+# wires. Setup is repaired on the routed wires instead.
 
-# hold repair on the routed wires
+# hold repair on the global route
 set start [clock seconds]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 global_route -start_incremental
