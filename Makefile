@@ -9,7 +9,7 @@ include flow/handoff.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 
-.PHONY: ci bench function model-tools early clean-flow signoff pinout
+.PHONY: ci bench function model-tools early clean-flow signoff pinout power-modes
 
 ci: function place check early
 
@@ -36,6 +36,11 @@ signoff:
 	$(MAKE) --no-print-directory check-own || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
+
+# power and static drop of the BIST run and of the zero sweep after reset, on the routed database
+power-modes:
+	signoff run signoff/gansu_roc_bist.toml --only power,ir -D flow=$(FLOW_OUT) -j $(SIGNOFF_CORES) --out build/signoff/power_bist
+	signoff run signoff/gansu_roc_sweep.toml --only power,ir -D flow=$(FLOW_OUT) -j $(SIGNOFF_CORES) --out build/signoff/power_sweep
 
 # pad list of the routed database
 pinout:

@@ -80,6 +80,8 @@
     watchdog_ns = 800.0e3;
     load_run("workload");
     power_up(100.0);
+    $display("FIGURE sweep_from_ns %0.1f", $realtime + 16 * clk_period);
+    $display("FIGURE sweep_to_ns %0.1f", $realtime + (SWEEP_CYCLES - 16) * clk_period);
     check_point(0);
     play_segment(0);
     cycles = segment_last_cycle - segment_first_cycle;
@@ -135,10 +137,12 @@
     join
     expect_register(STATUS, 16'h0009, "during bist, which holds the sweep bit at its reset value");
     expect_register(HITS, 16'h0000, "during bist");
+    $display("FIGURE bist_from_ns %0.1f", $realtime);
     play_segment(1);
     limit = $realtime + 80000.0 * clk_period;
     while (bist_done !== 1'b1 && $realtime < limit) @(posedge clk);
     if (bist_done !== 1'b1) fail("bist_done did not rise");
+    $display("FIGURE bist_to_ns %0.1f", $realtime);
     expect_equal(bist_fail, 0, "bist_fail");
     read_register(STATUS, value);
     expect_equal(value[5:4], 2'b01, "STATUS bist done and failed bits");
