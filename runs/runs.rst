@@ -215,3 +215,23 @@ Runs
      - not routed
      - 
      - 
+   * - `route_08 <route_08.rst>`_
+     - r22 (r21's tree, 18c438b's global route)
+     - global route
+     - -0.870 (func, slow, global route after its hold and antenna repair)
+     - -225
+     - -0.014 (fast, global route)
+     - 0
+     - not routed
+     - 
+     - 
+   * - `route_08 <route_08.rst>`_
+     - r24 (r21's tree, FastRoute)
+     - global route (stopped by hand in its hold repair)
+     - -1.155 (func, slow, global route after setup repair)
+     - -337
+     - -0.239 (fast, global route before repair)
+     - 0
+     - not routed
+     - 
+     - 

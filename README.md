@@ -52,8 +52,8 @@ The figures of the routed design come from run r12f (record route_04): synthesis
 002b0bd, the clock tree to detailed routing of commits cfc34ea and b97b70b and the repair stage of b97b70b (run
 r12, record route_03), with 72 net names changed in a copy as the flow names them since 8de4789. Its whole
 sign-off run used the configuration of a3cbd87; the timing checks ran again with the committed constraints.
-No database of the current RTL and flow has been routed yet: runs r15 to r21 (record route_07) were judged at
-placement, after the tree and at global route only.
+No database of the current RTL and flow had been routed at this commit: runs r15 to r24 (records route_07 and
+route_08) were judged at placement, after the tree and at global route only.
 
 The locked limits set no routing top layer, since the sign-off command counts the ports at their bond pads on
 TopMetal2. Signal routing on Metal1 to Metal5 is held by the project's own layer check (`make check-layers`),
@@ -76,13 +76,16 @@ Open (each sign-off item of r12f has its row in signoff/pending):
   record route_07 traced the loss from placement to routing to size-1 buffers that the repair stage put on long
   nets by wire load, clock skew at the clock gates, the tree's repeaters every 100 um and a builder placed on both
   sides of an SRAM. The flow now keeps size-1 buffers out, spaces the repeaters 300 um, repairs to a margin,
-  repairs setup on the global route, times clock-gate enables early at placement and takes out the chains of
-  rebuffering. On the global route of runs r15, r18 and r21 the worst slack is still about -0.86 ns, set by the
-  dispatcher's registration and link decisions into the edge table (8 ns of logic in one cycle, into clock
-  gates that see their clock 0.7 ns early), so no run has been routed since.
+  times clock-gate enables early at placement and takes out the chains of rebuffering. On the global route of
+  runs r15, r18, r21 and r22 the worst slack is still about -0.86 ns, set by the dispatcher's registration and
+  link decisions into the edge table (8 ns of logic in one cycle, into clock gates that see their clock 0.7 ns
+  early). The setup repair on the global route stopped on CUGR's routes (RSZ-0074) and made FastRoute's worse, so
+  the stage repairs slew, load and hold only (record route_08). An RTL change that takes the decision off the
+  gates is kept on the branch `edge-table-enables`: its global route has no edge-table miss but overflows, and
+  three mutants survive on it (record route_08).
 - Global-route overflow came back with the RTL of d0e1a68: 26 at the first pass of run r18 (placement density
-  0.62) and 5 in run r19 (0.55), against 0 for r15; r19's incremental global route then stopped on a usage count
-  at its 16-bit limit (GRT-0228), a fault of the router (record route_07).
+  0.62) and 5 in run r19 (0.55); at 0.50, the committed density, runs r21 and r22 had none (records route_07
+  and route_08).
 - Hold in shift at the receive inputs, -0.817 ns on r12f: the tree and global-route stages now repair hold
   against shift's 0 ns minimum delay too; not yet signed off.
 - DR-19: the scan outputs are held low outside shift and each chain ends on the flop nearest its pad; `bist_done`
@@ -132,6 +135,7 @@ takes 13 of them.
 | `make check-views` | reads every view back once in a fresh session, and runs the spi and latency runs of the testbench on the netlist |
 | `make pinout` | doc/pinout.rst from the database |
 | `make check-own` | the project's own checks: four-state, scan shift, spares, decap, signal layers, BIST on a netlist |
+| `make power-modes FLOW_OUT=...` | power and static drop of the BIST run and of the zero sweep after reset on a routed database (signoff/gansu_roc_bist.toml, signoff/gansu_roc_sweep.toml), in build/signoff/power_bist and power_sweep |
 | `make model` | the Murphi protocol models (installs Debian's rumur if missing) |
 | `python3 model/gansu_model.py --self-test` | the reference model's own cases |
 | `python3 model/budget.py` | every derived figure that the specification quotes |
