@@ -99,3 +99,35 @@ fall from 29 of 30 and 20 of 20 to 28 of 30 and 18 of 20. The cell count also mo
 equivalent spellings of the same RTL (g3 with the copy under another name gave 78,555), so the locked 78,000
 lies inside synthesis's own spread. No equivalence check of the branch against main was run, and the entry
 fields that it loads without a registration or link are argued unused, not proved.
+
+First detailed route of the current RTL (run r25)
+=================================================
+
+Run r25 is the flow of commit 18c438b on the current RTL. Synthesis to the clock tree ran in a clean clone of
+a45856a, whose stages up to the tree are the same files as 18c438b's (its global-route database equals run
+r21's by checksum), and its global-route stage is r22's, whose input hash equals r25's. Detailed routing ran
+at eight threads. The router's violations by iteration, and in the antenna rounds that follow it::
+
+    [INFO DRT-0199]   Number of violations = 63716.      first pass, 0th iteration
+    [INFO DRT-0199]   Number of violations = 4643.       3rd
+    [INFO DRT-0199]   Number of violations = 601.        9th
+    [INFO DRT-0199]   Number of violations = 141.        12th, after 11,546 s
+    [INFO ANT-0002] Found 87 net violations.
+    [INFO DRT-0199]   Number of violations = 147.        first antenna round, 12th iteration (2,288 s)
+    [INFO ANT-0002] Found 8 net violations.
+    [INFO DRT-0199]   Number of violations = 153.        second antenna round (1,420 s)
+    [INFO ANT-0002] Found 3 net violations.
+
+The router took 3 h 12 min for its first pass against 3,830 s for r12's smaller netlist, and it stopped
+at its iteration limit with violations left, where r12's reached none. The 153 that remain after the second
+antenna round are 96 shorts and 57 spacing violations, 148 of them on Metal2, and 139 lie in one strip about
+60 um wide, at x = 2,270 to 2,330 um and y = 1,190 to 1,350 um (the router's report after the second antenna round). The strip lies in the middle of the core on the
+line of the 100 um gap between the two columns of histogram banks, where the dispatcher's lookup and frame
+registers sit and the vertical routes between the north and south halves of the core pass. The violating nets
+are signal nets of the dispatcher (``lookup_row_hot``, ``frame_bits``), repair buffers and one clock leaf of the
+histogram engine. Each antenna round reroutes every iteration at the same 153 violations, so each costs
+about 20 minutes. A detailed route needs room in that strip (a partial placement blockage along the column gap,
+or padding on the dispatcher's cells there) before it can end clean, and no such change was tried yet.
+
+The repair, ECO and GDS stages and the sign-off run of r25 had not finished when this record was written, so no
+routed timing of the current RTL is given here.

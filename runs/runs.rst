@@ -235,3 +235,13 @@ Runs
      - not routed
      - 
      - 
+   * - `route_08 <route_08.rst>`_
+     - r25 (18c438b, current RTL)
+     - detailed route, in its antenna rounds
+     - not timed yet
+     - 
+     - 
+     - 0
+     - 153 router violations after the second antenna round, 139 in one strip at the core's middle
+     - 
+     - 

@@ -52,8 +52,11 @@ The figures of the routed design come from run r12f (record route_04): synthesis
 002b0bd, the clock tree to detailed routing of commits cfc34ea and b97b70b and the repair stage of b97b70b (run
 r12, record route_03), with 72 net names changed in a copy as the flow names them since 8de4789. Its whole
 sign-off run used the configuration of a3cbd87; the timing checks ran again with the committed constraints.
-No database of the current RTL and flow had been routed at this commit: runs r15 to r24 (records route_07 and
-route_08) were judged at placement, after the tree and at global route only.
+Runs r15 to r24 (records route_07 and route_08) were judged at placement, after the tree and at global route.
+Run r25, the flow of 18c438b on the current RTL, is the first detailed route of it (record route_08): the router
+stopped at its iteration limit with 153 violations, 139 of them in one strip of Metal2 in the middle of the core
+on the line of the gap between the histogram bank columns, and its repair, ECO and sign-off had not finished at
+this commit, so no routed timing of the current RTL is quoted.
 
 The locked limits set no routing top layer, since the sign-off command counts the ports at their bond pads on
 TopMetal2. Signal routing on Metal1 to Metal5 is held by the project's own layer check (`make check-layers`),
