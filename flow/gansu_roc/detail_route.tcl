@@ -10,6 +10,8 @@ if {![grt::have_routes]} {
 }
 
 route_details $out
+# the first pass takes hours, so its database is kept before the antenna rounds
+save_stage $out/7_3_route_first.odb
 antenna_rounds $out
 if {![design_is_routed -verbose]} {
   save_stage $out/7_3_route_unrouted.odb
