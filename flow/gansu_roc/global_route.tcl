@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   foreach {x0 y0 x1 y1} $room_windows {
     if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      lappend padded [$inst getName]
+      lappend padded $inst
       break
     }
   }
@@ -47,7 +47,11 @@ foreach inst [$block getInsts] {
 if {[llength $padded] == 0} {
   error "no cell lies in the router's room windows"
 }
-set_placement_padding -instances $padded -left $room_padding -right $room_padding
+# set_placement_padding takes instance names through the timer, which misses names with escaped brackets
+# (STA-0127), so the padding goes to each database instance directly
+foreach inst $padded {
+  dpl::set_padding_inst $inst $room_padding $room_padding
+}
 puts "padded for the router: [llength $padded] cells"
 detailed_placement
 puts "repair_design: [expr {[clock seconds] - $start}] s"
