@@ -15,6 +15,44 @@ read_repair_constraints
 # buffered here, ahead of routing.
 set start [clock seconds]
 repair_design
+
+# room for the detailed router
+# Detailed routing of run r25 stopped at its iteration limit with 153 violations, 139 of them shorts and
+# spacing on Metal2 in one strip at x 2,270 to 2,330 um, y 1,190 to 1,350 um, and 24 more on one net at
+# (2,880, 1,284) um. The strip lies in line with the gap between the histogram bank columns, the only
+# upright passage through the bank rows in the core's middle, so the long nets that cross those rows run on
+# Metal2 over the dispatcher's small cells there and the router finds no pin access. Its last iterations
+# worked on that strip alone, one thread busy, 15 to 19 minutes each. The cells in these windows get a site
+# of padding on each side, so the legalizer spaces them and leaves Metal2 tracks between their pins.
+set room_windows {2265 1180 2340 1365 2855 1255 2905 1310}
+set room_padding 1
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set padded {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  foreach {x0 y0 x1 y1} $room_windows {
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      lappend padded $inst
+      break
+    }
+  }
+}
+if {[llength $padded] == 0} {
+  error "no cell lies in the router's room windows"
+}
+# set_placement_padding takes instance names through the timer, which misses names with escaped brackets
+# (STA-0127), so the padding goes to each database instance directly
+foreach inst $padded {
+  dpl::set_padding_inst $inst $room_padding $room_padding
+}
+puts "padded for the router: [llength $padded] cells"
 detailed_placement
 puts "repair_design: [expr {[clock seconds] - $start}] s"
 
@@ -49,22 +87,14 @@ puts "repair_design on the global route: [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 report_slack_summary "after repair_design"
 
-# setup repair on the global route, ahead of the hold repair
-# Buffer removal is left out: its slew estimate stopped OpenROAD with a segmentation fault in
-# Resizer::stitchTrees on these parasitics (run r15, inside a round of ours; not tried again since).
-# Its chains of rebuffering stay here. Taken out, they stopped the stage twice (RSZ-0074 in run r17,
-# GRT-0703 in run r18), both times inside a round of ours.
-set start [clock seconds]
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_endpoints -max_passes $repair_passes \
-  -skip_last_gasp -skip_buffer_removal -max_utilization $repair_utilization -max_buffer_percent $repair_buffer_percent
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-puts "repair_timing -setup: [expr {[clock seconds] - $start}] s"
-estimate_parasitics -global_routing
-report_slack_summary "after setup repair"
+# no setup repair on the global route
+# On the CUGR route the resizer's own incremental round lost the segments of nets whose cells it had resized
+# (GRT-0304) and then stopped on one of them (RSZ-0074, runs r21 and r22). On a FastRoute route of the same
+# placement (run r24) it ran through but left the worst slack at -1.088 ns from -1.041 ns, and -1.155 ns once
+# the moved cells were routed again, since the misses lie in the edge table's decision logic, not in the
+# wires. Setup is repaired on the routed wires instead.
 
-# hold repair on the routed wires
+# hold repair on the global route
 set start [clock seconds]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 global_route -start_incremental
