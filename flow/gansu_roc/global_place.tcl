@@ -15,7 +15,7 @@ repair_tie_fanout -separation 5 [lindex [get_lib_pins */[lindex $tie_high 0]/[li
 
 # timing-driven placement, which also runs the first electrical repair
 # The placer skips its timing-driven passes when told to skip the pads, which are fixed here anyway.
-global_placement -density $place_density -timing_driven -timing_driven_net_reweight_overflow $timing_driven_overflow
+global_placement -density $place_density -timing_driven -routability_driven -timing_driven_net_reweight_overflow $timing_driven_overflow
 
 # scan chains by location
 stitch_scan_chains {clk clk rx_clk spi_sck} {clk rx_clk spi_sck}

@@ -112,8 +112,10 @@ set hist_column_gap 100.0
 # SRAMs (run r12), so the layout stages never pick them.
 set layout_dont_use [concat $dont_use sg13g2_buf_1]
 # The RTL of d0e1a68 left 26 global-route overflows at a placement density of 0.62 (run r18), 5 at 0.55
-# (run r19) and none at 0.50 (run r21).
-set place_density 0.50
+# (run r19) and none at 0.50 (run r21). With the edge table's decision off its clock gates the route overflowed
+# at 0.50, 0.48 and 0.45 (12, 3 and 3, runs g3 to g5), and routability-driven global placement at 0.48 left none
+# (run g6).
+set place_density 0.48
 set timing_driven_overflow 30
 set repair_passes 10
 set repair_endpoints 100
