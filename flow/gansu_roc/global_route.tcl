@@ -15,44 +15,6 @@ read_repair_constraints
 # buffered here, ahead of routing.
 set start [clock seconds]
 repair_design
-
-# room for the detailed router
-# Detailed routing of run r25 stopped at its iteration limit with 153 violations, 139 of them shorts and
-# spacing on Metal2 in one strip at x 2,270 to 2,330 um, y 1,190 to 1,350 um, and 24 more on one net at
-# (2,880, 1,284) um. The strip lies in line with the gap between the histogram bank columns, the only
-# upright passage through the bank rows in the core's middle, so the long nets that cross those rows run on
-# Metal2 over the dispatcher's small cells there and the router finds no pin access. Its last iterations
-# worked on that strip alone, one thread busy, 15 to 19 minutes each. The cells in these windows get a site
-# of padding on each side, so the legalizer spaces them and leaves Metal2 tracks between their pins.
-set room_windows {2265 1180 2340 1365 2855 1255 2905 1310}
-set room_padding 1
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set padded {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isPad] || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  foreach {x0 y0 x1 y1} $room_windows {
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      lappend padded $inst
-      break
-    }
-  }
-}
-if {[llength $padded] == 0} {
-  error "no cell lies in the router's room windows"
-}
-# set_placement_padding takes instance names through the timer, which misses names with escaped brackets
-# (STA-0127), so the padding goes to each database instance directly
-foreach inst $padded {
-  dpl::set_padding_inst $inst $room_padding $room_padding
-}
-puts "padded for the router: [llength $padded] cells"
 detailed_placement
 puts "repair_design: [expr {[clock seconds] - $start}] s"
 
