@@ -237,11 +237,51 @@ Runs
      - 
    * - `route_08 <route_08.rst>`_
      - r25 (18c438b, current RTL)
-     - detailed route, in its antenna rounds
-     - not timed yet
+     - detailed route, stopped in its fifth antenna round by the end of the session, no database kept
+     - not timed
      - 
      - 
      - 0
      - 153 router violations after the second antenna round, 139 in one strip at the core's middle
+     - 
+     - 
+   * - `route_09 <route_09.rst>`_
+     - r26 (680a6a4, current RTL, r25's tree)
+     - detailed route, first pass (antenna rounds running)
+     - -2.194 (func, slow, extracted, before repair)
+     - -942
+     - -0.074 (fast, extracted)
+     - 0
+     - 208 router violations after the first pass
+     - 
+     - 
+   * - `route_09 <route_09.rst>`_
+     - g4 (edge-table branch, density 0.48)
+     - global route
+     - -1.679 (func, slow, global route)
+     - -48.7
+     - -0.100 (fast, global route)
+     - 3
+     - not routed
+     - 
+     - 
+   * - `route_09 <route_09.rst>`_
+     - g5 (edge-table branch, density 0.45)
+     - global route
+     - -3.807 (func, slow, global route)
+     - -61.3
+     - -0.167 (fast, global route)
+     - 3
+     - not routed
+     - 
+     - 
+   * - `route_09 <route_09.rst>`_
+     - g6 (edge-table-flow 09240ee, routability-driven)
+     - global route
+     - -1.504 (func, slow, global route)
+     - -15.5
+     - -0.151 (fast, global route)
+     - 0
+     - not routed
      - 
      - 

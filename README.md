@@ -53,10 +53,15 @@ The figures of the routed design come from run r12f (record route_04): synthesis
 r12, record route_03), with 72 net names changed in a copy as the flow names them since 8de4789. Its whole
 sign-off run used the configuration of a3cbd87; the timing checks ran again with the committed constraints.
 Runs r15 to r24 (records route_07 and route_08) were judged at placement, after the tree and at global route.
-Run r25, the flow of 18c438b on the current RTL, is the first detailed route of it (record route_08): the router
-stopped at its iteration limit with 153 violations, 139 of them in one strip of Metal2 in the middle of the core
-on the line of the gap between the histogram bank columns, and its repair, ECO and sign-off had not finished at
-this commit, so no routed timing of the current RTL is quoted.
+Run r25, the flow of 18c438b on the current RTL, is the first detailed route of it (record route_08). Its
+router stopped at the iteration limit with 153 violations, 139 of them in one strip of Metal2 in the middle of
+the core, and the end of its session stopped the antenna rounds before a database was saved. Run r26 (record
+route_09) padded the cells of that strip and met the same crowding, which comes from the dispatcher's lookup
+stage: about 2,000 outputs of the four stripe trackers converge on the gates that OR them. r26's first pass
+ended with 208 violations. On its extracted wires, before any repair, setup at the slow corner is -2.194 ns
+(total -942 ns) in func and bist, set by the edge table's decision and the lookup, and hold is -0.043 ns (slow)
+and -0.074 ns (fast). No sign-off run has read a database of the current RTL.
+The detailed-route stage now keeps the database of its first pass before the antenna rounds.
 
 The locked limits set no routing top layer, since the sign-off command counts the ports at their bond pads on
 TopMetal2. Signal routing on Metal1 to Metal5 is held by the project's own layer check (`make check-layers`),
@@ -84,8 +89,13 @@ Open (each sign-off item of r12f has its row in signoff/pending):
   link decisions into the edge table (8 ns of logic in one cycle, into clock gates that see their clock 0.7 ns
   early). The setup repair on the global route stopped on CUGR's routes (RSZ-0074) and made FastRoute's worse, so
   the stage repairs slew, load and hold only (record route_08). An RTL change that takes the decision off the
-  gates is kept on the branch `edge-table-enables`: its global route has no edge-table miss but overflows, and
-  three mutants survive on it (record route_08).
+  gates is kept on the branch `edge-table-enables`, where the bench now catches the three mutants that survived
+  on it (record route_09). Merged with main as `edge-table-flow` and placed at a density of 0.48 with
+  routability-driven global placement (run g6), its global route has no overflow and a total of -15.5 ns, but
+  stripe 2's builder, split across its SRAM, misses by 1.5 ns (record route_09); it is not merged into main.
+- Detailed routing of the current RTL stops at the router's iteration limit with about 150 violations in the
+  crowding of the dispatcher's lookup stage (runs r25 and r26, records route_08 and route_09). Each run takes
+  over three hours to its first pass.
 - Global-route overflow came back with the RTL of d0e1a68: 26 at the first pass of run r18 (placement density
   0.62) and 5 in run r19 (0.55); at 0.50, the committed density, runs r21 and r22 had none (records route_07
   and route_08).
