@@ -572,6 +572,14 @@ module hit_dispatch #(
   );
 
   // lookup stage
+  // Each stripe reads its own row first and only its 32 result bits leave it; the kept wires hold synthesis
+  // to that grouping, since the 128-term OR written flat was balanced across stripes and drew some 2,000
+  // tracker outputs to one spot in the middle of the core, where the detailed route of runs r25 and r26
+  // could not finish (records route_08 and route_09).
+  (* keep *) logic [3:0][7:0] stripe_tile_open;
+  (* keep *) logic [3:0][7:0] stripe_tile_frame;
+  (* keep *) logic [3:0][7:0] stripe_vertical_open;
+  (* keep *) logic [3:0][7:0] stripe_vertical_frame;
   logic [7:0]   tile_row_open;
   logic [7:0]   tile_row_frame;
   logic [7:0]   vertical_row_open;
@@ -579,18 +587,24 @@ module hit_dispatch #(
   logic [31:0][1:0] edge_column_stale;
   always_comb begin
     // the row selects of other stripes are zero, so each select drives only its own stripe
-    tile_row_open      = '0;
-    tile_row_frame     = '0;
-    vertical_row_open  = '0;
-    vertical_row_frame = '0;
     for (int b = 0; b < 4; b++) begin
+      stripe_tile_open[b]      = '0;
+      stripe_tile_frame[b]     = '0;
+      stripe_vertical_open[b]  = '0;
+      stripe_vertical_frame[b] = '0;
       for (int r = 0; r < 32; r++) begin
-        tile_row_open      = tile_row_open      | (open_bits[b][8*r +: 8]  & {8{lookup_row_hot[b][r]}});
-        tile_row_frame     = tile_row_frame     | (frame_bits[b][8*r +: 8] & {8{lookup_row_hot[b][r]}});
-        vertical_row_open  = vertical_row_open  | (open_bits[b][8*r +: 8]  & {8{lookup_vertical_hot[b][r]}});
-        vertical_row_frame = vertical_row_frame | (frame_bits[b][8*r +: 8] & {8{lookup_vertical_hot[b][r]}});
+        stripe_tile_open[b]      = stripe_tile_open[b]      | (open_bits[b][8*r +: 8]  & {8{lookup_row_hot[b][r]}});
+        stripe_tile_frame[b]     = stripe_tile_frame[b]     | (frame_bits[b][8*r +: 8] & {8{lookup_row_hot[b][r]}});
+        stripe_vertical_open[b]  = stripe_vertical_open[b]  | (open_bits[b][8*r +: 8]  & {8{lookup_vertical_hot[b][r]}});
+        stripe_vertical_frame[b] = stripe_vertical_frame[b] | (frame_bits[b][8*r +: 8] & {8{lookup_vertical_hot[b][r]}});
       end
     end
+    tile_row_open      = stripe_tile_open[0] | stripe_tile_open[1] | stripe_tile_open[2] | stripe_tile_open[3];
+    tile_row_frame     = stripe_tile_frame[0] | stripe_tile_frame[1] | stripe_tile_frame[2] | stripe_tile_frame[3];
+    vertical_row_open  = stripe_vertical_open[0] | stripe_vertical_open[1] | stripe_vertical_open[2] |
+                         stripe_vertical_open[3];
+    vertical_row_frame = stripe_vertical_frame[0] | stripe_vertical_frame[1] | stripe_vertical_frame[2] |
+                         stripe_vertical_frame[3];
     edge_column_stale = cur_edge_side ? stale_left[cur_stripe] : stale_right[cur_stripe];
   end
 
