@@ -285,3 +285,43 @@ Runs
      - not routed
      - 
      - 
+   * - `route_10 <route_10.rst>`_
+     - r26e (r26's first pass, repair stage of d31909e)
+     - repair on routed wires, stopped in its incremental route
+     - -2.096 (func, slow, extracted, after sizing)
+     - -670.0 (endpoints' total)
+     - +0.050 (wire-load estimate)
+     - 0
+     - not counted
+     - 
+     - 
+   * - `route_10 <route_10.rst>`_
+     - x1 (858a2d9, lookup by stripe)
+     - global route
+     - -0.803 (func, slow, global route)
+     - -2.5
+     - -0.003 (fast, global route)
+     - 0
+     - not routed
+     - 
+     - 
+   * - `route_10 <route_10.rst>`_
+     - x2 (g6's stages to the power grid, builder fences)
+     - global placement, diverged (GPL-0305)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `route_10 <route_10.rst>`_
+     - x3 (858a2d9, density 0.50)
+     - global route
+     - -0.940 (func, slow, global route)
+     - -4.6
+     - -0.021 (fast, global route)
+     - 0
+     - not routed
+     - 
+     - 

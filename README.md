@@ -23,7 +23,7 @@ middle of the core. Fill and decap cells are left out.
 | Setup, signed off, every mode and corner | slack >= 0 | -2.975 ns at the slow corner in func and bist (2,500 endpoints); met at the typical and fast corners and in shift | route_04 |
 | Hold, signed off, every mode and corner | slack >= 0 | met in func and bist (+0.044 ns); -0.817 ns in shift at the receive inputs (slow) | route_04 |
 | Output budgets of the clk test and status pins | 20% of the period against the pin | -2.609 ns at `scan_out[1]` (DR-19) | route_04 |
-| Global route | no overflow | 0 | route_03 |
+| Global route | no overflow | 0 on the RTL of 858a2d9 (run x1) | route_10 |
 | Detailed route and antennas | clean | 0 violations, 0 antenna nets after two diode rounds | route_03 |
 | Core utilization at RTL freeze | 53% | 52.9% on the frozen outline | place_07, route_03 |
 | Static IR drop per rail | 2% at 1.25 times peak power (1.6% at the workload's peak) | 0.678% on VDD, 0.638% on VSS, fed at the supply pads | route_04 |
@@ -32,36 +32,45 @@ middle of the core. Fill and decap cells are left out.
 | Decap share of filler space | at least half | 93.5% of the filler space | route_04 |
 | BIST on every SRAM in final-netlist simulation | pass | all 12 pass (`BIST_PASS` 0xFFF), `ID` read right, on r12f's final netlist (the own check, with reset edges of initial values since d0e1a68) | route_04 |
 | Scan shift through every chain of the final netlist | pass | 4 chains (7,497, 7,490, 681 and 65 flops) | route_04 |
-| Throughput (`bench_hits_per_kcycle`) | at least 416 | 416.57 in the workload run; 416.57 in the stated-mix run (24.9% of clusters crossing, `SPLIT` 2 of 1,713 registering records against a 1% bar) | function_s5, +test=workload and +test=mix |
-| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | sign-off run function_s5 (d0e1a68) |
-| Line and branch coverage | 90% | 99.31% of lines, 98.62% of branches | function_s5 (d0e1a68) |
+| Throughput (`bench_hits_per_kcycle`) | at least 416 | 416.57 in the workload run; 416.57 in the stated-mix run (24.9% of clusters crossing, `SPLIT` 2 of 1,713 registering records against a 1% bar) | x1_function (858a2d9), +test=workload and +test=mix |
+| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | sign-off run x1_function (858a2d9) |
+| Line and branch coverage | 90% | 99.32% of lines, 98.62% of branches | x1_function (858a2d9) |
 
 The design is not signed off. The whole sign-off run of record route_04 ran on the repaired, routed database of
 run r12; what failed stands in signoff/pending.
 
 ## Status
 
-RTL freeze was declared at commit 08e6423. Since then one RTL change has landed, with its reasons from
-reports (d0e1a68): the 28 register bits that synthesis found constant left the RTL, each stripe has its own
+RTL freeze was declared at commit 08e6423. Since then three RTL changes have landed, each with its reasons from
+reports. d0e1a68: the 28 register bits that synthesis found constant left the RTL, each stripe has its own
 copies of the dispatcher's row decode, the age queue's head copies and the edge table's rows take the core
-reset, and `bist_done` and `bist_fail` have pin registers of their own. The die outline is frozen at
-3,528 x 2,940 um with a core box of 2,787.84 x 2,196.18 um at (370.08, 370.44), held by the locked limits'
-die-area goal; the placed design of run r18 fills 53.3% of the core.
+reset, and `bist_done` and `bist_fail` have pin registers of their own. 5748e47: the edge table's entry flags
+run on the free-running clock and its field gates open ahead of the registration and link decisions, which
+took those decisions off the clock gates' enables (records route_08 and route_09). 858a2d9: the dispatcher's
+lookup reads each stripe's tracker row apart and ORs the four results, so that the tracker outputs no longer
+converge on one spot (record route_10). The die outline is frozen at 3,528 x 2,940 um with a core box of
+2,787.84 x 2,196.18 um at (370.08, 370.44), held by the locked limits' die-area goal; the placed design of run
+r18 fills 53.3% of the core.
 
 The figures of the routed design come from run r12f (record route_04): synthesis to placement of commit
 002b0bd, the clock tree to detailed routing of commits cfc34ea and b97b70b and the repair stage of b97b70b (run
 r12, record route_03), with 72 net names changed in a copy as the flow names them since 8de4789. Its whole
 sign-off run used the configuration of a3cbd87; the timing checks ran again with the committed constraints.
-Runs r15 to r24 (records route_07 and route_08) were judged at placement, after the tree and at global route.
-Run r25, the flow of 18c438b on the current RTL, is the first detailed route of it (record route_08). Its
-router stopped at the iteration limit with 153 violations, 139 of them in one strip of Metal2 in the middle of
-the core, and the end of its session stopped the antenna rounds before a database was saved. Run r26 (record
-route_09) padded the cells of that strip and met the same crowding, which comes from the dispatcher's lookup
-stage: about 2,000 outputs of the four stripe trackers converge on the gates that OR them. r26's first pass
-ended with 208 violations. On its extracted wires, before any repair, setup at the slow corner is -2.194 ns
-(total -942 ns) in func and bist, set by the edge table's decision and the lookup, and hold is -0.043 ns (slow)
-and -0.074 ns (fast). No sign-off run has read a database of the current RTL.
-The detailed-route stage now keeps the database of its first pass before the antenna rounds.
+No sign-off run has read a database of the current RTL. Runs r15 to r24 (records route_07 and route_08) were
+judged at placement, after the tree and at global route. The detailed routes of runs r25 and r26 (RTL of
+d0e1a68, records route_08 and route_09) stopped at the router's iteration limit with 153 and 208 violations,
+most in one strip of Metal2 where the lookup's tracker outputs converged; on r26's extracted wires, before any
+repair, setup at the slow corner was -2.194 ns in func and bist, set by the edge table's decisions and the
+lookup, and the repair on routed wires took only 0.1 ns off it, since it sizes cells there but does not buffer
+(run r26e, record route_10).
+
+The flow of 858a2d9 (run x1, record route_10) places at a density of 0.48 with routability-driven global
+placement. Its global route has no overflow and setup at the slow corner of -0.803 ns (total -2.5 ns) after its
+antenna repair, against -0.847 ns (total -214.9 ns) for r26. The misses left are 40 bits of two builders'
+record stage, each behind one size-1 gate that drives a wire round its SRAM, and five `tx_data` outputs, whose
+last delay cell drives the wire to the pad. The detailed route of x1, at ten threads, left 49,210 violations after its first iteration, against 64,133 for
+r26, and was still running at this commit.
+The detailed-route stage keeps the database of its first pass before the antenna rounds.
 
 The locked limits set no routing top layer, since the sign-off command counts the ports at their bond pads on
 TopMetal2. Signal routing on Metal1 to Metal5 is held by the project's own layer check (`make check-layers`),
@@ -84,21 +93,17 @@ Open (each sign-off item of r12f has its row in signoff/pending):
   record route_07 traced the loss from placement to routing to size-1 buffers that the repair stage put on long
   nets by wire load, clock skew at the clock gates, the tree's repeaters every 100 um and a builder placed on both
   sides of an SRAM. The flow now keeps size-1 buffers out, spaces the repeaters 300 um, repairs to a margin,
-  times clock-gate enables early at placement and takes out the chains of rebuffering. On the global route of
-  runs r15, r18, r21 and r22 the worst slack is still about -0.86 ns, set by the dispatcher's registration and
-  link decisions into the edge table (8 ns of logic in one cycle, into clock gates that see their clock 0.7 ns
-  early). The setup repair on the global route stopped on CUGR's routes (RSZ-0074) and made FastRoute's worse, so
-  the stage repairs slew, load and hold only (record route_08). An RTL change that takes the decision off the
-  gates is kept on the branch `edge-table-enables`, where the bench now catches the three mutants that survived
-  on it (record route_09). Merged with main as `edge-table-flow` and placed at a density of 0.48 with
-  routability-driven global placement (run g6), its global route has no overflow and a total of -15.5 ns, but
-  stripe 2's builder, split across its SRAM, misses by 1.5 ns (record route_09); it is not merged into main.
-- Detailed routing of the current RTL stops at the router's iteration limit with about 150 violations in the
-  crowding of the dispatcher's lookup stage (runs r25 and r26, records route_08 and route_09). Each run takes
-  over three hours to its first pass.
-- Global-route overflow came back with the RTL of d0e1a68: 26 at the first pass of run r18 (placement density
-  0.62) and 5 in run r19 (0.55); at 0.50, the committed density, runs r21 and r22 had none (records route_07
-  and route_08).
+  times clock-gate enables early at placement and takes out the chains of rebuffering. The edge table's decisions
+  are off the clock gates since 5748e47. On the global route of run x1 (858a2d9) the worst slack is -0.803 ns
+  (total -2.5 ns), above the 0.2 ns at which a detailed route should start: two builders' record stage, each
+  behind one size-1 gate on a wire round its SRAM, and five `tx_data` outputs (record route_10). The setup repair
+  on the global route stopped on CUGR's routes (RSZ-0074) with buffering on, and the repair on routed wires sizes
+  but does not buffer (RSZ-0075, run r26e). Fences that hold each builder to its SRAMs' channel made global
+  placement diverge (GPL-0305, run x2).
+- Detailed routing: the routes of r25 and r26 stopped at the router's iteration limit with 153 and 208
+  violations in the crowding of the dispatcher's lookup stage, over three hours to the first pass (records
+  route_08 and route_09). With the lookup read by stripe (858a2d9) the busiest window of long nets at placement
+  holds 458 against 561 on the flat lookup (run g6), and lies in the edge table (record route_10).
 - Hold in shift at the receive inputs, -0.817 ns on r12f: the tree and global-route stages now repair hold
   against shift's 0 ns minimum delay too; not yet signed off.
 - DR-19: the scan outputs are held low outside shift and each chain ends on the flop nearest its pad; `bist_done`
