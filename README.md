@@ -64,12 +64,12 @@ repair, setup at the slow corner was -2.194 ns in func and bist, set by the edge
 lookup, and the repair on routed wires took only 0.1 ns off it, since it sizes cells there but does not buffer
 (run r26e, record route_10).
 
-The flow of 858a2d9 (run x1, record route_10) places at a density of 0.48 with routability-driven global
-placement. Its global route has no overflow and setup at the slow corner of -0.803 ns (total -2.5 ns) after its
-antenna repair, against -0.847 ns (total -214.9 ns) for r26. The misses left are 40 bits of two builders'
-record stage, each behind one size-1 gate that drives a wire round its SRAM, and five `tx_data` outputs, whose
-last delay cell drives the wire to the pad. The detailed route of x1, at ten threads, left 49,210 violations after its first iteration, against 64,133 for
-r26, and was still running at this commit.
+The flow of 858a2d9 (run x1, record route_10) places at a density of 0.48 with routability-driven global placement.
+Its global route has no overflow and setup at the slow corner of -0.803 ns (total -2.5 ns) after its antenna
+repair, against -0.847 ns (total -214.9 ns) for r26. The misses left are 40 bits of two builders' record stage,
+each behind one size-1 gate that drives a wire round its SRAM, and five `tx_data` outputs, whose last delay cell
+drives the wire to the pad. The detailed route of x1, at ten threads, left 49,210 violations after its first
+iteration, against 64,133 for r26, and was still running at this commit.
 The detailed-route stage keeps the database of its first pass before the antenna rounds.
 
 The locked limits set no routing top layer, since the sign-off command counts the ports at their bond pads on
