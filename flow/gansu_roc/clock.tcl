@@ -109,12 +109,17 @@ insert_buffer -buffer_cell $forwarded_clock_buffer -load_pins [get_pins u_pad_tx
 # tx_clk edge at the pins, against a receiver hold of 0 (sign-off of run r10). Four delay cells of about
 # 0.3 ns (fast) to 0.7 ns (slow) each go between each output register and its pad; the setup slack at
 # these outputs was 6.2 ns at the slow corner.
+# The cells stand at the pad's input pin, so that the last of them drives only the pad: placed at the
+# register, the last one drove the whole wire to the pad (0.242 pF, 1.6 ns at the slow corner on the global
+# route of run x1, where tx_data[0] missed by 0.67 ns).
 set tx_delay_cell sg13g2_dlygate4sd3_1
 set tx_delay_stages 4
+set core [$block getCoreArea]
 foreach pad [lsort [lmap term [get_pins u_pad_tx_*/c2p] {get_full_name $term}]] {
   if {$pad eq "u_pad_tx_clk/c2p"} continue
-  set driver [[[$block findITerm $pad] getNet] getFirstOutput]
-  lassign [[$driver getInst] getLocation] x y
+  lassign [[$block findITerm $pad] getAvgXY] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
   for {set stage 0} {$stage < $tx_delay_stages} {incr stage} {
     insert_buffer -buffer_cell $tx_delay_cell -load_pins [get_pins $pad] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name tx_delay -net_name tx_delay_net

@@ -49,12 +49,20 @@ puts "repair_design on the global route: [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 report_slack_summary "after repair_design"
 
-# no setup repair on the global route
+# setup repair on the global route, by sizing and pin swaps only
 # On the CUGR route the resizer's own incremental round lost the segments of nets whose cells it had resized
-# (GRT-0304) and then stopped on one of them (RSZ-0074, runs r21 and r22). On a FastRoute route of the same
-# placement (run r24) it ran through but left the worst slack at -1.088 ns from -1.041 ns, and -1.155 ns once
-# the moved cells were routed again, since the misses lie in the edge table's decision logic, not in the
-# wires. Setup is repaired on the routed wires instead.
+# (GRT-0304) and then stopped on one of them (RSZ-0074, runs r21 and r22), with buffering and cloning on. On
+# the global route of run x1 the worst misses were a size-1 gate driving 0.179 pF round an SRAM in the
+# builders (1.27 ns), which a larger gate mends without new nets.
+set start [clock seconds]
+repair_timing -setup -setup_margin 0 -repair_tns $repair_endpoints -max_passes $repair_passes -skip_last_gasp \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_utilization $repair_utilization
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+puts "repair_timing -setup: [expr {[clock seconds] - $start}] s"
+estimate_parasitics -global_routing
+report_slack_summary "after setup repair"
 
 # hold repair on the global route
 set start [clock seconds]
@@ -75,5 +83,11 @@ puts "repair_antennas: [expr {[clock seconds] - $start}] s"
 
 estimate_parasitics -global_routing
 report_slack_summary "after antenna repair"
+# the worst endpoints and paths on this route, since a saved global route read in a later session misses
+# the routes to some pins (EST-0026) and times far better than the stage did
+report_checks -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -format end \
+  > $out/reports/7_1_ends.txt
+report_checks -path_delay max -corner slow -group_path_count 6 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 3 > $out/reports/7_1_paths.txt
 report_cell_counts $out/reports/7_1_cells.txt
 save_stage $out/7_1_global_route.odb
