@@ -6,19 +6,18 @@ Gansu-ROC is handed to chip integration with this record. Every target of the sp
 requirements is listed with its limit, the figure measured, the run that measured it and whether the figure meets
 the limit. The figures are those of the runs below and will be replaced by those of the release run.
 
-The design is not signed off. The whole sign-off run of the routed database r12f ended with::
+The design is not signed off. The sign-off run x4r on the final database of run x4 ran every check of the
+sign-off command except the drc and lvs decks and ended::
 
-    SIGNOFF FAIL gansu_roc (not signed off): 18 passed; failed: frozen, macros, ir, lvs, slack, sdc, rebuilt,
-    levels, goals, faults; open: rtl, routing, drc, clocks, electrical, record
+    SIGNOFF PARTIAL gansu_roc (not signed off): 24 passed; open: slack, clocks, electrical; not applicable:
+    frozen, rebuilt, levels, faults, record; not run: drc, lvs
 
-Of the failed checks, only slack holds misses of the design. The sdc check refused a trial change to the shift
-constraints, which was taken back, and the other failures were open-item rows for checks that pass or have nothing
-to judge, which have since been removed (record route_04). Every miss stands in the open-item list
-(signoff/pending) under the key given in the Status column below. A target that the sign-off command does not
-measure is judged by one of the project's own checks, named by the key that it prints.
+The open checks hold setup, hold, the output budgets of the clk status pins, pin slew and clock-pin slew.
 
-No database of the current RTL and flow has been routed. Runs r15 to r21 were judged at placement, after the clock
-tree and at global route only (record route_07), and none of their figures stands in for a routed one here.
+Every miss stands in the open-item list (signoff/pending) under the key given in the Status column below. A target
+that the sign-off command does not measure is judged by one of the project's own checks, named by the key that it
+prints. The drc and lvs decks were still running on x4's GDS when this record was written, so the physical
+verification rows are still those of r12f, on the frozen RTL.
 
 Runs
 ====
@@ -35,41 +34,26 @@ Runs
      - Synthesis and placement of the frozen RTL on the frozen outline
      - RTL 08e6423, flow settings 39376cb
      - place_07
-   * - r16
-     - Synthesis of the current RTL
-     - RTL d0e1a68
-     - route_07
+   * - x4
+     - Synthesis to the final, routed database of the current RTL (x1's stages to placement, then the tree,
+       global route, detailed route, repair and ECO stages)
+     - RTL 858a2d9, flow 7795c05, ``ROUTE_THREADS=14``
+     - route_10
+   * - x4r
+     - The sign-off command on x4's final database, every check but drc and lvs, figures written to
+       runs/signoff.csv
+     - Configuration and open items of this commit
+     - route_10
+   * - own checks on x4
+     - ``make check-own FLOW_OUT=build/flow_x4``: four-state run on RTL, scan shift, spare groups, decap share,
+       signal layers, BIST on the final netlist
+     - Scripts of 7795c05
+     - route_10
    * - r12f
-     - Whole sign-off run on the repaired, routed database of run r12, with 72 net names changed in a copy as the
-       flow names them since 8de4789
+     - Whole sign-off run on the routed database of run r12 (frozen RTL), the source of the drc and lvs rows
      - Synthesis to placement 002b0bd, clock tree to detailed routing cfc34ea and b97b70b, repair stage b97b70b,
        RTL 08e6423, sign-off configuration a3cbd87
      - route_04
-   * - r12f_timing
-     - The slack, clocks, electrical and sdc checks again on r12f with the committed constraints
-     - Configuration a3cbd87, constraints as committed
-     - route_04
-   * - checks_r12f
-     - The project's own checks on r12f (four-state run on RTL, scan shift, spare groups, decap share, BIST)
-     - Scripts of a3cbd87
-     - route_04
-   * - layer check
-     - ``make check-layers`` on r12f's routed database
-     - c6e9313
-     - none
-   * - BIST check
-     - The own BIST check on r12f's final netlist, with the edges of initial values fired
-     - d0e1a68
-     - none
-   * - view read-back
-     - ``make check-views`` on r12f's database, which also runs the spi and latency runs of the testbench on its
-       netlist
-     - eada305
-     - none
-   * - function_s5
-     - The sign-off command's lock, design, bench, coverage and mutants checks on RTL, ten testbench runs
-     - RTL d0e1a68, testbench 6976957
-     - none
 
 Timing
 ======
@@ -91,50 +75,43 @@ every corner.
    * - Core clock, derates and uncertainty in the constraints
      - 8.333 ns, 5 %, 250 ps and 50 ps
      - The sdc check holds period, derate and uncertainty in every mode at three corners, clk at 8.333 ns
-     - r12f_timing
+     - x4r
      - met
    * - Setup, func, slow corner
      - slack at least 0
-     - -2.975 ns at 2,500 of 34,139 endpoints, TNS -1,087 ns
-     - r12f_timing
+     - -0.928 ns at the registers, 151 of 34,465 endpoints, TNS -65.1 ns
+     - x4r
      - missed, ``gansu_roc:slack:setup/*/slow_1p08V_125C``
    * - Setup, bist, slow corner
      - slack at least 0
-     - -2.975 ns at 2,500 of 34,141 endpoints, TNS -1,087 ns
-     - r12f_timing
+     - -0.928 ns at the registers, 151 of 34,467 endpoints, TNS -65.1 ns
+     - x4r
      - missed, ``gansu_roc:slack:setup/*/slow_1p08V_125C``
    * - Setup, shift, slow corner
      - slack at least 0
-     - +30.725 ns (``scan_out[1]``)
-     - r12f_timing
+     - +31.648 ns
+     - x4r
      - met
    * - Output setup of the clk test and status pins, func and bist, slow corner
      - 20 % of the clk period outside the chip
-     - -2.609 ns at ``scan_out[1]``, 4 of 25 endpoints (``scan_out[0]``, ``scan_out[1]``, ``bist_done``,
-       ``bist_fail``)
-     - r12f_timing
+     - -0.991 ns at ``bist_fail`` and -0.614 ns at ``bist_done``, 2 of 21 endpoints; the scan outputs met
+     - x4r
      - missed, ``gansu_roc:slack:output_setup/*/slow_1p08V_125C``
-   * - Hold, func and bist
+   * - Hold, func, bist and shift
      - slack at least 0 at the slow and fast corners
-     - +0.132 ns slow, +0.044 ns fast
-     - r12f_timing
-     - met
-   * - Hold, shift
-     - slack at least 0 at the slow and fast corners
-     - -0.817 ns slow and -0.390 ns fast (-0.548 ns typical) at 17 to 18 receive-input registers, worst at
-       ``rx_data[3]``
-     - r12f_timing
-     - missed, ``gansu_roc:slack:hold/shift/*``
+     - -0.133 ns slow (3 of 34,419 endpoints, ``bist_sel`` to ``A_BIST_REN`` of stripe 2's SRAM), -0.084 ns
+       typical, -0.085 ns fast (7 endpoints, ``bist_addr[0]`` to ``A_BIST_ADDR[0]`` of bank 4), the same in each
+       mode; the receive inputs of shift met
+     - x4r
+     - missed, ``gansu_roc:slack:hold/*``
 
-The run r12f gives the same figures except hold in shift, which it timed with the refused trial constraints
-(+0.132 ns). Setup at the typical and fast corners is met in every mode, by +0.864 ns and +2.635 ns at the worst
-endpoint.
+Setup at the typical and fast corners is met in every mode, by +1.919 ns and +3.385 ns at the worst endpoint.
 
-The setup misses lie in the dispatcher and in the builders' record paths, where size-1 buffers and gates drive nets
-that detailed routing took round the SRAMs (record route_04). The output misses are DR-19 of the design review,
-and the shift hold misses come from a hold repair that used the receive inputs' functional minimum delay.
-The flow has been changed for all three (record route_07). With the first of these changes, the global route of run
-r15 ends at -0.857 ns of setup slack after repair, and no later run came close enough to zero to be routed.
+The setup misses run from the age queues' ``full`` flags to every entry of the edge table, through trees of eleven
+and twelve buffers (over 4 ns), and the next groups from the edge table's select to the stale bits and in the
+builders' record stage. x4's global route met setup (+0.003 ns) and detailed routing lost 1.56 ns, of which the
+repair and ECO stages won back 0.56 ns (record route_10). The output misses are DR-19 of the design review. The
+hold misses lie on SRAM BIST inputs that the ECO stage had just buffered.
 
 Throughput and latency
 ======================
@@ -155,32 +132,32 @@ full link rate is one hit per 2.4 core cycles, 416.7 hits per 1,000 cycles, and 
    * - Throughput, workload run (``bench_hits_per_kcycle``)
      - at least 416 hits per 1,000 core cycles
      - 416.57 (14,770 hits in 35,456 cycles)
-     - function_s5, ``+test=workload``
+     - x4r, ``+test=workload``
      - met
-   * - Throughput, workload run on the frozen RTL
+   * - Throughput goal of the locked limits
      - at least 416
      - 416.57, the goals check passes
-     - r12f
+     - x4r
      - met
    * - Throughput, mix run
      - at least 416
      - 416.57 (14,767 hits in 35,449 cycles)
-     - function_s5, ``+test=mix``
+     - x4r, ``+test=mix``
      - met
    * - Crossing share, mix run
      - a quarter of the clusters
      - 24.9 % (1,467 of 5,887 clusters)
-     - function_s5, ``+test=mix``
+     - x4r, ``+test=mix``
      - met
    * - Split share, mix run
      - ``SPLIT`` at most 1 % of the registering records
      - 2 of 1,713 (0.12 %), and 0 of 1,467 crossing clusters left split for want of an entry (model)
-     - function_s5, ``+test=mix``
+     - x4r, ``+test=mix``
      - met
    * - Latency, input pad register to histogram write
      - ``W`` + 32 cycles, seen at the pins as ``tx_first`` at most ``W`` + 40 cycles after the marker's capture
      - 518.2 cycles at ``W`` = 491 (bound 531), 43.8 cycles at ``W`` = 16 (bound 56)
-     - function_s5, ``+test=latency``
+     - x4r, ``+test=latency``
      - met at the pins
 
 The workload run draws a quarter of its clusters across a stripe edge and fails when ``SPLIT`` exceeds 1 % of the
@@ -191,9 +168,8 @@ reference model, because a far-side hit joins an older edge member. The split co
 check fails on them. This is DR-20 of the design review, which is open.
 
 The histogram write is not seen at the pins and was not measured. The specification (Latency) derives the bound at
-``tx_first`` from the ``W`` + 32 requirement, and its stage budget sums to ``W`` + 25. The view read-back measured
-the same 518.2 and 43.8 cycles on r12f's final netlist, and the sign-off run r12f passes the latency run on that
-netlist from four start states.
+``tx_first`` from the ``W`` + 32 requirement, and its stage budget sums to ``W`` + 25. The sign-off run x4r passes the latency
+run, with every other testbench run, on x4's synthesized and final netlists from four start states.
 
 Floorplan and power
 ===================
@@ -218,18 +194,18 @@ workload's peak, with the five supply pads of each rail as the only sources.
      - met
    * - Die outline
      - ratio 1.2, die area at most 10,372,320 um2
-     - 3,528 x 2,940 um (10,372,320 um2), core box 2,787.84 x 2,196.18 um
-     - r12f
+     - 3,528 x 2,940 um (10,372,320 um2), core box 2,787.84 x 2,196.18 um; the goals check passes
+     - x4r
      - met
    * - Static IR drop, VDD
      - 1.6 % at the workload's peak
-     - 0.678 % (8.13 mV)
-     - r12f
+     - 0.686 % (8.23 mV)
+     - x4r
      - met
    * - Static IR drop, VSS
      - 1.6 % at the workload's peak
-     - 0.638 % (7.66 mV)
-     - r12f
+     - 0.689 % (8.26 mV)
+     - x4r
      - met
    * - Static IR drop in the BIST run
      - 1.6 %
@@ -242,16 +218,15 @@ workload's peak, with the five supply pads of each rail as the only sources.
      - none
      - not measured (DR-5)
 
-The drop of r12f was computed from 80.89 mW of the workload run in func at the typical corner, with the pads' own
-current left out. Scaled by 1.25 it is 0.85 % on VDD and 0.80 % on VSS.
+The drop of x4 was computed from 83.54 mW of the workload run in func at the typical corner (100 % of 379,033 pins
+annotated). Scaled by 1.25 it is 0.86 % on both rails.
 
-The power and drop of the BIST run and of the zero sweep have not been computed. The specification estimates both
-below the functional peak, because BIST and the zero sweep use one SRAM at a time, so DR-9 and DR-5 of the design
-review remain open cases for the grid.
+The power and drop of the BIST run and of the zero sweep have not been computed on x4 (``make power-modes`` was
+not run). The specification estimates both below the functional peak, because BIST and the zero sweep use one SRAM
+at a time, so DR-9 and DR-5 of the design review remain open cases for the grid.
 
-The die-area goal entered the locked limits after r12f's configuration, so r12f reports the area but did not
-judge it. The sign-off figure ``utilisation_pct`` of r12f, 57.8 %, counts the 114,046 placed cells of the routed
-design with its tree and repair buffers, which is not the measure that the target names.
+The sign-off figure ``utilisation_pct`` of x4, 58.1 %, counts the 110,810 placed cells of the routed design with
+its tree and repair buffers, which is not the measure that the target names.
 
 Physical verification
 =====================
@@ -270,7 +245,7 @@ The GDS of r12f carries the seal ring and the kit's metal fill. Checks ran on it
    * - Antenna
      - no violation
      - 0 nets
-     - r12f
+     - x4r
      - met
    * - DRC
      - clean
@@ -285,13 +260,14 @@ The GDS of r12f carries the seal ring and the kit's metal fill. Checks ran on it
      - met
    * - Signal routing on Metal1 to Metal5
      - no signal or clock wire above Metal5
-     - 109,515 of 109,572 signal and clock nets wired, all on Metal1 to Metal5 (``layers_signal``)
-     - layer check
+     - 106,087 of 106,144 signal and clock nets wired (the others need none), all on Metal1 to Metal5
+       (``layers_signal``)
+     - own checks on x4
      - met
    * - Routing rules
      - no violation, open or short
-     - 0 violations, 0 opens, 0 shorts
-     - r12f
+     - 0 violations, 0 of 106,144 signal nets open, 0 shorts
+     - x4r
      - met
 
 The antenna check skips the inputs of ``bondpad_70x70`` and ``sg13g2_IOPadOut16mA``, whose LEF gives no gate area.
@@ -301,9 +277,8 @@ where a bond pad meets its pad cell.
 The flow's own metal fill (commit 4c6fdd6) passes the kit's density deck when run by hand on r12f's GDS (Metal2 at
 52.0 %, no window under 25 %). The sign-off drc check has not run on it.
 
-The routing check of r12f also counted 57 port nets on TopMetal2 at their bond pads against the top layer of
-a3cbd87's limits. The locked limits since c6e9313 set no routing top layer, and the layer check finds those 57
-pad-to-bond-pad nets joined by abutment.
+The DRC and LVS rows are r12f's: the decks of the sign-off command were still running on x4's GDS, which the flow of
+7795c05 built with the seal ring and its own fill, when this record was written.
 
 Test and own checks
 ===================
@@ -319,35 +294,33 @@ Test and own checks
      - Status
    * - Spare-cell groups
      - 2 % of standard-cell area, every row site within 150 um of a group
-     - 252 groups, 2.16 % of cell area, farthest free row site 111 um (``spares_groups``)
-     - checks_r12f
+     - 252 groups, 2.14 % of cell area, farthest free row site 111 um (``spares_groups``)
+     - own checks on x4
      - met
    * - Decap share
      - at least half of the filler space
-     - 93.5 % of 2,149,052 um2, 165,784 decap and 51,794 fill cells (``decap_share``)
-     - checks_r12f
+     - 92.6 % of 2,127,261 um2, 165,135 decap and 58,072 fill cells (``decap_share``)
+     - own checks on x4
      - met
    * - BIST on every SRAM, final-netlist simulation
      - all 12 SRAMs pass
-     - ``BIST_PASS`` 0xFFF, ``bist_fail`` 0, ``ID`` read right (``bist_final``)
-     - BIST check
+     - ``BIST_PASS`` 0xFFF, ``bist_fail`` 0, done after 51,260 cycles, ``ID`` read as 0x4752 (``bist_final``)
+     - own checks on x4
      - met
    * - Scan shift through every chain
      - every chain shifts
-     - 4 chains of 7,497 (clk), 7,490 (clk), 681 (rx_clk) and 65 (spi_sck) flops (``scan_shift``)
-     - checks_r12f
+     - 4 chains of 7,573 (clk), 7,601 (clk), 681 (rx_clk) and 65 (spi_sck) flops (``scan_shift``)
+     - own checks on x4
      - met
    * - Four-state run
      - no control output unknown after reset
-     - 0 unknown samples on the RTL of 08e6423, Icarus (``fourstate_rtl``)
-     - checks_r12f
+     - 0 unknown samples on the RTL of 858a2d9 (``fourstate_rtl``)
+     - own checks on x4
      - met
 
-The first BIST check on r12f (checks_r12f) got the right BIST result but read 0000 from ``ID``, because the SPI bit
-counter kept its random start state in Verilator. The check of d0e1a68 fires the edges of initial values and
-passes. The sign-off run r12f also passes the testbench's bist run on the final netlist from four start states.
-
-The four-state run has not been repeated on the RTL of d0e1a68 among the runs listed here.
+The BIST check fires the edges of initial values in Verilator, since without it the SPI bit counter kept its random
+start state and ``ID`` read 0000 on RTL and netlists alike. The sign-off run x4r also passes the testbench's bist
+run, with every other run, on x4's final netlist from four start states.
 
 Verification and size
 =====================
@@ -364,30 +337,29 @@ Verification and size
    * - Mutants
      - 85 % of all, 70 % of control logic
      - 29 of 30 (96.7 %), 20 of 20 (100 %)
-     - function_s5
+     - x4r
      - met
    * - Line and branch coverage
      - at least 90 %
-     - 99.31 % of lines (1,730 of 1,742), 98.62 % of branches (570 of 578)
-     - function_s5
+     - 99.32 % of lines (1,747 of 1,759), 98.62 % of branches (571 of 579)
+     - x4r
      - met
    * - Cell count
      - planned 78,000
-     - 77,606 (RTL of d0e1a68), 77,756 logic cells (frozen RTL)
-     - r16, r12f
+     - 77,660 cells, buffers and ties aside (RTL of 858a2d9); the size check passes against 78,000 planned
+     - x4r
      - within the planned size
 
 The surviving mutant leaves the first stage of the SPI toggle synchronizer without reset and cannot be seen at the
-ports. On the frozen RTL, r12f caught 28 of 30 mutants and 20 of 20 in control logic.
+ports.
 
-The size check of r12f judged its 77,756 cells against the 64,000 then planned (at most 96,000) and passed. No
-sign-off run has judged a count against the locked 78,000. The count is about 2.4 times the requirements' estimate
-of 32,000, for the reason given in the specification (Floorplan, Size).
+The count is about 2.4 times the requirements' estimate of 32,000, for the reason given in the specification
+(Floorplan, Size).
 
 Other sign-off items
 ====================
 
-These checks of the sign-off command are not targets of their own, but each holds a miss of r12f.
+These checks of the sign-off command are not targets of their own.
 
 .. list-table::
    :header-rows: 1
@@ -400,26 +372,34 @@ These checks of the sign-off command are not targets of their own, but each hold
      - Status
    * - Pin slew and load
      - the pins' limits
-     - Slow corner, slew over at 93 pins (worst 5.359 ns, at most 2.507) and load over at 71 pins (worst 719.7 fF,
-       at most 600). Typical corner, 11 and 36 pins. Fast corner, slew over at 7 SRAM BIST inputs (0.644 ns, at
-       most 0.38) and load over at 9 pins (worst 321.7 fF, at most 300)
-     - r12f_timing
+     - Slew over at 40 pins at the slow corner and 24 at the typical and fast corners, all SRAM BIST inputs (worst
+       ``A_BIST_BM[63]`` of bank 1, 1.187 ns against 0.595 ns slow, 0.952 ns against 0.38 ns fast); no pin over its
+       load limit
+     - x4r
      - missed, ``gansu_roc:electrical:*``
    * - Port skew of the clk port registers
      - at most 0.5 ns
-     - 0.598 ns at ``bank_data[63]``, the last register of scan chain 1 (slow)
-     - r12f_timing
-     - missed, ``gansu_roc:clocks:*``
+     - 0.140 ns
+     - x4r
+     - met
    * - Clock-pin slew
      - at most 150 ps
-     - 239.5 ps at 14 register clock pins (typical)
-     - r12f_timing
+     - 297.4 ps at 9 register clock pins (typical), worst in stripe 2's builder
+     - x4r
      - missed, ``gansu_roc:clocks:*``
    * - Register next states, final netlist against RTL
      - all equal
-     - 16,029 of 16,053 proved, the other 24 without difference in 64 random runs of 20,000 cycles; on r12f 27
-       differed through 28 RTL bits that synthesis found constant, which the RTL of d0e1a68 no longer holds
-     - rtl_r18 (d0e1a68, r18's database after the tree)
+     - 16,006 of 16,030 proved, 22 of 22 outputs and 3,144 of 3,144 macro inputs proved, no difference in 64 random
+       runs of 20,000 cycles
+     - x4r
      - met
-
-Equivalence with the synthesized netlist and every gate-level simulation pass on r12f.
+   * - Equivalence with the synthesized netlist
+     - all equal
+     - 15,920 of 15,920 registers, 22 outputs and 3,144 macro inputs proved
+     - x4r
+     - met
+   * - Gate-level simulation
+     - every testbench run passes on the synthesized and final netlists
+     - ten runs, four start states each, on both netlists
+     - x4r
+     - met

@@ -1,6 +1,6 @@
-===========================================================
+============================================================
 The lookup split by stripe, and the edge-table branch merged
-===========================================================
+============================================================
 
 Lookup split by stripe (run x1)
 ===============================
@@ -89,6 +89,181 @@ with 45 endpoints below zero:
 Run x3, the same netlist and floorplan at a placement density of 0.50, had no overflow either, and setup at
 -0.940 ns (total -4.6 ns) after its antenna repair, so 0.48 stays.
 
+Delay cells at the pads and sizing on the global route (run x4)
+===============================================================
+
+Run x4 took x1's databases up to placement and ran the tree and global-route stages of commit 60c4e0f, with two
+changes, each aimed at one of x1's two groups of misses:
+
+- The four delay cells between each ``tx_data``, ``tx_valid`` and ``tx_first`` register and its pad
+  (``flow/gansu_roc/clock.tcl``) stand at the pad's input pin instead of at the register, so the last of them
+  drives only the pad, and the register's buffer drives the long wire.
+- The global-route stage repairs setup by sizing and pin swaps only (``repair_timing -setup -skip_buffering
+  -skip_gate_cloning -skip_buffer_removal``), with no margin, before its hold repair. The full repair had stopped
+  on CUGR's routes (RSZ-0074, runs r21 and r22); a larger gate mends x1's builder misses without new nets. The stage
+  now also writes its worst endpoints and paths (``reports/7_1_ends.txt``, ``reports/7_1_paths.txt``), since a
+  saved global route read in a later session times far too well.
+
+The stages' own figures, slow corner, func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - x1
+     - x4
+   * - Tree, after repair (setup, slow)
+     - -1.173 (total -7.3)
+     - -0.060 (total -0.2)
+   * - Global route
+     - -0.791 (total -2.4)
+     - -0.616 (total -8.7)
+   * - After setup sizing
+     - (none)
+     - +0.001 (4 cells sized up, 18 s)
+   * - After antenna repair
+     - -0.803 (total -2.5)
+     - +0.003 (total 0)
+   * - Hold after antenna repair, slow and fast
+     - +0.161, -0.003
+     - +0.072, -0.086
+   * - Overflow
+     - 0
+     - 0
+
+The repair ran through without GRT-0304 or RSZ-0074. The worst setup endpoints left are stripe 0's
+``stage3_record`` (0.00 to 0.08 ns) and the boundary merge's output energy (0.05 ns); ``tx_data[4]`` and
+``tx_data[0]`` have +0.58 ns. Hold at the outputs against ``tx_clk`` is judged at the fast corner alone (the tree
+stage's note), and no such report of x4 was made here.
+
+Detailed routes
+===============
+
+The detailed route of x1 started from its global route at ten threads. After its first three iterations it had
+49,210, 13,727 and 11,812 violations, against 64,133, 25,231 and 22,622 for r26 at eight threads. It was stopped
+there, since x4's global route met the 0.2 ns rule first, and x4's detailed route took its cores at fourteen
+threads (``ROUTE_THREADS=14``).
+
+The detailed route of x4 (``7_3_route.log``), violations after each iteration of the first pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 8
+     - 12
+   * - r26 (flat lookup, 8 threads)
+     - 64,133
+     - 25,231
+     - 22,622
+     - 5,220
+     - 2,713
+     - 1,973
+     - 1,000
+     - 208
+   * - x4 (lookup by stripe, 14 threads)
+     - 50,098
+     - 13,274
+     - 11,068
+     - 577
+     - 42
+     - 18
+     - 8
+     - 5
+
+The first pass took 1,906 s against r26's 13,158 s, and the crowding of the lookup stage is gone. The five
+violations left were Metal4 shorts on two nets at the pin edge of stripe 3's SRAM: ``net38874``, a BIST data net
+that feeds seven adjacent ``A_BIST_DIN`` pins, against the macro's ``VDD`` and ``VSS``, and ``net28015``
+(``A_ADDR[0]``) against the macro's obstruction. Two antenna rounds followed (777 s and 629 s), after which no
+net broke the antenna rule and the five shorts were still there. The repair stage routed both nets again, among
+its 653 changed nets, and its detailed route ended with none.
+
+Repair and ECO on the routed wires of x4
+========================================
+
+Each stage's own figures, slow corner, func, on parasitics extracted in a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup worst (total), ns
+     - Hold worst, slow and fast, ns
+   * - Global route, after antenna repair
+     - +0.003 (0)
+     - +0.072, -0.086
+   * - Detailed route, extracted
+     - -1.553 (-152.2)
+     - -0.059, -0.066
+   * - Repair stage: 5 cells resized and 36 buffers by repair_design, 129 cells sized up and 85 pin swaps by
+       repair_timing (no buffers, RSZ-0075), 98 hold buffers; extracted again
+     - -1.245 (-157.3)
+     - +0.137, +0.029
+   * - ECO stage: 27 drivers resized and 423 buffered by ``strengthen_drivers``; final reports
+       (``reports/final_func_slow.summary``)
+     - -0.991 (-66.7)
+     - -0.133, -0.085
+
+The ECO stage's detailed route and its antenna round ended with no violation and no antenna net
+(``reports/final_route_drc.rpt`` and ``reports/final_antennas.txt`` are empty). Detailed routing lost 1.56 ns
+against the global route, about as much as r26 lost (-0.847 to -2.194 ns).
+
+The worst groups of the final database (``reports/final_func_slow_depth.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack (ns)
+     - Levels
+     - Buffers
+     - Buffer delay (ns)
+     - From, to
+   * - -0.991
+     - 1
+     - 1
+     - 0.56
+     - ``core_bist_fail`` to the ``bist_fail`` pin
+   * - -0.928
+     - 16
+     - 11
+     - 4.27
+     - ``g_stripe[*].u_queue.full`` to the edge table's ``valid_q``
+   * - -0.912
+     - 16
+     - 12
+     - 4.43
+     - ``u_queue.full`` to the edge table's ``linked_q``
+   * - -0.911
+     - 18
+     - 11
+     - 4.13
+     - ``u_queue.full`` to ``entry_stale``
+   * - -0.614
+     - 1
+     - 2
+     - 0.92
+     - ``core_bist_done`` to the ``bist_done`` pin
+   * - -0.520
+     - 16
+     - 8
+     - 3.88
+     - ``table_edge_hot`` to ``entry_stale``
+   * - -0.226
+     - 25
+     - 5
+     - 3.21
+     - the builders' ``stage3_addr`` to ``stage3_record``
+
+The age queues' ``full`` flags fan out to every entry of the edge table through trees of eleven and twelve
+buffers, which cost over 4 ns; copies of the flag at its loads, as the row decode has, are the next RTL
+candidate. ``bist_done`` and ``bist_fail`` are the outputs of DR-19.
+
 Fences for the builders (run x2)
 ================================
 
@@ -117,15 +292,63 @@ edge table's clock-gate enables that the branch takes off the gates. The run was
 incremental detailed route, 50 minutes in, to give its cores to the detailed route of x1; no database of it
 was kept.
 
+Sign-off of x4
+==============
+
+The sign-off command ran every check but the drc and lvs decks on x4's final database twice: run x4, with the
+open items of r12f, and run x4r, with the open items rewritten from x4's figures and ``--record``, which wrote
+runs/signoff.csv. x4r ended::
+
+    SIGNOFF PARTIAL gansu_roc (not signed off): 24 passed; open: slack, clocks, electrical; not applicable:
+    frozen, rebuilt, levels, faults, record; not run: drc, lvs
+
+and x4 ended::
+
+    SIGNOFF FAIL gansu_roc (not signed off): 24 passed; failed: slack, record; open: clocks, electrical;
+    not applicable: frozen, rebuilt, levels, faults; not run: drc, lvs
+
+``slack`` failed on hold in func and bist, which had no open item, and ``record`` on the figures of r12f in
+runs/signoff.csv. The checks that failed on r12f and pass on x4: ``macros``, ``ir``, ``sdc``, ``rtl`` (16,006 of
+16,030 registers proved, no difference in 64 random runs), port skew in ``clocks`` (0.140 ns) and the output
+budgets of the scan outputs. The project's own checks all pass on x4's final database (``make check-own``).
+
+By class of the closure work, r12f against x4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - r12f
+     - x4
+   * - Setup, slow corner, func and bist
+     - -2.975 ns, 2,500 endpoints, TNS -1,087 ns
+     - -0.928 ns, 151 endpoints, TNS -65.1 ns
+   * - Output budgets of the clk test and status pins (DR-19)
+     - -2.609 ns at ``scan_out[1]``, 4 endpoints
+     - -0.991 ns at ``bist_fail``, 2 endpoints (``bist_fail``, ``bist_done``)
+   * - Port skew
+     - 0.598 ns at ``bank_data[63]``
+     - 0.140 ns, met
+   * - Hold
+     - -0.817 ns in shift at the receive inputs
+     - receive inputs met; -0.133 ns (slow) and -0.085 ns (fast) at 3 to 7 SRAM BIST inputs in every mode
+   * - Slew and load
+     - 93 slew and 71 load pins (slow), 7 SRAM BIST inputs (fast)
+     - 40 slew pins (slow), 24 (typical, fast), all SRAM BIST inputs; no load miss
+   * - Clock-pin slew, typical corner
+     - 239.5 ps at 14 pins
+     - 297.4 ps at 9 pins
+   * - Static drop per rail
+     - 0.678 % and 0.638 %
+     - 0.686 % and 0.689 %
+   * - Metal density
+     - 73 markers with the kit's fill
+     - decks running at this commit
+
 Not run
 =======
 
-No sign-off run read a database of this record. No equivalence check of the edge-table branch against the
-RTL before it was run: its change is a change of structure, checked by the bench and the mutants above.
-
-Detailed route of x1
-====================
-
-The detailed route of x1 started from its global route at ten threads (``ROUTE_THREADS=10``). After its first
-iteration it had 49,210 violations, against 64,133 for r26 and 63,716 for r25 at eight threads. It was still
-running when this was written.
+The drc and lvs decks on x4's GDS had not finished when this record was written. ``make power-modes`` (the drop
+of the BIST run and of the zero sweep) and ``make handoff check-views`` were not run on x4. No equivalence check of
+the edge-table branch against the RTL before it was run: its change is a change of structure, checked by the
+bench, the mutants and the sign-off command's rtl check on x4 above.

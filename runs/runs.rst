@@ -325,3 +325,13 @@ Runs
      - not routed
      - 
      - 
+   * - `route_10 <route_10.rst>`_
+     - x4 (7795c05 on the RTL of 858a2d9), sign-off run x4r
+     - final database, sign-off run without the drc and lvs decks (SIGNOFF PARTIAL, slack, clocks and electrical open)
+     - -0.991 (func, slow, signed off; -0.928 at the registers)
+     - -65.1
+     - -0.133 (slow, signed off), -0.085 (fast)
+     - 0
+     - 0 router violations, 0 antenna nets; decks running
+     - 2.07
+     - 58.1% (placed cells of the routed design)

@@ -7,9 +7,9 @@ single-electron level), and adds the count to a frame histogram. Two histogram b
 alternate at frame markers, one filling while the other streams out on a 16-bit output link. The chip is built
 flat in IHP SG13G2 at 120 MHz with its pad ring, twelve SRAMs and an SPI register port.
 
-![layout](runs/route_04_layout.png)
+![layout](runs/route_10_layout.png)
 
-The picture is the routed database of run r12f (record route_04), drawn by `make build/flow_X/reports/final.png`
+The picture is the final database of run x4 (record route_10), drawn by `make build/flow_X/reports/final.png`
 (flow/lib/picture.py): the twelve SRAMs in blue with their keep-outs, logic cells in red, spare-cell groups in
 green and pads in grey. Histogram buffer A lies along the north edge and buffer B along the south, the four cluster
 SRAMs stand in facing pairs in the west corners, and the dispatcher, boundary merge and centroid logic fill the
@@ -20,24 +20,27 @@ middle of the core. Fill and decap cells are left out.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Placed timing, slow corner, every mode (ideal clocks) | slack >= -0.42 ns | -0.239 ns in func and bist (one endpoint), +33.90 ns in shift | place_07 |
-| Setup, signed off, every mode and corner | slack >= 0 | -2.975 ns at the slow corner in func and bist (2,500 endpoints); met at the typical and fast corners and in shift | route_04 |
-| Hold, signed off, every mode and corner | slack >= 0 | met in func and bist (+0.044 ns); -0.817 ns in shift at the receive inputs (slow) | route_04 |
-| Output budgets of the clk test and status pins | 20% of the period against the pin | -2.609 ns at `scan_out[1]` (DR-19) | route_04 |
+| Setup, signed off, every mode and corner | slack >= 0 | -0.928 ns at the slow corner in func and bist (151 endpoints, total -65.1 ns); met at the typical and fast corners and in shift | x4 (route_10) |
+| Hold, signed off, every mode and corner | slack >= 0 | -0.133 ns (slow) and -0.085 ns (fast) in every mode at 3 to 7 SRAM BIST inputs; the receive inputs of shift met | x4 (route_10) |
+| Output budgets of the clk test and status pins | 20% of the period against the pin | -0.991 ns at `bist_fail`, -0.614 ns at `bist_done` (DR-19); the scan outputs met | x4 (route_10) |
 | Global route | no overflow | 0 on the RTL of 858a2d9 (run x1) | route_10 |
-| Detailed route and antennas | clean | 0 violations, 0 antenna nets after two diode rounds | route_03 |
+| Detailed route and antennas | clean | 0 violations and 0 antenna nets after the ECO stage (the first pass left 5 shorts, which the repair stage's route cleared) | x4 (route_10) |
 | Core utilization at RTL freeze | 53% | 52.9% on the frozen outline | place_07, route_03 |
-| Static IR drop per rail | 2% at 1.25 times peak power (1.6% at the workload's peak) | 0.678% on VDD, 0.638% on VSS, fed at the supply pads | route_04 |
-| DRC, LVS on the final GDS | clean | LVS clean; DRC misses only metal density on Metal2 to Metal5 (M2.j, MxFil.h) with the kit's fill; with the own fill of 4c6fdd6 the sign-off drc check's front-end, well and density decks find nothing and its back-end deck only the 862 recommended Pad.fR markers that r12f's run also listed; its extra-rules deck had not finished at this commit | route_04, fill_drc |
-| Spare-cell groups | 2% of cell area, every site within 150 um | 2.16% of the cell area (252 groups), farthest free row site 111 um | route_04 |
-| Decap share of filler space | at least half | 93.5% of the filler space | route_04 |
-| BIST on every SRAM in final-netlist simulation | pass | all 12 pass (`BIST_PASS` 0xFFF), `ID` read right, on r12f's final netlist (the own check, with reset edges of initial values since d0e1a68) | route_04 |
-| Scan shift through every chain of the final netlist | pass | 4 chains (7,497, 7,490, 681 and 65 flops) | route_04 |
+| Static IR drop per rail | 2% at 1.25 times peak power (1.6% at the workload's peak) | 0.69% on VDD and on VSS (8.26 mV at worst), fed at the supply pads; 83.5 mW in the workload | x4 (route_10) |
+| DRC, LVS on the final GDS | clean | not yet run on x4's GDS (its decks were running at this commit); on r12f: LVS clean; DRC misses only metal density on Metal2 to Metal5 (M2.j, MxFil.h) with the kit's fill; with the own fill of 4c6fdd6 the sign-off drc check's front-end, well and density decks find nothing and its back-end deck only the 862 recommended Pad.fR markers that r12f's run also listed; its extra-rules deck had not finished at this commit | route_04, fill_drc |
+| Spare-cell groups | 2% of cell area, every site within 150 um | 2.14% of the cell area (252 groups), farthest free row site 111 um | x4, `make check-own` |
+| Decap share of filler space | at least half | 92.6% of the filler space | x4, `make check-own` |
+| BIST on every SRAM in final-netlist simulation | pass | all 12 pass (`BIST_PASS` 0xFFF, done after 51,260 cycles) on x4's final netlist (the own check, with reset edges of initial values since d0e1a68) | x4, `make check-own` |
+| Scan shift through every chain of the final netlist | pass | 4 chains (7,573, 7,601, 681 and 65 flops) | x4, `make check-own` |
 | Throughput (`bench_hits_per_kcycle`) | at least 416 | 416.57 in the workload run; 416.57 in the stated-mix run (24.9% of clusters crossing, `SPLIT` 2 of 1,713 registering records against a 1% bar) | x1_function (858a2d9), +test=workload and +test=mix |
 | Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | sign-off run x1_function (858a2d9) |
 | Line and branch coverage | 90% | 99.32% of lines, 98.62% of branches | x1_function (858a2d9) |
 
-The design is not signed off. The whole sign-off run of record route_04 ran on the repaired, routed database of
-run r12; what failed stands in signoff/pending.
+The design is not signed off. The figures marked x4 come from the sign-off run x4r on the final database of run x4
+(commit 7795c05's flow, record route_10), which ran every check but the drc and lvs decks and ended SIGNOFF PARTIAL
+(the decks left out), 24 checks passed and slack, clocks and electrical open: setup, hold, the output budgets of
+DR-19, slew and clock-pin slew are on the open-item list (signoff/pending); runs/signoff.csv holds its figures. The
+decks had not finished at this commit, and the figures of the DRC and LVS row are still r12f's.
 
 ## Status
 
@@ -52,30 +55,26 @@ converge on one spot (record route_10). The die outline is frozen at 3,528 x 2,9
 2,787.84 x 2,196.18 um at (370.08, 370.44), held by the locked limits' die-area goal; the placed design of run
 r18 fills 53.3% of the core.
 
-The figures of the routed design come from run r12f (record route_04): synthesis to placement of commit
-002b0bd, the clock tree to detailed routing of commits cfc34ea and b97b70b and the repair stage of b97b70b (run
-r12, record route_03), with 72 net names changed in a copy as the flow names them since 8de4789. Its whole
-sign-off run used the configuration of a3cbd87; the timing checks ran again with the committed constraints.
-No sign-off run has read a database of the current RTL. Runs r15 to r24 (records route_07 and route_08) were
-judged at placement, after the tree and at global route. The detailed routes of runs r25 and r26 (RTL of
-d0e1a68, records route_08 and route_09) stopped at the router's iteration limit with 153 and 208 violations,
-most in one strip of Metal2 where the lookup's tracker outputs converged; on r26's extracted wires, before any
-repair, setup at the slow corner was -2.194 ns in func and bist, set by the edge table's decisions and the
-lookup, and the repair on routed wires took only 0.1 ns off it, since it sizes cells there but does not buffer
-(run r26e, record route_10).
-
-The flow of 858a2d9 (run x1, record route_10) places at a density of 0.48 with routability-driven global placement.
-Its global route has no overflow and setup at the slow corner of -0.803 ns (total -2.5 ns) after its antenna
-repair, against -0.847 ns (total -214.9 ns) for r26. The misses left are 40 bits of two builders' record stage,
-each behind one size-1 gate that drives a wire round its SRAM, and five `tx_data` outputs, whose last delay cell
-drives the wire to the pad. The detailed route of x1, at ten threads, left 49,210 violations after its first
-iteration, against 64,133 for r26, and was still running at this commit.
-The detailed-route stage keeps the database of its first pass before the antenna rounds.
+Run x4 (record route_10) is the flow of commit 7795c05 on the RTL of 858a2d9: x1's synthesis to placement, then the
+tree stage with the `tx_data` delay cells at their pads and the global-route stage with a setup repair by sizing
+and pin swaps, which ended at +0.003 ns with no overflow. Its detailed route, at fourteen threads
+(`ROUTE_THREADS=14`; the committed default is 8), took 1,906 s to its first pass, against 13,158 s for r26 on the
+flat lookup, and left 5 shorts at one SRAM's pin edge, which the repair stage's route cleared. Detailed routing
+lost 1.56 ns against the global route; the repair and ECO stages on the routed wires won back 0.56 ns. On its final
+database the sign-off run x4r gives setup -0.928 ns at the slow corner in func and bist (151 endpoints, total -65.1
+ns), set by the age queues' `full` flags, which reach every entry of the edge table through trees of eleven and
+twelve buffers; -0.991 ns at the `bist_fail` pin; hold -0.133 ns at a few SRAM BIST inputs; and static drop 0.69%
+per rail. The rtl, equiv, routing, macros, grid, ir and gatesim checks pass, and the project's own checks pass on
+it (`make check-own`). Earlier routed figures: run r12f (record route_04) on the frozen RTL, and runs r25 and r26
+(records route_08 and route_09), whose detailed routes stopped in the lookup's crowding; on r26's wires the repair
+on routed wires took 0.1 ns off -2.194 ns, since it sizes cells there but does not buffer (run r26e, record
+route_10). Run x1 (record route_10), the same netlist without the tree and global-route changes, ended its global
+route at -0.803 ns. The detailed-route stage keeps the database of its first pass before the antenna rounds.
 
 The locked limits set no routing top layer, since the sign-off command counts the ports at their bond pads on
 TopMetal2. Signal routing on Metal1 to Metal5 is held by the project's own layer check (`make check-layers`),
-which passes on r12f's database: 109,515 signal and clock nets wired on Metal1 to Metal5 and the vias between
-them, none above, and 57 pad-to-bond-pad nets joined by abutment.
+which passes on x4's final database: 106,087 of 106,144 signal and clock nets wired (the others need none), all
+on Metal1 to Metal5 (`make check-own`).
 
 Closed: the specification with its clustering rules, budgets, planned size (78,000 cells, with cells and flops
 by unit) and derivation of the design window `W_d` = 491 cycles (doc/spec.rst, doc/interface.rst,
@@ -84,31 +83,27 @@ doc/protocol_check.rst); the RTL of every unit; the chip testbench, whose ten ru
 stated-mix run at `W_d`; coverage and mutants in CI; the flow from synthesis to a routed, filled GDS with seal
 ring (`make route finish`); the hand-off views and their read-back (`make handoff check-views`, tested on r12f's
 database); the pinout and the integration notes (doc/pinout.rst, doc/integration.rst); the project's own checks
-on the routed database (`make check-own`), of which the BIST check now passes on r12f's netlist; the rtl check
-on the netlist of the new RTL (run rtl_r18, on r18's database after the tree: 16,029 of 16,053 registers proved,
-the other 24 without difference in 64 random runs of 20,000 cycles).
+on the routed database (`make check-own`), which all pass on x4's final database; the rtl, equiv, routing, ir,
+macros and grid checks of the sign-off command on x4 (run x4r); global-route overflow and the detailed route of
+the current RTL (0 router violations and 0 antenna nets on x4).
 
-Open (each sign-off item of r12f has its row in signoff/pending):
-- Setup at the slow corner. Signed off: -2.975 ns in func and bist (2,500 endpoints) on r12f. The correlation of
-  record route_07 traced the loss from placement to routing to size-1 buffers that the repair stage put on long
-  nets by wire load, clock skew at the clock gates, the tree's repeaters every 100 um and a builder placed on both
-  sides of an SRAM. The flow now keeps size-1 buffers out, spaces the repeaters 300 um, repairs to a margin,
-  times clock-gate enables early at placement and takes out the chains of rebuffering. The edge table's decisions
-  are off the clock gates since 5748e47. On the global route of run x1 (858a2d9) the worst slack is -0.803 ns
-  (total -2.5 ns), above the 0.2 ns at which a detailed route should start: two builders' record stage, each
-  behind one size-1 gate on a wire round its SRAM, and five `tx_data` outputs (record route_10). The setup repair
-  on the global route stopped on CUGR's routes (RSZ-0074) with buffering on, and the repair on routed wires sizes
-  but does not buffer (RSZ-0075, run r26e). Fences that hold each builder to its SRAMs' channel made global
+Open (each sign-off item of run x4r has its row in signoff/pending):
+- Setup at the slow corner: -0.928 ns in func and bist (151 endpoints, total -65.1 ns) on x4, against -2.975 ns
+  (2,500 endpoints) on r12f. The global route of x4 met setup (+0.003 ns) and detailed routing lost 1.56 ns, of
+  which the repair and ECO stages won back 0.56 ns; they size and buffer drivers but cannot run a buffering
+  setup repair on routed wires (RSZ-0075). The worst groups run from the age queues' `full` flags to every entry
+  of the edge table through trees of eleven and twelve buffers (over 4 ns); copies of the flag at its loads are
+  the next RTL candidate (record route_10). Fences that hold each builder to its SRAMs' channel made global
   placement diverge (GPL-0305, run x2).
-- Detailed routing: the routes of r25 and r26 stopped at the router's iteration limit with 153 and 208
-  violations in the crowding of the dispatcher's lookup stage, over three hours to the first pass (records
-  route_08 and route_09). With the lookup read by stripe (858a2d9) the busiest window of long nets at placement
-  holds 458 against 561 on the flat lookup (run g6), and lies in the edge table (record route_10).
-- Hold in shift at the receive inputs, -0.817 ns on r12f: the tree and global-route stages now repair hold
-  against shift's 0 ns minimum delay too; not yet signed off.
-- DR-19: the scan outputs are held low outside shift and each chain ends on the flop nearest its pad; `bist_done`
-  and `bist_fail` come from pin registers beside their pads on a branch from the clock pad. Not yet signed off.
-- Clock-pin slew at the typical corner: 14 register clock pins over 150 ps on r12f.
+- DR-19: -0.991 ns at `bist_fail` and -0.614 ns at `bist_done` on x4; the scan outputs, held low outside shift
+  with each chain ending next to its pad, now meet their budget, and port skew is met (0.140 ns).
+- Hold: -0.133 ns (slow) and -0.085 ns (fast) in every mode at 3 to 7 SRAM BIST inputs on x4, left by the ECO
+  stage, whose hold repair runs before the nets that it has just buffered are routed. The receive inputs of
+  shift (-0.817 ns on r12f) now meet hold.
+- Slew: 40 SRAM BIST inputs at the slow corner and 24 at the typical and fast corners on x4 (worst `A_BIST_BM` of
+  bank 1, 1.187 ns against 0.595 ns); no pin is over its load limit. BIST nets buffered or registered near each
+  SRAM are the candidate.
+- Clock-pin slew at the typical corner: 297.4 ps at 9 register clock pins on x4 (14 pins, 239.5 ps on r12f).
 - Metal density: with the flow's own fill on r12f's GDS (build/flow_fill), the sign-off drc check (run fill_drc,
   -j 2) found no marker in its front-end, well and density decks, and in its back-end deck only the 862
   recommended Pad.fR exit-length markers beside the bond pads that r12f's run also listed and did not count;
@@ -116,8 +111,8 @@ Open (each sign-off item of r12f has its row in signoff/pending):
 - DR-20: at `W_d` with a quarter of the clusters crossing, 39.4% of the crossing clusters leave as more than one
   cluster in the reference model, because a far-side hit joins an older member record; the split counter does not
   count them. The clustering rules need a change and a review.
-- The cell count is about 2.4 times the requirements' estimate of 32,000 (77,606 cells in run r16's synthesis);
-  the locked planned size is 78,000.
+- The cell count is about 2.4 times the requirements' estimate of 32,000 (77,660 logic cells and flops in x4's
+  synthesis, sign-off run x4r); the locked planned size is 78,000.
 
 Known misses of the tests: one mutant survives and cannot be seen at the ports. The first stage of the SPI
 toggle synchronizer without reset differs only when `clk` is stopped through a reset in test mode, where it
