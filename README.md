@@ -133,8 +133,8 @@ Verilator, since the chip testbench does not compile in Icarus 13.
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs
 `signoff run signoff/gansu_roc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement,
 the floorplan check (`scripts/check_floorplan.py`) and `signoff run --early` on the placed database. On a clean
-clone of ba9877a it passed in 36 minutes on 8 cores shared with a sign-off drc run; placement with its setup repair
-takes 13 of them.
+clone of 7795c05 it passed in 57 minutes on one core beside the detailed route of run x4. The flow's detailed-route
+stages use `ROUTE_THREADS` threads (8 unless set; x4 ran at 14), and a route repeats exactly only at the same count.
 
 | Command | What it does |
 |---|---|
