@@ -44,6 +44,10 @@ Runs
        runs/signoff.csv
      - Configuration and open items of this commit
      - route_10
+   * - power_bist, power_sweep
+     - ``make power-modes`` on x4's final database: power and static drop over the BIST run and the zero sweep
+     - Configurations of this commit
+     - route_10
    * - own checks on x4
      - ``make check-own FLOW_OUT=build/flow_x4``: four-state run on RTL, scan shift, spare groups, decap share,
        signal layers, BIST on the final netlist
@@ -209,21 +213,22 @@ workload's peak, with the five supply pads of each rail as the only sources.
      - met
    * - Static IR drop in the BIST run
      - 1.6 %
-     - not measured
-     - none
-     - not measured (DR-9)
+     - 0.626 % on VDD, 0.652 % on VSS, from 81.83 mW
+     - power_bist
+     - met (DR-9)
    * - Static IR drop in the zero sweep of the banks
      - 1.6 %
-     - not measured
-     - none
-     - not measured (DR-5)
+     - 0.605 % on VDD, 0.597 % on VSS, from 73.05 mW
+     - power_sweep
+     - met (DR-5)
 
 The drop of x4 was computed from 83.54 mW of the workload run in func at the typical corner (100 % of 379,033 pins
 annotated). Scaled by 1.25 it is 0.86 % on both rails.
 
-The power and drop of the BIST run and of the zero sweep have not been computed on x4 (``make power-modes`` was
-not run). The specification estimates both below the functional peak, because BIST and the zero sweep use one SRAM
-at a time, so DR-9 and DR-5 of the design review remain open cases for the grid.
+The runs power_bist and power_sweep (``make power-modes FLOW_OUT=build/flow_x4``) computed power and drop on x4's
+final database over the memory BIST of the bist run and over the zero sweep of the banks after reset in the
+workload run (274.3 to 34,139.6 ns), at the typical corner in func. Both lie below the workload's 83.54 mW, as the
+specification estimates, since BIST and the zero sweep use one SRAM at a time (DR-9 and DR-5 of the design review).
 
 The sign-off figure ``utilisation_pct`` of x4, 58.1 %, counts the 110,810 placed cells of the routed design with
 its tree and repair buffers, which is not the measure that the target names.

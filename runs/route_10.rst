@@ -345,10 +345,34 @@ By class of the closure work, r12f against x4:
      - 73 markers with the kit's fill
      - decks running at this commit
 
+Power modes of x4
+=================
+
+``make power-modes FLOW_OUT=build/flow_x4`` (runs power_bist and power_sweep, one core each), typical corner, func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activity
+     - Power (mW)
+     - Drop, VDD
+     - Drop, VSS
+   * - Workload (run x4r)
+     - 83.54
+     - 0.686 %
+     - 0.689 %
+   * - Memory BIST of the bist run
+     - 81.83
+     - 0.626 %
+     - 0.652 %
+   * - Zero sweep of the banks after reset
+     - 73.05
+     - 0.605 %
+     - 0.597 %
+
 Not run
 =======
 
-The drc and lvs decks on x4's GDS had not finished when this record was written. ``make power-modes`` (the drop
-of the BIST run and of the zero sweep) and ``make handoff check-views`` were not run on x4. No equivalence check of
+The drc and lvs decks on x4's GDS had not finished when this record was written. ``make handoff check-views`` was not run on x4. No equivalence check of
 the edge-table branch against the RTL before it was run: its change is a change of structure, checked by the
 bench, the mutants and the sign-off command's rtl check on x4 above.

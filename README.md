@@ -26,7 +26,7 @@ middle of the core. Fill and decap cells are left out.
 | Global route | no overflow | 0 on the RTL of 858a2d9 (run x1) | route_10 |
 | Detailed route and antennas | clean | 0 violations and 0 antenna nets after the ECO stage (the first pass left 5 shorts, which the repair stage's route cleared) | x4 (route_10) |
 | Core utilization at RTL freeze | 53% | 52.9% on the frozen outline | place_07, route_03 |
-| Static IR drop per rail | 2% at 1.25 times peak power (1.6% at the workload's peak) | 0.69% on VDD and on VSS (8.26 mV at worst), fed at the supply pads; 83.5 mW in the workload | x4 (route_10) |
+| Static IR drop per rail | 2% at 1.25 times peak power (1.6% at the workload's peak) | 0.69% on VDD and on VSS (8.26 mV at worst), fed at the supply pads, from 83.5 mW in the workload; 0.65% in the memory BIST (81.8 mW) and 0.60% in the zero sweep after reset (73.0 mW) | x4, power_bist, power_sweep (route_10) |
 | DRC, LVS on the final GDS | clean | not yet run on x4's GDS (its decks were running at this commit); on r12f: LVS clean; DRC misses only metal density on Metal2 to Metal5 (M2.j, MxFil.h) with the kit's fill; with the own fill of 4c6fdd6 the sign-off drc check's front-end, well and density decks find nothing and its back-end deck only the 862 recommended Pad.fR markers that r12f's run also listed; its extra-rules deck had not finished at this commit | route_04, fill_drc |
 | Spare-cell groups | 2% of cell area, every site within 150 um | 2.14% of the cell area (252 groups), farthest free row site 111 um | x4, `make check-own` |
 | Decap share of filler space | at least half | 92.6% of the filler space | x4, `make check-own` |
@@ -133,7 +133,7 @@ Verilator, since the chip testbench does not compile in Icarus 13.
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs
 `signoff run signoff/gansu_roc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement,
 the floorplan check (`scripts/check_floorplan.py`) and `signoff run --early` on the placed database. On a clean
-clone of 7795c05 it passed in 57 minutes on one core beside the detailed route of run x4. The flow's detailed-route
+clone of 2eb5795 it passed in 18 minutes on 7 cores (57 minutes on one core for 7795c05). The flow's detailed-route
 stages use `ROUTE_THREADS` threads (8 unless set; x4 ran at 14), and a route repeats exactly only at the same count.
 
 | Command | What it does |
