@@ -22,6 +22,14 @@ report_slack_summary "routed"
 set snapshot [snapshot_design]
 remove_fillers
 global_route -start_incremental
+# With size-1 and size-2 buffers barred, repair_design took the delay cell sg13g2_dlygate4sd3_1 as the
+# smallest buffer: 30 of them in run x4, one driving 274 fF on the worst setup path (1.8 ns). Delay cells are
+# barred from the electrical and setup repairs and serve the hold repair only.
+set delay_cells [get_lib_cells */sg13g2_dlygate*]
+if {![llength $delay_cells]} {
+  error "no delay cells found"
+}
+set_dont_use $delay_cells
 set start [clock seconds]
 repair_design
 puts "repair_design: [expr {[clock seconds] - $start}] s"
@@ -29,6 +37,7 @@ set start [clock seconds]
 repair_timing -setup -repair_tns $repair_endpoints -max_passes $repair_passes -skip_last_gasp \
   -max_utilization $repair_utilization -max_buffer_percent $repair_buffer_percent
 puts "repair_timing -setup: [expr {[clock seconds] - $start}] s"
+unset_dont_use $delay_cells
 set start [clock seconds]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
 puts "repair_timing -hold: [expr {[clock seconds] - $start}] s"
