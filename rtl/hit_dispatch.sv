@@ -121,6 +121,7 @@ module hit_dispatch #(
   logic [3:0][31:0][1:0] stale_right;
   logic [3:0]            queue_empty;
   logic [3:0]            queue_full;
+  logic                  decide_full;
   logic [3:0][7:0]       queue_head_tile;
   logic [3:0][1:0][4:0]  queue_head_edge_row;
   logic [3:0][4:0]       queue_next_row;
@@ -722,7 +723,20 @@ module hit_dispatch #(
   end
 
   // full age queue: its head goes first
-  assign evict             = open && queue_full[decide_stripe];
+  // The full bit of the word's queue is registered in the head cycle before the decision. A word decision
+  // needs heads_ran, so that cycle is always a head cycle, and in a head cycle a queue can pop but not push
+  // (queue_push needs run_hit) and decide_stripe holds (words are taken in hit slots only). The queue is
+  // therefore full at the decision exactly when it was full in the head cycle and its head did not go.
+  // Selected at the decision from the four count registers, the bit began a path of 16 levels to every
+  // edge entry, the worst of run x4 at the slow corner (-0.928 ns, sign-off run x4r).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_full <= 1'b0;
+    end else begin
+      decide_full <= queue_full[decide_stripe] && !queue_pop[decide_stripe];
+    end
+  end
+  assign evict             = open && decide_full;
   assign evict_dead        = queue_head_dead[decide_stripe] || (frame_close && evict_own_tile);
   assign evict_close       = evict && !evict_dead;
   assign evict_drop        = evict && evict_dead;

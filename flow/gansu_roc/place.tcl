@@ -32,9 +32,11 @@ set spare_extra {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_2 sg13g2_a21oi_1 sg13g2
 set clock_net [[[ord::get_db_block] findITerm u_pad_clk/p2c] getNet]
 insert_spare_groups [expr {$spare_share * $spare_growth}] $spare_reach $spare_group_area $spare_template $spare_extra $clock_net
 
-# pin registers of the clk test and status outputs beside their pads
+# pin registers of the clk test and status outputs beside their pads, each driving its pad alone
 foreach pad $pin_register_pads {
-  place_beside_pad [pad_register u_pad_$pad] u_pad_$pad
+  set register [pad_register u_pad_$pad]
+  place_beside_pad $register u_pad_$pad
+  drive_pad_alone $register u_pad_$pad $pin_register_master $pin_scan_buffer
 }
 detailed_placement
 

@@ -151,6 +151,9 @@ set hold_margin 0.05
 set forwarded_clock_register sg13g2_sdfrbpq_2
 # clk outputs whose registers are clocked apart, and the buffer spacing of their branch
 set pin_register_pads {bist_done bist_fail}
+# their registers' master, and the buffer that drives their scan successors apart from the pad
+set pin_register_master sg13g2_sdfrbpq_2
+set pin_scan_buffer sg13g2_buf_2
 set pin_branch_spacing 400
 set forwarded_clock_buffer sg13g2_buf_16
 

@@ -179,7 +179,8 @@ proc shorten_clock_leaves {block limit buffer} {
   puts "clock leaves shortened: [llength $loads]"
 }
 
-# the register that drives a pad's input, through buffers, and nothing else outside its scan chain
+# the register that drives a pad's input, through buffers, and nothing else outside its scan chain (a scan
+# successor's SCD directly or through its pin_scan_* buffer)
 proc pad_register {pad} {
   set term [[[ord::get_db_block] findInst $pad] findITerm c2p]
   while 1 {
@@ -190,7 +191,8 @@ proc pad_register {pad} {
     }
     set loads 0
     foreach other [$net getITerms] {
-      if {[$other isInputSignal] && [[$other getMTerm] getName] ne "SCD"} {
+      if {[$other isInputSignal] && [[$other getMTerm] getName] ne "SCD" &&
+          ![string match pin_scan_* [[$other getInst] getName]]} {
         incr loads
       }
     }
@@ -281,4 +283,44 @@ proc advance_clock_gates {master advance} {
     set_clock_latency 0.0 $gated
   }
   puts "clock gates ahead by $advance ns: [llength $pins]"
+}
+
+# A pin register drives its pad's input alone, on a wire that no repair touches. Placement repair had left
+# bist_fail's register (sdfrbpq_1) driving 243 fF, to its scan successor's SCD and to the pad's buffer,
+# placed 400 um away in the core: 1.37 ns of clock to output and 0.67 ns of buffer (run x4,
+# sign-off run x4r: -0.991 ns at bist_fail). The buffers on the way go, the register takes the given
+# master, its scan successor gets a buffer of its own beside it, and the net to the pad is dont_touch.
+proc drive_pad_alone {register pad master buffer} {
+  set block [ord::get_db_block]
+  set pad_input [[$block findInst $pad] findITerm c2p]
+  set chain {}
+  set driver [[$pad_input getNet] getFirstOutput]
+  while {[$driver getInst] ne $register} {
+    lappend chain [[$driver getInst] getName]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {[llength $chain]} {
+    remove_buffers {*}$chain
+  }
+  replace_cell [$register getName] $master
+  set net [[$register findITerm Q] getNet]
+  if {$net ne [$pad_input getNet]} {
+    error "[$register getName] does not drive $pad after its buffers went"
+  }
+  set others {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && $term ne $pad_input} {
+      lappend others [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    }
+  }
+  if {[llength $others]} {
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [$register getLocation] x y
+    set name pin_scan_[string map {[ _ ] _} $pad]
+    insert_buffer -buffer_cell $buffer -load_pins $others -buffer_name $name -net_name ${name}_net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set_dont_touch [get_cells $name]
+  }
+  set_dont_touch [get_nets [[[$register findITerm Q] getNet] getName]]
+  puts "[$register getName]: drives $pad alone ([llength $chain] buffers removed, [llength $others] other loads)"
 }

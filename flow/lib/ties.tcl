@@ -1,6 +1,10 @@
 # repair_tie_fanout gives every load its own tie cell, and every kit flop without a reset in the RTL is
-# such a load; once the loads are placed, groups of neighbouring loads share one tie cell instead
-proc share_tie_cells {master_name pin_name fanout} {
+# such a load; once the loads are placed, groups of neighbouring loads share one tie cell instead.
+# Loads are grouped by their pin's position, in bands of 20 um, and a group spans at most span um. Grouped
+# by the instance's origin, the 64 mask pins of an SRAM all stood at one point, so one tie cell drove pins
+# across two SRAMs, 900 um apart (run x4: A_BIST_BM[63] of histogram bank 1 at 1.19 ns of slew against
+# 0.60 ns at the slow corner, with 39 more SRAM pins over their limit).
+proc share_tie_cells {master_name pin_name fanout {span 40}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set loads {}
@@ -10,7 +14,10 @@ proc share_tie_cells {master_name pin_name fanout} {
     if {$net eq "NULL" || [$net isDoNotTouch]} continue
     foreach term [$net getITerms] {
       if {[$term getInst] ne $inst} {
-        lassign [[$term getInst] getLocation] x y
+        lassign [$term getAvgXY] found x y
+        if {!$found} {
+          lassign [[$term getInst] getLocation] x y
+        }
         lappend loads [list [expr {$y / 20000}] $x $y $term]
       }
     }
@@ -21,26 +28,37 @@ proc share_tie_cells {master_name pin_name fanout} {
   foreach load [lsort -integer -index 1 $loads] {
     dict lappend bands [lindex $load 0] $load
   }
-  set count 0
+  set dbu [$block getDbUnitsPerMicron]
+  set groups {}
   dict for {band members} $bands {
-    for {set first 0} {$first < [llength $members]} {incr first $fanout} {
-      set group [lrange $members $first [expr {$first + $fanout - 1}]]
-      set net [odb::dbNet_create $block ${master_name}_shared_${count}_net]
-      set tie [odb::dbInst_create $block $master ${master_name}_shared_$count]
-      [$tie findITerm $pin_name] connect $net
-      set sum_x 0
-      set sum_y 0
-      foreach load $group {
-        lassign $load band x y term
-        $term disconnect
-        $term connect $net
-        incr sum_x $x
-        incr sum_y $y
+    set group {}
+    foreach load $members {
+      if {[llength $group] == $fanout ||
+          ([llength $group] && [lindex $load 1] - [lindex $group 0 1] > $span * $dbu)} {
+        lappend groups $group
+        set group {}
       }
-      $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $tie setPlacementStatus PLACED
-      incr count
+      lappend group $load
     }
+    lappend groups $group
+  }
+  set count 0
+  foreach group $groups {
+    set net [odb::dbNet_create $block ${master_name}_shared_${count}_net]
+    set tie [odb::dbInst_create $block $master ${master_name}_shared_$count]
+    [$tie findITerm $pin_name] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load band x y term
+      $term disconnect
+      $term connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $tie setPlacementStatus PLACED
+    incr count
   }
   puts "$master_name: [llength $loads] loads share $count tie cells"
 }
