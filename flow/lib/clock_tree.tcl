@@ -308,19 +308,26 @@ proc drive_pad_alone {register pad master buffer} {
     error "[$register getName] does not drive $pad after its buffers went"
   }
   set others {}
+  set first_other NULL
   foreach term [$net getITerms] {
     if {[$term isInputSignal] && $term ne $pad_input} {
       lappend others [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+      set first_other $term
     }
   }
   if {[llength $others]} {
     set dbu [$block getDbUnitsPerMicron]
     lassign [$register getLocation] x y
-    set name pin_scan_[string map {[ _ ] _} $pad]
+    set name pin_scan_$pad
     insert_buffer -buffer_cell $buffer -load_pins $others -buffer_name $name -net_name ${name}_net \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    set_dont_touch [get_cells $name]
+    # insert_buffer appends a number to the name, so the buffer is found as the loads' new driver
+    set isolation [[[$first_other getNet] getFirstOutput] getInst]
+    if {![string match pin_scan_* [$isolation getName]]} {
+      error "no buffer before the scan successor of [$register getName]"
+    }
+    $isolation setDoNotTouch 1
   }
-  set_dont_touch [get_nets [[[$register findITerm Q] getNet] getName]]
+  [[$register findITerm Q] getNet] setDoNotTouch 1
   puts "[$register getName]: drives $pad alone ([llength $chain] buffers removed, [llength $others] other loads)"
 }
