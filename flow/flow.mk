@@ -102,18 +102,24 @@ $(FLOW_OUT)/7_3_route.hash: $(FLOW_OUT)/7_2_fill.odb FORCE
 $(FLOW_OUT)/7_3_route.odb: $(FLOW_OUT)/7_3_route.hash
 	stdbuf -oL openroad -threads $(ROUTE_THREADS) -no_init -exit $(BLOCK)/detail_route.tcl > $(FLOW_OUT)/7_3_route.log 2>&1
 
-# repair on the routed wires, then a timing ECO on the repaired wires, each from parasitics extracted in a
-# session of its own
+# repair on the routed wires, then a timing ECO on the repaired wires, then hold on the ECO's wires, each
+# from parasitics extracted in a session of its own
 $(FLOW_OUT)/7_4_repair.hash: $(FLOW_OUT)/7_3_route.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/lib/clock_tree.tcl flow/lib/routing.tcl flow/lib/edits.tcl $(BLOCK)/extract.tcl $(BLOCK)/route_repair.tcl $(SDC) $<
 $(FLOW_OUT)/7_4_repair.odb: $(FLOW_OUT)/7_4_repair.hash
 	EXTRACT_STAGE=7_3_route $(OPENROAD) -log $(FLOW_OUT)/7_3_extract.log $(BLOCK)/extract.tcl >/dev/null
 	stdbuf -oL openroad -threads $(ROUTE_THREADS) -no_init -exit $(BLOCK)/route_repair.tcl > $(FLOW_OUT)/7_4_repair.log 2>&1
-$(FLOW_OUT)/final.hash: $(FLOW_OUT)/7_4_repair.odb FORCE
+$(FLOW_OUT)/7_5_eco.hash: $(FLOW_OUT)/7_4_repair.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/lib/clock_tree.tcl flow/lib/routing.tcl flow/lib/edits.tcl $(BLOCK)/extract.tcl $(BLOCK)/eco.tcl $(SDC) $<
-$(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.hash
+$(FLOW_OUT)/7_5_eco.odb: $(FLOW_OUT)/7_5_eco.hash
 	EXTRACT_STAGE=7_4_repair $(OPENROAD) -log $(FLOW_OUT)/7_4_extract.log $(BLOCK)/extract.tcl >/dev/null
-	stdbuf -oL openroad -threads $(ROUTE_THREADS) -no_init -exit $(BLOCK)/eco.tcl > $(FLOW_OUT)/final.log 2>&1
+	stdbuf -oL openroad -threads $(ROUTE_THREADS) -no_init -exit $(BLOCK)/eco.tcl > $(FLOW_OUT)/7_5_eco.log 2>&1
+# hold once more on the ECO's extracted wires, whose new nets its own hold repair saw only as estimates
+$(FLOW_OUT)/final.hash: $(FLOW_OUT)/7_5_eco.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/lib/clock_tree.tcl flow/lib/routing.tcl flow/lib/edits.tcl $(BLOCK)/extract.tcl $(BLOCK)/hold.tcl $(SDC) $<
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.hash
+	EXTRACT_STAGE=7_5_eco $(OPENROAD) -log $(FLOW_OUT)/7_5_extract.log $(BLOCK)/extract.tcl >/dev/null
+	stdbuf -oL openroad -threads $(ROUTE_THREADS) -no_init -exit $(BLOCK)/hold.tcl > $(FLOW_OUT)/final.log 2>&1
 $(FLOW_OUT)/final.def: $(FLOW_OUT)/final.odb
 
 $(FLOW_OUT)/reports/6_cts_%.hash: $(FLOW_OUT)/6_cts.odb FORCE
