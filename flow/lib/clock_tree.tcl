@@ -179,8 +179,29 @@ proc shorten_clock_leaves {block limit buffer} {
   puts "clock leaves shortened: [llength $loads]"
 }
 
+# a load that leads only to scan inputs: an SCD pin, or a buffer or delay cell whose loads all do
+proc scan_only_load {term} {
+  if {[[$term getMTerm] getName] eq "SCD"} {
+    return 1
+  }
+  set inst [$term getInst]
+  if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal] && ![scan_only_load $load]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # the register that drives a pad's input, through buffers, and nothing else outside its scan chain (a scan
-# successor's SCD directly or through its pin_scan_* buffer)
+# successor's SCD, directly or through buffers)
 proc pad_register {pad} {
   set term [[[ord::get_db_block] findInst $pad] findITerm c2p]
   while 1 {
@@ -191,8 +212,7 @@ proc pad_register {pad} {
     }
     set loads 0
     foreach other [$net getITerms] {
-      if {[$other isInputSignal] && [[$other getMTerm] getName] ne "SCD" &&
-          ![string match pin_scan_* [[$other getInst] getName]]} {
+      if {[$other isInputSignal] && ![scan_only_load $other]} {
         incr loads
       }
     }
