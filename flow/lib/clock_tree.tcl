@@ -179,12 +179,13 @@ proc shorten_clock_leaves {block limit buffer} {
   puts "clock leaves shortened: [llength $loads]"
 }
 
-# a load that leads only to scan inputs: an SCD pin, or a buffer or delay cell whose loads all do
+# a load that leads only to scan inputs or outputs: an SCD pin, a chain's scan_out gate, or a buffer or delay
+# cell whose loads all do
 proc scan_only_load {term} {
-  if {[[$term getMTerm] getName] eq "SCD"} {
+  set inst [$term getInst]
+  if {[[$term getMTerm] getName] eq "SCD" || [string match scan_out_gate_* [$inst getName]]} {
     return 1
   }
-  set inst [$term getInst]
   if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
     return 0
   }
@@ -201,7 +202,7 @@ proc scan_only_load {term} {
 }
 
 # the register that drives a pad's input, through buffers, and nothing else outside its scan chain (a scan
-# successor's SCD, directly or through buffers)
+# successor's SCD or the chain's scan_out gate, directly or through buffers)
 proc pad_register {pad} {
   set term [[[ord::get_db_block] findInst $pad] findITerm c2p]
   while 1 {
