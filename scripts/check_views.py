@@ -35,8 +35,9 @@ TIMED_ARCS = ([(pin, "rx_clk", kind) for pin in LINK_INPUTS for kind in ("setup"
               + [("spi_miso", "spi_sck", "delay")])
 
 # cells of the seal ring and of the fill on every layer that takes it
+# Metal1 to Metal5 take the flow's own fill cells (flow/lib/metal_fill.py), or the kit's where it fills them
 SEAL_AND_FILL = ["sealring_top", "Act_FILL_CELL", "GatP_FILL_CELL", "TM1_FILL_CELL", "TM2_FILL_CELL"] + \
-    [f"Met{layer}_[MS]_FILL_CELL" for layer in range(1, 6)]
+    [f"(Met{layer}_[MS]_FILL_CELL|Metal{layer}_FILL_[0-9.]+x[0-9.]+)" for layer in range(1, 6)]
 
 # gate-level runs of the chip testbench
 BENCH_RUNS = ["spi", "latency"]
@@ -125,7 +126,7 @@ def check_gds(path, out):
                      "    box = cell.dbbox()\n"
                      "    print('GDS TOP', cell.name, box.left, box.bottom, box.right, box.top)\n"
                      "for cell in layout.each_cell():\n"
-                     "    if 'seal' in cell.name or 'FILL_CELL' in cell.name:\n"
+                     "    if 'seal' in cell.name or '_FILL_' in cell.name:\n"
                      "        print('GDS CELL', cell.name, cell.parent_cells())\n"
                      "print('GDS LAYERS', layout.layers())\n"
                      "print('GDS DONE')\n")
