@@ -6,18 +6,14 @@ Gansu-ROC is handed to chip integration with this record. Every target of the sp
 requirements is listed with its limit, the figure measured, the run that measured it and whether the figure meets
 the limit. The figures are those of the runs below and will be replaced by those of the release run.
 
-The design is not signed off. The sign-off run x4r on the final database of run x4 ran every check of the
-sign-off command except the drc and lvs decks and ended::
-
-    SIGNOFF PARTIAL gansu_roc (not signed off): 24 passed; open: slack, clocks, electrical; not applicable:
-    frozen, rebuilt, levels, faults, record; not run: drc, lvs
-
-The open checks hold setup, hold, the output budgets of the clk status pins, pin slew and clock-pin slew.
+The design is not signed off. The sign-off run x5hr on the final database of run x5h ran every check of the
+sign-off command except the drc and lvs decks. Slack, clocks and electrical stay open with setup in the boundary
+merge, the output budget of ``bist_done``, pin slew at SRAM mask inputs and clock-pin slew. Hold is met at every
+corner. The rtl check of x5h ran apart (run x5h_rtl), against the RTL of x5h's netlist.
 
 Every miss stands in the open-item list (signoff/pending) under the key given in the Status column below. A target
 that the sign-off command does not measure is judged by one of the project's own checks, named by the key that it
-prints. The drc and lvs decks were still running on x4's GDS when this record was written, so the physical
-verification rows are still those of r12f, on the frozen RTL.
+prints. The drc and lvs decks ran on x4's GDS (run x4_decks), whose layout x5h keeps up to its detailed route.
 
 Runs
 ====
@@ -39,20 +35,33 @@ Runs
        global route, detailed route, repair and ECO stages)
      - RTL 858a2d9, flow 7795c05, ``ROUTE_THREADS=14``
      - route_10
-   * - x4r
-     - The sign-off command on x4's final database, every check but drc and lvs, figures written to
-       runs/signoff.csv
-     - Configuration and open items of this commit
-     - route_10
+   * - x5, x5h
+     - x4's databases to the detailed route, then the repair and ECO stages of 4c92012 (x5), then the hold stage
+       of 86306da on x5's ECO result (x5h)
+     - RTL 858a2d9, flow 7795c05, 4c92012 and 86306da, ``ROUTE_THREADS=5``
+     - route_11
+   * - x5hr, x5h_rtl
+     - The sign-off command on x5h's final database, every check but drc and lvs, figures written to
+       runs/signoff.csv; the rtl check apart from a checkout of 4c92012, whose RTL is x5h's
+     - Configuration of this commit
+     - route_11
+   * - x4_decks
+     - The drc and lvs checks on x4's GDS
+     - Configuration of 858f323
+     - route_11
+   * - x6_function
+     - Testbench, coverage and mutants on the RTL of f3951e5
+     - f3951e5
+     - route_11
    * - power_bist, power_sweep
      - ``make power-modes`` on x4's final database: power and static drop over the BIST run and the zero sweep
      - Configurations of this commit
      - route_10
-   * - own checks on x4
-     - ``make check-own FLOW_OUT=build/flow_x4``: four-state run on RTL, scan shift, spare groups, decap share,
+   * - own checks on x5h
+     - ``make check-own FLOW_OUT=build/flow_x5h``: four-state run on RTL, scan shift, spare groups, decap share,
        signal layers, BIST on the final netlist
-     - Scripts of 7795c05
-     - route_10
+     - Scripts of 86306da
+     - route_11
    * - r12f
      - Whole sign-off run on the routed database of run r12 (frozen RTL), the source of the drc and lvs rows
      - Synthesis to placement 002b0bd, clock tree to detailed routing cfc34ea and b97b70b, repair stage b97b70b,
@@ -79,43 +88,39 @@ every corner.
    * - Core clock, derates and uncertainty in the constraints
      - 8.333 ns, 5 %, 250 ps and 50 ps
      - The sdc check holds period, derate and uncertainty in every mode at three corners, clk at 8.333 ns
-     - x4r
+     - x5hr
      - met
    * - Setup, func, slow corner
      - slack at least 0
-     - -0.928 ns at the registers, 151 of 34,465 endpoints, TNS -65.1 ns
-     - x4r
+     - -0.085 ns, 14 of 34,465 endpoints, TNS -0.474 ns
+     - x5hr
      - missed, ``gansu_roc:slack:setup/*/slow_1p08V_125C``
    * - Setup, bist, slow corner
      - slack at least 0
-     - -0.928 ns at the registers, 151 of 34,467 endpoints, TNS -65.1 ns
-     - x4r
+     - -0.085 ns, 14 of 34,467 endpoints, TNS -0.474 ns
+     - x5hr
      - missed, ``gansu_roc:slack:setup/*/slow_1p08V_125C``
    * - Setup, shift, slow corner
      - slack at least 0
      - +31.648 ns
-     - x4r
+     - x5hr
      - met
    * - Output setup of the clk test and status pins, func and bist, slow corner
      - 20 % of the clk period outside the chip
-     - -0.991 ns at ``bist_fail`` and -0.614 ns at ``bist_done``, 2 of 21 endpoints; the scan outputs met
-     - x4r
+     - -0.640 ns at ``bist_done``, 1 of 21 endpoints; ``bist_fail`` and the scan outputs met
+     - x5hr
      - missed, ``gansu_roc:slack:output_setup/*/slow_1p08V_125C``
    * - Hold, func, bist and shift
      - slack at least 0 at the slow and fast corners
-     - -0.133 ns slow (3 of 34,419 endpoints, ``bist_sel`` to ``A_BIST_REN`` of stripe 2's SRAM), -0.084 ns
-       typical, -0.085 ns fast (7 endpoints, ``bist_addr[0]`` to ``A_BIST_ADDR[0]`` of bank 4), the same in each
-       mode; the receive inputs of shift met
-     - x4r
-     - missed, ``gansu_roc:slack:hold/*``
+     - met at the slow, typical and fast corners in every mode
+     - x5hr
+     - met
 
 Setup at the typical and fast corners is met in every mode, by +1.919 ns and +3.385 ns at the worst endpoint.
 
-The setup misses run from the age queues' ``full`` flags to every entry of the edge table, through trees of eleven
-and twelve buffers (over 4 ns), and the next groups from the edge table's select to the stale bits and in the
-builders' record stage. x4's global route met setup (+0.003 ns) and detailed routing lost 1.56 ns, of which the
-repair and ECO stages won back 0.56 ns (record route_10). The output misses are DR-19 of the design review. The
-hold misses lie on SRAM BIST inputs that the ECO stage had just buffered.
+The setup misses lie in the boundary merge, from ``select_hot`` to ``direct_col_q`` (19 levels with 15 buffers).
+x4's misses at the edge table went with the delay cells that x4's repair on routed wires had used as buffers
+(record route_11). The output miss is DR-19 of the design review.
 
 Throughput and latency
 ======================
@@ -136,32 +141,32 @@ full link rate is one hit per 2.4 core cycles, 416.7 hits per 1,000 cycles, and 
    * - Throughput, workload run (``bench_hits_per_kcycle``)
      - at least 416 hits per 1,000 core cycles
      - 416.57 (14,770 hits in 35,456 cycles)
-     - x4r, ``+test=workload``
+     - x5hr, ``+test=workload``
      - met
    * - Throughput goal of the locked limits
      - at least 416
      - 416.57, the goals check passes
-     - x4r
+     - x5hr
      - met
    * - Throughput, mix run
      - at least 416
      - 416.57 (14,767 hits in 35,449 cycles)
-     - x4r, ``+test=mix``
+     - x5hr, ``+test=mix``
      - met
    * - Crossing share, mix run
      - a quarter of the clusters
      - 24.9 % (1,467 of 5,887 clusters)
-     - x4r, ``+test=mix``
+     - x5hr, ``+test=mix``
      - met
    * - Split share, mix run
      - ``SPLIT`` at most 1 % of the registering records
      - 2 of 1,713 (0.12 %), and 0 of 1,467 crossing clusters left split for want of an entry (model)
-     - x4r, ``+test=mix``
+     - x5hr, ``+test=mix``
      - met
    * - Latency, input pad register to histogram write
      - ``W`` + 32 cycles, seen at the pins as ``tx_first`` at most ``W`` + 40 cycles after the marker's capture
      - 518.2 cycles at ``W`` = 491 (bound 531), 43.8 cycles at ``W`` = 16 (bound 56)
-     - x4r, ``+test=latency``
+     - x5hr, ``+test=latency``
      - met at the pins
 
 The workload run draws a quarter of its clusters across a stripe edge and fails when ``SPLIT`` exceeds 1 % of the
@@ -172,8 +177,8 @@ reference model, because a far-side hit joins an older edge member. The split co
 check fails on them. This is DR-20 of the design review, which is open.
 
 The histogram write is not seen at the pins and was not measured. The specification (Latency) derives the bound at
-``tx_first`` from the ``W`` + 32 requirement, and its stage budget sums to ``W`` + 25. The sign-off run x4r passes the latency
-run, with every other testbench run, on x4's synthesized and final netlists from four start states.
+``tx_first`` from the ``W`` + 32 requirement, and its stage budget sums to ``W`` + 25. The sign-off run x5hr passes the
+latency run, with every other testbench run, on x5h's synthesized and final netlists from four start states.
 
 Floorplan and power
 ===================
@@ -199,17 +204,17 @@ workload's peak, with the five supply pads of each rail as the only sources.
    * - Die outline
      - ratio 1.2, die area at most 10,372,320 um2
      - 3,528 x 2,940 um (10,372,320 um2), core box 2,787.84 x 2,196.18 um; the goals check passes
-     - x4r
+     - x5hr
      - met
    * - Static IR drop, VDD
      - 1.6 % at the workload's peak
-     - 0.686 % (8.23 mV)
-     - x4r
+     - 0.69 % (8.24 mV)
+     - x5hr
      - met
    * - Static IR drop, VSS
      - 1.6 % at the workload's peak
-     - 0.689 % (8.26 mV)
-     - x4r
+     - 0.69 % (8.26 mV)
+     - x5hr
      - met
    * - Static IR drop in the BIST run
      - 1.6 %
@@ -222,8 +227,8 @@ workload's peak, with the five supply pads of each rail as the only sources.
      - power_sweep
      - met (DR-5)
 
-The drop of x4 was computed from 83.54 mW of the workload run in func at the typical corner (100 % of 379,033 pins
-annotated). Scaled by 1.25 it is 0.86 % on both rails.
+The drop of x5h was computed from the workload run in func at the typical corner, as x4's was from 83.54 mW.
+Scaled by 1.25 it is 0.86 % on both rails.
 
 The runs power_bist and power_sweep (``make power-modes FLOW_OUT=build/flow_x4``) computed power and drop on x4's
 final database over the memory BIST of the bist run and over the zero sweep of the banks after reset in the
@@ -236,7 +241,8 @@ its tree and repair buffers, which is not the measure that the target names.
 Physical verification
 =====================
 
-The GDS of r12f carries the seal ring and the kit's metal fill. Checks ran on it with no waiver.
+The GDS of x4 carries the seal ring, the kit's Activ, poly and top-metal fill and the flow's own fill on Metal1 to
+Metal5. The decks ran on it with no waiver (run x4_decks).
 
 .. list-table::
    :header-rows: 1
@@ -250,40 +256,40 @@ The GDS of r12f carries the seal ring and the kit's metal fill. Checks ran on it
    * - Antenna
      - no violation
      - 0 nets
-     - x4r
+     - x5hr
      - met
    * - DRC
      - clean
-     - 73 density markers. Metal2 covers 32.8 % of the die (M2.j, at least 35 %), and 18, 19, 17 and 18 windows of
-       800 um on Metal2 to Metal5 lie under 25 % (MxFil.h, 12.9 % to 24.9 %)
-     - r12f
-     - missed, ``gansu_roc:drc:rule/*``
+     - no verdict. Every deck ran to its end, and their reports hold no marker but the back-end deck's 862
+       recommended Pad.fR markers; the sign-off command's process was killed for want of memory before it judged
+       them
+     - x4_decks
+     - open, ``gansu_roc:drc:rule/*``
    * - LVS
      - clean
-     - 331,980 instances, 114,175 nets and 61 ports compared, 0 opens, 0 shorts
-     - r12f
+     - 25 of 25 items passed
+     - x4_decks
      - met
    * - Signal routing on Metal1 to Metal5
      - no signal or clock wire above Metal5
-     - 106,087 of 106,144 signal and clock nets wired (the others need none), all on Metal1 to Metal5
+     - 106,079 of 106,136 signal and clock nets wired (the others need none), all on Metal1 to Metal5
        (``layers_signal``)
-     - own checks on x4
+     - own checks on x5h
      - met
    * - Routing rules
      - no violation, open or short
-     - 0 violations, 0 of 106,144 signal nets open, 0 shorts
-     - x4r
+     - 0 violations, no open net and no short (5 of 5 items)
+     - x5hr
      - met
 
 The antenna check skips the inputs of ``bondpad_70x70`` and ``sg13g2_IOPadOut16mA``, whose LEF gives no gate area.
 LVS and DRC treat the SRAMs and pad cells as black boxes, and DRC does not count 862 pad-exit markers inside them
 where a bond pad meets its pad cell.
 
-The flow's own metal fill (commit 4c6fdd6) passes the kit's density deck when run by hand on r12f's GDS (Metal2 at
-52.0 %, no window under 25 %). The sign-off drc check has not run on it.
-
-The DRC and LVS rows are r12f's: the decks of the sign-off command were still running on x4's GDS, which the flow of
-7795c05 built with the seal ring and its own fill, when this record was written.
+The density deck of the drc check ran for 2,164 s on x4's GDS and reported no marker, so the flow's own metal fill
+(commit 4c6fdd6) closes the density misses that r12f had with the kit's fill (Metal2 at 32.8 %, 72 windows under
+25 %, record route_04). The decks have not run on x5h's GDS, which differs from x4's in the nets that the repair,
+ECO and hold stages routed again.
 
 Test and own checks
 ===================
@@ -300,32 +306,32 @@ Test and own checks
    * - Spare-cell groups
      - 2 % of standard-cell area, every row site within 150 um of a group
      - 252 groups, 2.14 % of cell area, farthest free row site 111 um (``spares_groups``)
-     - own checks on x4
+     - own checks on x5h
      - met
    * - Decap share
      - at least half of the filler space
-     - 92.6 % of 2,127,261 um2, 165,135 decap and 58,072 fill cells (``decap_share``)
-     - own checks on x4
+     - 92.6 % of 2,127,344 um2, 165,135 decap and 58,088 fill cells (``decap_share``)
+     - own checks on x5h
      - met
    * - BIST on every SRAM, final-netlist simulation
      - all 12 SRAMs pass
      - ``BIST_PASS`` 0xFFF, ``bist_fail`` 0, done after 51,260 cycles, ``ID`` read as 0x4752 (``bist_final``)
-     - own checks on x4
+     - own checks on x5h
      - met
    * - Scan shift through every chain
      - every chain shifts
      - 4 chains of 7,573 (clk), 7,601 (clk), 681 (rx_clk) and 65 (spi_sck) flops (``scan_shift``)
-     - own checks on x4
+     - own checks on x5h
      - met
    * - Four-state run
      - no control output unknown after reset
-     - 0 unknown samples on the RTL of 858a2d9 (``fourstate_rtl``)
-     - own checks on x4
+     - 0 unknown samples on the RTL of f3951e5 (``fourstate_rtl``)
+     - own checks on x5h
      - met
 
 The BIST check fires the edges of initial values in Verilator, since without it the SPI bit counter kept its random
-start state and ``ID`` read 0000 on RTL and netlists alike. The sign-off run x4r also passes the testbench's bist
-run, with every other run, on x4's final netlist from four start states.
+start state and ``ID`` read 0000 on RTL and netlists alike. The sign-off run x5hr also passes the testbench's bist
+run, with every other run, on x5h's final netlist from four start states.
 
 Verification and size
 =====================
@@ -341,18 +347,19 @@ Verification and size
      - Status
    * - Mutants
      - 85 % of all, 70 % of control logic
-     - 29 of 30 (96.7 %), 20 of 20 (100 %)
-     - x4r
+     - 29 of 30 (96.7 %), 20 of 20 (100 %), on the RTL of f3951e5
+     - x5hr
      - met
    * - Line and branch coverage
      - at least 90 %
-     - 99.32 % of lines (1,747 of 1,759), 98.62 % of branches (571 of 579)
-     - x4r
+     - 99.32 % of lines (1,752 of 1,764), 98.62 % of branches (573 of 581), on the RTL of f3951e5
+     - x5hr
      - met
    * - Cell count
      - planned 78,000
-     - 77,660 cells, buffers and ties aside (RTL of 858a2d9); the size check passes against 78,000 planned
-     - x4r
+     - 77,660 cells, buffers and ties aside (x5h's netlist, RTL of 858a2d9); the size check passes against 78,000
+       planned
+     - x5hr
      - within the planned size
 
 The surviving mutant leaves the first stage of the SPI toggle synchronizer without reset and cannot be seen at the
@@ -377,34 +384,34 @@ These checks of the sign-off command are not targets of their own.
      - Status
    * - Pin slew and load
      - the pins' limits
-     - Slew over at 40 pins at the slow corner and 24 at the typical and fast corners, all SRAM BIST inputs (worst
-       ``A_BIST_BM[63]`` of bank 1, 1.187 ns against 0.595 ns slow, 0.952 ns against 0.38 ns fast); no pin over its
+     - Slew over at 41 pins at the slow corner and 24 at the typical and fast corners, all SRAM mask inputs (worst
+       ``A_BIST_BM[63]`` of bank 1, 1.181 ns against 0.595 ns slow, 0.948 ns against 0.38 ns fast); no pin over its
        load limit
-     - x4r
+     - x5hr
      - missed, ``gansu_roc:electrical:*``
    * - Port skew of the clk port registers
      - at most 0.5 ns
-     - 0.140 ns
-     - x4r
+     - met, every port-skew item of the clocks check passes
+     - x5hr
      - met
    * - Clock-pin slew
      - at most 150 ps
-     - 297.4 ps at 9 register clock pins (typical), worst in stripe 2's builder
-     - x4r
+     - 297.4 ps at 9 register clock pins (typical), worst in stripe 2's builder, as on x4
+     - x5hr
      - missed, ``gansu_roc:clocks:*``
    * - Register next states, final netlist against RTL
      - all equal
      - 16,006 of 16,030 proved, 22 of 22 outputs and 3,144 of 3,144 macro inputs proved, no difference in 64 random
        runs of 20,000 cycles
-     - x4r
+     - x5h_rtl
      - met
    * - Equivalence with the synthesized netlist
      - all equal
-     - 15,920 of 15,920 registers, 22 outputs and 3,144 macro inputs proved
-     - x4r
+     - all 6 items pass, x5h's synthesized netlist against its final netlist
+     - x5hr
      - met
    * - Gate-level simulation
      - every testbench run passes on the synthesized and final netlists
-     - ten runs, four start states each, on both netlists
-     - x4r
+     - ten runs, four start states each, on both netlists of x5h (20 of 20 items)
+     - x5hr
      - met

@@ -335,3 +335,33 @@ Runs
      - 0 router violations, 0 antenna nets; decks running
      - 2.07
      - 58.1% (placed cells of the routed design)
+   * - `route_11 <route_11.rst>`_
+     - x5 (x4 to the detailed route, repair and ECO of 4c92012)
+     - final database
+     - -0.085 (func, slow, flow's final report; -0.640 at ``bist_done``)
+     - -1.1
+     - -0.134 (slow), -0.091 (fast)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 
+     - 
+   * - `route_11 <route_11.rst>`_
+     - x5h (x5's ECO result, hold stage of 86306da), sign-off runs x5hr and x5h_rtl
+     - final database, sign-off run without the drc and lvs decks (slack, clocks and electrical open)
+     - -0.640 (func, slow, signed off, ``bist_done``; -0.085 at the registers)
+     - -1.1
+     - met at every corner (signed off)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 
+     - 
+   * - `route_11 <route_11.rst>`_
+     - x6 (86306da, RTL f3951e5, from synthesis)
+     - repair stage on routed wires, not finished
+     - -0.425 (func, slow, global route)
+     - -1.3
+     - -0.054 (fast, global route)
+     - 0
+     - 192 after the detailed route, 20 after the repair stage's route
+     - 
+     - 

@@ -9,7 +9,7 @@ flat in IHP SG13G2 at 120 MHz with its pad ring, twelve SRAMs and an SPI registe
 
 ![layout](runs/route_10_layout.png)
 
-The picture is the final database of run x4 (record route_10), drawn by `make build/flow_X/reports/final.png`
+The picture is the final database of run x4 (record route_10), whose placement run x5h keeps, drawn by `make build/flow_X/reports/final.png`
 (flow/lib/picture.py): the twelve SRAMs in blue with their keep-outs, logic cells in red, spare-cell groups in
 green and pads in grey. Histogram buffer A lies along the north edge and buffer B along the south, the four cluster
 SRAMs stand in facing pairs in the west corners, and the dispatcher, boundary merge and centroid logic fill the
@@ -20,27 +20,27 @@ middle of the core. Fill and decap cells are left out.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Placed timing, slow corner, every mode (ideal clocks) | slack >= -0.42 ns | -0.239 ns in func and bist (one endpoint), +33.90 ns in shift | place_07 |
-| Setup, signed off, every mode and corner | slack >= 0 | -0.928 ns at the slow corner in func and bist (151 endpoints, total -65.1 ns); met at the typical and fast corners and in shift | x4 (route_10) |
-| Hold, signed off, every mode and corner | slack >= 0 | -0.133 ns (slow) and -0.085 ns (fast) in every mode at 3 to 7 SRAM BIST inputs; the receive inputs of shift met | x4 (route_10) |
-| Output budgets of the clk test and status pins | 20% of the period against the pin | -0.991 ns at `bist_fail`, -0.614 ns at `bist_done` (DR-19); the scan outputs met | x4 (route_10) |
+| Setup, signed off, every mode and corner | slack >= 0 | -0.085 ns at the slow corner in func and bist (14 endpoints, total -0.474 ns, in the boundary merge); met at the typical and fast corners and in shift | x5h (route_11) |
+| Hold, signed off, every mode and corner | slack >= 0 | met in every mode at the slow, typical and fast corners | x5h (route_11) |
+| Output budgets of the clk test and status pins | 20% of the period against the pin | -0.640 ns at `bist_done` (DR-19); `bist_fail` and the scan outputs met | x5h (route_11) |
 | Global route | no overflow | 0 on the RTL of 858a2d9 (run x1) | route_10 |
-| Detailed route and antennas | clean | 0 violations and 0 antenna nets after the ECO stage (the first pass left 5 shorts, which the repair stage's route cleared) | x4 (route_10) |
+| Detailed route and antennas | clean | 0 violations and 0 antenna nets after the hold stage; the routing and antenna checks pass | x5h (route_11) |
 | Core utilization at RTL freeze | 53% | 52.9% on the frozen outline | place_07, route_03 |
-| Static IR drop per rail | 2% at 1.25 times peak power (1.6% at the workload's peak) | 0.69% on VDD and on VSS (8.26 mV at worst), fed at the supply pads, from 83.5 mW in the workload; 0.65% in the memory BIST (81.8 mW) and 0.60% in the zero sweep after reset (73.0 mW) | x4, power_bist, power_sweep (route_10) |
-| DRC, LVS on the final GDS | clean | not yet run on x4's GDS (its decks were running at this commit); on r12f: LVS clean; DRC misses only metal density on Metal2 to Metal5 (M2.j, MxFil.h) with the kit's fill; with the own fill of 4c6fdd6 the sign-off drc check's front-end, well and density decks find nothing and its back-end deck only the 862 recommended Pad.fR markers that r12f's run also listed; its extra-rules deck had not finished at this commit | route_04, fill_drc |
-| Spare-cell groups | 2% of cell area, every site within 150 um | 2.14% of the cell area (252 groups), farthest free row site 111 um | x4, `make check-own` |
-| Decap share of filler space | at least half | 92.6% of the filler space | x4, `make check-own` |
-| BIST on every SRAM in final-netlist simulation | pass | all 12 pass (`BIST_PASS` 0xFFF, done after 51,260 cycles) on x4's final netlist (the own check, with reset edges of initial values since d0e1a68) | x4, `make check-own` |
-| Scan shift through every chain of the final netlist | pass | 4 chains (7,573, 7,601, 681 and 65 flops) | x4, `make check-own` |
-| Throughput (`bench_hits_per_kcycle`) | at least 416 | 416.57 in the workload run; 416.57 in the stated-mix run (24.9% of clusters crossing, `SPLIT` 2 of 1,713 registering records against a 1% bar) | x1_function (858a2d9), +test=workload and +test=mix |
-| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | sign-off run x1_function (858a2d9) |
-| Line and branch coverage | 90% | 99.32% of lines, 98.62% of branches | x1_function (858a2d9) |
+| Static IR drop per rail | 2% at 1.25 times peak power (1.6% at the workload's peak) | 0.69% on VDD and on VSS (8.26 mV at worst), fed at the supply pads, in the workload; on x4, 0.65% in the memory BIST (81.8 mW) and 0.60% in the zero sweep after reset (73.0 mW) | x5h (route_11); power_bist, power_sweep (route_10) |
+| DRC, LVS on the final GDS | clean | on x4's GDS: LVS clean (25 of 25 items); every deck of the drc check ran to its end with no marker but the back-end deck's 862 recommended Pad.fR markers, and the command was then killed for want of memory before its verdict, so DRC has no result; the decks have not run on x5h's GDS | x4_decks (route_11) |
+| Spare-cell groups | 2% of cell area, every site within 150 um | 2.14% of the cell area (252 groups), farthest free row site 111 um | x5h, `make check-own` |
+| Decap share of filler space | at least half | 92.6% of the filler space | x5h, `make check-own` |
+| BIST on every SRAM in final-netlist simulation | pass | all 12 pass (`BIST_PASS` 0xFFF, done after 51,260 cycles) on x5h's final netlist (the own check, with reset edges of initial values since d0e1a68) | x5h, `make check-own` |
+| Scan shift through every chain of the final netlist | pass | 4 chains (7,573, 7,601, 681 and 65 flops) | x5h, `make check-own` |
+| Throughput (`bench_hits_per_kcycle`) | at least 416 | 416.57 in the workload run; 416.57 in the stated-mix run (24.9% of clusters crossing, `SPLIT` 2 of 1,713 registering records against a 1% bar) | x6_function (RTL of f3951e5), +test=workload and +test=mix |
+| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | x6_function (RTL of f3951e5) |
+| Line and branch coverage | 90% | 99.32% of lines, 98.62% of branches | x6_function (RTL of f3951e5) |
 
-The design is not signed off. The figures marked x4 come from the sign-off run x4r on the final database of run x4
-(commit 7795c05's flow, record route_10), which ran every check but the drc and lvs decks and ended SIGNOFF PARTIAL
-(the decks left out), 24 checks passed and slack, clocks and electrical open: setup, hold, the output budgets of
-DR-19, slew and clock-pin slew are on the open-item list (signoff/pending); runs/signoff.csv holds its figures. The
-decks had not finished at this commit, and the figures of the DRC and LVS row are still r12f's.
+The design is not signed off. The figures marked x5h come from the sign-off run x5hr on the final database of run
+x5h (record route_11), which ran every check but the drc and lvs decks: slack, clocks and electrical stay open
+(setup in the boundary merge, DR-19 at `bist_done`, slew at SRAM mask inputs and clock-pin slew), and the rtl check
+ran apart (run x5h_rtl) on the RTL of x5h's netlist. runs/signoff.csv holds x5hr's figures. The decks ran on x4's
+GDS (run x4_decks).
 
 ## Status
 
@@ -55,25 +55,27 @@ converge on one spot (record route_10). The die outline is frozen at 3,528 x 2,9
 2,787.84 x 2,196.18 um at (370.08, 370.44), held by the locked limits' die-area goal; the placed design of run
 r18 fills 53.3% of the core.
 
-Run x4 (record route_10) is the flow of commit 7795c05 on the RTL of 858a2d9: x1's synthesis to placement, then the
-tree stage with the `tx_data` delay cells at their pads and the global-route stage with a setup repair by sizing
-and pin swaps, which ended at +0.003 ns with no overflow. Its detailed route, at fourteen threads
-(`ROUTE_THREADS=14`; the committed default is 8), took 1,906 s to its first pass, against 13,158 s for r26 on the
-flat lookup, and left 5 shorts at one SRAM's pin edge, which the repair stage's route cleared. Detailed routing
-lost 1.56 ns against the global route; the repair and ECO stages on the routed wires won back 0.56 ns. On its final
-database the sign-off run x4r gives setup -0.928 ns at the slow corner in func and bist (151 endpoints, total -65.1
-ns), set by the age queues' `full` flags, which reach every entry of the edge table through trees of eleven and
-twelve buffers; -0.991 ns at the `bist_fail` pin; hold -0.133 ns at a few SRAM BIST inputs; and static drop 0.69%
-per rail. The rtl, equiv, routing, macros, grid, ir and gatesim checks pass, and the project's own checks pass on
-it (`make check-own`). Earlier routed figures: run r12f (record route_04) on the frozen RTL, and runs r25 and r26
-(records route_08 and route_09), whose detailed routes stopped in the lookup's crowding; on r26's wires the repair
-on routed wires took 0.1 ns off -2.194 ns, since it sizes cells there but does not buffer (run r26e, record
-route_10). Run x1 (record route_10), the same netlist without the tree and global-route changes, ended its global
-route at -0.803 ns. The detailed-route stage keeps the database of its first pass before the antenna rounds.
+Run x5h (record route_11) is run x4's netlist and placement (RTL 858a2d9, flow 7795c05 up to the detailed route),
+then the repair and ECO stages of 4c92012, which bar delay cells from the repairs on routed wires except hold, and
+the hold stage of 86306da. x4's routed repair had taken `sg13g2_dlygate4sd3_1` as its smallest buffer, one of
+them 1.8 ns on x4's worst path; without them the repair stage ended at -0.453 ns against x4's -1.245 ns. The hold
+stage repairs hold on the ECO's extracted wires and took x4's -0.133 ns at SRAM BIST inputs to a pass. Sign-off run
+x5hr gives setup -0.085 ns at the slow corner (14 endpoints, total -0.474 ns, in the boundary merge), -0.640 ns at
+`bist_done`, hold met at every corner, and the same slew and clock-pin slew misses as x4. The rtl, equiv,
+gatesim, routing, antenna, macros, grid and ir checks pass, and so do the project's own checks and the view
+read-back (`make check-views`) on x5h.
+
+Run x6 (record route_11) is the next netlist and flow, from synthesis, on 86306da: the age queues' full select
+registered a cycle ahead (RTL f3951e5), pin registers that drive their pads alone, tie cells shared by pin position,
+leaf buffers for slow clock pins in the ECO stage, and the hold stage. Its global route ended at -0.425 ns with no
+overflow, on five endpoints in the boundary merge, and its detailed route left 192 Metal4 violations at the pin
+edge of two histogram SRAMs, of which the repair stage's route left 20; it had not finished at this commit.
+Earlier routed figures: run x4 (record route_10), run r12f (record route_04) on the frozen RTL, and runs r25 and
+r26 (records route_08 and route_09).
 
 The locked limits set no routing top layer, since the sign-off command counts the ports at their bond pads on
 TopMetal2. Signal routing on Metal1 to Metal5 is held by the project's own layer check (`make check-layers`),
-which passes on x4's final database: 106,087 of 106,144 signal and clock nets wired (the others need none), all
+which passes on x5h's final database: 106,079 of 106,136 signal and clock nets wired (the others need none), all
 on Metal1 to Metal5 (`make check-own`).
 
 Closed: the specification with its clustering rules, budgets, planned size (78,000 cells, with cells and flops
@@ -81,38 +83,35 @@ by unit) and derivation of the design window `W_d` = 491 cycles (doc/spec.rst, d
 doc/design_review.rst with DR-1 to DR-20); the reference model; the protocol models (`make model`,
 doc/protocol_check.rst); the RTL of every unit; the chip testbench, whose ten runs pass on RTL, among them the
 stated-mix run at `W_d`; coverage and mutants in CI; the flow from synthesis to a routed, filled GDS with seal
-ring (`make route finish`); the hand-off views and their read-back (`make handoff check-views`, tested on r12f's
-database); the pinout and the integration notes (doc/pinout.rst, doc/integration.rst); the project's own checks
-on the routed database (`make check-own`), which all pass on x4's final database; the rtl, equiv, routing, ir,
-macros and grid checks of the sign-off command on x4 (run x4r); global-route overflow and the detailed route of
-the current RTL (0 router violations and 0 antenna nets on x4).
+ring (`make route finish`); the hand-off views and their read-back (`make handoff check-views`, which pass on
+x5h's database); the pinout and the integration notes (doc/pinout.rst, doc/integration.rst); the project's own
+checks on the routed database (`make check-own`), which all pass on x5h's final database; hold at every corner
+and the rtl, equiv, routing, ir, macros and grid checks of the sign-off command on x5h; LVS on x4's GDS; global-route
+overflow and the detailed route (0 router violations and 0 antenna nets on x5h).
 
-Open (each sign-off item of run x4r has its row in signoff/pending):
-- Setup at the slow corner: -0.928 ns in func and bist (151 endpoints, total -65.1 ns) on x4, against -2.975 ns
-  (2,500 endpoints) on r12f. The global route of x4 met setup (+0.003 ns) and detailed routing lost 1.56 ns, of
-  which the repair and ECO stages won back 0.56 ns; they size and buffer drivers but cannot run a buffering
-  setup repair on routed wires (RSZ-0075). The worst groups run from the age queues' `full` flags to every entry
-  of the edge table through trees of eleven and twelve buffers (over 4 ns); copies of the flag at its loads are
-  the next RTL candidate (record route_10). Fences that hold each builder to its SRAMs' channel made global
-  placement diverge (GPL-0305, run x2).
-- DR-19: -0.991 ns at `bist_fail` and -0.614 ns at `bist_done` on x4; the scan outputs, held low outside shift
-  with each chain ending next to its pad, now meet their budget, and port skew is met (0.140 ns).
-- Hold: -0.133 ns (slow) and -0.085 ns (fast) in every mode at 3 to 7 SRAM BIST inputs on x4, left by the ECO
-  stage, whose hold repair runs before the nets that it has just buffered are routed. The receive inputs of
-  shift (-0.817 ns on r12f) now meet hold.
-- Slew: 40 SRAM BIST inputs at the slow corner and 24 at the typical and fast corners on x4 (worst `A_BIST_BM` of
-  bank 1, 1.187 ns against 0.595 ns); no pin is over its load limit. BIST nets buffered or registered near each
-  SRAM are the candidate.
-- Clock-pin slew at the typical corner: 297.4 ps at 9 register clock pins on x4 (14 pins, 239.5 ps on r12f).
-- Metal density: with the flow's own fill on r12f's GDS (build/flow_fill), the sign-off drc check (run fill_drc,
-  -j 2) found no marker in its front-end, well and density decks, and in its back-end deck only the 862
-  recommended Pad.fR exit-length markers beside the bond pads that r12f's run also listed and did not count;
-  its extra-rules deck, which checks the fill's own spacing, was still running when this was written.
+Open (each sign-off item of run x5hr has its row in signoff/pending):
+- Setup at the slow corner: -0.085 ns in func and bist (14 endpoints, total -0.474 ns) on x5h, in the boundary
+  merge (`select_hot` to `direct_col_q`, 19 levels). With delay cells out of the routed repair, x4's -0.928 ns at
+  the edge table is gone. On x6's netlist the boundary merge's grant and entry lookup lead at global route
+  (-0.425 ns at `row_step`), so the merge's select path is the next RTL candidate (record route_11).
+- DR-19: -0.640 ns at `bist_done` on x5h, whose register on x4's placement reaches its pad through a buffer;
+  `bist_fail` and the scan outputs meet their budget. The flow of 86306da makes each pin register drive its pad
+  alone (+2.11 ns with ideal clocks on x4's placement); its routed figure waits for run x6.
+- Slew: 41 SRAM mask inputs at the slow corner and 24 at the typical and fast corners on x5h (worst
+  `A_BIST_BM[63]` of bank 1, 1.181 ns against 0.595 ns), tied through tie cells shared across two SRAMs on x4's
+  placement; the flow of 86306da shares tie cells by pin position within 40 um (run x6).
+- Clock-pin slew at the typical corner: 297.4 ps at 9 register clock pins on x5h, as on x4; the ECO stage of
+  86306da gives such pins a leaf buffer of their own (run x6).
+- Detailed route of x6: 192 Metal4 shorts and spacing violations at the pin edge of histogram banks 4 and 5, on
+  the `A_DIN` nets that reach eight pins a byte lane apart; the repair stage's route left 20 (record route_11).
+- DRC: no verdict on the current GDS. On x4's GDS every deck ran to its end with no marker but the 862
+  recommended Pad.fR exit-length markers beside the bond pads (density clean with the flow's own fill), and the
+  sign-off command's process was then killed for want of memory before it judged them (run x4_decks).
 - DR-20: at `W_d` with a quarter of the clusters crossing, 39.4% of the crossing clusters leave as more than one
   cluster in the reference model, because a far-side hit joins an older member record; the split counter does not
   count them. The clustering rules need a change and a review.
 - The cell count is about 2.4 times the requirements' estimate of 32,000 (77,660 logic cells and flops in x4's
-  synthesis, sign-off run x4r); the locked planned size is 78,000.
+  synthesis, which x5h keeps); the locked planned size is 78,000.
 
 Known misses of the tests: one mutant survives and cannot be seen at the ports. The first stage of the SPI
 toggle synchronizer without reset differs only when `clk` is stopped through a reset in test mode, where it
@@ -134,7 +133,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 `signoff run signoff/gansu_roc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement,
 the floorplan check (`scripts/check_floorplan.py`) and `signoff run --early` on the placed database. On a clean
 clone of 2eb5795 it passed in 18 minutes on 7 cores (57 minutes on one core for 7795c05). The flow's detailed-route
-stages use `ROUTE_THREADS` threads (8 unless set; x4 ran at 14), and a route repeats exactly only at the same count.
+stages use `ROUTE_THREADS` threads (8 unless set; x4 ran at 14, x5 and x5h at 5, x6 at 10), and a route repeats
+exactly only at the same count.
 
 | Command | What it does |
 |---|---|
