@@ -7,9 +7,15 @@ requirements is listed with its limit, the figure measured, the run that measure
 the limit. The figures are those of the runs below and will be replaced by those of the release run.
 
 The design is not signed off. The sign-off run x5hr on the final database of run x5h ran every check of the
-sign-off command except the drc and lvs decks. Slack, clocks and electrical stay open with setup in the boundary
-merge, the output budget of ``bist_done``, pin slew at SRAM mask inputs and clock-pin slew. Hold is met at every
-corner. The rtl check of x5h ran apart (run x5h_rtl), against the RTL of x5h's netlist.
+sign-off command except the drc and lvs decks and ended::
+
+    SIGNOFF FAIL gansu_roc (not signed off): 23 passed; failed: rtl, slack; open: clocks, electrical; not
+    applicable: frozen, rebuilt, levels, faults, record; not run: drc, lvs
+
+Its rtl check compared x5h's netlist with the RTL of the checkout that it ran from (f3951e5, one register more),
+and run x5h_rtl, from a checkout with x5h's RTL (858a2d9), passes it. Its slack check failed on the open-item row
+of hold, under which nothing failed, and that row is gone. Setup in the boundary merge, the output budget of
+``bist_done``, pin slew at SRAM mask inputs and clock-pin slew stay open, and hold is met at every corner.
 
 Every miss stands in the open-item list (signoff/pending) under the key given in the Status column below. A target
 that the sign-off command does not measure is judged by one of the project's own checks, named by the key that it
@@ -227,7 +233,7 @@ workload's peak, with the five supply pads of each rail as the only sources.
      - power_sweep
      - met (DR-5)
 
-The drop of x5h was computed from the workload run in func at the typical corner, as x4's was from 83.54 mW.
+The drop of x5h was computed from 83.54 mW of the workload run in func at the typical corner.
 Scaled by 1.25 it is 0.86 % on both rails.
 
 The runs power_bist and power_sweep (``make power-modes FLOW_OUT=build/flow_x4``) computed power and drop on x4's

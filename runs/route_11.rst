@@ -111,8 +111,10 @@ The sign-off run was started from a checkout of 86306da, whose RTL (f3951e5) is 
 (bench, coverage, mutants, four-state) judge the next RTL, and its rtl check compares x5h's netlist against RTL
 that has one more register. The rtl check of x5h therefore ran again from a checkout of 4c92012, whose RTL is
 x5h's (run x5h_rtl): it passes, with 16,006 of 16,030 registers' next states, 22 of 22 outputs and 3,144 of 3,144 macro inputs
-proved equal and no difference in 64 random runs of 20,000 cycles, as on x4. The run x5hr also failed the slack check on the open-item row of hold, under which
-nothing failed any more, and this commit removes that row. The project's own checks (``make check-own``) and the
+proved equal and no difference in 64 random runs of 20,000 cycles, as on x4. The run x5hr ended SIGNOFF FAIL (23 passed; failed: rtl, slack; open: clocks,
+electrical): its rtl check found 9,764 of 15,602 registers different against that RTL, and its slack check failed
+on the open-item row of hold, under which nothing failed any more, which this commit removes. Power in the
+workload run is 83.54 mW. The project's own checks (``make check-own``) and the
 view read-back (``make handoff check-views``) pass on x5h. The view read-back first failed on the GDS check, which
 looked for the kit's metal fill cells by name and did not know the flow's own (commit 5e770f8).
 

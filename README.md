@@ -37,10 +37,12 @@ middle of the core. Fill and decap cells are left out.
 | Line and branch coverage | 90% | 99.32% of lines, 98.62% of branches | x6_function (RTL of f3951e5) |
 
 The design is not signed off. The figures marked x5h come from the sign-off run x5hr on the final database of run
-x5h (record route_11), which ran every check but the drc and lvs decks: slack, clocks and electrical stay open
-(setup in the boundary merge, DR-19 at `bist_done`, slew at SRAM mask inputs and clock-pin slew), and the rtl check
-ran apart (run x5h_rtl) on the RTL of x5h's netlist. runs/signoff.csv holds x5hr's figures. The decks ran on x4's
-GDS (run x4_decks).
+x5h (record route_11), which ran every check but the drc and lvs decks and ended SIGNOFF FAIL, 23 passed, with
+rtl and slack failed and clocks and electrical open. Its rtl check compared x5h's netlist with the RTL of the
+checkout it ran from, which is the next netlist's; run x5h_rtl, from a checkout with x5h's RTL, passes it. Its slack
+check failed on the open-item row of hold, under which nothing fails any more, and this commit removes the row.
+Setup in the boundary merge, DR-19 at `bist_done`, slew at SRAM mask inputs and clock-pin slew stay open.
+runs/signoff.csv holds x5hr's figures. The decks ran on x4's GDS (run x4_decks).
 
 ## Status
 
