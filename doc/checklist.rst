@@ -19,7 +19,7 @@ stay open, and hold, the output budgets and clock-pin slew are met.
 
 Every miss stands in the open-item list (signoff/pending) under the key given in the Status column below. A target
 that the sign-off command does not measure is judged by one of the project's own checks, named by the key that it
-prints. The drc and lvs decks ran on x4's GDS (run x4_decks), an earlier layout of the same floorplan and flow.
+prints. The drc and lvs decks ran on x7's GDS in a run of their own (x7_decks).
 
 Runs
 ====
@@ -70,8 +70,8 @@ Runs
      - Checkout of 041bb91
      - route_12
    * - x7_decks
-     - The drc and lvs checks on x7's GDS; the lvs deck passed, and the drc decks were still running at this
-       commit
+     - The drc and lvs checks on x7's GDS: lvs passed (25 of 25 items, 3,008 s); drc passed 3 of 4 items
+       (7,446 s), the fourth failing only on the open-item row of DRC, under which nothing failed
      - Checkout of 041bb91
      - route_12
    * - own checks on x7
@@ -266,8 +266,8 @@ its tree and repair buffers, which is not the measure that the target names.
 Physical verification
 =====================
 
-The GDS of x4 carries the seal ring, the kit's Activ, poly and top-metal fill and the flow's own fill on Metal1 to
-Metal5. The decks ran on it with no waiver (run x4_decks).
+The GDS of x7 carries the seal ring, the kit's Activ, poly and top-metal fill and the flow's own fill on Metal1 to
+Metal5. The decks ran on it with no waiver (run x7_decks).
 
 .. list-table::
    :header-rows: 1
@@ -285,11 +285,10 @@ Metal5. The decks ran on it with no waiver (run x4_decks).
      - met
    * - DRC
      - clean
-     - no verdict. Every deck ran to its end, and their reports hold no marker but the back-end deck's 862
-       recommended Pad.fR markers; the sign-off command's process was killed for want of memory before it judged
-       them
-     - x4_decks
-     - open, ``gansu_roc:drc:rule/*``
+     - 0 markers from 863 KLayout rules and the density deck; the GDS holds every shape and cell of the
+       database
+     - x7_decks
+     - met
    * - LVS
      - clean
      - 25 of 25 items passed on x7's GDS (x4's GDS: 25 of 25 as well)
@@ -311,10 +310,12 @@ The antenna check skips the inputs of ``bondpad_70x70`` and ``sg13g2_IOPadOut16m
 LVS and DRC treat the SRAMs and pad cells as black boxes, and DRC does not count 862 pad-exit markers inside them
 where a bond pad meets its pad cell.
 
-The density deck of the drc check ran for 2,164 s on x4's GDS and reported no marker, so the flow's own metal fill
-(commit 4c6fdd6) closes the density misses that r12f had with the kit's fill (Metal2 at 32.8 %, 72 windows under
-25 %, record route_04). On x7's GDS, which differs from x4's in its placement and routing, the lvs deck passes
-(3,008 s) and the drc decks were still running at this commit (run x7_decks).
+The drc check on x7's GDS (run x7_decks, 7,446 s) ran 863 KLayout rules and the density deck and left no marker
+outside the black boxes, so the flow's own metal fill (commit 4c6fdd6) closes the density misses that r12f had
+with the kit's fill (Metal2 at 32.8 %, 72 windows under 25 %, record route_04). Of its four items, the GDS's wires,
+its cells and the deck passed; the fourth failed only because the open-item row ``gansu_roc:drc:rule/*`` was still
+listed with nothing failing under it (the command asks for its removal), and the row is gone. The lvs check passed
+25 of 25 items in the same run (3,008 s).
 
 Test and own checks
 ===================

@@ -196,6 +196,24 @@ are on nets that the repair stage's own route lengthened after its ``repair_desi
 critical paths and under the ECO's 1.5 ns bar; commit afd1fa5 runs ``repair_design`` in the ECO stage on its
 extracted wires, first in run x8.
 
+Decks run x7_decks
+==================
+
+``signoff run signoff/gansu_roc.toml -D flow=build/flow_x7 -j 5 --only drc,lvs --out build/signoff/x7_decks``,
+from the same checkout of 041bb91, on x7's GDS with seal ring and the flow's metal fill. The lvs check passed 25
+of 25 items in 3,008 s. The drc check took 7,446 s; its items in the run's report.json read::
+
+    drc 3 of 4 items passed
+    gds/wires       0 shapes of the database are missing from the GDS
+    gds/cells       0 cells differ between the GDS and the database
+    deck            ran 863 KLayout rules, density
+    pending/rule/*  nothing fails under the pending row gansu_roc:drc:rule/*: remove the row
+
+with ``drc_violations`` 0. The kit's SRAMs, pad cells, bond pads, corner and filler cells are black boxes, and the
+862 Pad.fR markers inside them, where a bond pad meets its pad cell, are not counted. The one failed item is the
+open-item row of DRC left from x4, which this record's commit removes; the run's verdict was SIGNOFF FAIL on that
+item alone. The decks need about 35 GB beside the command's own process.
+
 The boundary merge's reads (run x8)
 ===================================
 
@@ -241,10 +259,6 @@ x8's antenna rounds were running when this record was written, and its stages ar
 Not done
 ========
 
-- The drc decks on x7's GDS. ``signoff run ... --only drc,lvs -j 5 --out build/signoff/x7_decks`` was started
-  after the figures above; its lvs check passed (25 of 25 items, 3,008 s, with the kit's SRAMs, pads, bond pads
-  and fillers as black boxes), and its drc decks were still running when this record was last changed. The
-  decks take about 35 GB beside the sign-off command's own process.
 - Power and drop of the BIST run and of the zero sweep after reset on x7 (``make power-modes``); the figures
   quoted are x4's.
 - The no-bypass rule of 06a4c2a (no direct adds in consecutive cycles) has no test or assertion of its own.

@@ -367,13 +367,14 @@ Runs
      - 
    * - `route_12 <route_12.rst>`_
      - x7 (RTL f3951e5, x6's stages to global placement, then the flow of 041bb91), sign-off runs x7r and
-       x7r_pending
-     - final database, sign-off run without the drc and lvs decks (slack and electrical open)
+       x7r_pending, decks run x7_decks
+     - final database, sign-off run without the drc and lvs decks (slack and electrical open); drc and lvs
+       decks on its GDS
      - -0.045 (func, slow, signed off, 4 endpoints)
      - -0.139
      - met at every corner (signed off)
      - 0
-     - 0 router violations, 0 antenna nets
+     - 0 router violations, 0 antenna nets; 0 drc markers outside the kit's black boxes, LVS 25 of 25
      - 2.10
      - 
    * - `route_12 <route_12.rst>`_

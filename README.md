@@ -27,7 +27,7 @@ middle of the core. Fill and decap cells are left out.
 | Detailed route and antennas | clean | 0 violations and 0 antenna nets after the final stage; the routing and antenna checks pass | x7r (route_12) |
 | Core utilization at RTL freeze | 53% | 52.9% on the frozen outline | place_07, route_03 |
 | Static IR drop per rail | 2% at 1.25 times peak power (1.6% at the workload's peak) | 0.66% on VDD and 0.68% on VSS (8.20 mV at worst), fed at the supply pads, in the workload; on x4, 0.65% in the memory BIST (81.8 mW) and 0.60% in the zero sweep after reset (73.0 mW) | x7r (route_12); power_bist, power_sweep (route_10) |
-| DRC, LVS on the final GDS | clean | LVS clean on x7's GDS (25 of 25 items, with the kit's SRAMs, pads and fillers as black boxes); DRC has no result: on x4's GDS every deck of the drc check ran to its end with no marker but the back-end deck's 862 recommended Pad.fR markers, and the command was then killed for want of memory before its verdict; the drc decks on x7's GDS were running at this commit | x7_decks (route_12); x4_decks (route_11) |
+| DRC, LVS on the final GDS | clean | clean on x7's GDS: the drc deck (863 KLayout rules and density) leaves 0 markers outside the kit's black boxes (7,446 s), and LVS passes 25 of 25 items; the kit's SRAMs, pads, bond pads and fillers are black boxes, and 862 Pad.fR markers inside them, where a bond pad meets its pad cell, are not counted | x7_decks (route_12) |
 | Spare-cell groups | 2% of cell area, every site within 150 um | 2.11% of the cell area (252 groups), farthest free row site 111 um | x7, `make check-own` |
 | Decap share of filler space | at least half | 92.4% of the filler space | x7, `make check-own` |
 | BIST on every SRAM in final-netlist simulation | pass | all 12 pass (`BIST_PASS` 0xFFF, done after 51,260 cycles) on x7's final netlist | x7, `make check-own` |
@@ -42,8 +42,10 @@ and ended SIGNOFF FAIL, 24 passed, with slack and clocks failed and electrical o
 failed only on the open-item rows of x5h's `bist_done` output and x4's clock-pin slew, under which nothing fails on
 x7, and this commit removes both rows; run x7r_pending, with the new rows, gives slack and electrical open and
 clocks passed. Setup at the trackers' clock-gate enables (-0.045 ns), slew at 22 pins (17 of them SRAM inputs) and load at 4
-pins stay open. runs/signoff.csv holds x7r's figures. The lvs deck passes on x7's GDS (run x7_decks), whose drc decks
-were still running at this commit; the drc decks ran to their end on x4's GDS (run x4_decks).
+pins stay open. runs/signoff.csv holds x7r's figures. The drc and lvs checks ran on x7's GDS in run x7_decks: lvs
+passed 25 of 25 items, and drc passed 3 of its 4 items (the GDS matches the database, and the deck left 0
+markers); its fourth item failed only because the open-item row of DRC was still listed with nothing failing
+under it, and this commit removes that row.
 
 ## Status
 
@@ -90,7 +92,7 @@ ring (`make route finish`); the hand-off views and their read-back (`make handof
 x7's database); the pinout and the integration notes (doc/pinout.rst, doc/integration.rst); the project's own
 checks on the routed database (`make check-own`), which all pass on x7's final database; hold at every corner, the
 output budgets of the test and status pins (DR-19), clock-pin slew and port skew, and the rtl, equiv, gatesim,
-routing, antenna, ir, power, macros and grid checks of the sign-off command on x7; LVS on x7's GDS; global-route
+routing, antenna, ir, power, macros and grid checks of the sign-off command on x7; DRC and LVS on x7's GDS; global-route
 overflow and the detailed route (0 router violations and 0 antenna nets on x7).
 
 Open (each sign-off item of run x7r has its row in signoff/pending):
@@ -101,10 +103,6 @@ Open (each sign-off item of run x7r has its row in signoff/pending):
 - Slew at 22 pins at the slow corner (17 SRAM inputs, worst `A_DIN[15]` of stripe 1's cluster SRAM at 1.088 ns
   against 0.595 ns, and one `a22oi_1`'s output net) and load at 4 pins on x7. The ECO stage of afd1fa5 runs
   `repair_design` on its extracted wires, first in run x8.
-- DRC: no verdict on the current GDS. On x4's GDS every deck ran to its end with no marker but the 862
-  recommended Pad.fR exit-length markers beside the bond pads (density clean with the flow's own fill), and the
-  sign-off command's process was then killed for want of memory before it judged them (run x4_decks). On x7's
-  GDS the lvs deck passes and the drc decks were still running at this commit (run x7_decks).
 - DR-20: at `W_d` with a quarter of the clusters crossing, 39.4% of the crossing clusters leave as more than one
   cluster in the reference model, because a far-side hit joins an older member record; the split counter does not
   count them. The clustering rules need a change and a review.
