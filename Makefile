@@ -11,7 +11,7 @@ include scripts/checks.mk
 
 .PHONY: ci bench function model-tools early clean-flow signoff pinout power-modes
 
-ci: function place check early
+ci: function place check early prove
 
 # testbench through the sign-off command, on RTL
 bench:
@@ -25,16 +25,20 @@ function:
 early: $(FLOW_OUT)/5_place.odb
 	signoff run $(CONFIG) --early $(FLOW_OUT)/5_place.odb -j $(SIGNOFF_CORES)
 
-# clean rebuild to GDS, whole sign-off (its figures written to runs/signoff.csv), the project's own checks and
-# the hand-off views, outside CI
-# The sign-off command and the own checks both run, and the target fails if either failed.
+# rebuild to GDS, whole sign-off (its figures written to runs/signoff.csv), the project's own checks, the
+# hand-off views, the power modes and the pinout, outside CI
+# A stage is rebuilt when the content of its inputs differs from its hash, so a clean checkout builds everything
+# and a run stopped part way resumes at its first unfinished stage. Every step runs, and the target fails if any
+# of them failed or the pinout differs from doc/pinout.rst.
 signoff:
-	rm -rf $(FLOW_OUT)
 	$(MAKE) --no-print-directory route finish
 	@status=0; \
 	signoff run $(CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory power-modes || status=1; \
+	$(MAKE) --no-print-directory pinout || status=1; \
+	git diff --quiet doc/pinout.rst || { echo "doc/pinout.rst differs from the database"; status=1; }; \
 	exit $$status
 
 # power and static drop of the BIST run and of the zero sweep after reset, on the routed database

@@ -243,7 +243,8 @@ in 12 bits and SR and SC in 16 bits with no saturation.
 ``boundary_merge`` reads an entry's row and link bit for the record of every builder, and the direct sums for a direct
 add, one cycle before it uses them. These reads need no bypass. A member's entry is closing and changes no more.
 Because ``hit_dispatch`` decides hits only in alternate cycles, the direct add before has written its entry by the end
-of the read cycle, and a hit that makes a direct add registers no entry.
+of the read cycle, and a hit that makes a direct add registers no entry. Both rules are proved on ``hit_dispatch``
+by k-induction (``make prove``), with its queues, trackers and edge table cut to free outputs.
 
 Centroid and pile-up
 ====================

@@ -261,5 +261,4 @@ Not done
 
 - Power and drop of the BIST run and of the zero sweep after reset on x7 (``make power-modes``); the figures
   quoted are x4's.
-- The no-bypass rule of 06a4c2a (no direct adds in consecutive cycles) has no test or assertion of its own.
 - The ECO's ``repair_design`` of afd1fa5 has not run yet on any routed database.

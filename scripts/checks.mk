@@ -12,7 +12,7 @@ FOURSTATE_NETLIST ?=
 # a netlist that stands in for the final one in the BIST run, e.g. BIST_NETLIST=build/flow/1_synth.v
 BIST_NETLIST ?=
 
-.PHONY: check-own check-fourstate check-scan check-spares check-decap check-layers check-bist
+.PHONY: check-own check-fourstate check-scan check-spares check-decap check-layers check-bist prove
 
 # every check runs, and the target fails if any of them failed
 check-own:
@@ -42,3 +42,13 @@ check-layers:
 check-bist:
 	python3 scripts/check_bist.py --pending $(CHECK_PENDING) --out $(CHECK_OUT)/bist \
 	  $(if $(BIST_NETLIST),--netlist $(BIST_NETLIST),--odb $(BIST_ODB))
+
+# proof of the direct-add spacing that the boundary merge's read relies on, and a dispatcher that decides words in
+# every cycle, which must fail it
+prove:
+	mkdir -p build/proofs
+	sed -e 's/take_word = hit_slot && /take_word = /' -e 's/run_word   = hit_slot && /run_word   = /' \
+	  -e 's/heads_ran <= run_heads;/heads_ran <= 1'"'"'b1;/' \
+	  rtl/hit_dispatch.sv > build/proofs/hit_dispatch_every_cycle.sv
+	test "$$(diff rtl/hit_dispatch.sv build/proofs/hit_dispatch_every_cycle.sv | grep -c '^>')" -eq 3
+	sby -f --prefix build/proofs/direct_spacing tests/direct_spacing.sby

@@ -125,13 +125,16 @@ initial values (`--x-initial-edge`): without it, the SPI bit counter, whose rese
 netlists alike; a netlist with that reset cut still fails the check. The view read-back runs the netlist in
 Verilator, since the chip testbench does not compile in Icarus 13. The boundary merge of 06a4c2a reads a direct add's entry
 a cycle ahead without a bypass, which is right only while the dispatcher never makes direct adds in two
-consecutive cycles; no test or assertion watches that rule, and the bench cannot produce such a pair today.
+consecutive cycles nor a direct add with a registration. `make prove` proves both on `hit_dispatch` by k-induction
+(SymbiYosys with Yices, 2 s), and fails, as it must, on a copy of the dispatcher that decides words in every cycle
+(a counterexample at step 4); the bench cannot produce such a pair.
 
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs
 `signoff run signoff/gansu_roc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement,
-the floorplan check (`scripts/check_floorplan.py`) and `signoff run --early` on the placed database. On a clean
+the floorplan check (`scripts/check_floorplan.py`), `signoff run --early` on the placed database and `make
+prove`. On a clean
 clone of 2eb5795 it passed in 18 minutes on 7 cores (57 minutes on one core for 7795c05). The flow's detailed-route
 stages use `ROUTE_THREADS` threads (8 unless set; x4 ran at 14, x5 and x5h at 5, x6 and x7 at 10, x8 at 8), and a
 route repeats exactly only at the same count. The routing stage keeps its first pass before the antenna rounds,
@@ -144,12 +147,13 @@ and `ROUTE_FROM_FIRST=1` starts the rounds from it when the filled database has 
 | `make function` | the testbench, coverage and mutants |
 | `make place check` | synthesis, pad ring, floorplan, scan flops, power grid, placement and the floorplan check, in build/flow |
 | `make cts`, `make route`, `make finish` | clock tree, routing, and the GDS with seal ring and fill, after `make place` |
-| `make signoff` | a clean rebuild to GDS, then the whole sign-off run, the project's own checks and the view read-back (outside CI) |
+| `make signoff` | the flow to GDS, then the whole sign-off run, the project's own checks, the view read-back, the power modes and the pinout, which must match doc/pinout.rst (outside CI); on a clean checkout it builds every stage, and a stopped run resumes at the first stage whose inputs changed |
 | `make handoff` | the hand-off views in `$(FLOW_OUT)/handoff`: GDS with seal ring and fill, LEF abstract, final netlist, SPEF and Liberty at the slow, typical and fast corners (each Liberty in a session with its corner alone), and the SDC of each mode, from the final database |
 | `make check-views` | reads every view back once in a fresh session, and runs the spi and latency runs of the testbench on the netlist |
 | `make pinout` | doc/pinout.rst from the database |
 | `make check-own` | the project's own checks: four-state, scan shift, spares, decap, signal layers, BIST on a netlist |
 | `make power-modes FLOW_OUT=...` | power and static drop of the BIST run and of the zero sweep after reset on a routed database (signoff/gansu_roc_bist.toml, signoff/gansu_roc_sweep.toml), in build/signoff/power_bist and power_sweep |
+| `make prove` | the proof that direct adds never come in consecutive cycles or with a registration, and its failing case |
 | `make model` | the Murphi protocol models (installs Debian's rumur if missing) |
 | `python3 model/gansu_model.py --self-test` | the reference model's own cases |
 | `python3 model/budget.py` | every derived figure that the specification quotes |
@@ -157,8 +161,8 @@ and `ROUTE_FROM_FIRST=1` starts the rounds from it when the filled database has 
 The design has one level, so its flat timing is the sign-off command's own.
 
 Tools the project needs, as installed on the build machine: `signoff` (the sign-off command), Yosys with
-read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3.11, GNU make and the IHP SG13G2 PDK
-in `$PDK_ROOT`. `make model` also needs rumur from Debian.
+read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices, Python 3.11, GNU make
+and the IHP SG13G2 PDK in `$PDK_ROOT`. `make model` also needs rumur from Debian.
 
 ## Layout
 
