@@ -23,6 +23,8 @@ set eco_slack_margin 0.3
 set eco_slew_always 1.5
 set eco_crowded 0.7
 set eco_clock_slew 0.1875
+set eco_gate_margin 0.05
+set eco_gate_spare 0.5
 read_corner_parasitics $out/reports/7_4_repair.spef {slow fast}
 read_repair_constraints
 report_slack_summary "repaired and routed"
@@ -36,6 +38,11 @@ global_route -start_incremental
 # slow corner's slew is judged against 1.25 times the limit, below the slow-to-typical ratio of the cells'
 # output slews.
 shorten_clock_leaves [ord::get_db_block] $eco_clock_slew [lindex $clock_buffers 0]
+# Clock gates whose enable misses by less than a buffer's delay get one ahead of their clock pin: x7's last
+# setup misses (-0.045 ns, sign-off run x7r) were the enables of three tracker row gates, reached 1 ns before
+# their registers, which launched with 3.5 ns to spare. On x7's final database a buffer there took those
+# gates over zero in a trial, with hold unchanged.
+delay_late_gates [ord::get_db_block] $eco_gate_margin $eco_gate_spare [lindex $clock_buffers 0]
 
 # Pins over their slew and load limits on these wires
 # The repair stage's own route moves wires after its repair_design, and the strengthening below passes over
