@@ -179,55 +179,6 @@ proc shorten_clock_leaves {block limit buffer} {
   puts "clock leaves shortened: [llength $loads]"
 }
 
-# registers behind a clock gate, through the clock buffers of its own subtree
-proc gated_registers {gate} {
-  set registers {}
-  set nets [list [[[ord::get_db_block] findInst $gate] findITerm GCLK]]
-  set nets [list [[lindex $nets 0] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach term [$net getITerms] {
-      if {![$term isInputSignal]} continue
-      set inst [$term getInst]
-      if {[[$term getMTerm] getName] eq "CLK"} {
-        lappend registers [$inst getName]
-      } elseif {[string match clkbuf_* [$inst getName]]} {
-        lappend nets [[$inst getFirstOutput] getNet]
-      }
-    }
-  }
-  return $registers
-}
-
-# Clock gates whose enable misses setup get a buffer ahead of their clock pin. The tree reaches a gate's clock
-# pin earlier than its registers by the depth of the gate's own subtree, so the enable has that much less time.
-# A gate qualifies when its enable slack is under `margin` and every register behind it launches with more
-# than `spare` of slack, since the buffer delays those registers too.
-proc delay_late_gates {block margin spare buffer} {
-  set dbu [$block getDbUnitsPerMicron]
-  set delayed {}
-  foreach inst [$block getInsts] {
-    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
-    set name [$inst getName]
-    set slack [get_property [get_pins "$name/GATE"] slack_max]
-    if {$slack >= $margin} continue
-    set worst 1e9
-    foreach register [gated_registers $name] {
-      foreach pin [get_pins -quiet "$register/Q"] {
-        set worst [expr {min($worst, [get_property $pin slack_max])}]
-      }
-    }
-    if {$worst <= $spare} continue
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell $buffer -load_pins [get_pins "$name/CLK"] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name gate_delay -net_name gate_delay_net
-    lappend delayed $name
-  }
-  puts "clock gates delayed: [llength $delayed]"
-  return $delayed
-}
-
 # a load that leads only to scan inputs or outputs: an SCD pin, a chain's scan_out gate, or a buffer or delay
 # cell whose loads all do
 proc scan_only_load {term} {
