@@ -9,7 +9,7 @@ include flow/handoff.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 
-.PHONY: ci bench function model-tools early clean-flow signoff pinout power-modes
+.PHONY: ci bench function model-tools early clean-flow signoff release pinout power-modes
 
 ci: function place check early prove
 
@@ -30,16 +30,21 @@ early: $(FLOW_OUT)/5_place.odb
 # A stage is rebuilt when the content of its inputs differs from its hash, so a clean checkout builds everything
 # and a run stopped part way resumes at its first unfinished stage. Every step runs, and the target fails if any
 # of them failed or the pinout differs from doc/pinout.rst.
+SIGNOFF_FLAGS := --record
 signoff:
 	$(MAKE) --no-print-directory route finish
 	@status=0; \
-	signoff run $(CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_CORES) --record || status=1; \
+	signoff run $(CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory power-modes || status=1; \
 	$(MAKE) --no-print-directory pinout || status=1; \
 	git diff --quiet doc/pinout.rst || { echo "doc/pinout.rst differs from the database"; status=1; }; \
 	exit $$status
+
+# the same with the release bars, under which nothing may be open and the figures must match runs/signoff.csv
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # power and static drop of the BIST run and of the zero sweep after reset, on the routed database
 power-modes:

@@ -17,8 +17,9 @@ under which nothing fails on x7, and those rows are gone; run x7r_pending, with 
 electrical open and clocks passed. Setup at the enables of the trackers' row clock gates and pin slew and load
 stay open, and hold, the output budgets and clock-pin slew are met.
 
-Every miss stands in the open-item list (signoff/pending) under the key given in the Status column below. A target
-that the sign-off command does not measure is judged by one of the project's own checks, named by the key that it
+Every miss is named by its sign-off item in the Status column below. The open-item list (signoff/pending) holds no
+row, so that the release run judges every item under the release bars, and x7's misses stand here and in the
+README instead. A target that the sign-off command does not measure is judged by one of the project's own checks, named by the key that it
 prints. The drc and lvs decks ran on x7's GDS in a run of their own (x7_decks).
 
 Runs
@@ -119,12 +120,12 @@ every corner.
      - slack at least 0
      - -0.045 ns, 4 of 34,467 endpoints, TNS -0.139 ns
      - x7r
-     - missed, ``gansu_roc:slack:setup/*/slow_1p08V_125C``
+     - missed on x7, item ``gansu_roc:slack:setup/*/slow_1p08V_125C``
    * - Setup, bist, slow corner
      - slack at least 0
      - -0.045 ns, 4 of 34,469 endpoints, TNS -0.139 ns
      - x7r
-     - missed, ``gansu_roc:slack:setup/*/slow_1p08V_125C``
+     - missed on x7, item ``gansu_roc:slack:setup/*/slow_1p08V_125C``
    * - Setup, shift, slow corner
      - slack at least 0
      - +31.296 ns
@@ -414,7 +415,7 @@ These checks of the sign-off command are not targets of their own.
        stripe 1's cluster SRAM, 1.088 ns against 0.595 ns) and the five pins of one ``a22oi_1``'s output net; load
        over at 4 pins (worst ``_147134_/Y``, 373 fF against 300 fF)
      - x7r
-     - missed, ``gansu_roc:electrical:*``
+     - missed on x7, items ``gansu_roc:electrical:*``
    * - Port skew of the clk port registers
      - at most 0.5 ns
      - met, every port-skew item of the clocks check passes

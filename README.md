@@ -95,7 +95,13 @@ output budgets of the test and status pins (DR-19), clock-pin slew and port skew
 routing, antenna, ir, power, macros and grid checks of the sign-off command on x7; DRC and LVS on x7's GDS; global-route
 overflow and the detailed route (0 router violations and 0 antenna nets on x7).
 
-Open (each sign-off item of run x7r has its row in signoff/pending):
+The open-item list (signoff/pending) holds no row, so that the release run judges every item under the release
+bars. It started from this commit (`make release` on a clean clone, build folder empty, 4 threads and 8 routing
+threads, the counts of x8). The flow to the final database takes about nine hours and the decks two more, longer
+than a working session, so the run resumes at its first unfinished stage after a stop; at this commit it has no
+result.
+
+Open (the misses of run x7r, by sign-off item):
 - Setup at the slow corner: -0.045 ns in func and bist (4 endpoints, total -0.139 ns) on x7, from the edge
   table's link registers to the enables of the trackers' row clock gates, whose clock pins stand about 1 ns ahead
   of their registers' in the tree; the last gate is a `nand4_1` of 0.85 ns. The boundary merge's select path,
@@ -148,6 +154,7 @@ and `ROUTE_FROM_FIRST=1` starts the rounds from it when the filled database has 
 | `make place check` | synthesis, pad ring, floorplan, scan flops, power grid, placement and the floorplan check, in build/flow |
 | `make cts`, `make route`, `make finish` | clock tree, routing, and the GDS with seal ring and fill, after `make place` |
 | `make signoff` | the flow to GDS, then the whole sign-off run, the project's own checks, the view read-back, the power modes and the pinout, which must match doc/pinout.rst (outside CI); on a clean checkout it builds every stage, and a stopped run resumes at the first stage whose inputs changed |
+| `make release` | `make signoff` under the release bars (`signoff run --release`): nothing may be open, and the figures must lie within the record check's margin of runs/signoff.csv |
 | `make handoff` | the hand-off views in `$(FLOW_OUT)/handoff`: GDS with seal ring and fill, LEF abstract, final netlist, SPEF and Liberty at the slow, typical and fast corners (each Liberty in a session with its corner alone), and the SDC of each mode, from the final database |
 | `make check-views` | reads every view back once in a fresh session, and runs the spi and latency runs of the testbench on the netlist |
 | `make pinout` | doc/pinout.rst from the database |
