@@ -103,9 +103,42 @@ if {![llength $delay_cells]} {
   error "no delay cells found"
 }
 set_dont_use $delay_cells
+
+# OpenROAD counts antenna diodes as fanout and the sign-off command does not (x7r: wire45684/X drives 4 cells
+# and 16 diodes, within the limit of 8), so a net over the limit only with its diodes keeps its buffering. In
+# run x7e repair_design rebuffered a merge select net on those grounds and added 0.38 ns to the worst path.
+proc diode_fanout_nets {block limit diode} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set loads 0
+    set diodes 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      incr loads
+      if {[[[$term getInst] getMaster] getName] eq $diode} {
+        incr diodes
+      }
+    }
+    if {$loads > $limit && $loads - $diodes <= $limit} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set eco_fanout_limit 8
+set diode_nets [diode_fanout_nets [ord::get_db_block] $eco_fanout_limit $antenna_cell]
+puts "nets over the fanout limit only with their diodes: [llength $diode_nets]"
+foreach net $diode_nets {
+  $net setDoNotTouch 1
+}
 set start [clock seconds]
 repair_design
 puts "repair_design: [expr {[clock seconds] - $start}] s"
+foreach net $diode_nets {
+  $net setDoNotTouch 0
+}
 unset_dont_use $delay_cells
 strengthen_drivers $eco_slew_limit $eco_slew_target $eco_slack_margin $eco_slew_always $eco_crowded
 report_slack_summary "after strengthening (new nets unextracted)"
