@@ -141,6 +141,56 @@ foreach net $diode_nets {
 }
 unset_dont_use $delay_cells
 strengthen_drivers $eco_slew_limit $eco_slew_target $eco_slack_margin $eco_slew_always $eco_crowded
+
+# Nets with a pin over its slew or load limit get a buffer at their driver
+# repair_design judges new wires by its own estimate, which the ECO does not make, so it left every one of
+# x7's routed slew misses in run x7e (A_DIN[15] of stripe 1 at 1.09 ns against 0.60 ns, behind a mux2_1). A
+# macro's output gets its buffer at the pin, so that the macro drives only the buffer's input.
+proc buffer_electrical_misses {target report} {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set nets {}
+  set unknown 0
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      incr unknown
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} continue
+    dict set nets [get_full_name $net] $db_net
+  }
+  close $stream
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffered 0
+  dict for {name db_net} $nets {
+    set driver ""
+    foreach term [$db_net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} continue
+    set master [[$driver getInst] getMaster]
+    if {[$master isBlock]} {
+      lassign [$driver getAvgXY] found x y
+    } else {
+      lassign [[$driver getInst] getLocation] x y
+    }
+    set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set size [expr {max([pow2_size [expr {[get_property $pin slew_max] / $target}]], 4)}]
+    insert_buffer -net $name -buffer_cell sg13g2_buf_$size \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_limit -net_name eco_limit_net
+    incr buffered
+  }
+  puts "buffer_electrical_misses: $buffered nets buffered, $unknown listed pins not found"
+}
+
+buffer_electrical_misses $eco_slew_target $out/reports/7_5_eco_electrical.txt
 report_slack_summary "after strengthening (new nets unextracted)"
 set start [clock seconds]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
