@@ -20,6 +20,37 @@ report_slack_summary "after the ECO, routed"
 set worst [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
 puts [format "worst hold slack: %.3f ns (margin %.3f ns)" $worst $hold_margin]
 
+# Registers that miss setup by less than a buffer's delay, while their outputs have 0.5 ns to spare, get a
+# buffer ahead of their clock pin. After x8's ECO the one miss was the age queue's head_due in stripe 2
+# (-0.057 ns), whose path starts at queue entries behind a clock gate: the slgcp_1 drives 0.24 pF to its
+# subtree and launches them 2.2 ns after head_due's own clock pin. The hold repair below covers the inputs
+# that the later clock exposes.
+set skew_margin 0.05
+set skew_floor -0.15
+set skew_spare 0.5
+
+proc late_registers {margin floor spare} {
+  set late {}
+  foreach pin [get_pins -quiet */D] {
+    set slack [get_property $pin slack_max]
+    if {$slack >= $margin || $slack < $floor} continue
+    set cell [get_cells -of_objects $pin]
+    set spared 1
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[get_property $output slack_max] <= $spare} {
+        set spared 0
+      }
+    }
+    if {$spared} {
+      lappend late $cell
+    }
+  }
+  return $late
+}
+
+set late [late_registers $skew_margin $skew_floor $skew_spare]
+puts "registers with a late clock: [llength $late]"
+
 # Router violations at SRAM pin edges
 # A net that crosses an SRAM on Metal5 in the row of global-routing cells that holds the SRAM's pin edge
 # must come down inside that row, and so over the SRAM's own Metal4 pins. Run x7 kept one short of net38868
@@ -107,13 +138,27 @@ foreach {line names x0 y0 x1 y1} [regexp -all -inline \
   }
 }
 
-if {$worst >= $hold_margin && ![llength $suspects]} {
+if {$worst >= $hold_margin && ![llength $suspects] && ![llength $late]} {
   save_stage $out/final.odb
   write_def $out/final.def
 } else {
   set snapshot [snapshot_design]
   remove_fillers
   global_route -start_incremental
+  foreach cell $late {
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pin \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name register_delay \
+          -net_name register_delay_net
+      }
+    }
+  }
+  if {[llength $late]} {
+    report_slack_summary "after the clock delays (new nets unextracted)"
+    set worst [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
+  }
   if {$worst < $hold_margin} {
     set start [clock seconds]
     repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_utilization
