@@ -6,16 +6,15 @@ Gansu-ROC is handed to chip integration with this record. Every target of the sp
 requirements is listed with its limit, the figure measured, the run that measured it and whether the figure meets
 the limit. The figures are those of the runs below and will be replaced by those of the release run.
 
-The design is not signed off. The sign-off run x7r on the final database of run x7 ran every check of the
-sign-off command except the drc and lvs decks and ended::
+The design is not signed off. The sign-off run x8cr on the final database of run x8c ran every check of the
+sign-off command except the drc and lvs decks, with an empty open-item list, and ended::
 
-    SIGNOFF FAIL gansu_roc (not signed off): 24 passed; failed: slack, clocks; open: electrical; not
-    applicable: frozen, rebuilt, levels, faults, record; not run: drc, lvs
+    SIGNOFF FAIL gansu_roc (not signed off): 26 passed; failed: electrical; not applicable: frozen, rebuilt,
+    levels, faults, record; not run: drc, lvs
 
-Its slack and clocks checks failed only on the open-item rows of ``bist_done`` (x5h) and of clock-pin slew (x4),
-under which nothing fails on x7, and those rows are gone; run x7r_pending, with the new rows, gives slack and
-electrical open and clocks passed. Setup at the enables of the trackers' row clock gates and pin slew and load
-stay open, and hold, the output budgets and clock-pin slew are met.
+Setup and hold are met in every mode and corner, and only pin slew and load miss. The rows below that name x7r,
+x7 or earlier runs give figures that x8cr has not replaced in this record, and the drc and lvs decks ran on x7's
+GDS.
 
 Every miss is named by its sign-off item in the Status column below. The open-item list (signoff/pending) holds no
 row, so that the release run judges every item under the release bars, and x7's misses stand here and in the
@@ -79,6 +78,21 @@ Runs
      - ``make check-own FLOW_OUT=build/flow_x7`` and ``make handoff check-views FLOW_OUT=build/flow_x7``
      - Scripts of 041bb91
      - route_12
+   * - x8, x8c
+     - The netlist of 06a4c2a from synthesis through the ECO stage (x8), then the final stage of e1f9a4b on x8's
+       ECO result (x8c)
+     - RTL 06a4c2a, flow afd1fa5 to the repair stage, 70317ca for the ECO, e1f9a4b for the final stage,
+       ``ROUTE_THREADS=8``
+     - route_13
+   * - x8cr
+     - The sign-off command on x8c's final database, every check but drc and lvs, figures written to
+       runs/signoff.csv
+     - Checkout of e1f9a4b
+     - route_13
+   * - own checks on x8c
+     - ``make check-own FLOW_OUT=build/flow_x8c``
+     - Scripts of e1f9a4b
+     - route_13
    * - power_bist, power_sweep
      - ``make power-modes`` on x4's final database: power and static drop over the BIST run and the zero sweep
      - Configurations of this commit
@@ -118,35 +132,36 @@ every corner.
      - met
    * - Setup, func, slow corner
      - slack at least 0
-     - -0.045 ns, 4 of 34,467 endpoints, TNS -0.139 ns
-     - x7r
-     - missed on x7, item ``gansu_roc:slack:setup/*/slow_1p08V_125C``
+     - +0.052 ns (``member_row_sum[0]`` to ``direct_row_q[55]`` in the boundary merge); x7: -0.045 ns
+     - x8cr
+     - met
    * - Setup, bist, slow corner
      - slack at least 0
-     - -0.045 ns, 4 of 34,469 endpoints, TNS -0.139 ns
-     - x7r
-     - missed on x7, item ``gansu_roc:slack:setup/*/slow_1p08V_125C``
+     - +0.052 ns, the same path
+     - x8cr
+     - met
    * - Setup, shift, slow corner
      - slack at least 0
-     - +31.296 ns
-     - x7r
+     - +35.807 ns
+     - x8cr
      - met
    * - Output setup of the clk test and status pins, func and bist, slow corner
      - 20 % of the clk period outside the chip
-     - +0.310 ns at ``bist_fail``, the worst; ``bist_done`` and the scan outputs met
-     - x7r
+     - +0.103 ns at ``bist_done``, the worst; ``bist_fail`` and the scan outputs met
+     - x8cr
      - met (DR-19)
    * - Hold, func, bist and shift
      - slack at least 0 at the slow and fast corners
-     - met at the slow, typical and fast corners in every mode, +0.050 ns at worst (fast)
-     - x7r
+     - met at the slow, typical and fast corners in every mode, +0.045 ns at worst (fast)
+     - x8cr
      - met
 
-Setup at the typical and fast corners is met in every mode, by +2.713 ns and +3.485 ns at the worst endpoint.
+Setup at the typical and fast corners is met in every mode, by +2.586 ns and +3.372 ns at the worst endpoint (x8cr).
 
-The setup misses run from the edge table's link registers to the enables of the trackers' row clock gates (20
-levels), whose clock pins the tree reaches about 1 ns before their registers (record route_12). x5h's misses in
-the boundary merge meet on x7, and the RTL of 06a4c2a shortens the merge's lookup and direct read further.
+x7's setup misses ran from the edge table's link registers to the enables of the trackers' row clock gates, whose
+clock pins the tree reaches about 1 ns before their registers (record route_12). On x8 the ECO stage delays the
+clock of such gates, and the final stage the clock of registers that miss by under 0.15 ns while their outputs
+have time to spare (record route_13).
 
 Throughput and latency
 ======================
@@ -411,11 +426,12 @@ These checks of the sign-off command are not targets of their own.
      - Status
    * - Pin slew and load
      - the pins' limits
-     - Slew over at 22 pins at the slow corner and 6 at the typical corner: 17 SRAM inputs (worst ``A_DIN[15]`` of
-       stripe 1's cluster SRAM, 1.088 ns against 0.595 ns) and the five pins of one ``a22oi_1``'s output net; load
-       over at 4 pins (worst ``_147134_/Y``, 373 fF against 300 fF)
-     - x7r
-     - missed on x7, items ``gansu_roc:electrical:*``
+     - Slew over at 24 pins at the slow corner and 8 at the typical corner, all SRAM inputs (worst ``A_WEN`` of
+       stripe 2's cluster SRAM, 0.938 ns against 0.595 ns); load over at 8 pins at the slow corner (worst
+       ``bank_data[479]``, 362.8 fF against 300 fF, and SRAM outputs such as ``A_DOUT[41]`` of stripe 1, 101.4 fF
+       against 64 fF)
+     - x8cr
+     - missed on x8c, items ``gansu_roc:electrical:*``
    * - Port skew of the clk port registers
      - at most 0.5 ns
      - met, every port-skew item of the clocks check passes

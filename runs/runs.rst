@@ -387,3 +387,23 @@ Runs
      - 1 after the first pass
      - 
      - 
+   * - `route_13 <route_13.rst>`_
+     - x7e (x7 to the repair stage, ECO and final stages of 70317ca)
+     - final database
+     - -0.357 (func, slow)
+     - -24.5
+     - -0.002 (fast, before the final stage's repair)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 
+     - 
+   * - `route_13 <route_13.rst>`_
+     - x8 to the ECO stage (flow 70317ca), x8c (final stage of e1f9a4b), sign-off run x8cr
+     - final database, sign-off run without the drc and lvs decks (electrical failed)
+     - +0.052 (func and bist, slow, signed off)
+     - 0
+     - met at every corner (signed off)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 
+     - 
