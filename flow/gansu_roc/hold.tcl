@@ -51,6 +51,61 @@ proc late_registers {margin floor spare} {
 set late [late_registers $skew_margin $skew_floor $skew_spare]
 puts "registers with a late clock: [llength $late]"
 
+# Pins over their slew or load limit on the ECO's routed wires
+# The ECO judges the repair stage's wires and then routes again, so its pin limits are judged here once more:
+# on x8b, SRAM inputs that the ECO found within their limit came out of its route over it (A_WEN of stripe 2's
+# cluster SRAM at 0.94 ns against 0.60 ns, behind a buf_2 at the end of a long wire). An input over its slew
+# limit gets a buffer beside it, so that only a short wire follows, and an output over its slew or load limit
+# gets one at its pin for its whole net.
+proc limit_pins {report} {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set outputs {}
+  set inputs {}
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "$report lists $name, which is not a pin of the design"
+    }
+    set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} continue
+    if {[get_property $pin direction] eq "output"} {
+      dict set outputs [$db_net getName] $name
+    } else {
+      dict set inputs $name [$db_net getName]
+    }
+  }
+  close $stream
+  set pins [dict values $outputs]
+  dict for {name net} $inputs {
+    if {![dict exists $outputs $net]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+proc buffer_limit_pin {name dbu} {
+  set pin [get_pins $name]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] found x y
+  if {!$found} {
+    lassign [$inst getLocation] x y
+  }
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  if {[get_property $pin direction] eq "output"} {
+    insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -buffer_cell sg13g2_buf_8 -location $location \
+      -buffer_name limit_drive -net_name limit_drive_net
+  } else {
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 -location $location -buffer_name limit_load \
+      -net_name limit_load_net
+  }
+}
+
+set limited [limit_pins $out/reports/final_limits.txt]
+puts "pins over their slew or load limit: [llength $limited]"
+
 # Router violations at SRAM pin edges
 # A net that crosses an SRAM on Metal5 in the row of global-routing cells that holds the SRAM's pin edge
 # must come down inside that row, and so over the SRAM's own Metal4 pins. Run x7 kept one short of net38868
@@ -138,7 +193,7 @@ foreach {line names x0 y0 x1 y1} [regexp -all -inline \
   }
 }
 
-if {$worst >= $hold_margin && ![llength $suspects] && ![llength $late]} {
+if {$worst >= $hold_margin && ![llength $suspects] && ![llength $late] && ![llength $limited]} {
   save_stage $out/final.odb
   write_def $out/final.def
 } else {
@@ -155,8 +210,11 @@ if {$worst >= $hold_margin && ![llength $suspects] && ![llength $late]} {
       }
     }
   }
-  if {[llength $late]} {
-    report_slack_summary "after the clock delays (new nets unextracted)"
+  foreach name $limited {
+    buffer_limit_pin $name $dbu
+  }
+  if {[llength $late] || [llength $limited]} {
+    report_slack_summary "after the clock delays and limit buffers (new nets unextracted)"
     set worst [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
   }
   if {$worst < $hold_margin} {
