@@ -189,11 +189,33 @@ own checks on x8c's final database (``make check-own``): the four-state run on R
 681 and 65 flops, 252 spare groups at 2.08 % of the cell area, decap at 92.1 % of the filler space, every signal
 net on Metal1 to Metal5, and BIST of all twelve SRAMs on the final netlist.
 
+Runs x8b and x8d
+================
+
+Run x8b took x8's databases through the repair stage and ran the ECO and final stages of e1f9a4b. Its ECO held 4
+nets whose fanout is over the limit only with their diodes, buffered 40 nets with pins over their limits on the
+repair stage's wires, and came to -0.059 ns; its final stage delayed the same 15 registers' clocks and ended at
++0.052 ns, hold +0.051 ns at the fast corner. Its sign-off run x8br (every check but the decks, no open-item
+rows) ended SIGNOFF FAIL, 26 passed, failed electrical only: load over the limit at 2 pins (``A_DOUT[45]`` of
+stripe 1's SRAM, 66.27 fF against 64 fF), slew at 20 pins at the slow corner, worst ``A_DIN[20]`` of stripe 2's
+cluster SRAM at 0.959 ns against 0.595 ns. Those SRAM inputs were within their limit on the wires that the ECO
+judged, and its own route moved them over it: ``A_WEN`` of that SRAM hangs off ``place30259``, an
+``sg13g2_buf_2`` whose output slew is 0.68 ns, at the end of a long wire.
+
+Commit 9a1a9e5 judges the pin limits again in the final stage, on the ECO's extracted wires: an input over its
+slew limit gets a ``sg13g2_buf_4`` beside it (``insert_buffer -load_pins``), and an output over its slew or load
+limit a ``sg13g2_buf_8`` at its pin for the whole net. Run x8d took x8b through its ECO stage and ran that final
+stage. It buffered 22 pins besides the 15 delayed registers and 46 hold buffers, and its route needed one antenna
+round. The flow's own report of x8d's final database lists no slew or load miss outside the pad pins at the slow
+corner, with setup +0.056 ns in func and bist and hold +0.063 ns (slow) and +0.042 ns (fast).
+
+.. figure:: route_13_layout.png
+
+   x8d's final database, drawn by ``make build/flow_x8d/reports/final.png`` (flow/lib/picture.py).
+
 Not done
 ========
 
-- Run x8b (x8's repair stage with the ECO and final stages of e1f9a4b, which buffer the nets over their slew and
-  load limits) was in its final stage when this record was written; it has no figures here.
+- The sign-off run of x8d (x8dr) was running when this record was last changed.
 - The drc and lvs decks on x8c's GDS, the view read-back on x8c (``make handoff check-views``), and the power
   modes on x8c.
-- The ECO's electrical buffering (89660eb) has only run on x8b, whose result is not in.
