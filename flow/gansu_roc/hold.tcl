@@ -51,6 +51,16 @@ proc late_registers {margin floor spare} {
 set late [late_registers $skew_margin $skew_floor $skew_spare]
 puts "registers with a late clock: [llength $late]"
 
+# Drivers on paths that miss setup by more than a clock buffer's delay
+# The ECO passes over drivers in crowded bins and judges the repair stage's wires, so a slow driver can come
+# out of its route on a failing path. In the release run a nand4_1 in stripe 2's age queue drove a 70 fF
+# wire with 1.28 ns of slew and left head_due at -0.319 ns. Such drivers get a buffer beside them, in any
+# bin, since only a few cells are added, and the late registers are then chosen again.
+set strong_limit 0.6
+set strong_target 0.3
+set setup_worst [worst_slack -corner slow -max]
+puts [format "worst setup slack: %.3f ns (drivers strengthened below %.3f ns)" $setup_worst $skew_floor]
+
 # Pins over their slew or load limit on the ECO's routed wires
 # The ECO judges the repair stage's wires and then routes again, so its pin limits are judged here once more:
 # on x8b, SRAM inputs that the ECO found within their limit came out of its route over it (A_WEN of stripe 2's
@@ -193,13 +203,19 @@ foreach {line names x0 y0 x1 y1} [regexp -all -inline \
   }
 }
 
-if {$worst >= $hold_margin && ![llength $suspects] && ![llength $late] && ![llength $limited]} {
+if {$worst >= $hold_margin && $setup_worst >= $skew_floor && ![llength $suspects] && ![llength $late] &&
+    ![llength $limited]} {
   save_stage $out/final.odb
   write_def $out/final.def
 } else {
   set snapshot [snapshot_design]
   remove_fillers
   global_route -start_incremental
+  if {$setup_worst < $skew_floor} {
+    strengthen_drivers $strong_limit $strong_target $skew_floor 1e9 1.01
+    set late [late_registers $skew_margin $skew_floor $skew_spare]
+    puts "registers with a late clock after strengthening: [llength $late]"
+  }
   foreach cell $late {
     lassign [[sta::sta_to_db_inst $cell] getLocation] x y
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
@@ -213,7 +229,7 @@ if {$worst >= $hold_margin && ![llength $suspects] && ![llength $late] && ![llen
   foreach name $limited {
     buffer_limit_pin $name $dbu
   }
-  if {[llength $late] || [llength $limited]} {
+  if {$setup_worst < $skew_floor || [llength $late] || [llength $limited]} {
     report_slack_summary "after the clock delays and limit buffers (new nets unextracted)"
     set worst [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
   }
