@@ -6,15 +6,15 @@ Gansu-ROC is handed to chip integration with this record. Every target of the sp
 requirements is listed with its limit, the figure measured, the run that measured it and whether the figure meets
 the limit. The figures are those of the runs below and will be replaced by those of the release run.
 
-The design is not signed off. The sign-off run x8cr on the final database of run x8c ran every check of the
-sign-off command except the drc and lvs decks, with an empty open-item list, and ended::
+The design is not signed off. The sign-off run x8dr on the final database of run x8d ran every check of the
+sign-off command except the drc and lvs decks and the record check, with an empty open-item list, and ended::
 
-    SIGNOFF FAIL gansu_roc (not signed off): 26 passed; failed: electrical; not applicable: frozen, rebuilt,
-    levels, faults, record; not run: drc, lvs
+    SIGNOFF PARTIAL gansu_roc: 27 passed; not applicable: frozen, rebuilt, levels, faults; not run: drc, lvs,
+    record
 
-Setup and hold are met in every mode and corner, and only pin slew and load miss. The rows below that name x7r,
-x7 or earlier runs give figures that x8cr has not replaced in this record, and the drc and lvs decks ran on x7's
-GDS.
+Every check that ran passed, among them setup and hold in every mode and corner and pin slew and load. The rows
+below that name x7r, x7 or earlier runs give figures that x8dr has not replaced in this record, and the drc and
+lvs decks ran on x7's GDS.
 
 Every miss is named by its sign-off item in the Status column below. The open-item list (signoff/pending) holds no
 row, so that the release run judges every item under the release bars, and x7's misses stand here and in the
@@ -89,6 +89,20 @@ Runs
        runs/signoff.csv
      - Checkout of e1f9a4b
      - route_13
+   * - x8b, x8d
+     - x8's databases through the repair stage, then the ECO and final stages of e1f9a4b (x8b); x8b through its
+       ECO stage, then the final stage of 9a1a9e5 (x8d)
+     - RTL 06a4c2a, flow afd1fa5 to the repair stage, e1f9a4b for the ECO, 9a1a9e5 for x8d's final stage,
+       ``ROUTE_THREADS=8``
+     - route_13
+   * - x8dr
+     - The sign-off command on x8d's final database, every check but drc, lvs and record
+     - Checkout of 9a1a9e5
+     - route_13
+   * - own checks on x8d
+     - ``make check-own FLOW_OUT=build/flow_x8d``
+     - Scripts of 9a1a9e5
+     - route_13
    * - own checks on x8c
      - ``make check-own FLOW_OUT=build/flow_x8c``
      - Scripts of e1f9a4b
@@ -132,31 +146,32 @@ every corner.
      - met
    * - Setup, func, slow corner
      - slack at least 0
-     - +0.052 ns (``member_row_sum[0]`` to ``direct_row_q[55]`` in the boundary merge); x7: -0.045 ns
-     - x8cr
+     - +0.056 ns (``member_row_sum[0]`` to ``direct_row_q[55]`` in the boundary merge); x8c: +0.052 ns, x7:
+       -0.045 ns
+     - x8dr
      - met
    * - Setup, bist, slow corner
      - slack at least 0
-     - +0.052 ns, the same path
-     - x8cr
+     - +0.056 ns, the same path
+     - x8dr
      - met
    * - Setup, shift, slow corner
      - slack at least 0
-     - +35.807 ns
-     - x8cr
+     - +35.812 ns
+     - x8dr
      - met
    * - Output setup of the clk test and status pins, func and bist, slow corner
      - 20 % of the clk period outside the chip
-     - +0.103 ns at ``bist_done``, the worst; ``bist_fail`` and the scan outputs met
-     - x8cr
+     - +0.101 ns at ``bist_done``, the worst; ``bist_fail`` and the scan outputs met
+     - x8dr
      - met (DR-19)
    * - Hold, func, bist and shift
      - slack at least 0 at the slow and fast corners
-     - met at the slow, typical and fast corners in every mode, +0.045 ns at worst (fast)
-     - x8cr
+     - met at the slow, typical and fast corners in every mode, +0.042 ns at worst (fast)
+     - x8dr
      - met
 
-Setup at the typical and fast corners is met in every mode, by +2.586 ns and +3.372 ns at the worst endpoint (x8cr).
+Setup at the typical and fast corners is met in every mode, by +2.584 ns and +3.372 ns at the worst endpoint (x8dr).
 
 x7's setup misses ran from the edge table's link registers to the enables of the trackers' row clock gates, whose
 clock pins the tree reaches about 1 ns before their registers (record route_12). On x8 the ECO stage delays the
@@ -249,13 +264,13 @@ workload's peak, with the five supply pads of each rail as the only sources.
      - met
    * - Static IR drop, VDD
      - 1.6 % at the workload's peak
-     - 0.66 % (7.92 mV)
-     - x7r
+     - 0.711 % (8.53 mV)
+     - x8dr
      - met
    * - Static IR drop, VSS
      - 1.6 % at the workload's peak
-     - 0.68 % (8.20 mV)
-     - x7r
+     - 0.688 % (8.26 mV)
+     - x8dr
      - met
    * - Static IR drop in the BIST run
      - 1.6 %
@@ -268,8 +283,8 @@ workload's peak, with the five supply pads of each rail as the only sources.
      - power_sweep
      - met (DR-5)
 
-The drop of x7 was computed from 82.94 mW of the workload run in func at the typical corner.
-Scaled by 1.25 it is 0.83 % on VDD and 0.85 % on VSS.
+The drop of x8d was computed from 83.91 mW of the workload run in func at the typical corner.
+Scaled by 1.25 it is 0.89 % on VDD and 0.86 % on VSS.
 
 The runs power_bist and power_sweep (``make power-modes FLOW_OUT=build/flow_x4``) computed power and drop on x4's
 final database over the memory BIST of the bist run and over the zero sweep of the banks after reset in the
@@ -312,9 +327,9 @@ Metal5. The decks ran on it with no waiver (run x7_decks).
      - met
    * - Signal routing on Metal1 to Metal5
      - no signal or clock wire above Metal5
-     - 108,499 of 108,556 signal and clock nets wired (the others need none), all on Metal1 to Metal5
+     - 110,917 of 110,974 signal and clock nets wired (the others need none), all on Metal1 to Metal5
        (``layers_signal``)
-     - own checks on x7
+     - own checks on x8d
      - met
    * - Routing rules
      - no violation, open or short
@@ -347,13 +362,13 @@ Test and own checks
      - Status
    * - Spare-cell groups
      - 2 % of standard-cell area, every row site within 150 um of a group
-     - 252 groups, 2.11 % of cell area, farthest free row site 111 um (``spares_groups``)
-     - own checks on x7
+     - 252 groups, 2.08 % of cell area, farthest free row site 111 um (``spares_groups``)
+     - own checks on x8d
      - met
    * - Decap share
      - at least half of the filler space
-     - 92.4 % of 2,100,916 um2, 163,047 decap and 59,340 fill cells (``decap_share``)
-     - own checks on x7
+     - 92.1 % of 2,066,536 um2, 160,171 decap and 60,844 fill cells (``decap_share``)
+     - own checks on x8d
      - met
    * - BIST on every SRAM, final-netlist simulation
      - all 12 SRAMs pass
@@ -362,13 +377,13 @@ Test and own checks
      - met
    * - Scan shift through every chain
      - every chain shifts
-     - 4 chains of 7,608 (clk), 7,567 (clk), 681 (rx_clk) and 65 (spi_sck) flops (``scan_shift``)
-     - own checks on x7
+     - 4 chains of 7,625 (clk), 7,587 (clk), 681 (rx_clk) and 65 (spi_sck) flops (``scan_shift``)
+     - own checks on x8d
      - met
    * - Four-state run
      - no control output unknown after reset
-     - 0 unknown samples on the RTL of f3951e5 (``fourstate_rtl``)
-     - own checks on x7
+     - 0 unknown samples on the RTL of 06a4c2a (``fourstate_rtl``)
+     - own checks on x8d
      - met
 
 The BIST check fires the edges of initial values in Verilator, since without it the SPI bit counter kept its random
@@ -389,20 +404,20 @@ Verification and size
      - Status
    * - Mutants
      - 85 % of all, 70 % of control logic
-     - 29 of 30 (96.7 %), 20 of 20 (100 %), on the RTL of f3951e5
-     - x7r
+     - 29 of 30 (96.7 %), 20 of 20 (100 %), on the RTL of 06a4c2a
+     - x8dr
      - met
    * - Line and branch coverage
      - at least 90 %
-     - 99.32 % of lines, 98.62 % of branches, on the RTL of f3951e5
-     - x7r
+     - 99.33 % of lines, 98.63 % of branches, on the RTL of 06a4c2a
+     - x8dr
      - met
    * - Cell count
      - planned 78,000
-     - 77,466 cells, buffers and ties aside (x7's netlist, RTL of f3951e5); the size check passes against 78,000
-       planned
-     - x7r
-     - within the planned size
+     - 78,985 cells, buffers and ties aside (x8's netlist, RTL of 06a4c2a); the size check passes (at most
+       117,000 against 78,000 planned)
+     - x8dr
+     - 1.3 % over the planned size, within the size check
 
 The surviving mutant leaves the first stage of the SPI toggle synchronizer without reset and cannot be seen at the
 ports.
@@ -426,12 +441,10 @@ These checks of the sign-off command are not targets of their own.
      - Status
    * - Pin slew and load
      - the pins' limits
-     - Slew over at 24 pins at the slow corner and 8 at the typical corner, all SRAM inputs (worst ``A_WEN`` of
-       stripe 2's cluster SRAM, 0.938 ns against 0.595 ns); load over at 8 pins at the slow corner (worst
-       ``bank_data[479]``, 362.8 fF against 300 fF, and SRAM outputs such as ``A_DOUT[41]`` of stripe 1, 101.4 fF
-       against 64 fF)
-     - x8cr
-     - missed on x8c, items ``gansu_roc:electrical:*``
+     - 0 pins over their slew, load or fanout limit in every mode and corner; worst slew at the fast corner
+       0.315 ns at ``A_DIN[39]`` of stripe 0's SRAM against 0.38 ns (x8c: 24 slew and 8 load misses)
+     - x8dr
+     - met
    * - Port skew of the clk port registers
      - at most 0.5 ns
      - met, every port-skew item of the clocks check passes

@@ -213,9 +213,54 @@ corner, with setup +0.056 ns in func and bist and hold +0.063 ns (slow) and +0.0
 
    x8d's final database, drawn by ``make build/flow_x8d/reports/final.png`` (flow/lib/picture.py).
 
+Sign-off run x8dr
+=================
+
+``signoff run signoff/gansu_roc.toml -D flow=build/flow_x8d -j 10`` with every check but the drc and lvs decks
+and the record check, from a checkout of 9a1a9e5, whose RTL is x8d's (06a4c2a), with an empty open-item list. It
+took 2,751 s beside the release run's ECO stage and ended::
+
+    SIGNOFF PARTIAL gansu_roc: 27 passed; not applicable: frozen, rebuilt, levels, faults; not run: drc, lvs,
+    record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - x8br (x8b)
+     - x8dr (x8d)
+   * - Setup, func and bist, slow
+     - +0.052 ns
+     - +0.056 ns (``member_row_sum[0]`` to ``direct_row_q[55]``)
+   * - Output setup, func and bist, slow
+     - +0.101 ns (``bist_done``)
+     - +0.101 ns (``bist_done``)
+   * - Hold, every mode
+     - +0.051 ns at worst (fast)
+     - +0.042 ns at worst (fast, an ``A_DIN`` pin of stripe 1's cluster SRAM)
+   * - Clock-pin slew, typical
+     - 147.78 ps at worst
+     - 147.10 ps at worst against 150 ps, 0 of 16,210 pins over
+   * - Pin slew, slow
+     - 20 pins (worst ``A_DIN[20]`` of stripe 2's SRAM, 0.959 ns)
+     - 0 pins
+   * - Pin load, slow
+     - 2 pins (``A_DOUT[45]`` of stripe 1's SRAM, 66.27 fF)
+     - 0 pins
+   * - Static drop, VDD and VSS
+     - 0.711 %, 0.688 %
+     - 0.711 % (8.53 mV), 0.688 % (8.26 mV)
+   * - Power, workload
+     - 83.92 mW
+     - 83.91 mW
+
+The worst slew left at the fast corner is 0.315 ns at ``A_DIN[39]`` of stripe 0's SRAM against 0.38 ns, and the
+worst SRAM output load 48.96 fF against 64 fF. The rtl check (2,750 s), equiv, gatesim, routing (0 of 110,974
+nets open, 0 violations), antenna, macros, grid, coverage, mutants and goals pass. x8dr was not run with
+``--record``, so runs/signoff.csv still holds x8cr's figures.
+
 Not done
 ========
 
-- The sign-off run of x8d (x8dr) was running when this record was last changed.
-- The drc and lvs decks on x8c's GDS, the view read-back on x8c (``make handoff check-views``), and the power
-  modes on x8c.
+- The drc and lvs decks, the view read-back (``make handoff check-views``) and the power modes on x8d, and x8d's
+  figures in runs/signoff.csv.

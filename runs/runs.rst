@@ -407,3 +407,23 @@ Runs
      - 0 router violations, 0 antenna nets
      - 
      - 
+   * - `route_13 <route_13.rst>`_
+     - x8b (x8 to the repair stage, ECO and final stages of e1f9a4b), sign-off run x8br
+     - final database, sign-off run without the drc and lvs decks (electrical failed)
+     - +0.052 (func and bist, slow, signed off)
+     - 0
+     - +0.051 (fast, signed off)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 
+     - 
+   * - `route_13 <route_13.rst>`_
+     - x8d (x8b to the ECO stage, final stage of 9a1a9e5), sign-off run x8dr
+     - final database, sign-off run without the drc and lvs decks (nothing failed)
+     - +0.056 (func and bist, slow, signed off)
+     - 0
+     - +0.042 (fast, signed off)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 
+     - 

@@ -7,9 +7,9 @@ single-electron level), and adds the count to a frame histogram. Two histogram b
 alternate at frame markers, one filling while the other streams out on a 16-bit output link. The chip is built
 flat in IHP SG13G2 at 120 MHz with its pad ring, twelve SRAMs and an SPI register port.
 
-![layout](runs/route_12_layout.png)
+![layout](runs/route_13_layout.png)
 
-The picture is the final database of run x7 (record route_12), drawn by `make build/flow_X/reports/final.png`
+The picture is the final database of run x8d (record route_13), drawn by `make build/flow_X/reports/final.png`
 (flow/lib/picture.py): the twelve SRAMs in blue with their keep-outs, logic cells in red, spare-cell groups in
 green and pads in grey. Histogram buffer A lies along the north edge and buffer B along the south, the four cluster
 SRAMs stand in facing pairs in the west corners, and the dispatcher, boundary merge and centroid logic fill the
@@ -20,32 +20,30 @@ middle of the core. Fill and decap cells are left out.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Placed timing, slow corner, every mode (ideal clocks) | slack >= -0.42 ns | -0.239 ns in func and bist (one endpoint), +33.90 ns in shift | place_07 |
-| Setup, signed off, every mode and corner | slack >= 0 | met: +0.052 ns at the slow corner in func and bist on x8c, the first routed database to meet it (x7: -0.045 ns) | x8cr (route_13) |
-| Hold, signed off, every mode and corner | slack >= 0 | met in every mode at the slow, typical and fast corners (+0.045 ns at worst, fast) | x8cr (route_13) |
-| Output budgets of the clk test and status pins | 20% of the period against the pin | met: +0.103 ns at `bist_done`, the worst, and the scan outputs met (DR-19) | x8cr (route_13) |
-| Clock-pin slew and port skew | 150 ps at the typical corner; 0.5 ns | 147.78 ps at worst, 0 of 16,210 pins over; port skew 0.181 ns at worst (`clk`, slow) | x8cr (route_13) |
+| Setup, signed off, every mode and corner | slack >= 0 | met: +0.056 ns at the slow corner in func and bist on x8d (x8c: +0.052 ns, x7: -0.045 ns) | x8dr (route_13) |
+| Hold, signed off, every mode and corner | slack >= 0 | met in every mode at the slow, typical and fast corners (+0.042 ns at worst, fast) | x8dr (route_13) |
+| Output budgets of the clk test and status pins | 20% of the period against the pin | met: +0.101 ns at `bist_done`, the worst, and the scan outputs met (DR-19) | x8dr (route_13) |
+| Clock-pin slew and port skew | 150 ps at the typical corner; 0.5 ns | 147.10 ps at worst, 0 of 16,210 pins over; port skew 0.184 ns at worst (`clk`, slow) | x8dr (route_13) |
 | Global route | no overflow | 0 on x7 (RTL f3951e5) and on x8 (RTL 06a4c2a) | route_12 |
-| Detailed route and antennas | clean | 0 violations and 0 antenna nets after the final stage; the routing and antenna checks pass | x8cr (route_13) |
+| Detailed route and antennas | clean | 0 violations and 0 antenna nets after the final stage; the routing and antenna checks pass | x8dr (route_13) |
 | Core utilization at RTL freeze | 53% | 52.9% on the frozen outline | place_07, route_03 |
-| Static IR drop per rail | 2% at 1.25 times peak power (1.6% at the workload's peak) | 0.711% on VDD (8.53 mV) and 0.688% on VSS, fed at the supply pads, in the workload (83.92 mW); on x4, 0.65% in the memory BIST (81.8 mW) and 0.60% in the zero sweep after reset (73.0 mW) | x8cr (route_13); power_bist, power_sweep (route_10) |
+| Static IR drop per rail | 2% at 1.25 times peak power (1.6% at the workload's peak) | 0.711% on VDD (8.53 mV) and 0.688% on VSS, fed at the supply pads, in the workload (83.91 mW); on x4, 0.65% in the memory BIST (81.8 mW) and 0.60% in the zero sweep after reset (73.0 mW) | x8dr (route_13); power_bist, power_sweep (route_10) |
 | DRC, LVS on the final GDS | clean | clean on x7's GDS: the drc deck (863 KLayout rules and density) leaves 0 markers outside the kit's black boxes (7,446 s), and LVS passes 25 of 25 items; the kit's SRAMs, pads, bond pads and fillers are black boxes, and 862 Pad.fR markers inside them, where a bond pad meets its pad cell, are not counted | x7_decks (route_12) |
-| Spare-cell groups | 2% of cell area, every site within 150 um | 2.08% of the cell area (252 groups), farthest free row site 111 um | x8c, `make check-own` |
-| Decap share of filler space | at least half | 92.1% of the filler space | x8c, `make check-own` |
+| Spare-cell groups | 2% of cell area, every site within 150 um | 2.08% of the cell area (252 groups), farthest free row site 111 um | x8d, `make check-own` |
+| Decap share of filler space | at least half | 92.1% of the filler space | x8d, `make check-own` |
 | BIST on every SRAM in final-netlist simulation | pass | all 12 pass (`BIST_PASS` 0xFFF, done after 51,260 cycles) on x8c's final netlist | x8c, `make check-own` |
-| Scan shift through every chain of the final netlist | pass | 4 chains (7,625, 7,587, 681 and 65 flops) | x8c, `make check-own` |
-| Throughput (`bench_hits_per_kcycle`) | at least 416 | 416.57 in the workload run; 416.57 in the stated-mix run (24.9% of clusters crossing, `SPLIT` 2 of 1,713 registering records against a 1% bar) | x8cr (RTL 06a4c2a); merge_function |
-| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | x8cr (RTL 06a4c2a) |
-| Line and branch coverage | 90% | 99.33% of lines, 98.63% of branches | x8cr (RTL 06a4c2a) |
+| Scan shift through every chain of the final netlist | pass | 4 chains (7,625, 7,587, 681 and 65 flops) | x8d, `make check-own` |
+| Throughput (`bench_hits_per_kcycle`) | at least 416 | 416.57 in the workload run; 416.57 in the stated-mix run (24.9% of clusters crossing, `SPLIT` 2 of 1,713 registering records against a 1% bar) | x8dr (RTL 06a4c2a); merge_function |
+| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | x8dr (RTL 06a4c2a) |
+| Line and branch coverage | 90% | 99.33% of lines, 98.63% of branches | x8dr (RTL 06a4c2a) |
 
-The design is not signed off. The figures marked x8cr come from the sign-off run x8cr on the final database of
-run x8c (record route_13), from a checkout of e1f9a4b, whose RTL (06a4c2a) is x8c's. It ran every check but the drc
-and lvs decks with an empty open-item list and ended SIGNOFF FAIL on the electrical check alone: slack, clocks,
-routing, antenna, ir, power, gatesim, equiv and every other check that ran passed. Slew is over its limit at 24 pins at the slow
-corner (worst `A_WEN` of stripe 2's cluster SRAM, 0.938 ns against 0.595 ns) and load at 8 pins (worst
-`bank_data[479]`, 362.8 fF against 300 fF, and `A_DOUT[41]` of stripe 1's SRAM, 101.4 fF against 64 fF), since
-x8c's ECO stage was that of 70317ca. The ECO stage of 89660eb buffers every such net, and run x8b, x8's repair
-stage with the ECO and final stages of this commit, was in its final stage at this commit. runs/signoff.csv holds
-x8cr's figures. The drc and lvs decks ran on x7's GDS (run x7_decks), not yet on x8c's.
+The design is not signed off. The figures marked x8dr come from the sign-off run x8dr on the final database of
+run x8d (record route_13), from a checkout of 9a1a9e5, whose RTL (06a4c2a) is x8d's. It ran every check but the drc
+and lvs decks and the record check, with an empty open-item list, and ended SIGNOFF PARTIAL with 27 checks passed
+and none failed. The electrical check passes in every mode and corner (0 pins over their slew, load or fanout
+limit), and so do slack, clocks, routing, antenna, ir, power, rtl, equiv and gatesim. runs/signoff.csv holds the
+figures of the earlier run x8cr (x8c), from which x8dr's lie within the record check's margin (setup +0.056
+against +0.052 ns, 83.91 against 83.92 mW). The drc and lvs decks ran on x7's GDS (run x7_decks), not on x8d's.
 
 ## Status
 
@@ -76,17 +74,19 @@ project's own checks on x7's final database.
 Run x8 (record route_13) is the RTL of 06a4c2a from synthesis on the flow of afd1fa5 (8 routing threads), with
 the ECO stage of 70317ca, whose clock-gate delay took every tracker gate enable out of the misses and left -0.057
 ns at one age-queue register. Run x8c is x8 to its ECO stage with the final stage of e1f9a4b, which delays the
-clock of registers that miss setup by under 0.15 ns when their outputs have 0.5 ns to spare (15 registers):
-setup +0.052 ns and hold met in every mode and corner, signed off in run x8cr. Run x7e, x7's database through the
-same ECO stage, showed that the ECO's `repair_design` rebuffers nets whose fanout is over the limit only with
-their antenna diodes (0.38 ns on x7e's worst path) and leaves the routed slew misses alone, so commits a8cf1e3
-and 89660eb hold those nets and buffer every net with a pin over its slew or load limit instead. Run x8b, x8's
-repair stage with the ECO and final stages of this commit, was in its final stage at this commit. x7 (record
-route_12) and x5h (route_11) are the earlier routed databases.
+clock of registers that miss setup by under 0.15 ns when their outputs have 0.5 ns to spare (15 registers): setup
++0.052 ns and hold met, with slew and load misses at SRAM pins (sign-off run x8cr). Run x7e, x7's database through
+the same ECO stage, showed that the ECO's `repair_design` rebuffers nets whose fanout is over the limit only with
+their antenna diodes and leaves the routed slew misses alone, so commits a8cf1e3 and 89660eb hold those nets and
+buffer every net with a pin over its slew or load limit instead. Run x8b, x8's repair stage with those ECO and
+final stages, still missed slew at 20 SRAM inputs that the ECO's own route had moved over the limit. Commit 9a1a9e5
+judges the pin limits again in the final stage on the ECO's extracted wires, and run x8d, x8b through its ECO with
+that final stage (22 pins buffered), is the first database on which every check of the sign-off command that ran
+passes (run x8dr). x7 (record route_12) and x5h (route_11) are the earlier routed databases.
 
 The locked limits set no routing top layer, since the sign-off command counts the ports at their bond pads on
 TopMetal2. Signal routing on Metal1 to Metal5 is held by the project's own layer check (`make check-layers`),
-which passes on x8c's final database: 110,859 of 110,916 signal and clock nets wired (the others need none), all
+which passes on x8d's final database: 110,917 of 110,974 signal and clock nets wired (the others need none), all
 on Metal1 to Metal5 (`make check-own`).
 
 Closed: the specification with its clustering rules, budgets, planned size (78,000 cells, with cells and flops
@@ -96,31 +96,28 @@ doc/protocol_check.rst); the RTL of every unit; the chip testbench, whose ten ru
 stated-mix run at `W_d`; coverage and mutants in CI; the flow from synthesis to a routed, filled GDS with seal
 ring (`make route finish`); the hand-off views and their read-back (`make handoff check-views`, which pass on
 x7's database); the pinout and the integration notes (doc/pinout.rst, doc/integration.rst); the project's own
-checks on the routed database (`make check-own`), which all pass on x8c's final database; setup and hold at every
-corner, the output budgets of the test and status pins (DR-19), clock-pin slew and port skew, and every check of
-the sign-off command but electrical on x8c (run x8cr); DRC and LVS on x7's GDS; global-route overflow and the
-detailed route (0 router violations and 0 antenna nets on x8c).
+checks on the routed database (`make check-own`), which all pass on x8d's final database; setup and hold at every
+corner, the output budgets of the test and status pins (DR-19), clock-pin slew and port skew, pin slew and load,
+and every other check of the sign-off command but the decks on x8d (run x8dr); DRC and LVS on x7's GDS;
+global-route overflow and the detailed route (0 router violations and 0 antenna nets on x8d).
 
 The open-item list (signoff/pending) holds no row, so that the release run judges every item under the release
 bars. The release run started from a clean clone of 1f2dbf2 (`make release`, build folder empty, 4 threads and 8
 routing threads, the counts of x8). The flow to the final database takes about nine hours and the decks two more,
-longer than a working session, so the run resumes at its first unfinished stage after a stop. At this commit it
-was in its routing stage, and its clone was moved on to this commit before its ECO stage: the commits between
-change only the ECO and final stages' scripts (eco.tcl, hold.tcl) and documents, so make keeps the earlier stages,
-whose inputs' content is the same, and builds the ECO stage and every later one from this commit.
+longer than a working session, so the run resumes at its first unfinished stage after a stop. Its clone was moved
+on to 4e5d511 in its routing stage, before its ECO stage, and to 6bb07bc after its ECO stage, before its final
+stage. The commits between change only the ECO and final stages' scripts (eco.tcl, hold.tcl) and documents, so
+make keeps every stage whose inputs' content is the same. Its ECO stage left setup at -0.319 ns at the age
+queue's `head_due` in stripe 2, behind a `nand4_1` with 1.28 ns of slew, and the final stage of 6bb07bc gives
+such drivers a buffer. At this commit the release run was in its final stage.
 
-Open (the misses of run x8cr, by sign-off item):
-- Slew and load, `gansu_roc:electrical:*`: slew over the limit at 24 pins at the slow corner and 8 at the typical
-  corner (SRAM inputs, worst `A_WEN` of stripe 2's cluster SRAM at 0.938 ns against 0.595 ns), load over the
-  limit at 8 pins (worst `bank_data[479]` at 362.8 fF against 300 fF, and SRAM outputs such as `A_DOUT[41]` of
-  stripe 1 at 101.4 fF against 64 fF). The ECO stage of 89660eb buffers these nets (40 on x8b); run x8b has no
-  sign-off yet.
-- The drc and lvs decks have not run on x8c's GDS.
+Open, by sign-off item:
+- `gansu_roc:drc:*` and `gansu_roc:lvs:*`: the decks have not run on x8d's GDS (they passed on x7's).
 - DR-20: at `W_d` with a quarter of the clusters crossing, 39.4% of the crossing clusters leave as more than one
   cluster in the reference model, because a far-side hit joins an older member record; the split counter does not
   count them. The clustering rules need a change and a review.
-- The cell count is about 2.4 times the requirements' estimate of 32,000 (77,466 cells in x7's
-  synthesis with buffers and ties aside, and 15,921 registers); the locked planned size is 78,000.
+- The cell count is about 2.4 times the requirements' estimate of 32,000 (78,985 cells in x8's synthesis with
+  buffers and ties aside); the locked planned size is 78,000, and the size check's bar is 117,000.
 
 Known misses of the tests: one mutant survives and cannot be seen at the ports. The first stage of the SPI
 toggle synchronizer without reset differs only when `clk` is stopped through a reset in test mode, where it
