@@ -212,7 +212,7 @@ if {$worst >= $hold_margin && $setup_worst >= $skew_floor && ![llength $suspects
   remove_fillers
   global_route -start_incremental
   if {$setup_worst < $skew_floor} {
-    strengthen_drivers $strong_limit $strong_target $skew_floor 1e9 1.01
+    strengthen_drivers $strong_limit $strong_target $skew_floor 1e9 1e9
     set late [late_registers $skew_margin $skew_floor $skew_spare]
     puts "registers with a late clock after strengthening: [llength $late]"
   }
