@@ -105,10 +105,10 @@ The open-item list (signoff/pending) holds no row, so that the release run judge
 bars. The release run started from a clean clone of 1f2dbf2 (`make release`, build folder empty, 4 threads and 8
 routing threads, the counts of x8). The flow to the final database takes about nine hours and the decks two more,
 longer than a working session, so the run resumes at its first unfinished stage after a stop. Its clone was moved
-on to 4e5d511 in its routing stage, before its ECO stage, and to 6bb07bc after its ECO stage, before its final
+on to 4e5d511 in its routing stage, before its ECO stage, and to 0347b3e after its ECO stage, before its final
 stage. The commits between change only the ECO and final stages' scripts (eco.tcl, hold.tcl) and documents, so
 make keeps every stage whose inputs' content is the same. Its ECO stage left setup at -0.319 ns at the age
-queue's `head_due` in stripe 2, behind a `nand4_1` with 1.28 ns of slew, and the final stage of 6bb07bc gives
+queue's `head_due` in stripe 2, behind a `nand4_1` with 1.28 ns of slew, and the final stage of 0347b3e gives
 such drivers a buffer. At this commit the release run was in its final stage.
 
 Open, by sign-off item:
