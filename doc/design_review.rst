@@ -147,9 +147,10 @@ Every fault was adopted and fixed as stated, except DR-20, which is open. Tests 
      - The scan outputs are held low outside shift, and each chain ends on a register beside its pad. The
        ``bist_done`` and ``bist_fail`` registers sit beside their pads on a branch from the clock pad, listed as
        registers clocked apart for pin timing, and from 86306da each drives its pad alone as an ``sdfrbpq_2``.
-       Run x7 meets all four outputs (+0.310 ns at ``bist_fail``, the worst); x5h, on x4's placement, had missed
-       ``bist_done`` by 0.640 ns.
-     - Sign-off slack items ``output_setup`` in func and bist, records route_03, route_11 and route_12 (run x7r)
+       The release run rel1 meets all four outputs (+0.216 ns at ``bist_done``, the worst); x5h, on x4's
+       placement, had missed ``bist_done`` by 0.640 ns.
+     - Sign-off slack items ``output_setup`` in func and bist, records route_03, route_11, route_12 and
+       release_01 (run rel1)
    * - DR-20
      - At the design window ``W_d`` with a quarter of the clusters crossing a stripe edge, the tiles beside the
        edges often hold an open record that is already an edge entry's member. A crossing cluster's far-side

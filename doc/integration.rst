@@ -6,8 +6,8 @@ One Gansu-ROC sits behind each 128 x 128-pixel sensor tile, and a camera head ca
 the receive link and its forwarded clock into the west pads, and the east pads drive the output link with its own
 forwarded clock. The SPI port, reset, test and BIST pins are on the south pads, and the core clock enters on the
 north row. Pad positions and cells are listed in the Gansu-ROC pinout, and port budgets, link formats and
-registers in the Gansu-ROC interface. Figures that come from a run name it. Run r12f is the routed database, and
-record route_04 holds its sign-off run, which the design does not pass in full (Known limits).
+registers in the Gansu-ROC interface. Figures that come from a run name it. The release run rel1 built the final
+database of release 1.0 and signed it off (record release_01).
 
 Supplies
 ========
@@ -41,8 +41,8 @@ The ranges are those of the corners at which timing is checked: slow (1.08 V, 3.
 3.3 V, 25 C) and fast (1.32 V, 3.6 V, -40 C). Core VDD and VSS have two pads each on the north and south rows, in
 their west halves, and one each in the middle of the east row. One IOVDD and IOVSS pair stands on each of the
 north, south and east rows. The core grid takes its current only from the ten core pads. Over the full-rate part
-of the workload testbench run, power analysis gives 80.89 mW at the typical corner, and the static drop is
-0.678 % on VDD and 0.638 % on VSS against the specification's 1.6 % (record route_04).
+of the workload testbench run, power analysis gives 83.94 mW at the typical corner, and the static drop is
+0.711 % on VDD and 0.688 % on VSS against the specification's 1.6 % (run rel1).
 
 Clocks
 ======
@@ -230,7 +230,7 @@ BIST runs March C- on the twelve SRAMs one at a time, driven by ``clk`` at 120 M
 #. Set ``test_mode`` and ``scan_en`` low, run ``clk``, and pulse ``rst_n`` low for at least 20 ns.
 #. Raise ``bist_mode``. It is synchronized inside, and within three ``clk`` cycles the core and receive logic
    enter reset. Beats on the receive link are ignored from then on, and SPI keeps working.
-#. Wait for ``bist_done`` to rise. In the zero-delay simulation of the final netlist of run r12f it rose 51,259
+#. Wait for ``bist_done`` to rise. In the zero-delay simulation of the final netlist of run rel1 it rose 51,260
    ``clk`` cycles (427.2 us at 120 MHz) after ``bist_mode``, of which 51,200 are SRAM accesses.
 #. Read ``bist_fail``. It is 0 when every SRAM passed and 1 when any comparison failed. ``BIST_PASS`` (0x08) holds
    one pass bit per SRAM (bits 3 to 0 for the cluster SRAMs, 7 to 4 for banks A0 to A3, 11 to 8 for banks B0 to
@@ -238,10 +238,9 @@ BIST runs March C- on the twelve SRAMs one at a time, driven by ``clk`` at 120 M
 #. Lower ``bist_mode``. ``bist_done`` and ``bist_fail`` return to 0, and the core leaves reset through the zero
    sweep. ``BIST_PASS`` keeps its value until ``rst_n`` or the end of the next BIST run.
 
-``bist_done`` and ``bist_fail`` reach their pins later than their 20 % output budget at the slow corner (Known
-limits), so a tester samples them as levels once ``bist_done`` has risen, not at a given ``clk`` edge. In the run
-of record route_04 all twelve SRAMs passed (``BIST_PASS`` 0xFFF, ``bist_fail`` 0). The run also had ``rx_clk``
-running at 100 MHz.
+``bist_done`` and ``bist_fail`` meet their output budget of 20 % of the ``clk`` period at every corner (+0.216 ns
+at the slow corner, run rel1). In rel1's simulation all twelve SRAMs passed (``BIST_PASS`` 0xFFF, ``bist_fail``
+0).
 
 Scan
 ====
@@ -256,17 +255,17 @@ Scan has four chains, each shifted on its own clock pin.
      - Input
      - Output
      - Clock pin
-     - Flops (run r12f)
+     - Flops (run rel1)
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk``
-     - 7,497
+     - 7,625
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
-     - 7,490
+     - 7,587
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
@@ -284,16 +283,16 @@ Scan has four chains, each shifted on its own clock pin.
 #. Shift at 20 MHz, one clock at a time with the other clocks stopped. ``scan_in`` may change at a rising edge of
    its chain's clock and must be stable within 10 ns of it, and ``scan_out`` is valid from 10 ns before the next
    rising edge. A bit reaches ``scan_out`` after as many edges as its chain has flops.
-#. Hold ``rx_data``, ``rx_valid`` and ``rx_first`` steady while ``rx_clk`` shifts (Known limits).
 
-In the simulation of the final netlist of run r12f (record route_04), a pattern shifted through each chain
+In the simulation of the final netlist of run rel1 (record release_01), a pattern shifted through each chain
 appeared at its output after exactly the chain's length, with no mismatch. Only shift was simulated. Capture
 cycles and test patterns are not part of the design data.
 
 Known limits
 ============
 
-The figures are from the sign-off run of record route_04 on the routed database of run r12f, unless stated.
+Release 1.0 meets setup and hold in every mode at the slow, typical and fast corners, the output budgets, slew,
+load, clock-pin slew, port skew, static drop, DRC and LVS (run rel1). Its limits lie elsewhere.
 
 .. list-table::
    :header-rows: 1
@@ -302,22 +301,12 @@ The figures are from the sign-off run of record route_04 on the routed database 
    * - Area
      - Limit
    * - Core speed
-     - At the slow corner (1.08 V, 125 C) setup misses 120 MHz by up to 2.975 ns on 2,500 endpoints in functional
-       and BIST operation. Setup is met at the typical and fast corners and in scan shift. The same nets exceed
-       the slew limit at 93 pins and the load limit at 71 pins at the slow corner.
-   * - Test and status outputs
-     - ``scan_out[0]``, ``scan_out[1]``, ``bist_done`` and ``bist_fail`` reach their pins up to 2.609 ns later
-       than their budget of 20 % of the ``clk`` period allows, at the slow corner.
-   * - Receive inputs in shift
-     - With a minimum input delay of 0 ns, hold at the receive input registers misses by 0.817 ns (slow), 0.548 ns
-       (typical) and 0.390 ns (fast) in shift, so these inputs must not change while ``rx_clk`` shifts. In
-       functional operation their 1.0 ns minimum delay meets hold.
-   * - Clock tree
-     - 14 register clock pins have slews above 150 ps at the typical corner (239.5 ps at worst). The last register
-       of scan chain 1 is clocked 0.60 ns after the mean of the ``clk`` port registers, against 0.5 ns allowed.
-   * - Layout
-     - LVS is clean, and DRC misses only the metal density rules. Metal2 covers 32.8 % of the die against at
-       least 35 % (M2.j), and 17 to 19 windows of 800 um per layer on Metal2 to Metal5 lie below 25 % (MxFil.h).
+     - Setup at the slow corner (1.08 V, 125 C) is met by 0.050 ns at 120 MHz, in the boundary merge. A faster
+       ``clk`` is not timed.
+   * - Crossing clusters
+     - At the design window with a quarter of the clusters crossing a stripe edge, 39.4 % of the crossing clusters
+       leave as more than one cluster in the reference model, because a far-side hit joins an older member
+       record, and the ``SPLIT`` counter does not count them (DR-20 of the design review, open).
    * - Output switching
      - The ground bounce of the east row is estimated at 0.56 V to 1.67 V (Output switching on the east row) and
        is not simulated.

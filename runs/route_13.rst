@@ -1,6 +1,6 @@
-==========================================================================
+===============================================================================
 Clock-gate delay, diode-counted fanout, pin limits and late registers (x7e, x8)
-==========================================================================
+===============================================================================
 
 This record follows record route_12. Run x8 is the netlist of RTL 06a4c2a from synthesis on the flow of commit
 afd1fa5, whose stages up to the repair stage have the same content on main. Its ECO stage ran on the flow of
@@ -263,4 +263,4 @@ Not done
 ========
 
 - The drc and lvs decks, the view read-back (``make handoff check-views``) and the power modes on x8d, and x8d's
-  figures in runs/signoff.csv.
+  figures in runs/signoff.csv. The release run rel1 (record release_01) ran all of them on its own database.

@@ -427,3 +427,13 @@ Runs
      - 0 router violations, 0 antenna nets
      - 
      - 
+   * - `release_01 <release_01.rst>`_
+     - rel1 (``make release`` on a clean clone, 0347b3e)
+     - final database, GDS and the whole sign-off run under the release bars (SIGNOFF PASS)
+     - +0.050 (func and bist, slow, signed off)
+     - 0
+     - +0.036 (fast, signed off)
+     - 0
+     - 0 router violations, 0 antenna nets, DRC and LVS clean
+     - 2.13
+     - 59.1% (placed cells with tree and repair buffers)

@@ -7,43 +7,59 @@ single-electron level), and adds the count to a frame histogram. Two histogram b
 alternate at frame markers, one filling while the other streams out on a 16-bit output link. The chip is built
 flat in IHP SG13G2 at 120 MHz with its pad ring, twelve SRAMs and an SPI register port.
 
-![layout](runs/route_13_layout.png)
+![layout](runs/release_01_layout.png)
 
-The picture is the final database of run x8d (record route_13), drawn by `make build/flow_X/reports/final.png`
-(flow/lib/picture.py): the twelve SRAMs in blue with their keep-outs, logic cells in red, spare-cell groups in
-green and pads in grey. Histogram buffer A lies along the north edge and buffer B along the south, the four cluster
-SRAMs stand in facing pairs in the west corners, and the dispatcher, boundary merge and centroid logic fill the
-middle of the core. Fill and decap cells are left out.
+The picture is the final database of the release run rel1 (record release_01), drawn by `make
+build/flow_X/reports/final.png` (flow/lib/picture.py): the twelve SRAMs in blue with their keep-outs, logic cells
+in red, spare-cell groups in green and pads in grey. Histogram buffer A lies along the north edge and buffer B
+along the south, the four cluster SRAMs stand in facing pairs in the west corners, and the dispatcher, boundary
+merge and centroid logic fill the middle of the core. Fill and decap cells are left out.
+
+## Release 1.0
+
+Release 1.0 is the design of commit 0347b3e, signed off by the release run rel1 (record release_01): `make
+release` on a clean clone with an empty build folder, which built every stage from synthesis to the GDS with seal
+ring and fill and ended
+
+    SIGNOFF PASS gansu_roc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+under the release bars (`signoff run --release`), with no open item. The project's own checks, the read-back of
+the hand-off views, the power modes and the pinout check pass on the same database in the same run. The run
+started from 1f2dbf2 and was moved on to 4e5d511 and then to 0347b3e while it ran, and every stage that it kept
+has inputs of the same content at 0347b3e (record release_01). runs/signoff.csv holds rel1's figures.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Placed timing, slow corner, every mode (ideal clocks) | slack >= -0.42 ns | -0.239 ns in func and bist (one endpoint), +33.90 ns in shift | place_07 |
-| Setup, signed off, every mode and corner | slack >= 0 | met: +0.056 ns at the slow corner in func and bist on x8d (x8c: +0.052 ns, x7: -0.045 ns) | x8dr (route_13) |
-| Hold, signed off, every mode and corner | slack >= 0 | met in every mode at the slow, typical and fast corners (+0.042 ns at worst, fast) | x8dr (route_13) |
-| Output budgets of the clk test and status pins | 20% of the period against the pin | met: +0.101 ns at `bist_done`, the worst, and the scan outputs met (DR-19) | x8dr (route_13) |
-| Clock-pin slew and port skew | 150 ps at the typical corner; 0.5 ns | 147.10 ps at worst, 0 of 16,210 pins over; port skew 0.184 ns at worst (`clk`, slow) | x8dr (route_13) |
-| Global route | no overflow | 0 on x7 (RTL f3951e5) and on x8 (RTL 06a4c2a) | route_12 |
-| Detailed route and antennas | clean | 0 violations and 0 antenna nets after the final stage; the routing and antenna checks pass | x8dr (route_13) |
+| Setup, every mode and corner | slack >= 0 | +0.050 ns at the slow corner in func and bist; +2.728 ns typical, +3.372 ns fast | rel1 |
+| Hold, every mode and corner | slack >= 0 | +0.068 ns at the slow corner, +0.036 ns at the fast corner | rel1 |
+| Output budgets of the clk test and status pins | 20% of the period against the pin | +0.216 ns at `bist_done`, the worst; the scan outputs met (DR-19) | rel1 |
+| Clock-pin slew and port skew | 150 ps at the typical corner; 0.5 ns | 147.76 ps at worst, 0 of 16,210 pins over; port skew 0.183 ns (`clk`, slow) | rel1 |
+| Pin slew, load and fanout | the pins' limits | 0 pins over in every mode and corner | rel1 |
+| Global route | no overflow | 0 | rel1 |
+| Detailed route and antennas | clean | 0 violations, 0 opens, 0 shorts, 0 antenna nets | rel1 |
 | Core utilization at RTL freeze | 53% | 52.9% on the frozen outline | place_07, route_03 |
-| Static IR drop per rail | 2% at 1.25 times peak power (1.6% at the workload's peak) | 0.711% on VDD (8.53 mV) and 0.688% on VSS, fed at the supply pads, in the workload (83.91 mW); on x4, 0.65% in the memory BIST (81.8 mW) and 0.60% in the zero sweep after reset (73.0 mW) | x8dr (route_13); power_bist, power_sweep (route_10) |
-| DRC, LVS on the final GDS | clean | clean on x7's GDS: the drc deck (863 KLayout rules and density) leaves 0 markers outside the kit's black boxes (7,446 s), and LVS passes 25 of 25 items; the kit's SRAMs, pads, bond pads and fillers are black boxes, and 862 Pad.fR markers inside them, where a bond pad meets its pad cell, are not counted | x7_decks (route_12) |
-| Spare-cell groups | 2% of cell area, every site within 150 um | 2.08% of the cell area (252 groups), farthest free row site 111 um | x8d, `make check-own` |
-| Decap share of filler space | at least half | 92.1% of the filler space | x8d, `make check-own` |
-| BIST on every SRAM in final-netlist simulation | pass | all 12 pass (`BIST_PASS` 0xFFF, done after 51,260 cycles) on x8c's final netlist | x8c, `make check-own` |
-| Scan shift through every chain of the final netlist | pass | 4 chains (7,625, 7,587, 681 and 65 flops) | x8d, `make check-own` |
-| Throughput (`bench_hits_per_kcycle`) | at least 416 | 416.57 in the workload run; 416.57 in the stated-mix run (24.9% of clusters crossing, `SPLIT` 2 of 1,713 registering records against a 1% bar) | x8dr (RTL 06a4c2a); merge_function |
-| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | x8dr (RTL 06a4c2a) |
-| Line and branch coverage | 90% | 99.33% of lines, 98.63% of branches | x8dr (RTL 06a4c2a) |
+| Static IR drop per rail | 2% at 1.25 times peak power (1.6% at the workload's peak) | 0.711% on VDD (8.53 mV) and 0.688% on VSS in the workload (83.94 mW), fed at the supply pads; 0.692% in the memory BIST (82.72 mW) and 0.630% in the zero sweep after reset (73.44 mW) | rel1 (power_bist, power_sweep) |
+| DRC, LVS on the final GDS | clean | 0 markers outside the kit's black boxes from 591 KLayout rules and the density deck; LVS 25 of 25 items | rel1 |
+| Signal routing on Metal1 to Metal5 | no signal wire above Metal5 | 110,936 of 110,993 nets wired (the others need none), all on Metal1 to Metal5 | rel1, `make check-own` |
+| Spare-cell groups | 2% of cell area, every site within 150 um | 2.08% of the cell area (252 groups), farthest free row site 111 um | rel1, `make check-own` |
+| Decap share of filler space | at least half | 92.1% of the filler space | rel1, `make check-own` |
+| BIST on every SRAM in final-netlist simulation | pass | all 12 pass (`BIST_PASS` 0xFFF, done after 51,260 cycles) | rel1, `make check-own` |
+| Scan shift through every chain of the final netlist | pass | 4 chains (7,625, 7,587, 681 and 65 flops) | rel1, `make check-own` |
+| Throughput (`bench_hits_per_kcycle`) | at least 416 | 416.57 in the workload run; 416.57 in the stated-mix run (24.9% of clusters crossing, `SPLIT` 2 of 1,713 registering records against a 1% bar) | rel1 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | rel1 |
+| Line and branch coverage | 90% | 99.33% of lines, 98.63% of branches | rel1 |
+| Power, workload, typical corner | no limit of its own; the drop limit is taken at it | 83.94 mW | rel1 |
 
-The design is not signed off. The figures marked x8dr come from the sign-off run x8dr on the final database of
-run x8d (record route_13), from a checkout of 9a1a9e5, whose RTL (06a4c2a) is x8d's. It ran every check but the drc
-and lvs decks and the record check, with an empty open-item list, and ended SIGNOFF PARTIAL with 27 checks passed
-and none failed. The electrical check passes in every mode and corner (0 pins over their slew, load or fanout
-limit), and so do slack, clocks, routing, antenna, ir, power, rtl, equiv and gatesim. runs/signoff.csv holds the
-figures of the earlier run x8cr (x8c), from which x8dr's lie within the record check's margin (setup +0.056
-against +0.052 ns, 83.91 against 83.92 mW). The drc and lvs decks ran on x7's GDS (run x7_decks), not on x8d's.
+The sign-off command's notes on rel1 say what its checks left out. The drc check ran 591 rules and not the kit's
+extra rules, which it leaves out under the release bars for a design of over 10,000 cells (run x7_decks ran 863
+rules outside them on x7's GDS, also with no marker). The kit's SRAMs, pads, bond pads and fillers are black boxes
+to DRC and LVS, and 862 Pad.fR markers inside them, where a bond pad meets its pad cell, are not counted. The rtl
+check proves 16,044 of 16,068 register next states and leaves 24 registers of the boundary merge's slots to 64
+random runs of 20,000 cycles, and it compares with `scan_en` low and without the scan outputs. The power figure
+comes from activity without cell delays, so glitch power is left out.
 
 ## Status
 
@@ -82,41 +98,36 @@ buffer every net with a pin over its slew or load limit instead. Run x8b, x8's r
 final stages, still missed slew at 20 SRAM inputs that the ECO's own route had moved over the limit. Commit 9a1a9e5
 judges the pin limits again in the final stage on the ECO's extracted wires, and run x8d, x8b through its ECO with
 that final stage (22 pins buffered), is the first database on which every check of the sign-off command that ran
-passes (run x8dr). x7 (record route_12) and x5h (route_11) are the earlier routed databases.
+passes (run x8dr, every check but the decks and record). The release run rel1 (record release_01) repeats x8's
+stages from synthesis with the ECO stage of 4e5d511, which left -0.319 ns at stripe 2's `head_due` behind a
+`nand4_1` with 1.28 ns of slew in a crowded bin. Its final stage, that of 0347b3e, strengthens drivers on paths
+that miss by more than 0.15 ns in any bin, and gave +0.050 ns. x8 (record route_13), x7 (route_12) and x5h
+(route_11) are the earlier routed databases.
 
 The locked limits set no routing top layer, since the sign-off command counts the ports at their bond pads on
 TopMetal2. Signal routing on Metal1 to Metal5 is held by the project's own layer check (`make check-layers`),
-which passes on x8d's final database: 110,917 of 110,974 signal and clock nets wired (the others need none), all
-on Metal1 to Metal5 (`make check-own`).
+which passes on rel1's final database: 110,936 of 110,993 signal and clock nets wired (the others need none),
+all on Metal1 to Metal5 (`make check-own`).
 
 Closed: the specification with its clustering rules, budgets, planned size (78,000 cells, with cells and flops
 by unit) and derivation of the design window `W_d` = 491 cycles (doc/spec.rst, doc/interface.rst,
 doc/design_review.rst with DR-1 to DR-20); the reference model; the protocol models (`make model`,
 doc/protocol_check.rst); the RTL of every unit; the chip testbench, whose ten runs pass on RTL, among them the
 stated-mix run at `W_d`; coverage and mutants in CI; the flow from synthesis to a routed, filled GDS with seal
-ring (`make route finish`); the hand-off views and their read-back (`make handoff check-views`, which pass on
-x7's database); the pinout and the integration notes (doc/pinout.rst, doc/integration.rst); the project's own
-checks on the routed database (`make check-own`), which all pass on x8d's final database; setup and hold at every
-corner, the output budgets of the test and status pins (DR-19), clock-pin slew and port skew, pin slew and load,
-and every other check of the sign-off command but the decks on x8d (run x8dr); DRC and LVS on x7's GDS;
-global-route overflow and the detailed route (0 router violations and 0 antenna nets on x8d).
+ring (`make route finish`); the hand-off views and their read-back (`make handoff check-views`); the pinout and
+the integration notes (doc/pinout.rst, doc/integration.rst); the project's own checks (`make check-own`); every
+item of the sign-off command under the release bars, with the open-item list (signoff/pending) empty, and the
+checklist record (doc/checklist.rst), all from the release run rel1.
 
-The open-item list (signoff/pending) holds no row, so that the release run judges every item under the release
-bars. The release run started from a clean clone of 1f2dbf2 (`make release`, build folder empty, 4 threads and 8
-routing threads, the counts of x8). The flow to the final database takes about nine hours and the decks two more,
-longer than a working session, so the run resumes at its first unfinished stage after a stop. Its clone was moved
-on to 4e5d511 in its routing stage, before its ECO stage, and to 0347b3e after its ECO stage, before its final
-stage. The commits between change only the ECO and final stages' scripts (eco.tcl, hold.tcl) and documents, so
-make keeps every stage whose inputs' content is the same. Its ECO stage left setup at -0.319 ns at the age
-queue's `head_due` in stripe 2, behind a `nand4_1` with 1.28 ns of slew, and the final stage of 0347b3e gives
-such drivers a buffer. At this commit the release run was in its final stage.
+The flow to the final database takes about nine hours and the decks one more, longer than a working session, so
+`make release` resumes at the first stage whose inputs' content changed after a stop.
 
-Open, by sign-off item:
-- `gansu_roc:drc:*` and `gansu_roc:lvs:*`: the decks have not run on x8d's GDS (they passed on x7's).
+Open, outside the sign-off items:
 - DR-20: at `W_d` with a quarter of the clusters crossing, 39.4% of the crossing clusters leave as more than one
   cluster in the reference model, because a far-side hit joins an older member record; the split counter does not
-  count them. The clustering rules need a change and a review.
-- The cell count is about 2.4 times the requirements' estimate of 32,000 (78,985 cells in x8's synthesis with
+  count them. The clustering rules need a change and a review, and the change would be an RTL change after
+  release 1.0.
+- The cell count is about 2.4 times the requirements' estimate of 32,000 (78,985 cells in rel1's synthesis with
   buffers and ties aside); the locked planned size is 78,000, and the size check's bar is 117,000.
 
 Known misses of the tests: one mutant survives and cannot be seen at the ports. The first stage of the SPI
@@ -143,8 +154,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it ne
 `signoff run signoff/gansu_roc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement,
 the floorplan check (`scripts/check_floorplan.py`), `signoff run --early` on the placed database and `make
 prove`. On a clean
-clone of 2eb5795 it passed in 18 minutes on 7 cores (57 minutes on one core for 7795c05). The flow's detailed-route
-stages use `ROUTE_THREADS` threads (8 unless set; x4 ran at 14, x5 and x5h at 5, x6 and x7 at 10, x8 at 8), and a
+clone of 5f59985 it passed in 19 minutes on 6 cores (57 minutes on one core for 7795c05). The flow's detailed-route
+stages use `ROUTE_THREADS` threads (8 unless set; x4 ran at 14, x5 and x5h at 5, x6 and x7 at 10, x8 and rel1 at 8), and a
 route repeats exactly only at the same count. The routing stage keeps its first pass before the antenna rounds,
 and `ROUTE_FROM_FIRST=1` starts the rounds from it when the filled database has not changed (x7 was run so).
 
