@@ -618,12 +618,15 @@ understated this architecture in this kit, and the planned size was corrected at
 frozen RTL. Most of the excess lies in ``hit_dispatch``, because the trackers, age queues and edge tables that every
 decision reads in arrival order are held in flops.
 
-The final synthesis (run r16) has 77,606 cells, of which 15,923 are flops and 474 are clock gates. The table below
-was made from its netlist and synthesis report by ``scripts/unit_cells.py``. Flops and clock gates are counted in the
-unit that holds them in the RTL. Combinational cells lose their hierarchy in synthesis, so each is counted with the
-nearest flop, clock gate, SRAM or pad that it feeds, through any buffers.
+The final synthesis, that of release 1.0 (run rel1), has 78,985 cells, of which 15,958 are flops and 426 are clock
+gates. The table below was made from its netlist and synthesis report by ``scripts/unit_cells.py``. Flops and clock
+gates are counted in the unit that holds them in the RTL. Combinational cells lose their hierarchy in synthesis, so
+each is counted with the nearest flop, clock gate, SRAM or pad that it feeds, through any buffers. The count lies
+1.3 % above the planned size, because the RTL changes after freeze added about 2,000 cells to ``boundary_merge``
+(7,619 at freeze in run r16, with 77,606 cells in all), where every builder's entry row is looked up ahead of its
+grant.
 
-.. list-table:: Cells and flops by unit, run r16 (totals exact, split of combinational cells estimated)
+.. list-table:: Cells and flops by unit, run rel1 (totals exact, split of combinational cells estimated)
    :header-rows: 1
    :widths: 60 20 20
 
@@ -631,56 +634,56 @@ nearest flop, clock gate, SRAM or pad that it feeds, through any buffers.
      - Cells
      - Flops
    * - ``link_rx``
-     - 533
+     - 534
      - 132
    * - ``async_fifo``
-     - 1,714
+     - 1,707
      - 566
    * - ``hit_dispatch`` with the trackers and edge tables
-     - 50,828
-     - 7,824
+     - 50,162
+     - 7,822
    * - ``cluster_builder`` 0
-     - 2,313
+     - 2,278
      - 736
    * - ``cluster_builder`` 1
-     - 2,112
+     - 2,097
      - 736
    * - ``cluster_builder`` 2
-     - 2,098
+     - 2,079
      - 736
    * - ``cluster_builder`` 3
-     - 2,090
+     - 2,113
      - 736
    * - ``boundary_merge``
-     - 7,619
-     - 2,481
+     - 9,646
+     - 2,518
    * - ``centroid_pileup``
-     - 2,012
+     - 2,016
      - 231
    * - ``hist_engine``
-     - 850
+     - 867
      - 161
    * - ``hist_bank`` x8
-     - 3,695
+     - 3,745
      - 1,096
    * - ``out_framer``
-     - 183
+     - 181
      - 71
    * - ``spi_slave``
-     - 211
+     - 212
      - 65
    * - ``reg_file``
-     - 977
+     - 972
      - 274
    * - ``mbist_ctrl``
-     - 357
+     - 362
      - 70
    * - ``gansu_core`` (reset synchronizers, soft resets, pin registers)
      - 14
      - 8
    * - total
-     - 77,606
-     - 15,923
+     - 78,985
+     - 15,958
 
 Die and core
 ------------

@@ -138,7 +138,7 @@ run: no access next to a change of `A_BIST_EN`, `A_DLY` tied to 1, and no write-
 uses; the last catches `A_BIST_WEN` stuck at its select, whose BIST reads the kit's model would pass. The frames
 case that catches the stuck bit of the age queue's `next_time` depends on the power-up phase at which its burst
 leaves the FIFO; the same case in the edges run, at the other phase, catches nothing today. The bench runs took
-53 s in all in the run function_s5, against the 40 s aim. The own BIST check's Verilator build fires the edges of
+50 s in all in the release run rel1, against the 40 s aim. The own BIST check's Verilator build fires the edges of
 initial values (`--x-initial-edge`): without it, the SPI bit counter, whose reset is held from time zero by
 `spi_cs_n` with `spi_sck` idle, kept its random start state and the first SPI read returned 0000 on RTL and
 netlists alike; a netlist with that reset cut still fails the check. The view read-back runs the netlist in
