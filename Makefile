@@ -8,10 +8,15 @@ include flow/flow.mk
 include flow/handoff.mk
 include model/murphi/model.mk
 include scripts/checks.mk
+include eco/eco.mk
 
-.PHONY: ci bench function model-tools early clean-flow signoff release pinout power-modes
+.PHONY: ci lock bench function model-tools early clean-flow signoff release pinout pinout-check power-modes
 
-ci: function place check early prove
+# the release in work is 1.1, so CI builds its copy
+ci: lock eco-ci
+
+lock:
+	signoff run $(CONFIG) --only lock --out build/signoff/lock
 
 # testbench through the sign-off command, on RTL
 bench:
@@ -38,8 +43,7 @@ signoff:
 	$(MAKE) --no-print-directory check-own || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory power-modes || status=1; \
-	$(MAKE) --no-print-directory pinout || status=1; \
-	git diff --quiet doc/pinout.rst || { echo "doc/pinout.rst differs from the database"; status=1; }; \
+	$(MAKE) --no-print-directory pinout-check || status=1; \
 	exit $$status
 
 # the same with the release bars, under which nothing may be open and the figures must match runs/signoff.csv
@@ -51,9 +55,13 @@ power-modes:
 	signoff run signoff/gansu_roc_bist.toml --only power,ir -D flow=$(FLOW_OUT) -j $(SIGNOFF_CORES) --out build/signoff/power_bist
 	signoff run signoff/gansu_roc_sweep.toml --only power,ir -D flow=$(FLOW_OUT) -j $(SIGNOFF_CORES) --out build/signoff/power_sweep
 
-# pad list of the routed database
+# pad list of the routed database, and its comparison with doc/pinout.rst
 pinout:
 	openroad -python -no_init -exit scripts/write_pinout.py $(FLOW_OUT)/final.odb doc/pinout.rst
+
+pinout-check:
+	openroad -python -no_init -exit scripts/write_pinout.py $(FLOW_OUT)/final.odb $(FLOW_OUT)/pinout.rst
+	cmp -s doc/pinout.rst $(FLOW_OUT)/pinout.rst || { echo "doc/pinout.rst differs from the database"; exit 1; }
 
 # the protocol models need rumur, which the machine image lacks
 model-tools:
