@@ -1,3 +1,17 @@
+diff --git a/model/budget.py b/model/budget.py
+index 3c6fc3b..3e849b0 100755
+--- a/model/budget.py
++++ b/model/budget.py
+@@ -58,7 +58,8 @@ def workload():
+     stripe_columns = 32
+     bm_entries = 16
+     aq_depth = 32
+-    close_to_free = 5
++    # an entry is free for a registration 8 cycles after its close (7 until boundary_merge frees it)
++    close_to_free = 8
+ 
+     # shape: share, pixels, columns spanned
+     shapes = {
 diff --git a/model/gansu_model.py b/model/gansu_model.py
 index ee8e551..e975b87 100755
 --- a/model/gansu_model.py
@@ -153,7 +167,7 @@ index ee8e551..e975b87 100755
              found.append(Deadline("entries", self.last_frees[edge], f"edge {edge}", True))
          return found
 diff --git a/rtl/edge_table.sv b/rtl/edge_table.sv
-index 7ce5f41..eb63939 100644
+index 7ce5f41..5cb666f 100644
 --- a/rtl/edge_table.sv
 +++ b/rtl/edge_table.sv
 @@ -20,6 +20,9 @@ module edge_table #(
@@ -177,47 +191,44 @@ index 7ce5f41..eb63939 100644
  
    input  logic [3:0][2:0]            head_column,
    input  logic [3:0][1:0][4:0]       head_edge_row,
-@@ -90,6 +97,8 @@ module edge_table #(
+@@ -90,6 +97,7 @@ module edge_table #(
        logic link_load;
        logic take_gclk;
        logic link_gclk;
 +      logic time_load;
-+      logic time_gclk;
  
        assign take          = register_valid && register_edge[e] && register_select[k];
        assign join_link     = link_valid && link_edge[e] && link_select[k];
-@@ -124,6 +133,16 @@ module edge_table #(
+@@ -124,6 +132,10 @@ module edge_table #(
          .gclk        (link_gclk)
        );
  
-+      // the time stamp follows the latest hit that registers, links, joins a member or adds directly
++      // The time stamp follows the latest hit that registers, links, joins a member or adds directly. It runs on
++      // the free-running clock, because the link and direct-add picks come too late in the decision for a gate.
 +      assign time_load = take_load || join_link || (touch_valid && touch_edge[e] && touch_select[k]);
-+
-+      clock_gate u_time_gate (
-+        .clk         (clk),
-+        .enable      (time_load),
-+        .test_enable (scan_en),
-+        .gclk        (time_gclk)
-+      );
 +
        logic       valid_q;
        logic       closing_q;
        logic       linked_q;
-@@ -162,8 +181,11 @@ module edge_table #(
+@@ -162,9 +174,14 @@ module edge_table #(
        end
  
        always_ff @(posedge take_gclk) begin
 -        side_q     <= register_side;
 -        frame_q    <= frame_bit;
+-        low_time_q <= register_low_time;
 +        side_q  <= register_side;
 +        frame_q <= frame_bit;
 +      end
 +
-+      always_ff @(posedge time_gclk) begin
-         low_time_q <= register_low_time;
++      always_ff @(posedge clk) begin
++        if (time_load) begin
++          low_time_q <= register_low_time;
++        end
        end
  
-@@ -236,15 +258,21 @@ module edge_table #(
+       // The rows take the reset although valid_q masks them, so that a gate netlist shows no unknown through
+@@ -236,15 +253,21 @@ module edge_table #(
      tile_partner_valid = 1'b0;
      tile_partner_row   = 5'd0;
      vertical_member    = 1'b0;
@@ -240,7 +251,7 @@ index 7ce5f41..eb63939 100644
          match[k] = 1'b1;
        end
        if ({1'b0, query_row[k]} == query_band_below) begin
-@@ -254,13 +282,17 @@ module edge_table #(
+@@ -254,13 +277,17 @@ module edge_table #(
                                              : (query_linked[k] && (query_partner_row[k] == query_tile_row)));
        if (tile_hit) begin
          tile_member        = 1'b1;
@@ -408,10 +419,30 @@ index edf26c4..c1e844a 100644
      end
    end
  
+diff --git a/rtl/reg_file.sv b/rtl/reg_file.sv
+index a62ca4d..785f189 100644
+--- a/rtl/reg_file.sv
++++ b/rtl/reg_file.sv
+@@ -1,5 +1,5 @@
+ module reg_file #(
+-  parameter logic [9:0] WINDOW_RESET = 10'd491
++  parameter logic [9:0] WINDOW_RESET = 10'd488
+ ) (
+   input  logic        clk,
+   input  logic        rst_n,
 diff --git a/tb/gansu_roc_tb.sv b/tb/gansu_roc_tb.sv
-index 7a774b1..0b758d2 100644
+index 7a774b1..52edc95 100644
 --- a/tb/gansu_roc_tb.sv
 +++ b/tb/gansu_roc_tb.sv
+@@ -85,7 +85,7 @@ module gansu_roc_tb;
+   localparam logic [6:0] STALE_FULL = 7'h16;
+   localparam logic [6:0] MARKER_IGN = 7'h17;
+ 
+-  localparam int W_DESIGN = 491;
++  localparam int W_DESIGN = 488;
+   localparam int SWEEP_CYCLES = 4096;
+   localparam int FRAME_BEATS = 8192;
+ 
 @@ -176,9 +176,11 @@ module gansu_roc_tb;
  
    // the stated mix at the design window, positions and arrivals random with nothing avoided
@@ -456,19 +487,21 @@ index 7a774b1..0b758d2 100644
        fail($sformatf("SPLIT %0d is above %0.2f %% of %0d registering records", split, bar, summary[2]));
      end
 diff --git a/tests/cases/generate.py b/tests/cases/generate.py
-index 9f3e5cd..b9ad0ed 100644
+index 9f3e5cd..fbd13c1 100644
 --- a/tests/cases/generate.py
 +++ b/tests/cases/generate.py
-@@ -17,6 +17,9 @@ RX_NS = 10.0
+@@ -15,7 +15,10 @@ HEADER = "// generated by tests/cases/generate.py"
+ CLK_NS = 8.333
+ RX_NS = 10.0
  RX_CYCLE = RX_NS / CLK_NS
- W_DESIGN = 491
- 
+-W_DESIGN = 491
++W_DESIGN = 488
++
 +# merge entries per stripe edge; --entries tries another size without writing files
 +ENTRIES = 16
-+
+ 
  # second beat captured to word dispatched, in core cycles (specification, Latency)
  DISPATCH = 9
- 
 @@ -54,7 +57,7 @@ class Run:
      def __init__(self, name, window=W_DESIGN):
          self.name = name
