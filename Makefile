@@ -10,10 +10,13 @@ include model/murphi/model.mk
 include scripts/checks.mk
 include eco/eco.mk
 
-.PHONY: ci lock bench function model-tools early clean-flow signoff release pinout pinout-check power-modes
+.PHONY: ci checks lock bench function model-tools early clean-flow signoff release pinout pinout-check power-modes
 
-# the release in work is 1.1, so CI builds its copy
-ci: lock eco-ci
+# The release in work is 1.1, so CI runs the checks in its copy. The copy's own ci would recurse, so it is
+# given the checks by name.
+ci: lock eco-checks
+
+checks: function place check early prove
 
 lock:
 	signoff run $(CONFIG) --only lock --out build/signoff/lock

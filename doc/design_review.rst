@@ -3,8 +3,9 @@ Design review
 =============
 
 The architecture was reviewed twice before design work by working concrete cases through it. Rows DR-1 to DR-10 come
-from the first review and DR-11 to DR-16 from the second, and DR-17 to DR-20 were found during implementation.
-Every fault was adopted and fixed as stated, except DR-20, which is open. Tests are named by their testbench run.
+from the first review and DR-11 to DR-16 from the second, and DR-17 to DR-20 were found during implementation. The
+change of release 1.1, which fixes DR-20, was reviewed before its RTL in the same way, and DR-21 to DR-24 come from
+that review. Every fault was adopted and fixed as stated. Tests are named by their testbench run.
 
 .. list-table::
    :header-rows: 1
@@ -160,6 +161,45 @@ Every fault was adopted and fixed as stated, except DR-20, which is open. Tests 
        clusters inside a stripe (4.7%); the split counter counts none of them, and the bar on split clusters is
        met (2 of 1,713 registering records).
      - high
-     - Open. The clustering rules count such a cluster's electrons twice; a fix changes the join rule at the
-       edges and needs its own review.
-     - Printed by the bench run ``mix``, which does not fail on it
+     - Release 1.1 retires the member: a hit in edge columns whose own tile holds a member of an entry whose time
+       stamp is beyond ``T_JOIN`` closes that record early and goes on as if the tile were free, and passes over
+       such a member in V (specification, Decisions). The review of that change found DR-21 to DR-24. The model
+       of the stated-mix run then leaves 13 of 1,467 crossing clusters (0.89%) and 139 of 3,200 clusters inside a
+       stripe (4.3%) in parts.
+     - Bench run ``mix``, which fails when crossing clusters leave in parts more often than clusters inside a
+       stripe (it failed on release 1.0's RTL, record release_02), and the model's self-test
+   * - DR-21
+     - The reference model freed an entry at its close, while ``boundary_merge`` frees it 7 cycles later. A retire
+       at a full edge is followed at once by the edge step on the same edge, which in the model registered into
+       the entry just closed, and in the RTL found the edge full and counted ``SPLIT``.
+     - medium
+     - The model holds a closed entry until the eighth cycle after its close, and every close, timed or not, marks
+       the free time that the generator treats as doubtful.
+     - Bench runs ``edges`` (overload) and ``mix``, against the model
+   * - DR-22
+     - With the entry's time stamp taken from its registering hit, a hit in column 28 or 29 of a new cluster joins
+       an older member, and the cluster's next hit in an edge column retires that member, so the first pixel of
+       the new cluster is counted with the old one: hits (40, 31) and (40, 32) at time stamp 100, then (41, 29)
+       and (41, 30) at 200, gave 2 electrons at (40, 31) and 1 at (41, 30), 3 for 2.
+     - medium
+     - The entry's time stamp follows its latest hit: registration, link, a join of a member in the hit's own
+       tile or V, and a direct add all set it. The case above then gives one cluster of 2 electrons, a pile-up as
+       inside a stripe. The field holds no new flop, and it runs on the free-running clock with an enable.
+     - Model self-test (member join renews entry), bench run ``mix``
+   * - DR-23
+     - ``STALE_FULL`` was defined as links refused for a full stale count, but a retire refused for the same
+       reason also counts, and the decision steps and the stale-count argument did not name the retire. Hits at
+       (1, 31) with time stamps 100, 300, 500 and 700, 10 cycles apart behind a live queue head, count
+       ``STALE_FULL`` once with no link refused.
+     - medium
+     - The interface defines ``STALE_FULL`` for both, counted once per hit. Step 1 makes the retire a condition of
+       the join, the stale-count argument covers retires, and the interface's concurrent requests name a retire
+       and a reopening in one decision.
+     - Model self-test (retire refused at a full stale count), bench run ``edges`` (the same hits)
+   * - DR-24
+     - The design window was derived with an entry held for ``W`` + 5 cycles, but a registration can take a closed
+       entry only from the eighth cycle after its close, so at ``W`` = 491 the entries offer 8.93 erlang and lose
+       1.05 % in the Erlang model, above the 1 % bar.
+     - medium
+     - ``W_d`` is 488, the reset value of ``WINDOW``, with an entry held for ``W`` + 8 cycles (8.86 erlang, 0.99 %).
+     - ``python3 model/budget.py``, bench runs ``workload`` and ``mix`` at 488

@@ -315,13 +315,13 @@ chip, so no register has two writers.
    * - 0x02
      - ``WINDOW``
      - RW
-     - 491
+     - 488
      - [9:0] coincidence window ``W`` in ``clk`` cycles. A write below 16 stores 16. The reset value is ``W_d``.
    * - 0x03
      - ``T_JOIN``
      - RW
      - 4
-     - [9:0] time-stamp tolerance across a stripe edge, in ticks.
+     - [9:0] time-stamp tolerance across a stripe edge, in ticks, against the time stamp of an entry's latest hit.
    * - 0x04
      - ``E_SINGLE``
      - RW
@@ -425,7 +425,8 @@ Counters are 16 bits and wrap. Each counts by one per event.
      - every live record closed because an open found its age queue full
      - core reset
    * - ``STALE_FULL``
-     - every link refused because a stale count had reached 2
+     - every link refused because a stale count had reached 2, and every edge hit that joins its tile's member
+       because the tile's stale count kept the member from being retired. A hit counts at most once.
      - core reset
    * - ``MARKER_IGN``
      - every marker that arrives while a readout is pending or streaming
@@ -507,6 +508,15 @@ Concurrent requests
      - The transaction completes. Counters read during a core reset return 0.
    * - ``spi_cs_n`` high before edge 32
      - Nothing is written. A read stops.
+   * - An edge hit, the retire of its own tile and a new record in the same tile
+     - All in one decision. The old record closes early with its entry, whose cluster goes to the old record's
+       frame, and the hit opens the tile afresh and is offered to the edge. The closed entry cannot take the hit as
+       a link or a direct add, and a registration can take its place from the eighth cycle after the close.
+   * - A hit that joins a member or adds into an entry, and a lookup of that entry by the next word
+     - The next word sees the entry's new time stamp, because words are decided two cycles apart and the entry
+       takes the time stamp at the end of the deciding cycle.
+   * - A retire of a tile whose queue entry is the head of a full age queue
+     - The head is dropped as stale, not closed, so ``QUEUE_FULL`` does not count.
    * - BIST entry during traffic
      - Within three ``clk`` cycles the core and receive domains enter reset. Open records, entries and FIFO words
        are lost, a frame being streamed stops with ``tx_valid`` low, and beats are ignored. After ``bist_mode``

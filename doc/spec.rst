@@ -156,10 +156,12 @@ as its tile and its 11-bit opening time from a free-running cycle counter. The f
 marker and is 0 after a core reset.
 
 Each edge has ``BM_ENTRIES`` entries. An entry holds valid and closing bits, its side (0 when registered from the
-left stripe, 1 from the right), its frame bit, ``trow``, the time stamp of the registering hit, the registering
-member's tile, a linked member (valid and tile), and the direct sums of hits added into it from the other side.
+left stripe, 1 from the right), its frame bit, ``trow``, its time stamp, the registering member's tile, a linked member (valid and tile), and the direct sums of hits added into it from the other side.
 Direct sums are kept in the merged reference with the record rule for saturation, E in 10 bits and SR and SC in
-14 bits.
+14 bits. The entry's time stamp is that of its latest hit. The hit that registers the entry sets it, and so does
+every later hit that links a record to the entry, joins a member in the hit's own tile or in V, or is added into
+the direct sums. A hit that joins a member in H or D leaves it, because those tiles lie in another column, whose
+hits never reach the edge table.
 
 Decisions
 ---------
@@ -177,9 +179,12 @@ at the full link rate.
 
 Then ``hit_dispatch`` takes at most one word. A hit in tile T with current frame F is handled in these steps.
 
-1. If T is open with frame F, the hit joins T. If T is open with the other frame, T is closed early and the steps
-   go on.
-2. Otherwise the hit joins the first of H, V and D that is open with frame F.
+1. If T is open with the other frame, T is closed early and the steps go on. If the hit lies in edge columns, T
+   is open with frame F, T is a member of an entry whose time stamp is not within ``T_JOIN`` of the hit's, and
+   T's stale count is below 2, T is retired: it is closed early and the steps go on. Otherwise, if T is open with
+   frame F, the hit joins T, and ``STALE_FULL`` counts when only the stale count kept T from being retired.
+2. Otherwise the hit joins the first of H, V and D that is open with frame F. A hit in edge columns passes over a
+   neighbour that is a member of an entry whose time stamp is not within ``T_JOIN`` of the hit's.
 3. Otherwise, if the hit lies in edge columns, it is added into the direct sums of the lowest-numbered entry of
    that edge that is valid, not closing, from the other side, of frame F, next to the hit, and within
    ``T_JOIN``. No record is opened.
@@ -197,6 +202,15 @@ Every hit word taken from the FIFO counts in ``HITS``. A marker that arrives whi
 is ignored and counted in ``MARKER_IGN``. Otherwise it toggles F, ``FRAME_OUT`` takes the value of ``FRAME_CUR``,
 and ``FRAME_CUR`` takes the marker's frame number.
 
+The retire rule keeps a crossing cluster whole when the tile on one side of the edge still holds the record of
+an earlier cluster. Without it, the near half of the new cluster joins that record, which is already a member and
+is not offered to the edge again, and the far half opens a record that registers an entry of its own, so the
+cluster leaves in two parts. A member whose entry is within ``T_JOIN`` took a hit at about the same time, and the
+hit joins it as in a stripe. Because the entry's time stamp follows its latest hit, a cluster whose first hit lies
+in columns 28 or 29 and joins an older member renews that member, and its next hit in an edge column joins the
+same record instead of retiring it. Only hits in edge columns retire, because the lookup of the entries runs for
+them alone.
+
 A cluster that reaches more than two columns into the far side of an edge can split without a count. Its
 far-side hits within two columns go into the entry's direct sums, and a hit three or more columns from the edge
 then finds no record of its own stripe to join and opens one that no edge step links. Clusters of the design
@@ -207,27 +221,32 @@ Closing
 
 A record closes at its deadline (age ``W`` at the head of the queue), early, or when a full queue takes its head.
 Early closes happen only when a hit of the next frame lands in a tile that holds a record of the previous frame,
-and when the entry of which the record is a member closes. An early close leaves the record's queue entry in place
-and adds one to its tile's stale count.
+when an edge hit retires a member, and when the entry of which the record is a member closes. An early close
+leaves the record's queue entry in place and adds one to its tile's stale count. A retired member closes its entry
+as any closing member does, and its cluster goes to the record's own frame.
 
 When a member of an entry closes, for any reason, the entry closes. Every other member still open is closed early
 in the same cycle, and the entry stops taking hits and links. The entry issues one cluster made of the registering
 member, the linked member if any, and the direct sums. A record that is not a member issues its own cluster. An
-entry is free again once ``boundary_merge`` has passed its cluster on.
+entry is free again once ``boundary_merge`` has passed its cluster on, 7 cycles after the close without contention,
+so a registration can take it from the eighth cycle.
 
 Stale count
 -----------
 
 The stale count of a tile is the number of early-closed records of that tile whose queue entries have not yet
 reached the head. A queue entry leaves the head no later than about ``W`` cycles after its record opened, so only
-early closes within the last window count. An early close is caused by a marker or by an entry closing.
+early closes within the last window count. An early close is caused by a marker, by a retire or by an entry
+closing.
 
 Accepted markers are at least one readout apart, 16,384 core cycles, because a marker that arrives during a pending
 or streaming readout is ignored. That is longer than the largest window (1023 cycles), so at most one stale entry
-from a marker is in the queue at any time. An entry closing adds one to a tile only if that tile's record linked or
-was linked while its count was below 2, and while the record stays open no other record of its tile can add.
-Links therefore raise a count to at most 2, and a marker adds at most one more. The count never exceeds 3, which
-fits 2 bits, and so cannot overflow.
+from a marker is in the queue at any time. While a record stays open no other record of its tile can add to the
+count, which can then only fall. An entry closing adds one to a tile only if that tile's record linked or was
+linked while its count was below 2, and a retire adds one only to a tile whose count is below 2. A member closed
+by its own retire or deadline adds at most one, and its partner adds one through the link. Links and retires
+therefore raise a count to at most 2, and a marker adds at most one more. The count never exceeds 3, which fits 2
+bits, and so cannot overflow.
 
 Boundary merge
 --------------
@@ -397,6 +416,63 @@ records open with a probability of 2.9 % in builders 1 and 2 and 0.3 % in builde
 the 1 % bar in every builder only up to W = 450, and at ``W_d`` it would need 35 places. Beyond that the full queue
 closes its oldest record before its deadline (``QUEUE_FULL``). In the design workload that record's cluster has
 ended long before, since its hits arrive within a few cycles, so the early close costs no hit.
+
+Retires and clusters left in parts
+----------------------------------
+
+A retire ends an entry before its deadline, so the holding time of ``W + 5`` cycles above is an upper bound and the
+loss figures stand. The retired tile opens a new record while its old queue entry waits as a stale entry, so a
+retire adds one place in the age queue for the rest of the old record's window. The figures below come from the
+reference model of the stated-mix run at ``W_d`` (``tests/cases/generate.py``, with ``--entries`` for 8 and 32),
+5,887 clusters of which 1,467 cross an edge.
+
+.. list-table:: Stated mix at W_d
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 8 entries
+     - 16 entries
+     - 32 entries
+   * - Live entries per edge, mean
+     - 6.07
+     - 7.52
+     - 7.52
+   * - Hits that find every entry of an edge held
+     - 21.6 %
+     - 0
+     - 0
+   * - Registering records that find no free entry (``SPLIT``)
+     - 986 of 2,540
+     - 0 of 1,854
+     - 0 of 1,854
+   * - Crossing clusters left in parts
+     - 247 (16.8 %)
+     - 13 (0.89 %)
+     - 13 (0.89 %)
+   * - Clusters of two or more pixels inside a stripe left in parts
+     - 152 (4.7 %)
+     - 144 (4.5 %)
+     - 144 (4.5 %)
+   * - Age queue entries per builder, mean
+     - 18.0
+     - 17.5
+     - 17.5
+
+An entry counts as held from its registration until it is free again. In the same run at 16 entries without the
+retire rule, 578 crossing clusters (39.4 %) and 152 clusters inside a stripe (4.7 %) left in parts, the edges held
+7.63 entries and the age queues 17.0 entries on average. With it, no age queue is full, and 16 entries hold every
+registering record. At 8 entries most of the crossing clusters that leave in parts find no free entry (236 of the
+247), as the loss figures above predict.
+
+A cluster inside a stripe leaves in parts when its pixels lie in two tiles and one of them still holds a record
+of an earlier cluster. Step 1 prefers the hit's own tile, so the hits in that tile join the older record and the
+others join or open a record of their own. Of the 144 such clusters, 139 have a part in a record opened before the
+cluster began. This is the price of taking joins from the open bits alone (DR-7), and ``SPLIT`` cannot see it. A
+crossing cluster still leaves in parts when its pixels meet an entry whose time stamp lies within ``T_JOIN`` of
+its own, which a retire does not end (11 of the 13), and when a cluster first joins a neighbour record and then
+opens its own tile on the same side, as inside a stripe. The logic counts the splits that it can see: a record
+that finds no free entry (``SPLIT``), and a link or retire refused for a full stale count (``STALE_FULL``).
 
 Latency
 =======

@@ -38,6 +38,6 @@ eco-signoff eco-release: eco-src $(FLOW_OUT)/2_floorplan.odb
 	cp $(FLOW_OUT)/2_floorplan.odb $(ECO)/build/frozen/2_floorplan.odb
 	$(ECO_MAKE) $(@:eco-%=%)
 
-# any other target of the copy, for example eco-ci, eco-bench, eco-place or eco-prove
+# any other target of the copy, for example eco-checks, eco-bench, eco-place or eco-prove
 eco-%: eco-src
 	$(ECO_MAKE) $*

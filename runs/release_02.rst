@@ -1,0 +1,88 @@
+=========================
+Release 1.1 (ECO of 1.0)
+=========================
+
+Release 1.1 fixes DR-20 of the design review as a functional ECO of release 1.0. The RTL, testbench, bench
+inputs and reference model of release 1.0 stay in the tree, and eco/release_1_1.patch holds the change, which
+``make eco-src`` applies to a copy in build/eco/src. The outline, pad ring, macro placement, power grid, clock
+structure, constraints and locked limits are those of release 1.0.
+
+Failing test first
+==================
+
+The stated-mix run now fails when crossing clusters leave in parts more often than clusters of two or more
+pixels inside a stripe, both counted in the reference model that the frame check holds the chip to. On release
+1.0's RTL and model (c8b6b65 with only the new bar, run bench_rel10) it failed::
+
+    5887 clusters, 1467 crossing an edge (24.9 %)
+    SPLIT 2 of 1713 registering records (0.12 %), model 2 (0.12 %), bar 1.00 %
+    crossing clusters left split for want of an entry: 0 of 1467 (0.00 %, model), bar 1.00 %
+    crossing clusters issued as more than one cluster: 578 of 1467 (39.40 %, model)
+    clusters inside a stripe issued as more than one cluster: 152 of 3202 (4.75 %, model)
+    ERROR at 351959.9 ns: crossing clusters leave split more often (578 of 1467) than clusters inside a stripe (152 of 3202)
+    BENCH FAIL: 1 errors in mix
+
+The bench input tests/cases/mix/share_missed.hex, the summary of the same run with no split cluster inside a
+stripe, makes the check fail on the patched RTL too, and bar_missed.hex, with every crossing cluster refused an
+entry, makes the bar on refused entries fail. The bar on ``SPLIT`` itself cannot be shown failing in this run,
+because ``SPLIT`` is 0 in it; the edges run overloads the edges and counts 82.
+
+Rule change
+===========
+
+Among the crossing clusters that left in parts on release 1.0, one side's hit always joined an older record
+that was already an entry's member, while the other side's hit opened a record that registered an entry of its
+own, in either order. Two candidates were tried in the model of the stated-mix run. Linking the new entry to the
+member's entry keeps the pile-up but needs chains of entries, wider merged sums and a merge of several entries in
+``boundary_merge``. Retiring the member, that is closing it early and taking the tile afresh, needs one more
+early close in the dispatcher and no new datapath. With the member's entry time stamp taken from its registering
+hit, the retire left 11 of 1,467 crossing clusters in parts against 156 of 3,202 inside a stripe, and with the
+time stamp following the entry's latest hit (DR-22) 13 against 144. The specification (Clustering, Decisions;
+Design workload and edge entries, Retires and clusters left in parts) gives the rule, its bounds and the splits
+that remain.
+
+Review
+======
+
+The change of the specification and model was reviewed before the RTL, with concrete cases for a marker while
+entries are linked, both members of an entry closing in one cycle, a full edge table, a queue-full close of a
+member, ``WINDOW`` changed with records open, the stale-count bound and the counters. The faults found are DR-21 to
+DR-23 of the review table. The review did not work each reset alone in mid-traffic, nor ``T_JOIN`` of 512 or
+more. A recomputation of the design window during the fix found DR-24: an entry is free for a registration only
+from the eighth cycle after its close, so ``W_d`` is 488 cycles, not 491.
+
+Function
+========
+
+On the patched copy the ten bench runs pass, with coverage and mutants (run function_r1 on the RTL before the
+``W_d`` change: mutants 2 of 2 items passed, with one control survivor at the lookup's right-partner close, which
+the mirrored deadline sweep of the edges run now catches), and ``make prove`` passes with its failing case. Eight
+mutations of the new logic, made by hand and run through the clusters, edges, mix, workload and frames runs, are
+each caught by at least one run:
+
+.. list-table:: Mutations of the retire logic
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutation
+     - Runs that fail
+   * - retire never taken
+     - mix, workload, frames
+   * - V never passed over
+     - edges, mix, workload, frames
+   * - no time stamp on member joins and direct adds
+     - mix, workload, frames
+   * - retire also at a full stale count
+     - workload
+   * - refused retire not counted in ``STALE_FULL``
+     - edges, workload
+   * - no time stamp on links
+     - edges
+   * - beyond ``T_JOIN`` read as within
+     - clusters, edges, mix, workload, frames
+   * - retired cluster sent to the other frame
+     - edges, mix, workload, frames
+
+In the stated-mix run at ``W_d`` = 488, 13 of 1,467 crossing clusters (0.89 %) and 139 of 3,200 clusters inside
+a stripe (4.3 %) leave in parts, ``SPLIT`` is 0 of 1,851 registering records, and the throughput is 416.58 hits
+per 1,000 cycles in the workload run and 416.57 in the stated-mix run (run bench_r3).

@@ -15,6 +15,13 @@ in red, spare-cell groups in green and pads in grey. Histogram buffer A lies alo
 along the south, the four cluster SRAMs stand in facing pairs in the west corners, and the dispatcher, boundary
 merge and centroid logic fill the middle of the core. Fill and decap cells are left out.
 
+## Releases
+
+| Release | Commit | Run | Record | Verdict |
+|---|---|---|---|---|
+| 1.0 | 0347b3e | rel1 | release_01 | SIGNOFF PASS under the release bars; the project's own checks pass |
+| 1.1 | not yet released | | release_02 | in work: function done, layout not yet run to the end |
+
 ## Release 1.0
 
 Release 1.0 is the design of commit 0347b3e, signed off by the release run rel1 (record release_01): `make
@@ -27,6 +34,25 @@ under the release bars (`signoff run --release`), with no open item. The project
 the hand-off views, the power modes and the pinout check pass on the same database in the same run. The run
 started from 1f2dbf2 and was moved on to 4e5d511 and then to 0347b3e while it ran, and every stage that it kept
 has inputs of the same content at 0347b3e (record release_01). runs/signoff.csv holds rel1's figures.
+
+## Release 1.1 in work
+
+Release 1.1 fixes DR-20 of the design review as a functional ECO of release 1.0 (record release_02). At the
+design window, with a quarter of the clusters crossing a stripe edge, release 1.0 left 39.4 % of the crossing
+clusters in parts in the reference model and counted their electrons twice. Release 1.1 closes an edge member
+whose entry has taken no hit within ``T_JOIN`` when a new cluster arrives in the edge columns (the retire rule of
+the specification, Clustering), so 0.89 % of the crossing clusters leave in parts, against 4.3 % of the clusters
+inside a stripe. The design window is 488 cycles (DR-24). The review of the change found DR-21 to DR-24, all
+fixed.
+
+The RTL, testbench, bench inputs and reference model of release 1.0 stay in the tree, so `make` still builds
+release 1.0. eco/release_1_1.patch holds the change, and `make eco-src` applies it to a copy in build/eco/src,
+where the bench inputs are generated again. `make eco-TARGET` runs any target in that copy, for example
+`eco-bench`, `eco-place` or `eco-signoff`, with the sign-off configuration signoff/gansu_roc_1_1.toml, whose
+frozen table holds the outline, ports and pad pins of release 1.0's floorplan. `make eco-diff` writes the patch
+again after an edit in the copy. The specification, interface, integration notes and review table describe
+release 1.1. On the copy the bench, coverage, mutants and `make prove` pass. The layout of release 1.1 has not yet
+been run to the end, so the targets below are release 1.0's.
 
 ## Targets
 
@@ -123,10 +149,9 @@ The flow to the final database takes about nine hours and the decks one more, lo
 `make release` resumes at the first stage whose inputs' content changed after a stop.
 
 Open, outside the sign-off items:
-- DR-20: at `W_d` with a quarter of the clusters crossing, 39.4% of the crossing clusters leave as more than one
-  cluster in the reference model, because a far-side hit joins an older member record; the split counter does not
-  count them. The clustering rules need a change and a review, and the change would be an RTL change after
-  release 1.0.
+- DR-20 in release 1.0: at `W_d` with a quarter of the clusters crossing, 39.4% of the crossing clusters leave as
+  more than one cluster in the reference model, because a far-side hit joins an older member record, and the
+  split counter does not count them. Release 1.1 fixes it in its RTL, which is not yet laid out and signed off.
 - The cell count is about 2.4 times the requirements' estimate of 32,000 (78,985 cells in rel1's synthesis with
   buffers and ties aside); the locked planned size is 78,000, and the size check's bar is 117,000.
 
@@ -150,11 +175,13 @@ consecutive cycles nor a direct add with a registration. `make prove` proves bot
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs
-`signoff run signoff/gansu_roc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement,
-the floorplan check (`scripts/check_floorplan.py`), `signoff run --early` on the placed database and `make
-prove`. On a clean
-clone of 5f59985 it passed in 19 minutes on 6 cores (57 minutes on one core for 7795c05). The flow's detailed-route
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It compares the locked
+limits (`signoff run --only lock`) and then runs the checks of release 1.1 in its patched copy (`make eco-checks`):
+`signoff run signoff/gansu_roc_1_1.toml --only lock,design,bench,coverage,mutants`, the flow through global
+placement, the floorplan check (`scripts/check_floorplan.py`), `signoff run --early` on the placed database and
+`make prove`. The copy has no locked limits beside it, so its own lock item has nothing to compare. The same
+checks on release 1.0's tree (`make checks`) passed on a clean clone of 5f59985 in 19
+minutes on 6 cores. The flow's detailed-route
 stages use `ROUTE_THREADS` threads (8 unless set; x4 ran at 14, x5 and x5h at 5, x6 and x7 at 10, x8 and rel1 at 8), and a
 route repeats exactly only at the same count. The routing stage keeps its first pass before the antenna rounds,
 and `ROUTE_FROM_FIRST=1` starts the rounds from it when the filled database has not changed (x7 was run so).
@@ -162,6 +189,8 @@ and `ROUTE_FROM_FIRST=1` starts the rounds from it when the filled database has 
 | Command | What it does |
 |---|---|
 | `make ci` | the checks above |
+| `make eco-src`, `make eco-TARGET`, `make eco-diff` | the patched copy of release 1.1, any target in it, and the patch from an edited copy |
+| `make eco-signoff`, `make eco-release` | release 1.0's floorplan for the frozen table, then `make signoff` or `make release` in the copy |
 | `make bench` | the testbench runs through the sign-off command, on RTL |
 | `make function` | the testbench, coverage and mutants |
 | `make place check` | synthesis, pad ring, floorplan, scan flops, power grid, placement and the floorplan check, in build/flow |
