@@ -19,7 +19,7 @@ ci: lock eco-checks
 checks: function place check early prove
 
 lock:
-	signoff run $(CONFIG) --only lock --out build/signoff/lock
+	signoff run $(CONFIG) --only lock,design --out build/signoff/lock
 
 # testbench through the sign-off command, on RTL
 bench:

@@ -176,7 +176,7 @@ consecutive cycles nor a direct add with a registration. `make prove` proves bot
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs. It compares the locked
-limits (`signoff run --only lock`) and then runs the checks of release 1.1 in its patched copy (`make eco-checks`):
+limits (`signoff run --only lock,design`) and then runs the checks of release 1.1 in its patched copy (`make eco-checks`):
 `signoff run signoff/gansu_roc_1_1.toml --only lock,design,bench,coverage,mutants`, the flow through global
 placement, the floorplan check (`scripts/check_floorplan.py`), `signoff run --early` on the placed database and
 `make prove`. The copy has no locked limits beside it, so its own lock item has nothing to compare. The same
