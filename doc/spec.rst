@@ -509,7 +509,9 @@ Latency
 The requirement is ``W + 32`` without contention, which leaves 7 cycles. Because of it no hit that arrives before a
 marker is lost at the buffer swap.
 
-The histogram write is not seen at the pins. The bound that a testbench can observe is this. With the FIFO
+The testbench sees the histogram write at its models of the bank SRAMs and holds every isolated hit to
+``W + 32`` from the rising ``rx_clk`` edge that captures its second beat to its bank write. At the pins the bound is
+this. With the FIFO
 otherwise empty and no readout pending or streaming, ``tx_first`` of the frame that a marker ends is driven at most
 ``W + 40`` core cycles after the rising ``rx_clk`` edge that captures the marker's second beat. The marker takes 9 cycles to
 dispatch. The last hit before it was dispatched at least one cycle earlier, and its record opens in 2 cycles, closes
