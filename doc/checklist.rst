@@ -156,11 +156,16 @@ registering records. It passed, but it prints neither share, so the shares above
 
 The mix run also prints that 578 of 1,467 crossing clusters (39.4 %) leave as more than one cluster in the
 reference model, because a far-side hit joins an older edge member. The split counter does not count them and no
-check fails on them. This is DR-20 of the design review, which is open.
+check fails on them. This is DR-20 of the design review, which release 1.1 fixes. Release 1.1 is not yet signed
+off (record release_02).
 
-The histogram write is not seen at the pins and was not measured. The specification (Latency) derives the bound at
-``tx_first`` from the ``W`` + 32 requirement, and its stage budget sums to ``W`` + 25. rel1's gatesim check passes
-the latency run, with every other testbench run, on the synthesized and final netlists from four start states.
+In release 1.0 the histogram write is not seen at the pins and was not measured. The specification (Latency)
+derives the bound at ``tx_first`` from the ``W`` + 32 requirement, and its stage budget sums to ``W`` + 25. rel1's
+gatesim check passes the latency run, with every other testbench run, on the synthesized and final netlists from
+four start states. Release 1.1's latency run measures every isolated hit from the ``rx_clk`` edge that captures
+its second beat to its write in the bank SRAM's model, and fails above ``W`` + 32. On the RTL of the patched copy
+(run bench_r4) the slowest of five hits took 510.1 cycles at ``W`` = 488 (``W`` + 22.1) and 38.1 cycles at ``W`` =
+16 (``W`` + 22.1), with ``tx_first`` 515.3 and 42.5 cycles after the marker's capture.
 
 Floorplan and power
 ===================
