@@ -86,3 +86,25 @@ each caught by at least one run:
 In the stated-mix run at ``W_d`` = 488, 13 of 1,467 crossing clusters (0.89 %) and 139 of 3,200 clusters inside
 a stripe (4.3 %) leave in parts, ``SPLIT`` is 0 of 1,851 registering records, and the throughput is 416.58 hits
 per 1,000 cycles in the workload run and 416.57 in the stated-mix run (run bench_r3).
+
+Layout
+======
+
+The flow of release 1.0 runs unchanged on the patched copy, at 4 threads and 8 routing threads as in rel1.
+
+Run x11a took the RTL of the retire rule through the clock tree. Synthesis gave 81,224 cells and 15,993 scan flops
+against rel1's 78,985 and 15,958. ``hit_dispatch`` with its trackers and edge tables grew by 2,133 cells and 35
+flops, mostly the enables of the 480 time-stamp flops of the edge entries and the lookup's retire and pass-over
+terms. The placed design fills 54.7 % of the core. After the tree the slow corner missed setup by 1.225 ns (total
+-254.4 ns), against -0.024 ns for rel1 at the same stage, and every path of the 400 worst began at the edge
+table's ``link_select_q``::
+
+     -1.225  u_table.link_select_q[8] -> g_stripe[0].u_tracker.g_row[12].u_gate.u_cell/GATE
+     -1.130  u_table.link_select_q[8] -> g_stripe[0].u_tracker.g_row[28].g_right.stale_q[0]
+
+These are the head steps after a link. The table read the linked entry's row and side through ``link_select_q``
+in the head cycle, and the result chose the partner that a deadline closes and so the trackers' row gates. In
+x11a's placement the table stands at x = 966 um and the trackers at x = 2,420 to 2,880 um, and a ``nand4_1`` of the
+read drove a 600 um wire in 1.65 ns. Release 1.0 had the same read, and its placement put the two closer. The fix
+reads the row and side in the decision itself, for both picks of the link search, which come from registers, and
+registers them, so the head steps start from flops again. Run x11b repeats the flow with it.
