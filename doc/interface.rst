@@ -510,8 +510,8 @@ Concurrent requests
      - Nothing is written. A read stops.
    * - A hit that links a record to an entry, or adds into it, and the entry's close at a deadline
      - Cannot meet in one cycle. Deadlines are tested in the head cycle before each word decision, so the word
-       sees the entry closing and neither links to it nor adds into it. The hit is then offered to other entries,
-       as if the closed one were full.
+       sees the entry closing and neither links to it nor adds into it. Until it is free again, the entry is
+       neither joinable nor free.
    * - An edge hit, the retire of its own tile and a new record in the same tile
      - All in one decision. The old record closes early with its entry, whose cluster goes to the old record's
        frame, and the hit opens the tile afresh and is offered to the edge. The closed entry cannot take the hit as
