@@ -108,3 +108,37 @@ x11a's placement the table stands at x = 966 um and the trackers at x = 2,420 to
 read drove a 600 um wire in 1.65 ns. Release 1.0 had the same read, and its placement put the two closer. The fix
 reads the row and side in the decision itself, for both picks of the link search, which come from registers, and
 registers them, so the head steps start from flops again. Run x11b repeats the flow with it.
+
+Run x11b, with the fix, compares with rel1 as follows (func mode; placement with ideal clocks).
+
+.. list-table:: Runs x11b and rel1 to the global route, slow corner (ns)
+   :header-rows: 1
+
+   * - Stage
+     - rel1
+     - x11b
+   * - Synthesis, cells and flops
+     - 78,985 and 15,958
+     - 80,833 and 15,995
+   * - ``hit_dispatch`` with trackers and edge tables, cells and flops
+     - 50,162 and 7,822
+     - 51,876 and 7,859
+   * - Placed, setup after the placer's repair
+     - +0.111
+     - +0.068
+   * - Clock tree, setup and hold after repair
+     - -0.024 and +0.050
+     - +0.140 and +0.050
+   * - Global route, overflow
+     - 0
+     - 0
+   * - Global route, setup after its repairs (total)
+     - -0.013 (0.0)
+     - -0.111 (-0.6)
+   * - Global route, hold slow and fast
+     - -0.661 and -0.485
+     - +0.143 and -0.109
+
+The worst path after the global route lies in the boundary merge (``g_slot[5].energy_q``), which the change does
+not touch. With no overflow and setup nearly met, x11b goes on to the detailed route at 6 routing threads as a
+preview, and the release run of release 1.1 runs the whole flow at rel1's thread counts.

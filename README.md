@@ -20,7 +20,7 @@ merge and centroid logic fill the middle of the core. Fill and decap cells are l
 | Release | Commit | Run | Record | Verdict |
 |---|---|---|---|---|
 | 1.0 | 0347b3e | rel1 | release_01 | SIGNOFF PASS under the release bars; the project's own checks pass |
-| 1.1 | not yet released | | release_02 | in work: function done, layout not yet run to the end |
+| 1.1 | not yet released | | release_02 | in work: function done, layout through the global route (x11b) |
 
 ## Release 1.0
 
@@ -51,8 +51,11 @@ where the bench inputs are generated again. `make eco-TARGET` runs any target in
 `eco-bench`, `eco-place` or `eco-signoff`, with the sign-off configuration signoff/gansu_roc_1_1.toml, whose
 frozen table holds the outline, ports and pad pins of release 1.0's floorplan. `make eco-diff` writes the patch
 again after an edit in the copy. The specification, interface, integration notes and review table describe
-release 1.1. On the copy the bench, coverage, mutants and `make prove` pass. The layout of release 1.1 has not yet
-been run to the end, so the targets below are release 1.0's.
+release 1.1. On the copy the bench, coverage, mutants and `make prove` pass. Run x11b took the patched
+copy through the global route with no overflow and setup within 0.111 ns after its repairs (record release_02),
+after run x11a had shown that the edge table's read of a linked entry in the head cycle missed by 1.225 ns once the
+tree was built. The layout of release 1.1 has not yet been run to the end, so the targets below are release
+1.0's.
 
 ## Targets
 
