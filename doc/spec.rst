@@ -363,8 +363,8 @@ two columns next to an edge. A cluster of width ``w`` touches a given side of an
 positions in a stripe, which gives 3.18 % of the non-crossing clusters per edge. The registering rate per edge is
 0.0139 crossing and 0.0040 touching clusters per cycle, 0.0179 in all (one per 56 cycles).
 
-An entry is held from its registering record's opening until its cluster leaves ``boundary_merge``, which is
-``W + 5`` cycles. Registrations arrive close to a Poisson stream, so the entries of an edge form a loss system. A
+An entry is held from its registering record's opening until a registration can take it again, which is ``W + 8``
+cycles, because ``boundary_merge`` frees it 7 cycles after the close (Closing). Registrations arrive close to a Poisson stream, so the entries of an edge form a loss system. A
 registering record finds no free entry with the Erlang loss probability ``B(N, a)``, where ``N`` is
 ``BM_ENTRIES`` and ``a`` is the registering rate times the holding time. The bar is that at most 1 % of registering
 records find no free entry.
@@ -374,7 +374,7 @@ Design window
 
 ``B(16, a) <= 1 %`` holds up to ``a`` = 8.88 erlang. The largest window that meets it is
 
-   ``W_d`` = 491 cycles,
+   ``W_d`` = 488 cycles,
 
 with 8.86 erlang offered and 0.99 % lost. ``WINDOW`` resets to ``W_d``, and the throughput run uses it. A second
 bench run sends the design workload at ``W_d`` with positions and arrival times at random and fails when ``SPLIT``
@@ -411,8 +411,8 @@ Age queue
 
 Each cluster opens one record in one builder, and a crossing cluster opens it on the side whose hit comes first.
 Builders 1 and 2 serve two edges and open 0.0451 records per cycle, builders 0 and 3 open 0.0382. The open records of
-a builder are Poisson with mean rate times ``W``. At ``W_d`` the means are 22.2 and 18.8, and an opening finds 32
-records open with a probability of 2.9 % in builders 1 and 2 and 0.3 % in builders 0 and 3. The 32-deep queue meets
+a builder are Poisson with mean rate times ``W``. At ``W_d`` the means are 22.0 and 18.6, and an opening finds 32
+records open with a probability of 2.7 % in builders 1 and 2 and 0.3 % in builders 0 and 3. The 32-deep queue meets
 the 1 % bar in every builder only up to W = 450, and at ``W_d`` it would need 35 places. Beyond that the full queue
 closes its oldest record before its deadline (``QUEUE_FULL``). In the design workload that record's cluster has
 ended long before, since its hits arrive within a few cycles, so the early close costs no hit.
@@ -420,7 +420,7 @@ ended long before, since its hits arrive within a few cycles, so the early close
 Retires and clusters left in parts
 ----------------------------------
 
-A retire ends an entry before its deadline, so the holding time of ``W + 5`` cycles above is an upper bound and the
+A retire ends an entry before its deadline, so the holding time of ``W + 8`` cycles above is an upper bound and the
 loss figures stand. The retired tile opens a new record while its old queue entry waits as a stale entry, so a
 retire adds one place in the age queue for the rest of the old record's window. The figures below come from the
 reference model of the stated-mix run at ``W_d`` (``tests/cases/generate.py``, with ``--entries`` for 8 and 32),
