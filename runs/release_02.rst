@@ -59,10 +59,10 @@ case. A first mutant run (function_r1, on the RTL before the ``W_d`` change) lef
 lookup's right-partner close (``addr == {right_row[cur_stripe], 3'd7}`` stuck at 0), which the mirrored deadline
 sweep of the edges run now catches. In the CI run of 4e5d851 the draw holds six mutants of the new logic, four of
 them in the control list (the vertical and own-tile member flags of the lookup, the queue-full evict's dead head
-after an early close of its tile, which a retire now also makes, and that right-partner close), and the bench caught all six; the only survivor is release 1.0's
-known one in the SPI toggle synchronizer. Eight
-mutations of the new logic, made by hand and run through the clusters, edges, mix, workload and frames runs, are
-each caught by at least one run:
+after an early close of its tile, which a retire now also makes, and that right-partner close), and the bench caught
+all six; the only survivor is release 1.0's known one in the SPI toggle synchronizer. Eight mutations of the new
+logic, made by hand and run through the clusters, edges, mix, workload and frames runs, are each caught by at least
+one run:
 
 .. list-table:: Mutations of the retire logic
    :header-rows: 1
