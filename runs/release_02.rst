@@ -51,6 +51,18 @@ DR-23 of the review table. The review did not work each reset alone in mid-traff
 more. A recomputation of the design window during the fix found DR-24: an entry is free for a registration only
 from the eighth cycle after its close, so ``W_d`` is 488 cycles, not 491.
 
+Protocol models
+===============
+
+Both Murphi models follow the retire rule (Cluster record protocol check). ``make model`` on the patched copy
+found no error: the message model explored 5,064,759 states in 70 s and the pipeline model 2,439,595 states in
+123 s. The message model's window went from 3 to 4 cycles, because at 3 no linked member can be retired, and every
+hit now carries one of the two time stamps. With the retire's stale-count test switched off, the pipeline model
+overflows the stale count at a queue of 5 and 6 hits; at its own size it does not, so the test's counterexample is
+kept as a switch of the model. A run with two entries per edge (33,777,055 states in 477 s), which reaches the
+cases that keep a crossing cluster whole, and one with two markers also found no error; they are outside
+``make model`` for their run time.
+
 Function
 ========
 
