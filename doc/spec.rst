@@ -696,72 +696,111 @@ understated this architecture in this kit, and the planned size was corrected at
 frozen RTL. Most of the excess lies in ``hit_dispatch``, because the trackers, age queues and edge tables that every
 decision reads in arrival order are held in flops.
 
-The final synthesis, that of release 1.0 (run rel1), has 78,985 cells, of which 15,958 are flops and 426 are clock
-gates. The table below was made from its netlist and synthesis report by ``scripts/unit_cells.py``. Flops and clock
+The synthesis of release 1.0 (run rel1) has 78,985 cells, of which 15,958 are flops and 426 are clock gates, and
+that of release 1.1 (run rel2) has 80,833 cells, of which 15,995 are flops and 426 are clock gates. The table below
+was made from their netlists and synthesis reports by ``scripts/unit_cells.py``. Its totals are exact, and its split
+of combinational cells is an estimate. Flops and clock
 gates are counted in the unit that holds them in the RTL. Combinational cells lose their hierarchy in synthesis, so
 each is counted with the nearest flop, clock gate, SRAM or pad that it feeds, through any buffers. The count lies
 1.3 % above the planned size, because the RTL changes after freeze added about 2,000 cells to ``boundary_merge``
 (7,619 at freeze in run r16, with 77,606 cells in all), where every builder's entry row is looked up ahead of its
-grant.
+grant. Release 1.1 lies 3.6 % above it. Its retire rule adds 1,714 cells and 37 flops to ``hit_dispatch``, most of
+them the enables of the 480 time-stamp flops of the edge entries, which follow every hit into an entry.
 
-.. list-table:: Cells and flops by unit, run rel1 (totals exact, split of combinational cells estimated)
+.. list-table:: Cells and flops by unit, runs rel1 (release 1.0) and rel2 (release 1.1)
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 44 14 14 14 14
 
    * - Unit
-     - Cells
-     - Flops
+     - Cells, 1.0
+     - Flops, 1.0
+     - Cells, 1.1
+     - Flops, 1.1
    * - ``link_rx``
+     - 534
+     - 132
      - 534
      - 132
    * - ``async_fifo``
      - 1,707
      - 566
+     - 1,713
+     - 566
    * - ``hit_dispatch`` with the trackers and edge tables
      - 50,162
      - 7,822
+     - 51,876
+     - 7,859
    * - ``cluster_builder`` 0
      - 2,278
      - 736
+     - 2,289
+     - 736
    * - ``cluster_builder`` 1
+     - 2,097
+     - 736
      - 2,097
      - 736
    * - ``cluster_builder`` 2
      - 2,079
      - 736
+     - 2,104
+     - 736
    * - ``cluster_builder`` 3
      - 2,113
+     - 736
+     - 2,131
      - 736
    * - ``boundary_merge``
      - 9,646
      - 2,518
+     - 9,722
+     - 2,518
    * - ``centroid_pileup``
      - 2,016
      - 231
+     - 1,991
+     - 231
    * - ``hist_engine``
+     - 867
+     - 161
      - 867
      - 161
    * - ``hist_bank`` x8
      - 3,745
      - 1,096
+     - 3,774
+     - 1,096
    * - ``out_framer``
      - 181
      - 71
+     - 183
+     - 71
    * - ``spi_slave``
+     - 212
+     - 65
      - 212
      - 65
    * - ``reg_file``
      - 972
      - 274
+     - 957
+     - 274
    * - ``mbist_ctrl``
      - 362
      - 70
+     - 369
+     - 70
    * - ``gansu_core`` (reset synchronizers, soft resets, pin registers)
+     - 14
+     - 8
      - 14
      - 8
    * - total
      - 78,985
      - 15,958
+     - 80,833
+     - 15,995
 
 Die and core
 ------------
