@@ -157,4 +157,6 @@ Run x11b, with the fix, compares with rel1 as follows (func mode; placement with
 
 The worst path after the global route lies in the boundary merge (``g_slot[5].energy_q``), which the change does
 not touch. With no overflow and setup nearly met, x11b goes on to the detailed route at 6 routing threads as a
-preview, and the release run of release 1.1 runs the whole flow at rel1's thread counts.
+preview, and the release run rel2 (``make eco-release`` on a clean clone of 48870f9 with an empty build folder)
+runs the whole flow at rel1's thread counts. rel2's synthesized netlist and placed database are the same files
+as x11b's, byte for byte, and its global route gives the same figures.
