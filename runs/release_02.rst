@@ -99,6 +99,9 @@ one run:
    * - retired cluster sent to the other frame
      - edges, mix, workload, frames
 
+The project's four-state check passes on the patched RTL and on x11b's synthesized netlist, which is rel2's (0
+unknown samples at the control outputs after reset, ``make eco-check-fourstate``).
+
 In the stated-mix run at ``W_d`` = 488, 13 of 1,467 crossing clusters (0.89 %) and 139 of 3,200 clusters inside
 a stripe (4.3 %) leave in parts, ``SPLIT`` is 0 of 1,851 registering records, and the throughput is 416.58 hits
 per 1,000 cycles in the workload run and 416.57 in the stated-mix run (run bench_r3).
