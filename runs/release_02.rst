@@ -25,7 +25,7 @@ pixels inside a stripe, both counted in the reference model that the frame check
 The bench input tests/cases/mix/share_missed.hex, the summary of the same run with no split cluster inside a
 stripe, makes the check fail on the patched RTL too, and bar_missed.hex, with every crossing cluster refused an
 entry, makes the bar on refused entries fail. The bar on ``SPLIT`` itself cannot be shown failing in this run,
-because ``SPLIT`` is 0 in it; the edges run overloads the edges and counts 82.
+because ``SPLIT`` is 0 in it. The edges run overloads the edges and counts 82.
 
 Rule change
 ===========
@@ -37,8 +37,8 @@ member's entry keeps the pile-up but needs chains of entries, wider merged sums 
 ``boundary_merge``. Retiring the member, that is closing it early and taking the tile afresh, needs one more
 early close in the dispatcher and no new datapath. With the member's entry time stamp taken from its registering
 hit, the retire left 11 of 1,467 crossing clusters in parts against 156 of 3,202 inside a stripe, and with the
-time stamp following the entry's latest hit (DR-22) 13 against 144. The specification (Clustering, Decisions;
-Design workload and edge entries, Retires and clusters left in parts) gives the rule, its bounds and the splits
+time stamp following the entry's latest hit (DR-22) 13 against 144. The specification (Clustering, Decisions,
+and Design workload and edge entries, Retires and clusters left in parts) gives the rule, its bounds and the splits
 that remain.
 
 Review
@@ -58,9 +58,9 @@ Both Murphi models follow the retire rule (Cluster record protocol check). ``mak
 found no error: the message model explored 5,064,759 states in 70 s and the pipeline model 2,439,595 states in
 123 s. The message model's window went from 3 to 4 cycles, because at 3 no linked member can be retired, and every
 hit now carries one of the two time stamps. With the retire's stale-count test switched off, the pipeline model
-overflows the stale count at a queue of 5 and 6 hits; at its own size it does not, so the test's counterexample is
+overflows the stale count at a queue of 5 and 6 hits. At its own size it does not, and the test's counterexample is
 kept as a switch of the model. A run with two entries per edge (33,777,055 states in 477 s), which reaches the
-cases that keep a crossing cluster whole, and one with two markers also found no error; they are outside
+cases that keep a crossing cluster whole, and one with two markers also found no error. They are outside
 ``make model`` for their run time.
 
 Function
@@ -72,7 +72,7 @@ lookup's right-partner close (``addr == {right_row[cur_stripe], 3'd7}`` stuck at
 sweep of the edges run now catches. In the CI run of 4e5d851 the draw holds six mutants of the new logic, four of
 them in the control list (the vertical and own-tile member flags of the lookup, the queue-full evict's dead head
 after an early close of its tile, which a retire now also makes, and that right-partner close), and the bench caught
-all six; the only survivor is release 1.0's known one in the SPI toggle synchronizer. Eight mutations of the new
+all six. The only survivor is release 1.0's known one in the SPI toggle synchronizer. Eight mutations of the new
 logic, made by hand and run through the clusters, edges, mix, workload and frames runs, are each caught by at least
 one run:
 
@@ -128,7 +128,7 @@ read drove a 600 um wire in 1.65 ns. Release 1.0 had the same read, and its plac
 reads the row and side in the decision itself, for both picks of the link search, which come from registers, and
 registers them, so the head steps start from flops again. Run x11b repeats the flow with it.
 
-Run x11b, with the fix, compares with rel1 as follows (func mode; placement with ideal clocks).
+Run x11b, with the fix, compares with rel1 as follows (func mode, placement with ideal clocks).
 
 .. list-table:: Runs x11b and rel1 to the global route, slow corner (ns)
    :header-rows: 1

@@ -19,7 +19,7 @@ merge and centroid logic fill the middle of the core. Fill and decap cells are l
 
 | Release | Commit | Run | Record | Verdict |
 |---|---|---|---|---|
-| 1.0 | 0347b3e | rel1 | release_01 | SIGNOFF PASS under the release bars; the project's own checks pass |
+| 1.0 | 0347b3e | rel1 | release_01 | SIGNOFF PASS under the release bars, and the project's own checks pass |
 | 1.1 | not yet released | | release_02 | in work: function done, layout through the global route (x11b) |
 
 ## Release 1.0
