@@ -163,3 +163,18 @@ not touch. With no overflow and setup nearly met, x11b goes on to the detailed r
 preview, and the release run rel2 (``make eco-release`` on a clean clone of 48870f9 with an empty build folder)
 runs the whole flow at rel1's thread counts. rel2's synthesized netlist and placed database are the same files
 as x11b's, byte for byte, and its global route gives the same figures.
+
+Release run rel2
+================
+
+rel2's detailed route at 8 threads took its first pass to 10 router violations and 79 antenna nets, and two
+antenna rounds to no antenna net, leaving 30 shorts on Metal4 between 15 signal nets and the SRAM supply pins near
+(660 to 707, 485 to 489) um, the pin edge of the south-west cluster SRAM. The final stage moves such nets' Metal5
+guides off an SRAM's pin edge (run x7). Extracted, the routed database compares with rel1 as follows::
+
+    rel2, routed, slow corner: setup worst -1.686 ns, total -24.6 ns; hold worst -0.084 ns, total -0.18 ns
+    rel2, routed, fast corner: setup worst 3.412 ns, total 0.0 ns; hold worst -0.118 ns, total -1.54 ns
+    rel1, routed, slow corner: setup worst -1.838 ns, total -166.3 ns; hold worst -1.043 ns, total -10.00 ns
+    rel1, routed, fast corner: setup worst 3.377 ns, total 0.0 ns; hold worst -0.438 ns, total -4.00 ns
+
+The repair, ECO and final stages follow, and then the sign-off under the release bars.
