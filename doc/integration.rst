@@ -90,41 +90,37 @@ loads should match.
 Output switching on the east row
 --------------------------------
 
-This is an estimate from the kit's Liberty and the pad count, not a simulation. The output link changes its data
-at the rising edge of ``tx_clk``. At the fast corner (3.6 V) a 16 mA pad into 5 pF has a 0.94 ns fall and a 0.98 ns
-rise (10 % to 90 %). Taking each output's current as a triangle that peaks in the middle of its edge, the rate
-of change is 2 x 5 pF x 2.88 V divided by the square of the edge time, which is 32.7 mA/ns per falling and
-30.1 mA/ns per rising output.
+This is the specification's estimate (Power grid), from the kit's Liberty and the pinout, not a simulation. The
+output link changes its data at the rising edge of ``tx_clk``. At the fast corner (3.6 V) a 16 mA pad into 5 pF
+has a 0.94 ns fall and a 0.98 ns rise (10 % to 90 %), and the peak rate of change of each output's current is
+taken as 1.6 x 3.6 V x 5 pF divided by the square of the edge time, 32.7 mA/ns per falling and 30.1 mA/ns per
+rising output.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 18 18 18
+   :widths: 44 14 14 28
 
    * - Worst edge
      - Rate
      - Return
-     - East pair alone (3 nH)
-     - All three pairs (1 nH)
+     - Bounce or droop
    * - 17 falling: the 16 ``tx_data`` bits, and ``tx_first`` after beat 0 or ``tx_valid`` after the last beat
      - 0.555 A/ns
      - IOVSS
-     - 1.67 V
      - 0.56 V
    * - 19 rising at beat 0: the 16 ``tx_data`` bits, ``tx_valid``, ``tx_first`` and ``tx_clk``
      - 0.572 A/ns
      - IOVDD
-     - 1.71 V
      - 0.57 V
 
-``tx_valid`` and ``tx_first`` never fall on the same edge. The estimate assumes 3 nH of bond wire and package per
-IO supply pad, as the specification does (Power grid). The east row has one IOVDD and one IOVSS pad, and the
-other two pairs are 3.5 to 3.9 mm away along the IO ring, whose inductance over that length was not estimated.
-The real figure lies between the two columns. The specification's figure of 0.67 V assumes the north and south
-pairs at the east ends of their rows, which is not where the pad ring places them. The estimate therefore does not
-show that a quiet low output stays below a receiver's 0.8 V input low level. The data settle long before the
-receiver samples them, one ``tx_clk`` period later, but ``tx_clk`` switches in the same instant, and its edge at
-the receiver is where the noise matters. The link should be simulated with the package and board model before it
-is run at full rate.
+``tx_valid`` and ``tx_first`` never fall on the same edge. The estimate takes 3 nH of bond wire and package for each
+IO supply pad and shares the current equally between the three IO pairs, 1 nH on each return. The east row's pair
+stands in the middle of the row, and the other two at the east ends of the north and south rows, 1.5 to 1.8 mm from
+it along the pad ring. The sharing holds only if the IO supply rails of the ring add an inductance over that length
+that is small against 3 nH, and that inductance was not estimated. With that sharing, a quiet low output stays
+below a receiver's 0.8 V input low level. The data settle long before the receiver samples them, one ``tx_clk``
+period later, but ``tx_clk`` switches in the same instant, and its edge at the receiver is where the noise matters.
+The link should be simulated with the package and board model before it is run at full rate.
 
 Power-up and reset
 ==================
@@ -254,7 +250,7 @@ BIST runs March C- on the twelve SRAMs one at a time, driven by ``clk`` at 120 M
    one pass bit per SRAM (bits 3 to 0 for the cluster SRAMs, 7 to 4 for banks A0 to A3, 11 to 8 for banks B0 to
    B3), and reads 0x0FFF when all pass. ``STATUS`` bits 3, 4 and 5 show BIST active, done and failed.
 #. Lower ``bist_mode``. ``bist_done`` and ``bist_fail`` return to 0, and the core leaves reset through the zero
-   sweep. ``BIST_PASS`` keeps its value until ``rst_n`` or the end of the next BIST run.
+   sweep. ``BIST_PASS`` keeps its value until ``rst_n`` or the start of the next BIST run.
 
 ``bist_done`` and ``bist_fail`` meet their output budget of 20 % of the ``clk`` period at every corner (+0.216 ns
 at the slow corner, run rel1). In rel1's simulation all twelve SRAMs passed (``BIST_PASS`` 0xFFF, ``bist_fail``
@@ -329,5 +325,5 @@ of the chip lie elsewhere.
        release 1.1, 0.89 % do, against 4.5 % of the clusters of two or more pixels inside a stripe, which leave in
        parts when one of their tiles holds an older record (Counts at the stripe edges).
    * - Output switching
-     - The ground bounce of the east row is estimated at 0.56 V to 1.67 V (Output switching on the east row) and
-       is not simulated.
+     - The ground bounce of the east row is estimated at 0.56 V (Output switching on the east row) and is not
+       simulated.

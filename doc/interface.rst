@@ -346,7 +346,8 @@ chip, so no register has two writers.
      - ``BIST_PASS``
      - RO
      - 0
-     - [3:0] cluster SRAMs 0 to 3, [7:4] banks A0 to A3, [11:8] banks B0 to B3. Set at the end of a BIST run.
+     - [3:0] cluster SRAMs 0 to 3, [7:4] banks A0 to A3, [11:8] banks B0 to B3. Cleared when a BIST run starts
+       and set at its end.
    * - 0x10
      - ``HITS``
      - RO

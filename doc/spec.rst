@@ -85,8 +85,8 @@ Clustering
 
 Times in this section are core cycles, counted when ``hit_dispatch`` takes the word from the FIFO. The window ``W``
 (``WINDOW``, 16 to 1023 cycles) and the edge tolerance ``T_JOIN`` (in pixel-chip time-stamp ticks) are registers.
-``W`` is changed only while no record is open. A change at another time is applied to the open records too, and
-they still close in opening order.
+``W`` is changed only while no record is open. A change at another time is applied to the open records too. They
+still close in opening order, one per builder in each two-cycle slot of ``hit_dispatch`` (Decisions).
 
 Geometry
 --------
@@ -143,9 +143,10 @@ Records
 An open writes the hit's energy ``e``, ``e`` times its row and column offsets, its time stamp, the member flag and
 the current frame bit. A join reads the record, adds and writes it back. If ``E + e`` exceeds 1023, E is set to 1023
 and SR and SC keep their values, otherwise all three add. SR and SC therefore never exceed 7 x 1023 = 7,161, which
-fits 13 bits, and SR/E and SC/E stay the energy-weighted mean offsets of the hits that were added. Two joins of one
-record in consecutive cycles both add, because the accumulator forwards the sum of the first to the second. A close
-read that follows a join of the same record takes the joined sum in the same way.
+fits 13 bits. After a clamp, SR/E and SC/E lie at or below the mean offsets of the hits that were added, so the
+entry pixel moves towards the reference point. Two joins of one record in consecutive cycles both add, because the
+accumulator forwards the sum of the first to the second. A close read that follows a join of the same record takes
+the joined sum in the same way.
 
 Tracker state
 -------------
@@ -156,26 +157,26 @@ as its tile and its 11-bit opening time from a free-running cycle counter. The f
 marker and is 0 after a core reset.
 
 Each edge has ``BM_ENTRIES`` entries. An entry holds valid and closing bits, its side (0 when registered from the
-left stripe, 1 from the right), its frame bit, ``trow``, its time stamp, the registering member's tile, a linked member (valid and tile), and the direct sums of hits added into it from the other side.
-Direct sums are kept in the merged reference with the record rule for saturation, E in 10 bits and SR and SC in
-14 bits. The entry's time stamp is that of its latest hit. The hit that registers the entry sets it, and so does
-every later hit that links a record to the entry, joins a member in the hit's own tile or in V, or is added into
-the direct sums. A hit that joins a member in H or D leaves it, because those tiles lie in another column, whose
-hits never reach the edge table.
+left stripe, 1 from the right), its frame bit, ``trow``, its time stamp, the registering member's tile, a linked
+member (valid and tile), and the direct sums of hits added into it from the other side. Direct sums are kept in the
+merged reference with the record rule for saturation, E in 10 bits and SR and SC in 14 bits, so a clamp moves the
+entry pixel towards that reference point in the same way. The entry's time stamp is that of its latest hit. The hit
+that registers the entry sets it, and so does every later hit that links a record to the entry, joins a member in
+the hit's own tile or in V, or is added into the direct sums. A hit that joins a member in H or D leaves it, because
+those tiles lie in another column, whose hits never reach the edge table.
 
 Decisions
 ---------
 
-In every cycle each builder first tests the head of its age queue. If the head tile's stale count is not zero,
-the entry is dropped and the count falls by one. Otherwise, if the head record's age is at least ``W``, it is
-popped and closed. A record therefore takes hits that arrive at ages 0 to ``W - 1``, and a hit that arrives in the
-cycle in which its record reaches age ``W`` opens a new record.
+``hit_dispatch`` works in two-cycle slots. In the first cycle of every slot each builder tests the head of its age
+queue. If the head tile's stale count is not zero, the entry is dropped and the count falls by one. Otherwise, if
+the head record's age is at least ``W``, it is popped and closed. A record therefore takes hits that arrive at ages
+0 to ``W - 1``, and a hit that arrives in the cycle in which its record reaches age ``W`` opens a new record.
 
-``hit_dispatch`` works in two-cycle slots. The heads of all four builders are tested in the first cycle of a slot,
-and a word is decided in the second. A record whose deadline falls in a word cycle is therefore closed in the head
-cycle just before it, at age ``W - 1``. Because words are decided only in alternate cycles, no hit can arrive at
-that age, and the rule above is unchanged. At most one word is taken every two cycles, against one every 2.4 cycles
-at the full link rate.
+A word is decided in the second cycle of a slot. A record whose deadline falls in a word cycle is therefore closed
+in the head cycle just before it, at age ``W - 1``. Because words are decided only in alternate cycles, no hit can
+arrive at that age, and the rule above is unchanged. At most one word is taken every two cycles, against one every
+2.4 cycles at the full link rate.
 
 Then ``hit_dispatch`` takes at most one word. A hit in tile T with current frame F is handled in these steps.
 
@@ -593,8 +594,8 @@ Resets
      - The SPI bit counter and shift register. A transaction cut short does nothing.
      - The request toggles and held words, so a write whose 32nd edge was seen is still applied.
    * - ``bist`` mode
-     - As ``CTRL.core_reset``, from entry until ``mbist_ctrl`` releases it after exit.
-     - As ``CTRL.core_reset``.
+     - As ``CTRL.core_reset``, from entry until ``mbist_ctrl`` releases it after exit, and ``BIST_PASS`` at entry.
+     - ``reg_file`` configuration, ``spi_slave``, the ``tx_clk`` divider.
 
 ``rst_n`` asserts asynchronously everywhere. The rx and core domains leave reset through their own ``reset_sync``
 (two flops). The SPI domain has no synchronizer, because ``spi_sck`` runs only during a transaction. Its bit counter
@@ -849,11 +850,11 @@ Macros
      - R0
      - south, into the north builder channel
    * - C1
-     - (0, 1758.62)
+     - (0, 1658.62)
      - MX
      - north, into the north builder channel
    * - C2
-     - (0, 318.78)
+     - (0, 418.78)
      - R0
      - south, into the south builder channel
    * - C3
@@ -923,22 +924,23 @@ half of the filler space.
 Power grid
 ==========
 
-The core supply comes only from the ten core pads. A ring of 20 um per net on TopMetal1 (west and east sides) and
-TopMetal2 (north and south sides) runs in the 50 um between the pad rows and the core box, and each supply pad
-connects to it. The mesh has TopMetal1 straps running north-south and TopMetal2 straps running east-west, 10 um wide
-at 100 um pitch per net, tied to the ring. TopMetal1 straps reach the Metal1 rails of the rows through via stacks.
-Over each SRAM, Metal5 straps cross the Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and connect up to the
-TopMetal1 straps.
+The core supply comes only from the ten core pads. A ring of 10 um per net, 3 um apart, on TopMetal1 (west and east
+sides) and TopMetal2 (north and south sides) runs in the 50 um between the pad rows and the core box, and each
+supply pad connects to it. The mesh has TopMetal1 straps running north-south and TopMetal2 straps running east-west,
+4 um wide at 75.6 um pitch per net, tied to the ring. TopMetal1 straps reach the Metal1 rails of the rows through
+via stacks. Over each SRAM, Metal5 straps cross the Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and
+connect up to the TopMetal1 straps.
 
 The static drop limit is 2 % at 1.25 times peak power. Drop is linear in current, so the limit at peak power is
 1.6 % per rail, 19.2 mV at 1.2 V, measured with the pads as the only sources. The peak workload is the full-rate hit
 stream with every bank of the filling buffer updating while the other buffer streams out. At that workload the SRAMs
 draw 9.5 mW from the kit's access energies, and the cells are estimated at 58.3 mW (2.5 uW per flop and 0.3 uW per
-other cell at 120 MHz, with the counts of run r16), 67.8 mW (56.5 mA) in all. A resistive model of ring and mesh
-with that current spread over the core and the five VDD pads where the floorplan places them gives 2.3 mV at the
-worst point of VDD. Via stacks and Metal1 rails add well under 1 mV at this current density, so the grid has about
-six times its margin, which covers the uncertainty in the power estimate. BIST and the zero sweep use one SRAM at a
-time and stay below the functional peak. Their drop is an estimate.
+other cell at 120 MHz, with the counts of run r16), 67.8 mW (56.5 mA) in all. In the final database of release 1.0
+(run rel1, record release_01), power analysis of the workload gives 83.94 mW at the typical corner and a static drop
+of 8.53 mV (0.711 %) on VDD and 8.26 mV (0.688 %) on VSS. VDD would therefore reach the 1.6 % limit at 2.25 times
+that current. BIST and the zero sweep use one SRAM at a time and stay below the functional peak, at 82.72 mW and
+73.44 mW with 0.692 % and 0.630 % on VDD in the same run. Release 1.1 has the same grid, and its drop has not been
+measured.
 
 The east row drives 19 outputs of 16 mA into 5 pF. At most 19 of them rise together, at the first beat of a frame
 with ``tx_clk``, and at most 17 fall together, because ``tx_clk`` falls one ``clk`` cycle after the data change and
@@ -973,9 +975,9 @@ registers too, because ``A_MEN`` setup reaches about 0.5 ns at the slow corner. 
 Ports
 -----
 
-These are the specification's port limits. Budgets count from the mean clock arrival at the port registers, which
-stand within 300 ps of each other. The pin registers of ``bist_done`` and ``bist_fail`` are the exception. They
-are clocked apart for pin timing, and the sign-off configuration lists them as such.
+These are the specification's port limits. Every port budget counts from the edge of its clock at the clock pin, and
+the port registers stand within 300 ps of each other. The pin registers of ``bist_done`` and ``bist_fail`` are the
+exception. They are clocked apart for pin timing, and the sign-off configuration lists them as such.
 
 .. list-table::
    :header-rows: 1

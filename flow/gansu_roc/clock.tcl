@@ -29,7 +29,7 @@ foreach inst $pin_registers {
 
 # clk with its clock gates, rx_clk and spi_sck
 # Liberty's fanout limit of 8 binds the clock nets too, so leaves take at most 8 sinks and the trunk is
-# buffered every 100 um.
+# buffered every 300 um.
 set start [clock seconds]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
