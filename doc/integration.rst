@@ -147,8 +147,9 @@ The project sets no order between VDD and IOVDD, and none was checked. Power-up 
      - First transfer accepted after it
    * - ``rst_n`` low
      - 20 ns, with ``spi_cs_n`` high as above
-     - A beat at the fourth rising ``rx_clk`` edge. An SPI transaction whose ``spi_cs_n`` falls 40 ns or more
-       after ``rst_n`` rises. Hits are read from the FIFO after the zero sweep.
+     - A beat at the fourth rising ``rx_clk`` edge. Beats at the first two rising edges are ignored, and one at
+       the third may be taken or ignored. An SPI transaction whose ``spi_cs_n`` falls 40 ns or more after ``rst_n``
+       rises. Hits are read from the FIFO after the zero sweep.
    * - ``CTRL.rx_reset``
      - Four ``rx_clk`` periods (40 ns)
      - A beat 100 ns after edge 32 of the write that clears the bit.

@@ -104,7 +104,7 @@ Ports
      - in
      - static
      -
-     - Bypasses reset synchronizers for scan.
+     - Bypasses the reset synchronizers and derived resets for scan. Low in ``func`` and ``bist``.
    * - south
      - ``scan_en``
      - in
@@ -173,10 +173,10 @@ A hit is a 32-bit word.
      - energy
      - Deposited energy. Zero marks a control word.
 
-A word with zero energy is a frame marker, and its bits [31:18] hold the 14-bit frame number. Each word is sent as
-two beats on rising edges of ``rx_clk``: bits [31:16] with ``rx_valid`` and ``rx_first`` high, then bits [15:0]
-with ``rx_valid`` high and ``rx_first`` low. Beats with ``rx_valid`` low are idle and may stand anywhere, also
-between the two beats of a word. ``rx_first`` is ignored on idle beats.
+A word with zero energy is a frame marker, and its bits [31:18] hold the 14-bit frame number. Its bits [17:8] are
+ignored. Each word is sent as two beats on rising edges of ``rx_clk``: bits [31:16] with ``rx_valid`` and
+``rx_first`` high, then bits [15:0] with ``rx_valid`` high and ``rx_first`` low. Beats with ``rx_valid`` low are
+idle and may stand anywhere, also between the two beats of a word. ``rx_first`` is ignored on idle beats.
 
 Two beat errors discard a word and count in ``LINK_ERR``. A first beat while a first beat is held discards the held
 one and keeps the new one. A second beat with no first beat held is discarded.
@@ -252,6 +252,14 @@ A write is applied after edge 32 and takes effect within 40 ns of it. A read ret
 transaction cut short by ``spi_cs_n`` does nothing. Reads of unmapped addresses return 0, and writes to read-only or
 unmapped addresses are ignored.
 
+A word decided more than one ``clk`` cycle after a write of ``T_JOIN`` takes effect uses the new value, and one
+within one cycle of it may use either. An edge entry, however, holds the time stamp ``u`` of its latest hit less the
+``T_JOIN`` in force when that hit was taken from the FIFO. Until an entry whose latest hit was taken before the
+write closes or takes a hit taken after it, a time stamp ``t`` is within ``T_JOIN`` of the entry when
+``(t - u + T_old) mod 1024 <= 2*T_new``, with ``T_old`` and ``T_new`` the values before and after the write. A
+cluster written to the histogram more than 15 ``clk`` cycles after a write of ``E_SINGLE`` takes effect is counted
+with the new value, and one written within 15 cycles of it may be counted with either.
+
 .. list-table:: SPI timing at the pins
    :header-rows: 1
    :widths: 60 20 20
@@ -290,8 +298,8 @@ unmapped addresses are ignored.
 Registers
 =========
 
-Registers are 16 bits wide. Read-write registers are written only over SPI, and read-only registers only by the
-chip, so no register has two writers.
+Registers are 16 bits wide. Bits outside a register's fields read 0 and are ignored when written. Read-write
+registers are written only over SPI, and read-only registers only by the chip, so no register has two writers.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +324,8 @@ chip, so no register has two writers.
      - ``WINDOW``
      - RW
      - 488
-     - [9:0] coincidence window ``W`` in ``clk`` cycles. A write below 16 stores 16. The reset value is ``W_d``.
+     - [9:0] coincidence window ``W`` in ``clk`` cycles. A value below 16 in [9:0] stores 16. The reset value is
+       ``W_d``.
    * - 0x03
      - ``T_JOIN``
      - RW
@@ -341,7 +350,8 @@ chip, so no register has two writers.
      - ``STATUS``
      - RO
      - 0x0001
-     - [0] zero sweep running, [1] readout pending, [2] streaming, [3] BIST active, [4] BIST done, [5] BIST failed.
+     - [0] zero sweep running or waiting for the end of a core reset or BIST, [1] readout pending, [2] streaming,
+       [3] BIST active, [4] BIST done, [5] BIST failed.
    * - 0x08
      - ``BIST_PASS``
      - RO
@@ -449,8 +459,9 @@ Resets at the ports
      - First transfer accepted
    * - ``rst_n`` low
      - Beats and ``spi_sck`` edges ignored. Output link, ``spi_miso``, ``bist_done`` and ``bist_fail`` at 0.
-     - A beat at the fourth rising ``rx_clk`` edge after ``rst_n`` rises. An SPI transaction whose ``spi_cs_n``
-       falls 40 ns or more after ``rst_n`` rises. The FIFO is read after the zero sweep.
+     - A beat at the fourth rising ``rx_clk`` edge after ``rst_n`` rises. Beats at the first two rising edges are
+       ignored, and one at the third may be taken or ignored. An SPI transaction whose ``spi_cs_n`` falls 40 ns or
+       more after ``rst_n`` rises. The FIFO is read after the zero sweep.
    * - ``CTRL.rx_reset``
      - Beats ignored, FIFO emptied, receive counters 0.
      - A beat 100 ns after edge 32 of the write that clears the bit.
@@ -495,7 +506,8 @@ Concurrent requests
        last of them is written.
    * - A marker during readout
      - Ignored and counted in ``MARKER_IGN``, also while the readout is pending. The frame bit, ``FRAME_CUR`` and
-       ``FRAME_OUT`` keep their values, and later hits go to the current frame.
+       ``FRAME_OUT`` keep their values, and later hits go to the current frame. Streaming ends one ``clk`` cycle
+       after ``tx_valid`` falls at the end of the frame.
    * - A marker with the FIFO full
      - Written if at most 15 places are used. Dropped and counted in ``FIFO_DROP`` only if all 16 are used.
    * - A hit word with 15 places used
