@@ -7,7 +7,7 @@ ECO_PATCH := eco/release_1_1.patch
 ECO_CONFIG := signoff/gansu_roc_1_1.toml
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO)/src CONFIG=$(ECO_CONFIG)
 # what the patch may touch, and the base of eco-diff
-ECO_PATCHED := rtl tb model tests/cases/generate.py design.json
+ECO_PATCHED := rtl tb model tests/cases/generate.py design.json constraints signoff/gansu_roc.common.toml
 
 .PHONY: eco-src eco-diff eco-signoff eco-release
 
