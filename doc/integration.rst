@@ -133,7 +133,9 @@ The project sets no order between VDD and IOVDD, and none was checked. Power-up 
 #. Once the supplies are in range, keep ``rst_n`` low for at least 20 ns more, with ``spi_cs_n`` high from 40 ns
    before the rising edge of ``rst_n`` to 40 ns after it.
 #. Start ``clk`` and ``rx_clk``, before or after ``rst_n`` rises. Each domain leaves reset two edges of its own
-   clock after ``rst_n`` rises. ``tx_clk`` first rises at the third rising ``clk`` edge.
+   clock after ``rst_n`` rises. ``tx_clk`` first rises at the third rising ``clk`` edge. The SPI port takes a
+   transaction whose ``spi_cs_n`` falls 40 ns or more after ``rst_n`` rises and after the third rising ``clk`` edge
+   after it. One that ends before the second rising ``clk`` edge is ignored, and a read returns 0.
 #. SRAM contents are random at power-up, so the core first writes zero to the eight histogram banks. This zero
    sweep takes 4,096 ``clk`` cycles (34.1 us), and ``STATUS`` reads 0x0001 while it runs. The FIFO is not read
    during the sweep, so hits sent then fill it and are then dropped and counted in ``FIFO_DROP``.
@@ -149,7 +151,9 @@ The project sets no order between VDD and IOVDD, and none was checked. Power-up 
      - 20 ns, with ``spi_cs_n`` high as above
      - A beat at the fourth rising ``rx_clk`` edge. Beats at the first two rising edges are ignored, and one at
        the third may be taken or ignored. An SPI transaction whose ``spi_cs_n`` falls 40 ns or more after ``rst_n``
-       rises. Hits are read from the FIFO after the zero sweep.
+       rises and after the third rising ``clk`` edge after it. One that ends before the second rising ``clk`` edge
+       is ignored, and a read returns 0. A write in between is taken or ignored, and a read in between may return a
+       wrong value. Hits are read from the FIFO after the zero sweep.
    * - ``CTRL.rx_reset``
      - Four ``rx_clk`` periods (40 ns)
      - A beat 100 ns after edge 32 of the write that clears the bit.

@@ -461,7 +461,9 @@ Resets at the ports
      - Beats and ``spi_sck`` edges ignored. Output link, ``spi_miso``, ``bist_done`` and ``bist_fail`` at 0.
      - A beat at the fourth rising ``rx_clk`` edge after ``rst_n`` rises. Beats at the first two rising edges are
        ignored, and one at the third may be taken or ignored. An SPI transaction whose ``spi_cs_n`` falls 40 ns or
-       more after ``rst_n`` rises. The FIFO is read after the zero sweep.
+       more after ``rst_n`` rises and after the third rising ``clk`` edge after it. One that ends before the second
+       rising ``clk`` edge is ignored, and a read returns 0. A write in between is taken or ignored, and a read in
+       between may return a wrong value. The FIFO is read after the zero sweep.
    * - ``CTRL.rx_reset``
      - Beats ignored, FIFO emptied, receive counters 0.
      - A beat 100 ns after edge 32 of the write that clears the bit.
