@@ -468,14 +468,16 @@ Resets at the ports
      - Beats ignored, FIFO emptied, receive counters 0.
      - A beat 100 ns after edge 32 of the write that clears the bit.
    * - ``CTRL.core_reset``
-     - As ``CTRL.rx_reset``, and the output link idle, also in the middle of a frame. Core counters,
+     - As ``CTRL.rx_reset``, and the output link idle from the next rising ``tx_clk`` edge, also in the middle of
+       a frame. Core counters,
        ``FRAME_CUR`` and ``FRAME_OUT`` read 0. SPI works.
      - A beat 100 ns after edge 32 of the write that clears the bit. The FIFO is read after the zero sweep.
    * - ``spi_cs_n`` high
      - ``spi_sck`` edges ignored.
      - The first rising edge after ``spi_cs_n`` falls, at least 24 ns later.
    * - ``bist_mode`` high
-     - As ``CTRL.core_reset`` from at most three ``clk`` cycles after ``bist_mode`` rises. SPI works.
+     - As ``CTRL.core_reset`` from at most three ``clk`` cycles after ``bist_mode`` rises, the output link from the
+       rising ``tx_clk`` edge after that. SPI works.
      - A beat 200 ns after ``bist_mode`` falls. The FIFO is read after the zero sweep.
 
 The minimum length of each reset is given in the specification (Resets).

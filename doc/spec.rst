@@ -552,7 +552,8 @@ Read data return without a handshake, because ``spi_sck`` cannot clock a synchro
 its answer, a few ``clk`` cycles after the read request at ``spi_sck`` edge 8, until the next read, and
 ``spi_slave`` samples them at edge 16, eight ``spi_sck`` periods (320 ns) after the request. ``clk`` is
 one tree with ``clock_gate`` cells below it. The output registers of ``out_framer`` are clocked by ``clk`` on the
-edge at which the divider raises ``tx_clk``. The ``tx_clk`` pad is driven by a divider flop of its own, which
+edge at which the divider raises ``tx_clk``. The core pipeline reset clears them only on such an edge, so that
+the receiver never sees a beat cut short, and only ``rst_n`` clears them at once. The ``tx_clk`` pad is driven by a divider flop of its own, which
 toggles with the framer's phase flop and drives nothing else, so that it can be placed beside the pad as the output
 registers are placed beside theirs.
 
@@ -587,8 +588,8 @@ Resets
    * - ``CTRL.core_reset``
      - The core pipeline (``hit_dispatch``, builders, ``boundary_merge``, ``centroid_pileup``, ``hist_engine``,
        ``hist_bank``, ``out_framer`` except its divider), the counters ``HITS`` to ``MARKER_IGN``, ``FRAME_CUR``,
-       ``FRAME_OUT``, F, and everything that ``CTRL.rx_reset`` clears. A frame being streamed stops. The zero sweep
-       follows.
+       ``FRAME_OUT``, F, and everything that ``CTRL.rx_reset`` clears. A frame being streamed stops at the next
+       rising edge of ``tx_clk``. The zero sweep follows.
      - ``reg_file`` configuration, ``BIST_PASS``, ``spi_slave``, the ``tx_clk`` divider.
    * - ``spi_cs_n`` high
      - The SPI bit counter and shift register. A transaction cut short does nothing.
@@ -598,17 +599,17 @@ Resets
      - ``reg_file`` configuration, ``spi_slave``, the ``tx_clk`` divider.
 
 ``rst_n`` asserts asynchronously everywhere. The rx and core domains leave reset through their own ``reset_sync``
-(two flops). The SPI domain has no synchronizer, because ``spi_sck`` runs only during a transaction. Its bit counter
-and shift register are reset while ``rst_n`` is low or ``spi_cs_n`` is high, and its toggles and held words by
-``rst_n`` alone. The receive-domain reset is ``rst_n`` low, ``CTRL.rx_reset`` or the core pipeline reset, and the core
+(two flops). The SPI domain has no synchronizer of its own, because ``spi_sck`` runs only during a transaction, and
+takes the core domain's reset. Its bit counter and shift register are reset while that reset is asserted or
+``spi_cs_n`` is high, and its toggles and held words by that reset alone. The receive-domain reset is ``rst_n`` low, ``CTRL.rx_reset`` or the core pipeline reset, and the core
 pipeline reset is ``rst_n`` low, ``CTRL.core_reset`` or BIST.
 
 Minimum lengths:
 
 * ``rst_n`` is low for at least 20 ns, and ``spi_cs_n`` is high from 40 ns before its rising edge to 40 ns after it.
   Every flop that ``rst_n`` reaches clears asynchronously, so no clock has to run. 20 ns covers the reset tree's
-  insertion delay and the flops' minimum reset pulse at the slow corner, both below 2 ns. With ``spi_cs_n`` high
-  around the rising edge, both ends of each SPI toggle handshake leave reset while no transaction can move them.
+  insertion delay and the flops' minimum reset pulse at the slow corner, both below 2 ns. Both ends of each SPI
+  toggle handshake take the core domain's reset, so they leave it at the same ``clk`` edge.
 * ``CTRL.rx_reset`` and ``CTRL.core_reset`` are held for at least four ``rx_clk`` periods (40 ns), the slower of the
   two clocks that they reach. They assert asynchronously, and each domain leaves reset two edges of its own clock
   after the bit clears, so this lets both FIFO pointer synchronizers take their reset values while the other side is
@@ -619,9 +620,10 @@ Minimum lengths:
 * BIST holds the core in reset for its whole run (see Memory BIST).
 
 No port accepts a transfer while the logic behind it is in reset. ``link_rx`` ignores beats, ``spi_slave`` ignores
-``spi_sck`` edges, and ``out_framer`` holds ``tx_valid``, ``tx_first`` and ``tx_data`` at 0. The times at which each
+``spi_sck`` edges, and ``out_framer`` holds ``tx_valid``, ``tx_first`` and ``tx_data`` at 0 from the next ``clk``
+edge that raises ``tx_clk``. The times at which each
 port accepts its first transfer after each reset are given in the Gansu-ROC interface document. A toggle handshake
-never sees its source flop reset in the middle of a transfer, because both ends are reset only by ``rst_n``.
+never sees its source flop reset in the middle of a transfer, because both ends take only the core domain's reset.
 
 Memory BIST
 ===========
