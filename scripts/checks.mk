@@ -12,12 +12,12 @@ FOURSTATE_NETLIST ?=
 # a netlist that stands in for the final one in the BIST run, e.g. BIST_NETLIST=build/flow/1_synth.v
 BIST_NETLIST ?=
 
-.PHONY: check-own check-fourstate check-scan check-spares check-decap check-layers check-bist prove
+.PHONY: check-own check-fourstate check-scan check-spares check-decap check-layers check-bist check-clear prove
 
 # every check runs, and the target fails if any of them failed
 check-own:
 	@status=0; \
-	for target in check-fourstate check-scan check-spares check-decap check-layers check-bist; do \
+	for target in check-fourstate check-scan check-spares check-decap check-layers check-bist check-clear; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; \
 	exit $$status
@@ -42,6 +42,10 @@ check-layers:
 check-bist:
 	python3 scripts/check_bist.py --pending $(CHECK_PENDING) --out $(CHECK_OUT)/bist \
 	  $(if $(BIST_NETLIST),--netlist $(BIST_NETLIST),--odb $(BIST_ODB))
+
+# hold of the spi_cs_n clear against the write capture, on the hand-off netlist and SPEF
+check-clear: handoff
+	python3 scripts/check_clear_arcs.py --views $(FLOW_OUT)/handoff --pending $(CHECK_PENDING) --out $(CHECK_OUT)/clear_arcs
 
 # proof of the direct-add spacing that the boundary merge's read relies on, and a dispatcher that decides words in
 # every cycle, which must fail it

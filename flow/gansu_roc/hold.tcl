@@ -20,6 +20,38 @@ report_slack_summary "after the ECO, routed"
 set worst [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
 puts [format "worst hold slack: %.3f ns (margin %.3f ns)" $worst $hold_margin]
 
+# Hold of the spi_cs_n clear against the write capture
+# spi_cs_n may rise 0 ns after edge 32 and clears the frame registers that feed the write capture, so the
+# clear must reach them later than spi_sck does. The timer follows clear-to-output arcs only while they are
+# enabled, and enabled they add the assertion of every reset, so they are enabled just to measure this path.
+# A short path gets delay cells after the spi_cs_n pad, ahead of the frame reset.
+proc clear_hold_slack {} {
+  set ::sta_preset_clear_arcs_enabled 1
+  set slack ""
+  foreach path [find_timing_paths -path_delay min -from [get_ports spi_cs_n] -to [all_registers -data_pins]] {
+    set value [get_property $path slack]
+    if {$slack eq "" || $value < $slack} {
+      set slack $value
+    }
+  }
+  set ::sta_preset_clear_arcs_enabled 0
+  if {$slack eq ""} {
+    error "no path from spi_cs_n through a clear pin"
+  }
+  return $slack
+}
+
+proc delay_clear {dbu} {
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins u_pad_spi_cs_n/p2c]] -filter "direction == input"]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getLocation] x y
+  insert_buffer -load_pins $loads -buffer_cell sg13g2_dlygate4sd3_1 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name clear_delay \
+    -net_name clear_delay_net
+}
+
+set clear_worst [clear_hold_slack]
+puts [format "worst hold slack through the spi_cs_n clear: %.3f ns" $clear_worst]
+
 # Registers that miss setup by less than a buffer's delay, while their outputs have 0.5 ns to spare, get a
 # buffer ahead of their clock pin. After x8's ECO the one miss was the age queue's head_due in stripe 2
 # (-0.057 ns), whose path starts at queue entries behind a clock gate: the slgcp_1 drives 0.24 pF to its
@@ -203,7 +235,7 @@ foreach {line names x0 y0 x1 y1} [regexp -all -inline \
   }
 }
 
-if {$worst >= $hold_margin && $setup_worst >= $skew_floor && ![llength $suspects] && ![llength $late] &&
+if {$worst >= $hold_margin && $clear_worst >= $hold_margin && $setup_worst >= $skew_floor && ![llength $suspects] && ![llength $late] &&
     ![llength $limited]} {
   save_stage $out/final.odb
   write_def $out/final.def
@@ -232,6 +264,12 @@ if {$worst >= $hold_margin && $setup_worst >= $skew_floor && ![llength $suspects
   if {$setup_worst < $skew_floor || [llength $late] || [llength $limited]} {
     report_slack_summary "after the clock delays and limit buffers (new nets unextracted)"
     set worst [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
+  }
+  for {set delays 0} {$clear_worst < $hold_margin && $delays < 4} {incr delays} {
+    delay_clear $dbu
+    set clear_worst [clear_hold_slack]
+    puts [format "spi_cs_n clear after %d delay cells (new nets unextracted): %.3f ns" [expr {$delays + 1}] \
+      $clear_worst]
   }
   if {$worst < $hold_margin} {
     set start [clock seconds]
