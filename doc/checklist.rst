@@ -312,6 +312,12 @@ Test and own checks
      - 0 unknown samples on the RTL of 06a4c2a (``fourstate_rtl``)
      - rel1, ``make check-own``
      - met
+   * - Hold of the ``spi_cs_n`` clear at the write capture
+     - hold slack at least 0 in every mode and corner, through the clear pins of the SPI registers
+     - not timed on release 1.0. Release 1.1 after the tree, with estimated wires: +0.032 ns at the fast corner,
+       no path in shift mode (``clear_*``)
+     - rel3 after the tree, ``scripts/check_clear_arcs.py --odb``
+     - open until the final database of rel3
    * - Hand-off views
      - each view reads back
      - GDS, LEF, Liberty and SPEF at three corners and the SDC of three modes read back; the spi and latency

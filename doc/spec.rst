@@ -700,17 +700,17 @@ frozen RTL. Most of the excess lies in ``hit_dispatch``, because the trackers, a
 decision reads in arrival order are held in flops.
 
 The synthesis of release 1.0 (run rel1) has 78,985 cells, of which 15,958 are flops and 426 are clock gates, and
-that of release 1.1 (run rel2) has 80,833 cells, of which 15,995 are flops and 426 are clock gates. The table below
+that of release 1.1 (run rel3) has 81,309 cells, of which 15,995 are flops and 426 are clock gates. The table below
 was made from their netlists and synthesis reports by ``scripts/unit_cells.py``. Its totals are exact, and its split
 of combinational cells is an estimate. Flops and clock
 gates are counted in the unit that holds them in the RTL. Combinational cells lose their hierarchy in synthesis, so
 each is counted with the nearest flop, clock gate, SRAM or pad that it feeds, through any buffers. The count lies
 1.3 % above the planned size, because the RTL changes after freeze added about 2,000 cells to ``boundary_merge``
 (7,619 at freeze in run r16, with 77,606 cells in all), where every builder's entry row is looked up ahead of its
-grant. Release 1.1 lies 3.6 % above it. Its retire rule adds 1,714 cells and 37 flops to ``hit_dispatch``, most of
-them the enables of the 480 time-stamp flops of the edge entries, which follow every hit into an entry.
+grant. Release 1.1 lies 4.2 % above it. Its ``hit_dispatch`` holds 2,001 cells and 37 flops more, most of them the
+enables of the 480 time-stamp flops of the edge entries, which follow every hit into an entry.
 
-.. list-table:: Cells and flops by unit, runs rel1 (release 1.0) and rel2 (release 1.1)
+.. list-table:: Cells and flops by unit, runs rel1 (release 1.0) and rel3 (release 1.1)
    :header-rows: 1
    :widths: 44 14 14 14 14
 
@@ -722,87 +722,87 @@ them the enables of the 480 time-stamp flops of the edge entries, which follow e
    * - ``link_rx``
      - 534
      - 132
-     - 534
+     - 530
      - 132
    * - ``async_fifo``
      - 1,707
      - 566
-     - 1,713
+     - 1,712
      - 566
    * - ``hit_dispatch`` with the trackers and edge tables
      - 50,162
      - 7,822
-     - 51,876
+     - 52,163
      - 7,859
    * - ``cluster_builder`` 0
      - 2,278
      - 736
-     - 2,289
+     - 2,335
      - 736
    * - ``cluster_builder`` 1
      - 2,097
      - 736
-     - 2,097
+     - 2,121
      - 736
    * - ``cluster_builder`` 2
      - 2,079
      - 736
-     - 2,104
+     - 2,155
      - 736
    * - ``cluster_builder`` 3
      - 2,113
      - 736
-     - 2,131
+     - 2,166
      - 736
    * - ``boundary_merge``
      - 9,646
      - 2,518
-     - 9,722
+     - 9,724
      - 2,518
    * - ``centroid_pileup``
      - 2,016
      - 231
-     - 1,991
+     - 2,005
      - 231
    * - ``hist_engine``
      - 867
      - 161
-     - 867
+     - 874
      - 161
    * - ``hist_bank`` x8
      - 3,745
      - 1,096
-     - 3,774
+     - 3,754
      - 1,096
    * - ``out_framer``
      - 181
      - 71
-     - 183
+     - 196
      - 71
    * - ``spi_slave``
      - 212
      - 65
-     - 212
+     - 211
      - 65
    * - ``reg_file``
      - 972
      - 274
-     - 957
+     - 970
      - 274
    * - ``mbist_ctrl``
      - 362
      - 70
-     - 369
+     - 374
      - 70
    * - ``gansu_core`` (reset synchronizers, soft resets, pin registers)
      - 14
      - 8
-     - 14
+     - 19
      - 8
    * - total
      - 78,985
      - 15,958
-     - 80,833
+     - 81,309
      - 15,995
 
 Die and core

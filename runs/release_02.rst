@@ -178,3 +178,118 @@ guides off an SRAM's pin edge (run x7). Extracted, the routed database compares 
     rel1, routed, fast corner: setup worst 3.377 ns, total 0.0 ns; hold worst -0.438 ns, total -4.00 ns
 
 The repair, ECO and final stages follow, and then the sign-off under the release bars.
+
+rel2 was in its repair stage when the working session ended, and the build machine was then replaced, so its
+databases are gone. Before a new release run, three faults at the ports were fixed in the RTL and constraints of
+release 1.1 (below), and rel3 is the release run of that RTL.
+
+SPI port, output link and the spi_cs_n clear
+============================================
+
+SPI transactions before the core leaves reset
+---------------------------------------------
+
+``spi_slave`` was reset by ``rst_n`` and ``spi_cs_n`` alone, while ``reg_file`` leaves reset with the core, at the
+second ``clk`` edge after ``rst_n`` rises. With ``clk`` stopped, the SPI side counted edges and flipped its write
+toggle, and when ``reg_file`` left reset it applied the last held write after an odd number of writes. The spi run
+now makes one, two and three writes with ``clk`` and ``rx_clk`` stopped after ``rst_n`` rises, reads ``ID`` before
+``clk`` runs, and reads every register once the clocks run. On the RTL before the fix it failed::
+
+    ERROR at 183361.3 ns: one write before clk ran, E_SINGLE: expected 0x40 (64), seen 0x15 (21)
+    ERROR at 205898.0 ns: 3 writes before clk ran, E_SINGLE: expected 0x40 (64), seen 0x15 (21)
+    BENCH FAIL: 2 errors in spi
+
+``spi_slave`` now takes the core reset (the output of ``u_core_reset``), in place of ``rst_n``, for its frame reset,
+toggles and held words, and the run passes. The round of two writes cannot fail on the old RTL, because the two
+toggles cancel, and the ``ID`` read returns 0 on both. The crossing entry for the SPI registers' reset now names the
+core reset synchronizer's second flop as its source (the crossings check passed on the floorplan of the fixed RTL).
+
+Output link on a core reset or BIST entry
+-----------------------------------------
+
+``out_framer``'s output registers were cleared asynchronously by the pipeline reset, which falls at whichever
+``clk`` edge follows ``CTRL.core_reset`` or BIST entry, so the link could change at an edge that lowers ``tx_clk``,
+on a clear-to-output path that static timing does not check. Four frames of the resets run are now cut in the
+middle by a core reset and by a BIST entry, each at both phases of ``tx_clk`` (the bench counts the phases and fails
+if one is missed). On the RTL before the fix::
+
+    ERROR at 1059845.4 ns: output link changed on a clk edge that lowered tx_clk (tx_valid 0, tx_first 0, tx_data 0000)
+    ERROR at 1105310.3 ns: output link changed on a clk edge that lowered tx_clk (tx_valid 0, tx_first 0, tx_data 0000)
+
+The output registers now keep only the core reset as their asynchronous clear and take the pipeline reset at the
+launch edge. The link then idles one or two ``clk`` cycles later than before, so the interface gives the idle link
+from the rising ``tx_clk`` edge after the reset takes effect (40 ns after edge 32, or three ``clk`` cycles after
+``bist_mode`` rises), and the bench's deadlines in the resets, bist and new cases follow those rows. With the
+deadlines one ``tx_clk`` period earlier, the resets and bist runs fail at the edge that the rows allow. The
+``CTRL.core_reset`` deadline is not tight at every phase, because the write takes effect after four ``clk`` edges
+(at most 33.3 ns) against the 40 ns that the interface allows.
+
+The spi_cs_n clear against the write capture
+--------------------------------------------
+
+At edge 32 the write capture takes data from registers that ``spi_cs_n`` clears through the frame reset, and
+``spi_cs_n`` may rise 0 ns after that edge. OpenSTA follows a clear-to-output arc only with
+``sta_preset_clear_arcs_enabled`` set, which no file of the project had set, so this hold path was not timed. Set
+for the whole design, the switch also times the assertion of every reset through every register that it clears. On
+rel3's clock-tree database with wires estimated from placement, func mode::
+
+    clear arcs off, slow corner: setup worst -0.229 ns, total -0.23 ns
+    clear arcs on,  slow corner: setup worst -16.696 ns (rst_n to spi_miso), total -50294.56 ns
+
+The sign-off timing therefore keeps its default, and ``make check-clear`` (``scripts/check_clear_arcs.py``) times the
+paths from ``spi_cs_n`` through the clear pins to every data pin, with the switch on, in each mode at each corner on
+the hand-off netlist and SPEF. On rel3's clock-tree database it gave, in func and bist mode, with no path in shift
+mode, where ``test_mode`` gives the frame reset to ``rst_n``:
+
+.. list-table:: Hold from spi_cs_n through the clear pins, rel3 after the tree, estimated wires (ns)
+   :header-rows: 1
+
+   * - Corner
+     - Worst of 143 endpoints
+     - Write capture
+   * - slow
+     - +0.560
+     - +0.774
+   * - typical
+     - +0.207
+     - +0.344
+   * - fast
+     - +0.032
+     - +0.124
+
+The worst endpoint is the scan data pin of ``out_shift[6]``. With tests/cases/checks/spi_cs_n_early.sdc, which
+lets ``spi_cs_n`` rise 5 ns before the edge, the check fails in func and bist at every corner (-4.968 ns at the
+fast corner). The final stage measures the same path with the switch on and, while it lies below the 0.05 ns hold
+margin, puts delay cells (``sg13g2_dlygate4sd3_1``) after the ``spi_cs_n`` pad, ahead of the frame reset. On the
+same database one cell raised the worst slack from +0.032 to +0.279 ns. The check has not yet run on a routed
+database.
+
+Release run rel3
+================
+
+rel3 is ``make eco-release`` on a clean clone with an empty build folder but for release 1.0's floorplan, at 4
+threads and 10 routing threads. It started on the ECO patch of 2ee82b4 and was restarted at its global placement on
+that of 2540b57 and at its clock tree on c9ed8aa, for a comment in the SDC and one in the clock script, which change
+no command.
+
+.. list-table:: rel3 to the global route, slow corner unless named (ns)
+   :header-rows: 1
+
+   * - Stage
+     - rel3
+   * - Synthesis, cells and flops
+     - 81,309 and 15,995
+   * - Placed, setup after the placer's repair
+     - -0.108
+   * - Clock tree, setup and hold after repair (hold fast)
+     - -0.229 and +0.067 (+0.038)
+   * - Global route, overflow
+     - 0
+   * - Global route, setup after its repairs (total)
+     - -0.950 (-1.2)
+   * - Global route, hold slow and fast
+     - +0.103 and -0.067
+
+The worst endpoints after the global route are the BIST comparators of the cluster SRAMs of stripes 2 and 1
+(``bist_error``, -0.950 and -0.25 ns), behind the SRAM read, and the repair, ECO and final stages follow the
+detailed route.

@@ -20,7 +20,7 @@ merge and centroid logic fill the middle of the core. Fill and decap cells are l
 | Release | Commit | Run | Record | Verdict |
 |---|---|---|---|---|
 | 1.0 | 0347b3e | rel1 | release_01 | SIGNOFF PASS under the release bars, and the project's own checks pass |
-| 1.1 | not yet released | | release_02 | in work: function done, layout through the global route (x11b) |
+| 1.1 | not yet released | rel3 | release_02 | in work: function done, release run in its detailed route |
 
 ## Release 1.0
 
@@ -45,17 +45,23 @@ the specification, Clustering), so 0.89 % of the crossing clusters leave in part
 inside a stripe. The design window is 488 cycles (DR-24). The review of the change found DR-21 to DR-24, all
 fixed.
 
+Release 1.1 also mends three faults of release 1.0 at its ports. `spi_slave` takes the core reset, so an SPI
+transaction made before the core leaves reset does nothing. A core reset or BIST entry idles the output link only at
+a `clk` edge that raises `tx_clk`. The hold of the `spi_cs_n` clear against the write capture at edge 32, which the
+sign-off timing does not follow, is timed by the project's own check (`make check-clear`) in every mode at every
+corner, and the final stage puts delay cells after the `spi_cs_n` pad if it falls below the hold margin. The bench
+has a failing case for each of the first two.
+
 The RTL, testbench, bench inputs and reference model of release 1.0 stay in the tree, so `make` still builds
 release 1.0. eco/release_1_1.patch holds the change, and `make eco-src` applies it to a copy in build/eco/src,
 where the bench inputs are generated again. `make eco-TARGET` runs any target in that copy, for example
 `eco-bench`, `eco-place` or `eco-signoff`, with the sign-off configuration signoff/gansu_roc_1_1.toml, whose
 frozen table holds the outline, ports and pad pins of release 1.0's floorplan. `make eco-diff` writes the patch
 again after an edit in the copy. The specification, interface, integration notes and review table describe
-release 1.1. On the copy the bench, coverage, mutants and `make prove` pass. Run x11b took the patched
-copy through the global route with no overflow and setup within 0.111 ns after its repairs (record release_02),
-after run x11a had shown that the edge table's read of a linked entry in the head cycle missed by 1.225 ns once the
-tree was built. The layout of release 1.1 has not yet been run to the end, so the targets below are release
-1.0's.
+release 1.1. On the copy the bench, coverage, mutants and `make prove` pass. The release run rel3 (`make
+eco-release` on a clean clone, record release_02) has reached the detailed route, after a global route with no
+overflow and setup within 0.950 ns at one endpoint. The layout of release 1.1 has not yet been run to the end, so
+the targets below are release 1.0's.
 
 ## Targets
 
@@ -174,7 +180,11 @@ Verilator, since the chip testbench does not compile in Icarus 13. The boundary 
 a cycle ahead without a bypass, which is right only while the dispatcher never makes direct adds in two
 consecutive cycles nor a direct add with a registration. `make prove` proves both on `hit_dispatch` by k-induction
 (SymbiYosys with Yices, 2 s), and fails, as it must, on a copy of the dispatcher that decides words in every cycle
-(a counterexample at step 4); the bench cannot produce such a pair.
+(a counterexample at step 4); the bench cannot produce such a pair. In release 1.1 the spi run's round of two
+writes before `clk` runs cannot show the fault that it guards against, because two toggles cancel, and the
+deadline for the idle link after `CTRL.core_reset` is tight only at some phases, because the write takes effect
+within 33.3 ns against the 40 ns that the interface allows. The clear-arc check times the flow's extraction of the
+hand-off views, not the sign-off command's own.
 
 ## Use
 
@@ -204,7 +214,7 @@ and `ROUTE_FROM_FIRST=1` starts the rounds from it when the filled database has 
 | `make handoff` | the hand-off views in `$(FLOW_OUT)/handoff`: GDS with seal ring and fill, LEF abstract, final netlist, SPEF and Liberty at the slow, typical and fast corners (each Liberty in a session with its corner alone), and the SDC of each mode, from the final database |
 | `make check-views` | reads every view back once in a fresh session, and runs the spi and latency runs of the testbench on the netlist |
 | `make pinout` | doc/pinout.rst from the database |
-| `make check-own` | the project's own checks: four-state, scan shift, spares, decap, signal layers, BIST on a netlist |
+| `make check-own` | the project's own checks: four-state, scan shift, spares, decap, signal layers, BIST on a netlist, and the `spi_cs_n` clear (`make check-clear`, on the hand-off views) |
 | `make power-modes FLOW_OUT=...` | power and static drop of the BIST run and of the zero sweep after reset on a routed database (signoff/gansu_roc_bist.toml, signoff/gansu_roc_sweep.toml), in build/signoff/power_bist and power_sweep |
 | `make prove` | the proof that direct adds never come in consecutive cycles or with a registration, and its failing case |
 | `make model` | the Murphi protocol models (installs Debian's rumur if missing) |
