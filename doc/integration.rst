@@ -226,20 +226,15 @@ run, the counters at 0x10 to 0x17 and ``STATUS`` can be read at any time.
 Counts at the stripe edges
 ==========================
 
-Release 1.1 changes how clusters beside a stripe edge are counted. In release 1.0 a record beside an edge took
-every hit of its tile for ``W`` cycles, as a record inside a stripe does, so a cluster that arrived after an earlier
-one in the same tile was added into it and counted by energy as a pile-up. When the new cluster crossed the edge,
-its far half formed a cluster of its own, and its electrons were counted twice. In release 1.1 a hit in the two
-columns beside an edge closes such a record once no hit has reached its edge entry within ``T_JOIN`` ticks, and
-the new cluster starts a record of its own. Clusters beside an edge are therefore counted one by one more often
-than inside a stripe, and ``CLUSTERS`` rises. In the stated-mix run at ``W_d`` it counts 5,073 clusters, against
-4,934 with the rules of release 1.0, and 13 of 1,467 crossing clusters leave in parts, against 578. ``STALE_FULL``
-now also counts an edge hit that joins an older record because the tile's stale count is full.
+A hit in the two columns beside a stripe edge closes an older record of its tile once no hit has reached that
+record's edge entry within ``T_JOIN`` ticks, and the new cluster starts a record of its own. Clusters beside an edge
+are therefore counted one by one more often than inside a stripe. In the stated-mix run at ``W_d``, ``CLUSTERS``
+counts 5,073 clusters, and 13 of 1,467 crossing clusters leave in parts. ``STALE_FULL`` also counts an edge hit
+that joins an older record because the tile's stale count is full.
 
 ``T_JOIN`` decides both joins across an edge and these closes. A larger ``T_JOIN`` joins more clusters across an
 edge by pile-up and closes fewer records early, and at 512 ticks or more no record is closed so. ``W_d`` is 488
-cycles in release 1.1 and 491 in release 1.0, because an entry is free for a new registration 8 cycles after
-its close, not 5 as release 1.0's derivation took.
+cycles, because an entry is free for a new registration 8 cycles after its close.
 
 Memory BIST
 ===========
@@ -324,11 +319,10 @@ of the chip lie elsewhere.
      - Setup at the slow corner (1.08 V, 125 C) is met by 0.050 ns at 120 MHz, in the boundary merge. A faster
        ``clk`` is not timed.
    * - Crossing clusters
-     - In release 1.0, at the design window with a quarter of the clusters crossing a stripe edge, 39.4 % of the
-       crossing clusters leave as more than one cluster in the reference model, because a far-side hit joins an
-       older member record, and the ``SPLIT`` counter does not count them (DR-20 of the design review). In
-       release 1.1, 0.89 % do, against 4.5 % of the clusters of two or more pixels inside a stripe, which leave in
-       parts when one of their tiles holds an older record (Counts at the stripe edges).
+     - At the design window with a quarter of the clusters crossing a stripe edge, 0.89 % of the crossing
+       clusters leave as more than one cluster in the reference model, against 4.5 % of the clusters of two or
+       more pixels inside a stripe, which leave in parts when one of their tiles holds an older record (Counts at
+       the stripe edges).
    * - Output switching
      - The ground bounce of the east row is estimated at 0.56 V (Output switching on the east row) and is not
        simulated.
