@@ -38,15 +38,21 @@ early: $(FLOW_OUT)/5_place.odb
 # A stage is rebuilt when the content of its inputs differs from its hash, so a clean checkout builds everything
 # and a run stopped part way resumes at its first unfinished stage. Every step runs, and the target fails if any
 # of them failed or the pinout differs from doc/pinout.rst.
+# The sign-off command runs beside the project's own steps, which only read the final database, and its output
+# is printed once it ends.
 SIGNOFF_FLAGS := --record
 signoff:
 	$(MAKE) --no-print-directory route finish
-	@status=0; \
-	signoff run $(CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	@mkdir -p build/signoff; \
+	signoff run $(CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff/run.log 2>&1 & \
+	run=$$!; \
+	status=0; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory power-modes || status=1; \
 	$(MAKE) --no-print-directory pinout-check || status=1; \
+	wait $$run || status=1; \
+	cat build/signoff/run.log; \
 	exit $$status
 
 # the same with the release bars, under which nothing may be open and the figures must match runs/signoff.csv
