@@ -209,7 +209,7 @@ and `ROUTE_FROM_FIRST=1` starts the rounds from it when the filled database has 
 | `make function` | the testbench, coverage and mutants |
 | `make place check` | synthesis, pad ring, floorplan, scan flops, power grid, placement and the floorplan check, in build/flow |
 | `make cts`, `make route`, `make finish` | clock tree, routing, and the GDS with seal ring and fill, after `make place` |
-| `make signoff` | the flow to GDS, then the whole sign-off run, the project's own checks, the view read-back, the power modes and the pinout, which must match doc/pinout.rst (outside CI); on a clean checkout it builds every stage, and a stopped run resumes at the first stage whose inputs changed |
+| `make signoff` | the flow to GDS, then the whole sign-off run beside the project's own checks, the view read-back, the power modes and the pinout, which must match doc/pinout.rst (outside CI); on a clean checkout it builds every stage, and a stopped run resumes at the first stage whose inputs changed |
 | `make release` | `make signoff` under the release bars (`signoff run --release`): nothing may be open, and the figures must lie within the record check's margin of runs/signoff.csv |
 | `make handoff` | the hand-off views in `$(FLOW_OUT)/handoff`: GDS with seal ring and fill, LEF abstract, final netlist, SPEF and Liberty at the slow, typical and fast corners (each Liberty in a session with its corner alone), and the SDC of each mode, from the final database |
 | `make check-views` | reads every view back once in a fresh session, and runs the spi and latency runs of the testbench on the netlist |
