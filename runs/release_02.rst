@@ -236,7 +236,11 @@ rel3's clock-tree database with wires estimated from placement, func mode::
     clear arcs off, slow corner: setup worst -0.229 ns, total -0.23 ns
     clear arcs on,  slow corner: setup worst -16.696 ns (rst_n to spi_miso), total -50294.56 ns
 
-The sign-off timing therefore keeps its default, and ``make check-clear`` (``scripts/check_clear_arcs.py``) times the
+Without the paths from ``rst_n``, the worst with the switch on is -7.72 ns in the ``clk`` domain, at registers
+that capture from registers that the pipeline reset clears (``head_dead`` of stripe 0's age queue, and the edge
+table's ``early_*`` registers, which have no reset), and hold is unchanged (+0.04 ns). Those captures come while
+the pipeline reset is asserted. The project does not time them and has not examined them one by one. The sign-off
+timing therefore keeps its default, and ``make check-clear`` (``scripts/check_clear_arcs.py``) times the
 paths from ``spi_cs_n`` through the clear pins to every data pin, with the switch on, in each mode at each corner on
 the hand-off netlist and SPEF. On rel3's clock-tree database it gave, in func and bist mode, with no path in shift
 mode, where ``test_mode`` gives the frame reset to ``rst_n``:
