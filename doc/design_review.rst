@@ -5,7 +5,8 @@ Design review
 The architecture was reviewed twice before design work by working concrete cases through it. Rows DR-1 to DR-10 come
 from the first review and DR-11 to DR-16 from the second, and DR-17 to DR-20 were found during implementation. The
 change of release 1.1, which fixes DR-20, was reviewed before its RTL in the same way, and DR-21 to DR-24 come from
-that review. Every fault was adopted and fixed as stated. Tests are named by their testbench run.
+that review. DR-25 to DR-27 were found at the ports of release 1.1 before its layout. Every fault was adopted
+and fixed as stated. Tests are named by their testbench run.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,8 @@ that review. Every fault was adopted and fixed as stated. Tests are named by the
        reset synchronizer on ``spi_sck`` ate the first bits after ``rst_n``.
      - high
      - No synchronizer on ``spi_sck``. Bit counter and shift register reset by ``spi_cs_n`` or ``rst_n``, toggles
-       and held words by ``rst_n`` alone, which rises while ``spi_cs_n`` is high.
+       and held words by ``rst_n`` alone, which rises while ``spi_cs_n`` is high. In release 1.1 the core reset
+       takes the place of ``rst_n`` (DR-25).
      - ``+test=spi``, ``+test=resets``
    * - DR-4
      - ``bist_mode`` from the pad switched ``A_BIST_EN`` in the middle of accesses, and after BIST open records
@@ -203,3 +205,26 @@ that review. Every fault was adopted and fixed as stated. Tests are named by the
      - medium
      - ``W_d`` is 488, the reset value of ``WINDOW``, with an entry held for ``W`` + 8 cycles (8.86 erlang, 0.99 %).
      - ``python3 model/budget.py``, bench runs ``workload`` and ``mix`` at 488
+   * - DR-25
+     - With ``clk`` stopped after ``rst_n`` rises, an SPI write made before ``reg_file`` leaves reset is applied
+       once the core runs after an odd number of writes (``E_SINGLE`` reads 21 after one write of 21), because
+       ``spi_slave`` left reset with ``rst_n`` and ``reg_file`` two ``clk`` edges later.
+     - high
+     - ``spi_slave`` takes the core reset. A transaction counts from the third rising ``clk`` edge after ``rst_n``
+       rises (interface, Resets at the ports).
+     - ``+test=spi``
+   * - DR-26
+     - A core reset or BIST entry in the middle of a frame cleared ``out_framer``'s output registers at any
+       ``clk`` edge, so ``tx_valid`` could fall at an edge that lowers ``tx_clk``, on an untimed clear-to-output
+       path about 7 ns before the next rising ``tx_clk`` edge against the 7.5 ns promised.
+     - high
+     - The output registers keep only the core reset as their asynchronous clear and take the pipeline reset at
+       the launch edge.
+     - ``+test=resets`` (core reset and BIST entry at both ``tx_clk`` phases)
+   * - DR-27
+     - ``spi_cs_n`` may rise 0 ns after edge 32 and clears the registers that feed the write capture, but the
+       timer follows no clear-to-output arc, so that hold path was not timed.
+     - medium
+     - The project's clear-arc check times it in every mode and corner, and the final stage adds delay cells
+       after the ``spi_cs_n`` pad if it falls below the hold margin.
+     - ``make check-clear``
