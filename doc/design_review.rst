@@ -216,7 +216,7 @@ and fixed as stated. Tests are named by their testbench run.
    * - DR-26
      - A core reset or BIST entry in the middle of a frame cleared ``out_framer``'s output registers at any
        ``clk`` edge, so ``tx_valid`` could fall at an edge that lowers ``tx_clk``, on an untimed clear-to-output
-       path about 7 ns before the next rising ``tx_clk`` edge against the 7.5 ns promised.
+       path that reaches the pins one ``clk`` period later than any timed change.
      - high
      - The output registers keep only the core reset as their asynchronous clear and take the pipeline reset at
        the launch edge.
