@@ -297,3 +297,8 @@ no command.
 The worst endpoints after the global route are the BIST comparators of the cluster SRAMs of stripes 2 and 1
 (``bist_error``, -0.950 and -0.25 ns), behind the SRAM read, and the repair, ECO and final stages follow the
 detailed route.
+
+rel3's detailed route at 10 threads took its first pass in 107 minutes from 50,779 router violations after the
+first iteration to none, with 73 antenna nets. The first antenna round added 145 diodes and left 9 antenna nets
+and no router violation, and the second added 14 diodes. The rounds re-route the whole design, each in about 25
+minutes at this thread count.
