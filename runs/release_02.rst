@@ -300,5 +300,18 @@ detailed route.
 
 rel3's detailed route at 10 threads took its first pass in 107 minutes from 50,779 router violations after the
 first iteration to none, with 73 antenna nets. The first antenna round added 145 diodes and left 9 antenna nets
-and no router violation, and the second added 14 diodes. The rounds re-route the whole design, each in about 25
-minutes at this thread count.
+and no router violation, and the second added 14 diodes and left no antenna net and no router violation, so
+the route is clean, without the Metal4 shorts at the SRAM pin edge that rel2 kept. The rounds re-route the whole
+design, each in about 25 minutes at this thread count. Extracted, the routed database compares with rel2::
+
+    rel3, routed, slow corner: setup worst -3.150 ns, total -19.1 ns; hold worst 0.031 ns, total 0.00 ns
+    rel3, routed, fast corner: setup worst 3.426 ns, total 0.0 ns; hold worst -0.056 ns, total -0.47 ns
+    rel2, routed, slow corner: setup worst -1.686 ns, total -24.6 ns; hold worst -0.084 ns, total -0.18 ns
+
+The worst path is stripe 2's cluster SRAM BIST comparator again, where an ``o21ai_1`` and a ``nand4_1`` drive
+0.23 and 0.19 pF of routed wire with 3.3 and 3.6 ns of slew (2.67 and 4.27 ns of delay)::
+
+    u_core.g_stripe[2].u_builder.sram_dout[5] -> ... _296809_ (o21ai_1) -> _296811_ (nand4_1) -> bist_error   -3.150
+    u_core.u_dispatch.g_stripe[0].u_queue.head_dead                                                          -1.25
+
+Such drivers are over their slew and load limits, which the repair stage mends first.

@@ -20,7 +20,7 @@ merge and centroid logic fill the middle of the core. Fill and decap cells are l
 | Release | Commit | Run | Record | Verdict |
 |---|---|---|---|---|
 | 1.0 | 0347b3e | rel1 | release_01 | SIGNOFF PASS under the release bars, and the project's own checks pass |
-| 1.1 | not yet released | rel3 | release_02 | in work: function done, release run in its detailed route |
+| 1.1 | not yet released | rel3 | release_02 | in work: function done, release run routed clean and in its repair stage |
 
 ## Release 1.0
 
@@ -59,8 +59,8 @@ where the bench inputs are generated again. `make eco-TARGET` runs any target in
 frozen table holds the outline, ports and pad pins of release 1.0's floorplan. `make eco-diff` writes the patch
 again after an edit in the copy. The specification, interface, integration notes and review table describe
 release 1.1. On the copy the bench, coverage, mutants and `make prove` pass. The release run rel3 (`make
-eco-release` on a clean clone, record release_02) has reached the detailed route, after a global route with no
-overflow and setup within 0.950 ns at one endpoint. The layout of release 1.1 has not yet been run to the end, so
+eco-release` on a clean clone, record release_02) has routed with no router violation and no antenna net and is
+in its repair stage. The layout of release 1.1 has not yet been run to the end, so
 the targets below are release 1.0's.
 
 ## Targets
