@@ -314,4 +314,4 @@ The worst path is stripe 2's cluster SRAM BIST comparator again, where an ``o21a
     u_core.g_stripe[2].u_builder.sram_dout[5] -> ... _296809_ (o21ai_1) -> _296811_ (nand4_1) -> bist_error   -3.150
     u_core.u_dispatch.g_stripe[0].u_queue.head_dead                                                          -1.25
 
-Such drivers are over their slew and load limits, which the repair stage mends first.
+The repair stage repairs slew and load on the routed wires before setup.
