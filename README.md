@@ -193,7 +193,7 @@ limits (`signoff run --only lock,design`) and then runs the checks of release 1.
 `signoff run signoff/gansu_roc_1_1.toml --only lock,design,bench,coverage,mutants`, the flow through global
 placement, the floorplan check (`scripts/check_floorplan.py`), `signoff run --early` on the placed database and
 `make prove`. The copy has no locked limits beside it, so its own lock item has nothing to compare. On a clean
-clone of 55fccbc `.ci/run` passed in 38 minutes on 5 cores, beside the release run. The same
+clone of 12968f6 `.ci/run` passed in 38 minutes on 5 cores, beside the release run. The same
 checks on release 1.0's tree (`make checks`) passed on a clean clone of 5f59985 in 19
 minutes on 6 cores. The flow's detailed-route
 stages use `ROUTE_THREADS` threads (8 unless set; x4 ran at 14, x5 and x5h at 5, x6 and x7 at 10, x8 and rel1 at 8), and a
