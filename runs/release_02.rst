@@ -274,7 +274,8 @@ Release run rel3
 rel3 is ``make eco-release`` on a clean clone with an empty build folder but for release 1.0's floorplan, at 4
 threads and 10 routing threads. It started on the ECO patch of 2ee82b4 and was restarted at its global placement on
 that of 2540b57 and at its clock tree on c9ed8aa, for a comment in the SDC and one in the clock script, which change
-no command.
+no command. During its detailed route its copy was refreshed from 55fccbc (``make eco-src``), which changed the
+final stage's script and files outside the flow, and no stage that had run.
 
 .. list-table:: rel3 to the global route, slow corner unless named (ns)
    :header-rows: 1
