@@ -115,11 +115,20 @@ $(FLOW_OUT)/7_5_eco.odb: $(FLOW_OUT)/7_5_eco.hash
 	EXTRACT_STAGE=7_4_repair $(OPENROAD) -log $(FLOW_OUT)/7_4_extract.log $(BLOCK)/extract.tcl >/dev/null
 	stdbuf -oL openroad -threads $(ROUTE_THREADS) -no_init -exit $(BLOCK)/eco.tcl > $(FLOW_OUT)/7_5_eco.log 2>&1
 # hold once more on the ECO's extracted wires, whose new nets its own hold repair saw only as estimates
-$(FLOW_OUT)/final.hash: $(FLOW_OUT)/7_5_eco.odb FORCE
+# (the script writes final.odb and final.def, which the recipe renames for the closure stage)
+$(FLOW_OUT)/7_6_hold.hash: $(FLOW_OUT)/7_5_eco.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/lib/clock_tree.tcl flow/lib/routing.tcl flow/lib/edits.tcl $(BLOCK)/extract.tcl $(BLOCK)/hold.tcl $(SDC) $<
-$(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.hash
+$(FLOW_OUT)/7_6_hold.odb: $(FLOW_OUT)/7_6_hold.hash
 	EXTRACT_STAGE=7_5_eco $(OPENROAD) -log $(FLOW_OUT)/7_5_extract.log $(BLOCK)/extract.tcl >/dev/null
-	stdbuf -oL openroad -threads $(ROUTE_THREADS) -no_init -exit $(BLOCK)/hold.tcl > $(FLOW_OUT)/final.log 2>&1
+	stdbuf -oL openroad -threads $(ROUTE_THREADS) -no_init -exit $(BLOCK)/hold.tcl > $(FLOW_OUT)/7_6_hold.log 2>&1
+	mv $(FLOW_OUT)/final.def $(FLOW_OUT)/7_6_hold.def
+	mv $(FLOW_OUT)/final.odb $@
+# closure ECO on the hold stage's extracted wires: pin-register output budgets and the antenna nets left
+$(FLOW_OUT)/final.hash: $(FLOW_OUT)/7_6_hold.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/lib/clock_tree.tcl flow/lib/routing.tcl flow/lib/edits.tcl $(BLOCK)/extract.tcl $(BLOCK)/closure.tcl $(SDC) $<
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.hash
+	EXTRACT_STAGE=7_6_hold $(OPENROAD) -log $(FLOW_OUT)/7_6_extract.log $(BLOCK)/extract.tcl >/dev/null
+	stdbuf -oL openroad -threads $(ROUTE_THREADS) -no_init -exit $(BLOCK)/closure.tcl > $(FLOW_OUT)/final.log 2>&1
 $(FLOW_OUT)/final.def: $(FLOW_OUT)/final.odb
 
 $(FLOW_OUT)/reports/6_cts_%.hash: $(FLOW_OUT)/6_cts.odb FORCE
