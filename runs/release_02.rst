@@ -315,4 +315,120 @@ The worst path is stripe 2's cluster SRAM BIST comparator again, where an ``o21a
     u_core.g_stripe[2].u_builder.sram_dout[5] -> ... _296809_ (o21ai_1) -> _296811_ (nand4_1) -> bist_error   -3.150
     u_core.u_dispatch.g_stripe[0].u_queue.head_dead                                                          -1.25
 
-The repair stage repairs slew and load on the routed wires before setup.
+From the repair stage on, the routing stages ran at 14 routing threads in place of 10, to fit the session (the
+route repeats exactly only at a fixed count, and 14 is the count from here on). The repair stage's first pass
+after the repairs took 9.6 minutes at 14 threads, against 14.5 at 10 threads for the same pass in the session
+before, which ended during the stage.
+
+The repair stage, on the extracted wires at both corners, buffered 116 nets over their slew, load or fanout limits
+(68 buffers) and resized 3 cells; its setup repair resized 28 cells and swapped pins on 16, and reached -2.251 ns
+on its own estimate; its hold repair added 84 buffers. The changed nets were routed again, and one antenna round
+(9 nets, 13 diodes) left no antenna net and no router violation. Extracted::
+
+    rel3, repair stage, routed, slow corner: setup worst -2.409 ns, total -3.8 ns; hold worst 0.150 ns, total 0.00 ns
+    rel3, repair stage, routed, fast corner: setup worst 3.426 ns, total 0.0 ns; hold worst 0.043 ns, total 0.00 ns
+
+The worst path still ran through the ``o21ai_1`` (``_296809_``, 0.222 pF, 3.28 ns of slew) and the ``nand4_1``
+(``_296811_``, 0.188 pF, 3.47 ns) of stripe 2's BIST comparator, now from ``u_core.bist_expect``; the repair
+stage's electrical repair had left both drivers as they were. The next endpoints were stripe 0's ``head_dead``
+(-0.671 ns) and the row clock gates of stripe 3's trackers (-0.217 ns and better).
+
+The ECO stage shortened 41 clock leaves, delayed 14 clock gates, strengthened 443 drivers over 0.6 ns of slew (75
+resized, 319 buffered, 49 left in bins over 70 % of cell area) and buffered 35 nets with pins over their limits.
+Its estimate with the new nets unextracted was -0.782 ns (total -5.8 ns). Its hold repair added 6 buffers, and
+495 nets were routed again. Four antenna rounds followed (63, 5, 3 and 1 nets, with 95, 6, 3 and 1 diodes),
+each a re-route of the whole design in about 20 minutes, and left no antenna net and no router violation.
+Extracted::
+
+    rel3, after the ECO, routed, slow corner: setup worst -0.308 ns, total -0.3 ns; hold worst -0.109 ns, total -0.16 ns
+    rel3, after the ECO, routed, fast corner: setup worst 3.402 ns, total 0.0 ns; hold worst -0.127 ns, total -0.19 ns
+
+The BIST comparator's path left the misses (it is not among the eight worst ``clk`` endpoints, the last of which
+meets setup by 0.180 ns). The one setup miss is stripe 0's
+``head_dead`` (-0.308 ns); the next endpoints meet setup by 0.121 ns and more (``stage3_record`` of stripe 2's
+builder, and row and entry clock gates of the trackers and age queues). With the clear arcs switched on, the
+final stage measured the hold from ``spi_cs_n`` through the clear pins at +0.156 ns, above the 0.05 ns margin,
+so it put no delay cell after the ``spi_cs_n`` pad.
+
+The final stage strengthened one driver on the ``head_dead`` path, delayed no register's clock, buffered the
+pins over their slew or load limits (9 pins), and added 8 hold buffers, and routed 18 nets again. Its estimate
+with the new nets unextracted was -0.413 ns (rel1's was -0.467 ns, and its routed, extracted result +0.050 ns).
+
+The final stage's route left no router violation and one antenna net. Its first antenna round found one net, put
+one diode on it and left one net after routing again (``_116591_``, from the buffer ``place33961`` to the hold
+buffer ``hold46721``, with a cumulative Metal3 ratio of 221.67 and 219.11 at the two gate pins against 200), and
+the rounds stop once a round leaves as many nets as the one before. The stage saved its database, then named final.odb, with that net.
+
+The flow's reports of that database in func (its own extraction, each corner in a session of its own)::
+
+    func slow setup_wns -0.038 setup_tns -0.038 hold_wns 0.150
+    func fast setup_wns 3.402 setup_tns 0.000 hold_wns 0.050
+
+The one setup miss is the output budget of ``bist_done`` (DR-19): its pin register ``core_bist_done`` stands at
+(2,785.9, 578.3) um, about 200 um inside the core from the south pad row, and drives 0.225 pF with 0.73 ns of slew
+to the pad (0.857 ns from the clock pin), with its clock 1.482 ns after the ``clk`` pad through the pin branch's
+seven buffers. rel1 met the same budget by +0.216 ns. Every register-to-register path meets setup (the next
+endpoint, ``stage3_record`` of stripe 2's builder, by +0.121 ns).
+
+Stages against rel1
+-------------------
+
+.. list-table:: rel1 and rel3 by stage, func, slow corner unless named (ns)
+   :header-rows: 1
+
+   * - Stage
+     - rel1
+     - rel3
+   * - Synthesis, cells and flops (by unit: the specification, Floorplan, Size)
+     - 78,985 and 15,958
+     - 81,309 and 15,995
+   * - Placed, setup after the placer's repair
+     - +0.111
+     - -0.108
+   * - Clock tree, setup and hold after repair
+     - -0.024 and +0.050
+     - -0.229 and +0.067
+   * - Global route, overflow; setup after its repairs (total)
+     - 0; -0.013 (0.0)
+     - 0; -0.950 (-1.2)
+   * - Routed and extracted, setup (total); hold slow and fast
+     - -1.838 (-166.3); -1.043 and -0.438
+     - -3.150 (-19.1); +0.031 and -0.056
+   * - Repair stage, routed again and extracted, setup (total)
+     - -1.067 (-152.6)
+     - -2.409 (-3.8)
+   * - ECO stage, routed and extracted, setup (total); hold slow and fast
+     - -0.319 (-0.3); -0.291 at the slow corner
+     - -0.308 (-0.3); -0.109 and -0.127
+   * - Hold stage's database (rel1: its final database, signed off), setup; hold slow and fast
+     - +0.050; +0.068 and +0.036
+     - -0.038 at ``bist_done``'s output budget, +0.121 between registers; +0.150 and +0.050 (the flow's reports)
+
+rel3 misses more than rel1 until its ECO stage, and its repair stage ends with far less total slack to recover
+(-3.8 against -152.6 ns); the larger worst misses come from a few weak drivers on routed wires (the BIST comparator
+of stripe 2), which the ECO stage strengthened. From the ECO stage on the two runs are close. rel3's figures for
+the hold stage's database are the flow's own reports, not the sign-off command's.
+
+Closure stage
+-------------
+
+Both misses go to a scripted ECO stage on the routed database (flow/gansu_roc/closure.tcl, commit 747d7a1). The
+hold stage's database is now 7_6_hold.odb, and the closure stage writes final.odb from it: on the hold stage's
+extracted wires, with the ports' own budgets (func.sdc without the repair constraints' exceptions for them), a
+pin register whose port has less than 0.05 ns of setup slack gets an ``sg13g2_buf_8`` beside it that drives the
+pad alone, and antenna nets that the rounds left get diodes at twice the ratio margin before the changed nets are
+routed again, with the usual antenna rounds after the route. rel3's hold stage had run before the stage existed,
+so its database, DEF, log and input hash were renamed in rel3's build to the names of the new recipe (the hash
+covers the same inputs in the same order, so its content is the same), and the stage was not run again.
+
+On rel3 the closure stage read::
+
+    after the hold stage, routed, slow corner: setup worst -0.038 ns, total -0.0 ns; hold worst 0.150 ns, total 0.00 ns
+    bist_done: setup slack -0.038 ns
+    bist_fail: setup slack 0.290 ns
+    pin registers to buffer: 1 bist_done; antenna nets: 1
+
+(Its summary line for the fast corner shows -3.775 ns of hold, because it reads func.sdc alone, which times hold
+at the forwarded outputs ``tx_data``, ``tx_valid`` and ``tx_first`` that the flow judges apart; the flow's reports of the hold
+stage's database gave +0.150 ns at the slow corner and +0.050 ns at the fast corner in func.) It put 4 diodes on the antenna net at a ratio margin
+of 60 and a buffer on ``bist_done``'s pad net, and routed the changed nets again.

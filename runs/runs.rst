@@ -437,3 +437,13 @@ Runs
      - 0 router violations, 0 antenna nets, DRC and LVS clean
      - 2.13
      - 59.1% (placed cells with tree and repair buffers)
+   * - `release_02 <release_02.rst>`_
+     - rel3 (``make eco-release`` on a clean clone, release 1.1's patch; at 747d7a1 from its closure stage)
+     - hold stage's database; closure stage running, no GDS or sign-off yet
+     - -0.038 (func, slow, flow report: ``bist_done``'s output budget; register paths +0.121)
+     - -0.038
+     - +0.050 (fast, flow report)
+     - 0
+     - 0 router violations, 1 antenna net (to the closure stage)
+     - 2.13
+     - 

@@ -20,7 +20,7 @@ merge and centroid logic fill the middle of the core. Fill and decap cells are l
 | Release | Commit | Run | Record | Verdict |
 |---|---|---|---|---|
 | 1.0 | 0347b3e | rel1 | release_01 | SIGNOFF PASS under the release bars, and the project's own checks pass |
-| 1.1 | not yet released | rel3 | release_02 | in work: function done, release run routed clean and in its repair stage |
+| 1.1 | not yet released | rel3 | release_02 | in work: function done; rel3 in its closure stage, for one output budget (-0.038 ns) and one antenna net |
 
 ## Release 1.0
 
@@ -59,9 +59,13 @@ where the bench inputs are generated again. `make eco-TARGET` runs any target in
 frozen table holds the outline, ports and pad pins of release 1.0's floorplan. `make eco-diff` writes the patch
 again after an edit in the copy. The specification, interface, integration notes and review table describe
 release 1.1. On the copy the bench, coverage, mutants and `make prove` pass. The release run rel3 (`make
-eco-release` on a clean clone, record release_02) has routed with no router violation and no antenna net and is
-in its repair stage. The layout of release 1.1 has not yet been run to the end, so
-the targets below are release 1.0's.
+eco-release` on a clean clone, record release_02) has run its repair, ECO and hold stages. In the flow's reports of
+the hold stage's database every register-to-register path meets setup at the slow corner (func) and hold is met,
+but the output budget of `bist_done` misses by 0.038 ns and one net keeps a Metal3 antenna ratio of 221.67 against
+200. A scripted closure stage on the routed database (flow/gansu_roc/closure.tcl, after the hold stage) buffers
+such a pin register's pad net and puts diodes on such nets at twice the ratio margin, and it is running on rel3;
+the GDS and the sign-off under the release bars have not run. The layout of release 1.1 is not signed off, so the
+targets below are release 1.0's.
 
 ## Targets
 
@@ -196,7 +200,7 @@ placement, the floorplan check (`scripts/check_floorplan.py`), `signoff run --ea
 clone of 12968f6 `.ci/run` passed in 38 minutes on 5 cores, beside the release run. The same
 checks on release 1.0's tree (`make checks`) passed on a clean clone of 5f59985 in 19
 minutes on 6 cores. The flow's detailed-route
-stages use `ROUTE_THREADS` threads (8 unless set; x4 ran at 14, x5 and x5h at 5, x6 and x7 at 10, x8 and rel1 at 8), and a
+stages use `ROUTE_THREADS` threads (8 unless set; x4 ran at 14, x5 and x5h at 5, x6 and x7 at 10, x8 and rel1 at 8, rel3 at 10 up to its detailed route and at 14 from its repair stage), and a
 route repeats exactly only at the same count. The routing stage keeps its first pass before the antenna rounds,
 and `ROUTE_FROM_FIRST=1` starts the rounds from it when the filled database has not changed (x7 was run so).
 
