@@ -315,9 +315,10 @@ Test and own checks
    * - Hold of the ``spi_cs_n`` clear at the write capture
      - hold slack at least 0 in every mode and corner, through the clear pins of the SPI registers
      - not timed on release 1.0. Release 1.1 after the tree, with estimated wires: +0.032 ns at the fast corner,
-       no path in shift mode (``clear_*``)
-     - rel3 after the tree, ``scripts/check_clear_arcs.py --odb``
-     - open until the final database of rel3
+       no path in shift mode (``clear_*``); on the ECO stage's routed and extracted wires +0.156 ns (the hold
+       stage's own measurement, which then added no delay cell)
+     - rel3 after the tree, ``scripts/check_clear_arcs.py --odb``; rel3's hold stage
+     - open until ``make check-clear`` on rel3's hand-off views
    * - Hand-off views
      - each view reads back
      - GDS, LEF, Liberty and SPEF at three corners and the SDC of three modes read back; the spi and latency

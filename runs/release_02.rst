@@ -431,4 +431,14 @@ On rel3 the closure stage read::
 (Its summary line for the fast corner shows -3.775 ns of hold, because it reads func.sdc alone, which times hold
 at the forwarded outputs ``tx_data``, ``tx_valid`` and ``tx_first`` that the flow judges apart; the flow's reports of the hold
 stage's database gave +0.150 ns at the slow corner and +0.050 ns at the fast corner in func.) It put 4 diodes on the antenna net at a ratio margin
-of 60 and a buffer on ``bist_done``'s pad net, and routed the changed nets again.
+of 60 and a buffer on ``bist_done``'s pad net. Its report of nets routed again counted none, since the buffer and
+diode insertions had already taken the wires of the nets that they touched; the detailed route (24 minutes at 14
+threads) routed them and ended with no router violation, and the antenna check then found no net. The flow's
+reports of the closure stage's database (rel3's final database)::
+
+    func slow setup_wns 0.121 setup_tns 0.000 hold_wns 0.150
+    func fast setup_wns 3.402 setup_tns 0.000 hold_wns 0.050
+    shift slow setup_wns 31.323 setup_tns 0.000 hold_wns 0.150
+
+The rest of the stage reports, the GDS, the clear-arc check on the hand-off views, the record of figures and the
+sign-off under the release bars follow on this database.

@@ -439,11 +439,11 @@ Runs
      - 59.1% (placed cells with tree and repair buffers)
    * - `release_02 <release_02.rst>`_
      - rel3 (``make eco-release`` on a clean clone, release 1.1's patch; at 747d7a1 from its closure stage)
-     - hold stage's database; closure stage running, no GDS or sign-off yet
-     - -0.038 (func, slow, flow report: ``bist_done``'s output budget; register paths +0.121)
-     - -0.038
+     - final database after the closure stage; no GDS or sign-off yet
+     - +0.121 (func, slow, flow report; the hold stage's database had -0.038 at ``bist_done``'s output budget)
+     - 0
      - +0.050 (fast, flow report)
      - 0
-     - 0 router violations, 1 antenna net (to the closure stage)
+     - 0 router violations, 0 antenna nets
      - 2.13
      - 
