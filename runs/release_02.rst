@@ -440,5 +440,7 @@ reports of the closure stage's database (rel3's final database)::
     func fast setup_wns 3.402 setup_tns 0.000 hold_wns 0.050
     shift slow setup_wns 31.323 setup_tns 0.000 hold_wns 0.150
 
-The rest of the stage reports, the GDS, the clear-arc check on the hand-off views, the record of figures and the
-sign-off under the release bars follow on this database.
+The bist and shift reports at the fast corner give +3.402 and +36.374 ns of setup and +0.050 ns of hold, and
+bist at the slow corner the same figures as func. The GDS with seal ring and fill was streamed from this database.
+The clear-arc check on the hand-off views, the record of figures, the decks and the sign-off under the release bars
+follow on it.

@@ -20,7 +20,7 @@ merge and centroid logic fill the middle of the core. Fill and decap cells are l
 | Release | Commit | Run | Record | Verdict |
 |---|---|---|---|---|
 | 1.0 | 0347b3e | rel1 | release_01 | SIGNOFF PASS under the release bars, and the project's own checks pass |
-| 1.1 | not yet released | rel3 | release_02 | in work: function done; rel3 routed to its final database (flow reports: setup +0.121 ns, hold met), GDS and sign-off to run |
+| 1.1 | not yet released | rel3 | release_02 | in work: function done; rel3 routed to its final database and GDS (flow reports: setup +0.121 ns, hold met), sign-off to run |
 
 ## Release 1.0
 
@@ -65,8 +65,8 @@ but the output budget of `bist_done` misses by 0.038 ns and one net keeps a Meta
 200. A scripted closure stage on the routed database (flow/gansu_roc/closure.tcl, after the hold stage) buffers
 such a pin register's pad net and puts diodes on such nets at twice the ratio margin. On rel3 it routed with no
 router violation and no antenna net, and the flow's reports of its database give +0.121 ns of setup at the slow
-corner and hold of +0.150 ns slow and +0.050 ns fast in func. The GDS, the record of figures and the sign-off under
-the release bars have not run on it. The layout of release 1.1 is not signed off, so the targets below are release
+corner and hold of +0.150 ns slow and +0.050 ns fast in func. Its GDS with seal ring and fill has been streamed; the
+record of figures, the decks and the sign-off under the release bars have not run on it. The layout of release 1.1 is not signed off, so the targets below are release
 1.0's.
 
 ## Targets
