@@ -150,10 +150,11 @@ and fixed as stated. Tests are named by their testbench run.
      - The scan outputs are held low outside shift, and each chain ends on a register beside its pad. The
        ``bist_done`` and ``bist_fail`` registers sit beside their pads on a branch from the clock pad, listed as
        registers clocked apart for pin timing, and from 86306da each drives its pad alone as an ``sdfrbpq_2``.
-       The release run rel1 meets all four outputs (+0.216 ns at ``bist_done``, the worst); x5h, on x4's
-       placement, had missed ``bist_done`` by 0.640 ns.
-     - Sign-off slack items ``output_setup`` in func and bist, records route_03, route_11, route_12 and
-       release_01 (run rel1)
+       Where the placer leaves such a register short of its budget, the closure stage puts a strong buffer
+       beside it to drive the pad. The release run rel3 meets all four outputs (+0.426 ns at ``bist_fail``, the
+       worst); x5h, on x4's placement, had missed ``bist_done`` by 0.640 ns.
+     - Sign-off slack items ``output_setup`` in func and bist, records route_03, route_11, route_12,
+       release_01 (run rel1) and release_02 (run rel3)
    * - DR-20
      - At the design window ``W_d`` with a quarter of the clusters crossing a stripe edge, the tiles beside the
        edges often hold an open record that is already an edge entry's member. A crossing cluster's far-side
@@ -169,7 +170,8 @@ and fixed as stated. Tests are named by their testbench run.
        of the stated-mix run then leaves 13 of 1,467 crossing clusters (0.89%) and 139 of 3,200 clusters inside a
        stripe (4.3%) in parts.
      - Bench run ``mix``, which fails when crossing clusters leave in parts more often than clusters inside a
-       stripe (it failed on release 1.0's RTL, record release_02), and the model's self-test
+       stripe (it failed on release 1.0's RTL and passes in the release run rel3, record release_02), and the
+       model's self-test
    * - DR-21
      - The reference model freed an entry at its close, while ``boundary_merge`` frees it 7 cycles later. A retire
        at a full edge is followed at once by the edge step on the same edge, which in the model registered into
@@ -225,6 +227,7 @@ and fixed as stated. Tests are named by their testbench run.
      - ``spi_cs_n`` may rise 0 ns after edge 32 and clears the registers that feed the write capture, but the
        timer follows no clear-to-output arc, so that hold path was not timed.
      - medium
-     - The project's clear-arc check times it in every mode and corner, and the final stage adds delay cells
-       after the ``spi_cs_n`` pad if it falls below the hold margin.
-     - ``make check-clear``
+     - The project's clear-arc check times it in every mode and corner, and the hold stage adds delay cells
+       after the ``spi_cs_n`` pad if it falls below the hold margin. The release run rel3 meets it by +0.156 ns
+       at worst (fast corner), with no delay cell.
+     - ``make check-clear`` (run rel3)

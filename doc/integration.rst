@@ -6,8 +6,8 @@ One Gansu-ROC sits behind each 128 x 128-pixel sensor tile, and a camera head ca
 the receive link and its forwarded clock into the west pads, and the east pads drive the output link with its own
 forwarded clock. The SPI port, reset, test and BIST pins are on the south pads, and the core clock enters on the
 north row. Pad positions and cells are listed in the Gansu-ROC pinout, and port budgets, link formats and
-registers in the Gansu-ROC interface. Figures that come from a run name it. The release run rel1 built the final
-database of release 1.0 and signed it off (record release_01).
+registers in the Gansu-ROC interface. Figures that come from a run name it. The release run rel3 built the final
+database of release 1.1 and signed it off (record release_02).
 
 Supplies
 ========
@@ -41,8 +41,8 @@ The ranges are those of the corners at which timing is checked: slow (1.08 V, 3.
 3.3 V, 25 C) and fast (1.32 V, 3.6 V, -40 C). Core VDD and VSS have two pads each on the north and south rows, in
 their west halves, and one each in the middle of the east row. One IOVDD and IOVSS pair stands on each of the
 north, south and east rows. The core grid takes its current only from the ten core pads. Over the full-rate part
-of the workload testbench run, power analysis gives 83.94 mW at the typical corner, and the static drop is
-0.711 % on VDD and 0.688 % on VSS against the specification's 1.6 % (run rel1).
+of the workload testbench run, power analysis gives 87.14 mW at the typical corner, and the static drop is
+0.724 % on VDD and 0.734 % on VSS against the specification's 1.6 % (run rel3).
 
 Clocks
 ======
@@ -244,7 +244,7 @@ BIST runs March C- on the twelve SRAMs one at a time, driven by ``clk`` at 120 M
 #. Set ``test_mode`` and ``scan_en`` low, run ``clk``, and pulse ``rst_n`` low for at least 20 ns.
 #. Raise ``bist_mode``. It is synchronized inside, and within three ``clk`` cycles the core and receive logic
    enter reset. Beats on the receive link are ignored from then on, and SPI keeps working.
-#. Wait for ``bist_done`` to rise. In the zero-delay simulation of the final netlist of run rel1 it rose 51,260
+#. Wait for ``bist_done`` to rise. In the zero-delay simulation of the final netlist of run rel3 it rose 51,260
    ``clk`` cycles (427.2 us at 120 MHz) after ``bist_mode``, of which 51,200 are SRAM accesses.
 #. Read ``bist_fail``. It is 0 when every SRAM passed and 1 when any comparison failed. ``BIST_PASS`` (0x08) holds
    one pass bit per SRAM (bits 3 to 0 for the cluster SRAMs, 7 to 4 for banks A0 to A3, 11 to 8 for banks B0 to
@@ -252,8 +252,8 @@ BIST runs March C- on the twelve SRAMs one at a time, driven by ``clk`` at 120 M
 #. Lower ``bist_mode``. ``bist_done`` and ``bist_fail`` return to 0, and the core leaves reset through the zero
    sweep. ``BIST_PASS`` keeps its value until ``rst_n`` or the start of the next BIST run.
 
-``bist_done`` and ``bist_fail`` meet their output budget of 20 % of the ``clk`` period at every corner (+0.216 ns
-at the slow corner, run rel1). In rel1's simulation all twelve SRAMs passed (``BIST_PASS`` 0xFFF, ``bist_fail``
+``bist_done`` and ``bist_fail`` meet their output budget of 20 % of the ``clk`` period at every corner (+0.426 ns
+at worst at the slow corner, run rel3). In rel3's simulation all twelve SRAMs passed (``BIST_PASS`` 0xFFF, ``bist_fail``
 0).
 
 Scan
@@ -269,17 +269,17 @@ Scan has four chains, each shifted on its own clock pin.
      - Input
      - Output
      - Clock pin
-     - Flops (run rel1)
+     - Flops (run rel3)
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk``
-     - 7,625
+     - 7,609
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk``
-     - 7,587
+     - 7,640
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
@@ -298,16 +298,15 @@ Scan has four chains, each shifted on its own clock pin.
    its chain's clock and must be stable within 10 ns of it, and ``scan_out`` is valid from 10 ns before the next
    rising edge. A bit reaches ``scan_out`` after as many edges as its chain has flops.
 
-In the simulation of the final netlist of run rel1 (record release_01), a pattern shifted through each chain
+In the simulation of the final netlist of run rel3 (record release_02), a pattern shifted through each chain
 appeared at its output after exactly the chain's length, with no mismatch. Only shift was simulated. Capture
 cycles and test patterns are not part of the design data.
 
 Known limits
 ============
 
-Release 1.0 meets setup and hold in every mode at the slow, typical and fast corners, the output budgets, slew,
-load, clock-pin slew, port skew, static drop, DRC and LVS (run rel1). Release 1.1 is not yet signed off. The limits
-of the chip lie elsewhere.
+Release 1.1 meets setup and hold in every mode at the slow, typical and fast corners, the output budgets, slew,
+load, clock-pin slew, port skew, static drop, DRC and LVS (run rel3). The limits of the chip lie elsewhere.
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +315,7 @@ of the chip lie elsewhere.
    * - Area
      - Limit
    * - Core speed
-     - Setup at the slow corner (1.08 V, 125 C) is met by 0.050 ns at 120 MHz, in the boundary merge. A faster
+     - Setup at the slow corner (1.08 V, 125 C) is met by 0.121 ns at 120 MHz, in a record builder. A faster
        ``clk`` is not timed.
    * - Crossing clusters
      - At the design window with a quarter of the clusters crossing a stripe edge, 0.89 % of the crossing

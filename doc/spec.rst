@@ -937,12 +937,11 @@ The static drop limit is 2 % at 1.25 times peak power. Drop is linear in current
 1.6 % per rail, 19.2 mV at 1.2 V, measured with the pads as the only sources. The peak workload is the full-rate hit
 stream with every bank of the filling buffer updating while the other buffer streams out. At that workload the SRAMs
 draw 9.5 mW from the kit's access energies, and the cells are estimated at 58.3 mW (2.5 uW per flop and 0.3 uW per
-other cell at 120 MHz, with the counts of run r16), 67.8 mW (56.5 mA) in all. In the final database of release 1.0
-(run rel1, record release_01), power analysis of the workload gives 83.94 mW at the typical corner and a static drop
-of 8.53 mV (0.711 %) on VDD and 8.26 mV (0.688 %) on VSS. VDD would therefore reach the 1.6 % limit at 2.25 times
-that current. BIST and the zero sweep use one SRAM at a time and stay below the functional peak, at 82.72 mW and
-73.44 mW with 0.692 % and 0.630 % on VDD in the same run. Release 1.1 has the same grid, and its drop has not been
-measured.
+other cell at 120 MHz, with the counts of run r16), 67.8 mW (56.5 mA) in all. In the final database of release 1.1
+(run rel3, record release_02), power analysis of the workload gives 87.14 mW at the typical corner and a static drop
+of 8.69 mV (0.724 %) on VDD and 8.81 mV (0.734 %) on VSS. VSS would therefore reach the 1.6 % limit at 2.18 times
+that current. BIST and the zero sweep use one SRAM at a time and stay below the functional peak, at 86.19 mW and
+76.81 mW with 0.707 % and 0.649 % on VSS in the same run.
 
 The east row drives 19 outputs of 16 mA into 5 pF. At most 19 of them rise together, at the first beat of a frame
 with ``tx_clk``, and at most 17 fall together, because ``tx_clk`` falls one ``clk`` cycle after the data change and

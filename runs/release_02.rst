@@ -7,6 +7,13 @@ inputs and reference model of release 1.0 stay in the tree, and eco/release_1_1.
 ``make eco-src`` applies to a copy in build/eco/src. The outline, pad ring, macro placement, power grid, clock
 structure, constraints and locked limits are those of release 1.0.
 
+The release run rel3 (``make eco-release`` on a clean clone, from 2ee82b4 to 5bfb645) built release 1.1 from
+synthesis to the GDS with seal ring and fill, and every check of the sign-off command ran under the release bars::
+
+    SIGNOFF PASS gansu_roc: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Its figures are in the sections below; figures are at the slow corner in func unless stated.
+
 Failing test first
 ==================
 
@@ -400,9 +407,12 @@ Stages against rel1
    * - ECO stage, routed and extracted, setup (total); hold slow and fast
      - -0.319 (-0.3); -0.291 at the slow corner
      - -0.308 (-0.3); -0.109 and -0.127
-   * - Hold stage's database (rel1: its final database, signed off), setup; hold slow and fast
+   * - Hold stage's database, setup; hold slow and fast (the flow's reports)
+     - (rel1 had no closure stage: see the next row)
+     - -0.038 at ``bist_done``'s output budget, +0.121 between registers; +0.150 and +0.050
+   * - Final database, signed off, setup; hold slow and fast
      - +0.050; +0.068 and +0.036
-     - -0.038 at ``bist_done``'s output budget, +0.121 between registers; +0.150 and +0.050 (the flow's reports)
+     - +0.121; +0.150 and +0.050
 
 rel3 misses more than rel1 until its ECO stage, and its repair stage ends with far less total slack to recover
 (-3.8 against -152.6 ns); the larger worst misses come from a few weak drivers on routed wires (the BIST comparator
@@ -442,5 +452,117 @@ reports of the closure stage's database (rel3's final database)::
 
 The bist and shift reports at the fast corner give +3.402 and +36.374 ns of setup and +0.050 ns of hold, and
 bist at the slow corner the same figures as func. The GDS with seal ring and fill was streamed from this database.
-The clear-arc check on the hand-off views, the record of figures, the decks and the sign-off under the release bars
-follow on it.
+
+Sign-off
+--------
+
+rel3's clone in /work was lost with the machine between two sessions. Its build folder stayed, so the clone was
+made again at d94e84a with the same build folder, ``make eco-src`` refreshed the copy by content, and ``make route
+finish`` in the copy found every stage up to date and ran nothing. Run rel3_record (``signoff run --record --only
+bench,size,placement,routing,power,slack,exceptions,constrained`` in the copy) wrote runs/signoff.csv, which
+5bfb645 commits, and ``make eco-release`` then went on from 5bfb645 to the sign-off run under the release bars
+beside the project's own checks, the view read-back, the power modes and the pinout check::
+
+    SIGNOFF PASS gansu_roc: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Setup, func and bist, slow
+     - +0.121 ns (``stage2_addr[0]`` to ``stage3_record[35]`` in stripe 2's record builder)
+   * - Setup, typical and fast
+     - +2.769 ns, +3.402 ns
+   * - Setup, shift, slow
+     - +31.323 ns (``scan_out[0]``'s output budget)
+   * - Output setup, func and bist, slow
+     - +0.426 ns (``bist_fail``)
+   * - Hold, every mode
+     - +0.150 ns (slow), +0.086 ns (typical), +0.050 ns (fast, a scan input of the dispatcher's ``frame_bits``)
+   * - Clock-pin slew, typical
+     - 99.14 ps at worst, 0 of 16,265 pins over
+   * - Port skew, ``clk``
+     - 0.293 ns (``core_tx_data[10]``, slow corner)
+   * - Pin slew, load and fanout
+     - 0 pins over in every mode and corner; worst slew at the fast corner 0.304 ns at ``A_ADDR[0]`` of stripe 1's cluster SRAM against 0.38 ns
+   * - Static drop, VDD and VSS
+     - 0.724 % (8.69 mV), 0.734 % (8.81 mV), against 1.6 %
+   * - Power, workload
+     - 87.14 mW (clock 33.47 mW, leakage 0.15 mW)
+   * - Routing
+     - 0 of 112,872 signal nets open, 0 violations, 0 shorts; 9.796 m of wire, 937,953 vias
+   * - Antenna
+     - 0 nets
+   * - DRC
+     - 0 markers from 591 KLayout rules and the density deck (7,576 s); the GDS holds every shape and cell of the database
+   * - LVS
+     - 25 of 25 items; 339,821 instances, 117,706 nets and 61 ports compared (5,964 s)
+   * - Final netlist against RTL
+     - 16,081 of 16,105 next states proved, the clocks and resets of 15,973 registers and 3,144 of 3,144 macro inputs proved, no difference in 64 random runs of 20,000 cycles (7,861 s)
+   * - Gate-level simulation
+     - ten runs, four start states each, on both netlists (20 of 20 items)
+   * - Mutants, coverage
+     - 29 of 30 (96.7 %), 20 of 20 (100 %); 99.34 % of lines, 98.98 % of branches
+   * - Record
+     - 23 of 23 figures within 2 % of runs/signoff.csv
+
+The sign-off command notes what it left out. The drc check ran 591 rules and not the kit's extra rules, which it
+leaves out for a design of over 10,000 cells under the release bars (run rel3_decks ran them, below). The rtl
+check rests 24 of its 51,217 compare points, registers of the boundary merge's slots, on random runs alone, and
+compares with ``scan_en`` low, without the scan outputs. The power figure takes activity from a run without cell
+delays, so glitch power is left out. The copy has no locked limits beside it, so its lock item compared nothing;
+run rel3_lock (``signoff run signoff/gansu_roc.toml --only lock,design`` in rel3's clone at 5bfb645) compared them
+and passed. The routing check took 88 minutes and the drc check 126, beside the rest at 11 cores.
+
+The project's own checks, the view read-back, the power modes and the pinout check ran in the same ``make
+eco-release``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``fourstate_rtl``
+     - 0 unknown samples on the RTL
+   * - ``scan_shift``
+     - 4 chains of 7,609, 7,640, 681 and 65 flops
+   * - ``spares_groups``
+     - 270 groups, 2.04 % of cell area, farthest free row site 105 um
+   * - ``decap_share``
+     - 92.0 % of 2,067,592 um2 of filler space
+   * - ``layers_signal``
+     - 112,815 of 112,872 signal and clock nets wired, all on Metal1 to Metal5
+   * - ``bist_final``
+     - ``BIST_PASS`` 0xFFF, ``bist_fail`` 0, done after 51,260 cycles
+   * - ``clear_*``
+     - hold of the ``spi_cs_n`` clear +0.728, +0.341 and +0.156 ns at the slow, typical and fast corners in func
+       and bist (``out_shift[6]``), +0.942, +0.478 and +0.248 ns at the write capture; no such path in shift
+   * - View read-back
+     - GDS, LEF, Liberty and SPEF at three corners, SDC of three modes; spi and latency runs on the final netlist
+   * - Power modes
+     - memory BIST 86.19 mW, drop 0.697 % on VDD and 0.707 % on VSS; zero sweep after reset 76.81 mW,
+       0.641 % and 0.649 %
+   * - Pinout
+     - doc/pinout.rst written from the database, the same as the committed file (73 pads)
+
+Decks
+-----
+
+Run rel3_decks ran the drc check outside the release bars, with the kit's extra rules, on rel3's GDS in the copy
+(``signoff run signoff/gansu_roc_1_1.toml --only drc -D flow=build/flow -j 4``). A first attempt beside the
+release run was stopped after an hour to keep memory for the release run's own DRC and LVS (39 of 47 GB in use).
+The second ended::
+
+    ERROR drc          2 of 3 items passed, 11678 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out); see .../drc/extra0.log
+    SIGNOFF FAIL gansu_roc (not signed off): 0 passed; failed: drc
+
+The other parts of the deck finished, but the check judges none of them without the first, so the kit's extra
+rules are not judged on release 1.1, and this stays open. A later run needs more time for that part (a larger
+patience setting) or the part on a core of its own.
+
+.. figure:: release_02_layout.png
+
+   rel3's final database, drawn in the copy by ``make build/flow/reports/final.png`` (flow/lib/picture.py).
+

@@ -438,12 +438,12 @@ Runs
      - 2.13
      - 59.1% (placed cells with tree and repair buffers)
    * - `release_02 <release_02.rst>`_
-     - rel3 (``make eco-release`` on a clean clone, release 1.1's patch; at 747d7a1 from its closure stage)
-     - final database after the closure stage; no GDS or sign-off yet
-     - +0.121 (func, slow, flow report; the hold stage's database had -0.038 at ``bist_done``'s output budget)
+     - rel3 (``make eco-release`` on a clean clone, release 1.1's patch, 2ee82b4 to 5bfb645)
+     - final database, GDS and the whole sign-off run under the release bars (SIGNOFF PASS)
+     - +0.121 (func and bist, slow, signed off)
      - 0
-     - +0.050 (fast, flow report)
+     - +0.050 (fast, signed off)
      - 0
-     - 0 router violations, 0 antenna nets
+     - 0 router violations, 0 antenna nets, DRC and LVS clean under the release bars (extra rules: rel3_decks timed out)
      - 2.13
-     - 
+     - 59.1% (placed cells with tree and repair buffers)

@@ -7,11 +7,11 @@ single-electron level), and adds the count to a frame histogram. Two histogram b
 alternate at frame markers, one filling while the other streams out on a 16-bit output link. The chip is built
 flat in IHP SG13G2 at 120 MHz with its pad ring, twelve SRAMs and an SPI register port.
 
-![layout](runs/release_01_layout.png)
+![layout](runs/release_02_layout.png)
 
-The picture is the final database of the release run rel1 (record release_01), drawn by `make
-build/flow_X/reports/final.png` (flow/lib/picture.py): the twelve SRAMs in blue with their keep-outs, logic cells
-in red, spare-cell groups in green and pads in grey. Histogram buffer A lies along the north edge and buffer B
+The picture is the final database of release 1.1's release run rel3 (record release_02), drawn in the patched
+copy by `make eco-build/flow/reports/final.png` (flow/lib/picture.py): the twelve SRAMs in blue with their
+keep-outs, logic cells in red, spare-cell groups in green and pads in grey. Histogram buffer A lies along the north edge and buffer B
 along the south, the four cluster SRAMs stand in facing pairs in the west corners, and the dispatcher, boundary
 merge and centroid logic fill the middle of the core. Fill and decap cells are left out.
 
@@ -20,7 +20,7 @@ merge and centroid logic fill the middle of the core. Fill and decap cells are l
 | Release | Commit | Run | Record | Verdict |
 |---|---|---|---|---|
 | 1.0 | 0347b3e | rel1 | release_01 | SIGNOFF PASS under the release bars, and the project's own checks pass |
-| 1.1 | not yet released | rel3 | release_02 | in work: function done; rel3 routed to its final database and GDS (flow reports: setup +0.121 ns, hold met), sign-off to run |
+| 1.1 | 5bfb645 | rel3 | release_02 | SIGNOFF PASS under the release bars, and the project's own checks pass |
 
 ## Release 1.0
 
@@ -33,74 +33,76 @@ ring and fill and ended
 under the release bars (`signoff run --release`), with no open item. The project's own checks, the read-back of
 the hand-off views, the power modes and the pinout check pass on the same database in the same run. The run
 started from 1f2dbf2 and was moved on to 4e5d511 and then to 0347b3e while it ran, and every stage that it kept
-has inputs of the same content at 0347b3e (record release_01). runs/signoff.csv holds rel1's figures.
+has inputs of the same content at 0347b3e (record release_01). rel1's figures are runs/signoff.csv at 0347b3e;
+the file now holds release 1.1's, so `make release` of release 1.0 matches its record only at that commit.
 
-## Release 1.1 in work
+## Release 1.1
 
-Release 1.1 fixes DR-20 of the design review as a functional ECO of release 1.0 (record release_02). At the
-design window, with a quarter of the clusters crossing a stripe edge, release 1.0 left 39.4 % of the crossing
-clusters in parts in the reference model and counted their electrons twice. Release 1.1 closes an edge member
-whose entry has taken no hit within ``T_JOIN`` when a new cluster arrives in the edge columns (the retire rule of
-the specification, Clustering), so 0.89 % of the crossing clusters leave in parts, against 4.3 % of the clusters
-inside a stripe. The design window is 488 cycles (DR-24). The review of the change found DR-21 to DR-24, all
-fixed.
+Release 1.1 is the design of commit 5bfb645, signed off by the release run rel3 (record release_02): `make
+eco-release` on a clean clone with an empty build folder, which built release 1.0's floorplan for the frozen check
+and every stage of the patched copy from synthesis to the GDS with seal ring and fill, and ended
 
-Release 1.1 also mends three faults of release 1.0 at its ports. `spi_slave` takes the core reset, so an SPI
-transaction made before the core leaves reset does nothing. A core reset or BIST entry idles the output link only at
-a `clk` edge that raises `tx_clk`. The hold of the `spi_cs_n` clear against the write capture at edge 32, which the
-sign-off timing does not follow, is timed by the project's own check (`make check-clear`) in every mode at every
-corner, and the final stage puts delay cells after the `spi_cs_n` pad if it falls below the hold margin. The bench
-has a failing case for each of the first two.
+    SIGNOFF PASS gansu_roc: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+under the release bars (`signoff run --release`), with no open item. The project's own checks, among them the
+`spi_cs_n` clear check on the hand-off views, the read-back of the hand-off views, the power modes and the pinout
+check pass on the same database in the same run. The run started from 2ee82b4 and was moved on to 5bfb645 while
+it ran, and every stage that it kept has inputs of the same content at 5bfb645 (record release_02). Its routing
+stages ran at 10 threads up to the detailed route and at 14 from the repair stage, where rel1 ran at 8. The
+copy's lock item has no lock beside it, so run rel3_lock compared the locked limits in the clone (`signoff run
+--only lock,design`, passed). runs/signoff.csv holds rel3's figures (run rel3_record). Run rel3_decks, the drc check outside the release bars with the kit's extra rules on the same GDS, ended in an error: the first part of the extra rules (extra0) had not finished after 180 minutes, the command's time-out, so the full deck is not judged on release 1.1 and stays open.
+
+Release 1.1 is a functional ECO of release 1.0. An edge member whose entry has taken no hit within `T_JOIN` is
+closed when a new cluster arrives in the edge columns (the retire rule of the specification, Clustering), so at
+the design window, with a quarter of the clusters crossing a stripe edge, 0.89% of the crossing clusters leave in
+parts in the reference model, against 4.3% of the clusters inside a stripe (DR-20 to DR-24 of the design
+review). The design window is 488 cycles. The SPI port ignores transactions while the core is in reset, and a
+core reset or BIST entry idles the output link at a `clk` edge that raises `tx_clk`. The hold of the `spi_cs_n`
+clear against the SPI write capture at edge 32 is not followed by the sign-off timing, so the project's own check
+(`make check-clear`) times it in every mode at every corner, and the hold stage puts delay cells after the
+`spi_cs_n` pad should it fall below the hold margin.
 
 The RTL, testbench, bench inputs and reference model of release 1.0 stay in the tree, so `make` still builds
 release 1.0. eco/release_1_1.patch holds the change, and `make eco-src` applies it to a copy in build/eco/src,
 where the bench inputs are generated again. `make eco-TARGET` runs any target in that copy, for example
-`eco-bench`, `eco-place` or `eco-signoff`, with the sign-off configuration signoff/gansu_roc_1_1.toml, whose
+`eco-bench`, `eco-place` or `eco-release`, with the sign-off configuration signoff/gansu_roc_1_1.toml, whose
 frozen table holds the outline, ports and pad pins of release 1.0's floorplan. `make eco-diff` writes the patch
-again after an edit in the copy. The specification, interface, integration notes and review table describe
-release 1.1. On the copy the bench, coverage, mutants and `make prove` pass. The release run rel3 (`make
-eco-release` on a clean clone, record release_02) has run its repair, ECO and hold stages. In the flow's reports of
-the hold stage's database every register-to-register path meets setup at the slow corner (func) and hold is met,
-but the output budget of `bist_done` misses by 0.038 ns and one net keeps a Metal3 antenna ratio of 221.67 against
-200. A scripted closure stage on the routed database (flow/gansu_roc/closure.tcl, after the hold stage) buffers
-such a pin register's pad net and puts diodes on such nets at twice the ratio margin. On rel3 it routed with no
-router violation and no antenna net, and the flow's reports of its database give +0.121 ns of setup at the slow
-corner and hold of +0.150 ns slow and +0.050 ns fast in func. Its GDS with seal ring and fill has been streamed; the
-record of figures, the decks and the sign-off under the release bars have not run on it. The layout of release 1.1 is not signed off, so the targets below are release
-1.0's.
+again after an edit in the copy. The specification, interface, integration notes, review table and checklist
+record (doc/checklist.rst) describe release 1.1; release 1.0's checklist record is that file at 0347b3e.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Placed timing, slow corner, every mode (ideal clocks) | slack >= -0.42 ns | -0.239 ns in func and bist (one endpoint), +33.90 ns in shift | place_07 |
-| Setup, every mode and corner | slack >= 0 | +0.050 ns at the slow corner in func and bist; +2.728 ns typical, +3.372 ns fast | rel1 |
-| Hold, every mode and corner | slack >= 0 | +0.068 ns at the slow corner, +0.036 ns at the fast corner | rel1 |
-| Output budgets of the clk test and status pins | 20% of the period against the pin | +0.216 ns at `bist_done`, the worst; the scan outputs met (DR-19) | rel1 |
-| Clock-pin slew and port skew | 150 ps at the typical corner; 0.5 ns | 147.76 ps at worst, 0 of 16,210 pins over; port skew 0.183 ns (`clk`, slow) | rel1 |
-| Pin slew, load and fanout | the pins' limits | 0 pins over in every mode and corner | rel1 |
-| Global route | no overflow | 0 | rel1 |
-| Detailed route and antennas | clean | 0 violations, 0 opens, 0 shorts, 0 antenna nets | rel1 |
-| Core utilization at RTL freeze | 53% | 52.9% on the frozen outline | place_07, route_03 |
-| Static IR drop per rail | 2% at 1.25 times peak power (1.6% at the workload's peak) | 0.711% on VDD (8.53 mV) and 0.688% on VSS in the workload (83.94 mW), fed at the supply pads; 0.692% in the memory BIST (82.72 mW) and 0.630% in the zero sweep after reset (73.44 mW) | rel1 (power_bist, power_sweep) |
-| DRC, LVS on the final GDS | clean | 0 markers outside the kit's black boxes from 591 KLayout rules and the density deck; LVS 25 of 25 items | rel1 |
-| Signal routing on Metal1 to Metal5 | no signal wire above Metal5 | 110,936 of 110,993 nets wired (the others need none), all on Metal1 to Metal5 | rel1, `make check-own` |
-| Spare-cell groups | 2% of cell area, every site within 150 um | 2.08% of the cell area (252 groups), farthest free row site 111 um | rel1, `make check-own` |
-| Decap share of filler space | at least half | 92.1% of the filler space | rel1, `make check-own` |
-| BIST on every SRAM in final-netlist simulation | pass | all 12 pass (`BIST_PASS` 0xFFF, done after 51,260 cycles) | rel1, `make check-own` |
-| Scan shift through every chain of the final netlist | pass | 4 chains (7,625, 7,587, 681 and 65 flops) | rel1, `make check-own` |
-| Throughput (`bench_hits_per_kcycle`) | at least 416 | 416.57 in the workload run; 416.57 in the stated-mix run (24.9% of clusters crossing, `SPLIT` 2 of 1,713 registering records against a 1% bar) | rel1 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | rel1 |
-| Line and branch coverage | 90% | 99.33% of lines, 98.63% of branches | rel1 |
-| Power, workload, typical corner | no limit of its own; the drop limit is taken at it | 83.94 mW | rel1 |
+| Placed timing, slow corner, every mode (ideal clocks) | slack >= -0.42 ns | -0.108 ns in func and bist (one endpoint), +30.59 ns in shift | rel3, the flow's placement reports |
+| Setup, every mode and corner | slack >= 0 | +0.121 ns at the slow corner in func and bist; +2.769 ns typical, +3.402 ns fast | rel3 |
+| Hold, every mode and corner | slack >= 0 | +0.150 ns at the slow corner, +0.050 ns at the fast corner | rel3 |
+| Output budgets of the clk test and status pins | 20% of the period against the pin | +0.426 ns at `bist_fail`, the worst; `bist_done` and the scan outputs met (DR-19) | rel3 |
+| Hold of the `spi_cs_n` clear at the SPI write capture | slack >= 0 in every mode and corner | +0.156 ns at worst (fast corner, func and bist), +0.248 ns at the write capture; no such path in shift | rel3, `make check-clear` |
+| Clock-pin slew and port skew | 150 ps at the typical corner; 0.5 ns | 99.14 ps at worst, 0 of 16,265 pins over; port skew 0.293 ns (`clk`, slow) | rel3 |
+| Pin slew, load and fanout | the pins' limits | 0 pins over in every mode and corner | rel3 |
+| Global route | no overflow | 0 | rel3 |
+| Detailed route and antennas | clean | 0 violations, 0 opens, 0 shorts, 0 antenna nets | rel3 |
+| Core utilization at RTL freeze | 53% | 52.9% on the frozen outline for release 1.0; 54.4% for release 1.1 | place_07; rel3, `scripts/check_floorplan.py` |
+| Static IR drop per rail | 2% at 1.25 times peak power (1.6% at the workload's peak) | 0.724% on VDD (8.69 mV) and 0.734% on VSS in the workload (87.14 mW), fed at the supply pads; 0.707% at worst in the memory BIST (86.19 mW) and 0.649% in the zero sweep after reset (76.81 mW) | rel3 (power_bist, power_sweep) |
+| DRC, LVS on the final GDS | clean | 0 markers outside the kit's black boxes from 591 KLayout rules and the density deck; LVS 25 of 25 items; the kit's extra rules not judged (run rel3_decks timed out) | rel3, rel3_decks |
+| Signal routing on Metal1 to Metal5 | no signal wire above Metal5 | 112,815 of 112,872 nets wired (the others need none), all on Metal1 to Metal5 | rel3, `make check-own` |
+| Spare-cell groups | 2% of cell area, every site within 150 um | 2.04% of the cell area (270 groups), farthest free row site 105 um | rel3, `make check-own` |
+| Decap share of filler space | at least half | 92.0% of the filler space | rel3, `make check-own` |
+| BIST on every SRAM in final-netlist simulation | pass | all 12 pass (`BIST_PASS` 0xFFF, done after 51,260 cycles) | rel3, `make check-own` |
+| Scan shift through every chain of the final netlist | pass | 4 chains (7,609, 7,640, 681 and 65 flops) | rel3, `make check-own` |
+| Throughput (`bench_hits_per_kcycle`) | at least 416 | 416.58 in the workload run; 416.57 in the stated-mix run (24.9% of clusters crossing, `SPLIT` 0 of 1,851 registering records against a 1% bar) | rel3 |
+| Crossing clusters issued in parts (DR-20) | no more often than clusters inside a stripe | 0.89% (13 of 1,467) against 4.34% (139 of 3,200), mix run, reference model | rel3 |
+| Latency, input pad register to histogram write | `W` + 32 cycles | 510.1 cycles at `W` = 488, 38.1 cycles at `W` = 16 (`W` + 22.1) | rel3 |
+| Mutants | 85% of all, 70% in control logic | 29 of 30, 20 of 20 | rel3 |
+| Line and branch coverage | 90% | 99.34% of lines, 98.98% of branches | rel3 |
+| Power, workload, typical corner | no limit of its own; the drop limit is taken at it | 87.14 mW | rel3 |
 
-The sign-off command's notes on rel1 say what its checks left out. The drc check ran 591 rules and not the kit's
-extra rules, which it leaves out under the release bars for a design of over 10,000 cells (run x7_decks ran 863
-rules outside them on x7's GDS, also with no marker). The kit's SRAMs, pads, bond pads and fillers are black boxes
-to DRC and LVS, and 862 Pad.fR markers inside them, where a bond pad meets its pad cell, are not counted. The rtl
-check proves 16,044 of 16,068 register next states and leaves 24 registers of the boundary merge's slots to 64
-random runs of 20,000 cycles, and it compares with `scan_en` low and without the scan outputs. The power figure
-comes from activity without cell delays, so glitch power is left out.
+The sign-off command's notes on rel3 say what its checks left out. The kit's SRAMs, pads, bond pads and fillers
+are black boxes to DRC and LVS, and 862 Pad.fR markers inside them, where a bond pad meets its pad cell, are not
+counted. The rtl check proves 16,081 of 16,105 register next states and leaves 24 registers of the boundary merge's
+slots to 64 random runs of 20,000 cycles, and it compares with `scan_en` low and without the scan outputs. The
+power figure comes from activity without cell delays, so glitch power is left out.
 
 ## Status
 
@@ -158,17 +160,22 @@ stated-mix run at `W_d`; coverage and mutants in CI; the flow from synthesis to 
 ring (`make route finish`); the hand-off views and their read-back (`make handoff check-views`); the pinout and
 the integration notes (doc/pinout.rst, doc/integration.rst); the project's own checks (`make check-own`); every
 item of the sign-off command under the release bars, with the open-item list (signoff/pending) empty, and the
-checklist record (doc/checklist.rst), all from the release run rel1.
+checklist record, from the release run rel1 for release 1.0. For release 1.1: the retire rule and its review
+(DR-20 to DR-24), the SPI port and output link under reset, the `spi_cs_n` clear check, and the same flow,
+checks and sign-off under the release bars from the release run rel3 (record release_02), whose figures the
+checklist record (doc/checklist.rst) now holds.
 
 The flow to the final database takes about nine hours and the decks one more, longer than a working session, so
-`make release` resumes at the first stage whose inputs' content changed after a stop.
+`make release` and `make eco-release` resume at the first stage whose inputs' content changed after a stop. rel3's
+repair, ECO and hold stages took about five hours at 14 routing threads, most of it whole-design re-routes for
+antenna rounds.
 
 Open, outside the sign-off items:
-- DR-20 in release 1.0: at `W_d` with a quarter of the clusters crossing, 39.4% of the crossing clusters leave as
-  more than one cluster in the reference model, because a far-side hit joins an older member record, and the
-  split counter does not count them. Release 1.1 fixes it in its RTL, which is not yet laid out and signed off.
-- The cell count is about 2.4 times the requirements' estimate of 32,000 (78,985 cells in rel1's synthesis with
-  buffers and ties aside); the locked planned size is 78,000, and the size check's bar is 117,000.
+- DR-20 stays in release 1.0, whose tree still builds it: at `W_d` with a quarter of the clusters crossing,
+  39.4% of the crossing clusters leave as more than one cluster in the reference model. Release 1.1 fixes it.
+- The cell count is about 2.5 times the requirements' estimate of 32,000 (81,309 cells in rel3's synthesis with
+  buffers and ties aside, 78,985 in rel1's); the locked planned size is 78,000, and the size check's bar is
+  117,000.
 
 Known misses of the tests: one mutant survives and cannot be seen at the ports. The first stage of the SPI
 toggle synchronizer without reset differs only when `clk` is stopped through a reset in test mode, where it
@@ -178,7 +185,7 @@ run: no access next to a change of `A_BIST_EN`, `A_DLY` tied to 1, and no write-
 uses; the last catches `A_BIST_WEN` stuck at its select, whose BIST reads the kit's model would pass. The frames
 case that catches the stuck bit of the age queue's `next_time` depends on the power-up phase at which its burst
 leaves the FIFO; the same case in the edges run, at the other phase, catches nothing today. The bench runs took
-50 s in all in the release run rel1, against the 40 s aim. The own BIST check's Verilator build fires the edges of
+78 s in all in the release run rel3, against the 40 s aim. The own BIST check's Verilator build fires the edges of
 initial values (`--x-initial-edge`): without it, the SPI bit counter, whose reset is held from time zero by
 `spi_cs_n` with `spi_sck` idle, kept its random start state and the first SPI read returned 0000 on RTL and
 netlists alike; a netlist with that reset cut still fails the check. The view read-back runs the netlist in
@@ -199,7 +206,7 @@ limits (`signoff run --only lock,design`) and then runs the checks of release 1.
 `signoff run signoff/gansu_roc_1_1.toml --only lock,design,bench,coverage,mutants`, the flow through global
 placement, the floorplan check (`scripts/check_floorplan.py`), `signoff run --early` on the placed database and
 `make prove`. The copy has no locked limits beside it, so its own lock item has nothing to compare. On a clean
-clone of 12968f6 `.ci/run` passed in 38 minutes on 5 cores, beside the release run. The same
+clone of 5bfb645 `.ci/run` passed in 33 minutes on 10 cores, beside the full-deck DRC run. The same
 checks on release 1.0's tree (`make checks`) passed on a clean clone of 5f59985 in 19
 minutes on 6 cores. The flow's detailed-route
 stages use `ROUTE_THREADS` threads (8 unless set; x4 ran at 14, x5 and x5h at 5, x6 and x7 at 10, x8 and rel1 at 8, rel3 at 10 up to its detailed route and at 14 from its repair stage), and a
